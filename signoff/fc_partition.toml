@@ -1,0 +1,53 @@
+include = "signoff/fc_partition.limits.toml"
+design = "designs/fc_partition.json"
+
+[files]
+synth = "build/fc_partition/synth.v"
+odb = "build/fc_partition/final.odb"
+gds = "build/fc_partition/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fc_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fc_partition/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fc_partition/bist.sdc"]
+
+# Partition budgets, 60% of the period in and out
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched by location after placement"
