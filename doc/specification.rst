@@ -1,0 +1,584 @@
+tomah-fc specification
+======================
+
+tomah-fc is the frontier-compaction and scatter cluster of a graph-analytics accelerator. The accelerator has 16
+such clusters, each beside an edge-processing tile. A cluster owns 8,192 vertices of the current tile, in four
+partitions of 2,048. In each iteration it scans its current frontier bitmap, streams the set vertices to the edge
+tile as a dense queue, and applies the updates that the tile returns to the vertex properties. Every update that
+changes a value sets the vertex's bit in the next frontier. The design is in ASAP7 at 1.1 GHz, with four hardened,
+mirrored partitions around a spine. It holds about 125,000 cells and 44 register-file macros as placed, with memory
+BIST and full scan.
+
+You find the ports, word formats, registers and the outcome of every collision in the tomah-fc interface document.
+This document gives the structure, the floorplan, the power and timing plans and the verification plan.
+
+Function
+--------
+
+Each partition reads its current frontier 64 bits per cycle. A compactor turns each word into up to four vertex
+indices per cycle and writes them to a dense queue, which streams to the edge tile over a 64-bit valid/ready link,
+one link for each partition. Updates (vertex, 32-bit value, op) return over eight 48-bit valid/ready ports. The
+spine's crossbar routes them by owner, two per cycle to each partition. In the partition a scatter unit steers them
+into eight property banks, and each bank runs a read-modify-write with unsigned min or add modulo 2^32. The cluster
+sustains 8 updates per cycle when banks don't collide.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 30 16
+
+   * - level
+     - module
+     - signoff name
+     - instances
+     - planned cells
+   * - partition (hardened)
+     - ``fc_partition``
+     - ``fc_partition``
+     - ``u_partition0`` NW R0, ``u_partition1`` SW MX, ``u_partition2`` NE MY, ``u_partition3`` SE R180
+     - 27,000 each
+   * - top
+     - ``tomah_fc``
+     - ``tomah_fc``
+     - one, with ``u_spine`` and ``u_die_monitor``
+     - 17,000 own
+
+Partition p owns the cluster vertices with ``vertex[12:11]`` = p. The four partitions are one block, instantiated
+without parameter overrides, so every size that can change lives in the package (``rtl/fc_pkg.sv``). The modes are
+``func``, ``shift`` and ``bist``, and the clocks are ``clk`` and ``hclk``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 16 12 40
+
+   * - clock
+     - port
+     - ``func`` and ``bist``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - ``clk``, north edge of the spine
+     - 909 ps
+     - 10 ns
+     - partitions, crossbar, macros, maintenance, MBIST
+   * - ``hclk``
+     - ``hclk``, south end of the spine
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave and its register file
+
+The two clocks are asynchronous. Single bits cross through two-stage synchronizers behind a wrapper (``fc_sync``).
+Commands cross by a toggle handshake, with their payload held stable until the other side acknowledges. Crossing
+paths are bounded by ``set_max_delay -ignore_clock_latency`` at one core period, with ``set_false_path -hold``, and
+never by clock groups, so that every crossing path stays timed.
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain (``fc_reset_sync``). Everything behind the synchronizers uses synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. The core reset reaches each partition through a
+registered reset pipeline, and the partition registers it again at its pin. The minimum length of each reset, and
+what a reset of one domain alone does, are in the interface document.
+
+A toggle handshake must not replay a command when one side is reset. On reset, a side holds its toggle at its last
+value until the other domain has blocked the handshake, and only then clears it. The other side resynchronizes its
+reference while it is blocked, so the clearing edge is never taken as a new command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 14 54
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``mbist_mode``
+     - timed paths
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - functional paths, through the BIST and maintenance muxes
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - scan chains at 100 MHz, ports at 45% of 10 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - march paths from the spine controller to every macro at 1.1 GHz
+
+``test_mode`` and ``mbist_mode`` are static. They may change only while ``rst_n`` is asserted.
+
+Update path
+-----------
+
+The crossbar takes up to two updates a cycle for each partition from any of the eight edge buffers, picked by
+rotating priority. Each partition has two input lanes. Each lane has a credit count in the spine and a FIFO of
+``LANE_FIFO_DEPTH`` (8) entries in the partition, which covers the credit round trip with the spare transport stages
+in place, so both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
+of ``BANK_QUEUE_DEPTH`` entries. This per-bank pending-update depth is planned at 4 and may lie between 2 and 8.
+Area depends on it more than on anything else, and you change it only in the package. A bank issues one update a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - clock edge
+     - stage
+     - place
+   * - 0
+     - update accepted into the edge buffer
+     - spine, north edge
+   * - 1
+     - crossbar grant and output register
+     - spine, north of the keep-out
+   * - 2
+     - transport register against the partition's pin band
+     - spine
+   * - 3
+     - lane FIFO entry, bypassed when empty
+     - partition, at the pins
+   * - 4
+     - bank queue entry, bypassed when empty
+     - partition
+   * - 5
+     - read address latched by the bank
+     - bank macro
+   * - 6
+     - 64-bit read data registered
+     - beside the bank
+   * - 7
+     - merged result registered
+     - partition
+   * - 8
+     - write latched by the bank, frontier bit queued
+     - bank macro
+
+An update reaches its property write 8 cycles after acceptance, against the specification's limit of 10. The two
+spare cycles are kept for transport stages that placement may need. The read data register holds the whole 64-bit
+word beside the macro, so the macro access and its wire end at a register. The half select is the first step of
+the compute stage. The BIST comparator reads the same register, so BIST adds no load to the read path and tests both
+halves in one read.
+
+A bank word holds two vertices. An update whose word has a write still in flight takes that word, both halves, from
+the newest such update in flight and never from the array. This covers the three updates issued before it to the
+same bank, so a second update to a vertex merges with the forwarded value in the next cycle without a stall.
+Forwarding by word, not by vertex, matters because the macro returns unknown data when one word is read and written
+on the same edge. An update to the other half of a word being written would otherwise merge with that unknown data.
+
+Each frontier macro has a bit-set buffer with a 64-bit dirty mask for every word of the next region (16 words, 1,024
+flops). A changed update ORs its bit into its word's mask, so up to four banks set bits in one cycle and no bank
+waits for the buffer. Each cycle the buffer writes one dirty word to the macro by masked write, with the dirty bits as
+the mask, and clears only the bits that it wrote. The next bitmap is the macro's next region together with the dirty
+masks. Banks therefore collide only when two updates reach one bank in the same cycle, and 8 updates a cycle are
+sustained whenever each cycle's two updates to a partition go to different banks.
+
+Regions 0 and 1 of each frontier macro swap between current and next at each iteration. A flop per word marks the
+word valid, so clearing a region takes one cycle. The first masked write to an invalid word writes the whole word
+with only the new bits set.
+
+Drain
+-----
+
+The spine counts updates in flight, from acceptance at an edge port until the partition reports the property write
+with a ``write_done`` pulse. A drain stops acceptance. It then waits until the stop has reached every ready flop and
+the last acceptance that was still possible has reached the count, then for the count to reach zero, and then for
+every partition's idle flag sampled at least one full flag round trip after that. Updates in the edge buffers, the
+crossbar and the transport registers are counted, so none of them can cross a region swap or a fill. A drain of an
+idle cluster takes the same steps, because an update can still be accepted in the cycles before the stop reaches
+the ready flops.
+
+Frontier scan and queue
+-----------------------
+
+An iteration starts on the ``START`` command. The spine waits until no partition is scanning, with updates still
+accepted, then drains, swaps the regions, invalidates the new next region, and resumes. Starting during a scan
+would discard the part of the current region that had not been read. Waiting before the drain, not after it, keeps
+the cluster from deadlock when the edge tile needs its updates accepted before it takes more queue words.
+
+Each partition then reads its 32 current words, word w of frontier macro 0 before word w of macro 1, and word w
+before word w + 1. The compactor turns each word into up to four vertex indices a cycle in three stages: a prefix
+count of the set bits, the selection of up to four bits by rank, and the packing of leftovers into full queue
+words. The scanner holds a word for one cycle or for a quarter of its set bits, whichever is more, and stops while
+the queue lacks room for the words inside the compactor. A scan therefore takes from 32 cycles for an empty frontier
+to at least 512 cycles for a full one.
+
+The queue macro is a 64-word FIFO whose head is read ahead into an output register. Each partition's queue streams
+on its own link, with credits from an output buffer of ``QUEUE_BUFFER_DEPTH`` (8) words at the north edge that
+drives ``edge_queue{p}``. The spine writes the partition index into ``vertex[12:11]`` of every valid slot.
+
+Spine, control and test
+-----------------------
+
+From north to south the spine holds the edge buffers, the crossbar, the transport registers, the keep-out, then the
+AHB-Lite slave and its register file, the maintenance sequencer, the MBIST controller, the reset synchronizers and
+the test ports.
+
+An indirect access or a fill drains the cluster, waits for the scan to end first when it needs a frontier macro,
+uses the macros' maintenance port, and then resumes. An indirect frontier access during a scan would take the
+macro's read port from the scanner, which is why it waits. A property access does not wait for a scan, since the
+scanner never uses a bank. A fill writes ``FILL_VALUE`` into both halves of every bank word in 128 cycles and
+invalidates both frontier regions.
+
+Memory BIST
+~~~~~~~~~~~
+
+The MBIST controller broadcasts march elements over a pipelined command bus to one engine in each partition. The
+engine runs each element on its 11 macros in parallel and compares the registered read data. The march is March C-
+on a solid background and then on a checkerboard, whose final read element also writes the inverse by masked
+halves, and a last read of it. The 64-word macros
+skip addresses 64 to 127. The engine never reads and writes one word in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - elements
+     - background
+     - operations (0 is the background, 1 its inverse)
+   * - 1 to 6
+     - solid
+     - up w0 (also clears the fail bits), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0
+   * - 7 to 11
+     - checkerboard
+     - up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0)
+   * - 12
+     - checkerboard
+     - up (r0, w1 in two masked writes, low half then high half)
+   * - 13
+     - checkerboard
+     - up r1
+
+The run takes about 3,300 cycles (estimate), against the specification's limit of 20,000. Each engine returns 11
+sticky fail bits and a done pulse for each element. The controller drives ``mbist_done`` and ``mbist_fail``. The
+done flag and the 44 fail bits that AHB reads are ``hclk`` registers, cleared by ``MBIST_START`` and loaded only on
+a synchronized rising edge of the core's done while ``hclk`` sees the core out of reset. A second run or a core
+reset can then never be read as a result. With ``mbist_mode`` at 1, a run starts when the core reset ends and at each
+``MBIST_START``, and the update ports hold ready low. An ``MBIST_START`` during a run restarts the march from its
+first element when the current element ends.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is full. Synthesis maps flops to plain DFFs, and a project script swaps them to ``SDFHx1`` (QN only, so chains
+invert) and stitches them by location. Chains stay in one clock domain and hold at most 700 flops, so no lockup latch
+is needed. Each partition has 12 chains on its own ports, which pass straight to top ports, and the spine has 6
+core chains and one fabric chain. The counts are set after the first synthesis with 10% headroom. Reset
+synchronizer flops stay out of the chains, and ``test_mode`` bypasses them.
+
+Clock gates are ``ICGx1`` cells inserted by the synthesis ``clockgate`` pass, with ``SE`` on ``scan_en``. The pass
+moves a flop's enable onto the gate and leaves its synchronous reset behind it, so it gates only registers without a
+reset. Control registers with a reset stay ungated, because a closed gate would keep them from ever seeing their
+reset. The four-state reset check runs on the synthesized netlist as well as on the RTL. Each macro's read and write
+clocks are gated on their enables inside its wrapper.
+
+Memories
+--------
+
+All 44 macros are the kit's 1R1W register files with both clock pins on ``clk``. Each is behind a wrapper that holds
+the mux for the BIST and maintenance port and the two clock gates. The project writes the behavioural models, because
+the kit's models have other ports. A model returns unknown data for a read of the word written on the same edge, and
+an unknown write address corrupts the whole array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 16 36
+
+   * - instances per partition
+     - macro
+     - size (um)
+     - contents
+   * - ``u_bank0`` to ``u_bank7``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - properties. Bank ``v[2:0]``, word ``v[10:4]``, half ``v[3]``.
+   * - ``u_frontier0``, ``u_frontier1``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - bitmaps of banks 0 to 3 and 4 to 7. Region r is words 16r to 16r + 15, word ``v[10:7]``, bit
+       ``{v[6:3], v[1:0]}``. Words 32 to 63 are unused and still tested.
+   * - ``u_queue``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - dense queue, 64 words of four indices
+
+Here ``v`` is ``vertex[10:0]``. After reset region 0 is current and region 1 next, and both are empty.
+
+Floorplan
+---------
+
+The outline is near square with a vertical spine. Partitions stand two a side, and the right pair is mirrored about
+the vertical axis so that every pin band faces the spine. The south pair is mirrored about the horizontal axis so
+that every pin band also starts at the die's horizontal centre line, where the crossbar is. The sizes below follow
+the first synthesis, and the first placement corrects them.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The 54% utilization is measured on the placed partition, so the core is sized from the placed cell area, with
+scan, hold buffers, the clock tree and repair in it, and not from synthesis. The floorplan script computes the
+core from the placed cell area that it is given, which the first synthesis has now corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (um2 unless stated)
+     - plan estimate
+     - first synthesis
+   * - synthesized standard cells
+     - 4,400
+     - 5,763
+   * - growth by scan swap, clock tree and repair, 22%
+     - 968
+     - 1,268
+   * - hold buffers, about five at each of 1,578 macro inputs
+     - 575
+     - 575
+   * - macros, 8 x 280.9 + 3 x 234.1 (LEF)
+     - 2,949
+     - 2,949
+   * - placed area
+     - 8,892
+     - 10,555
+   * - core at 54%
+     - 16,468
+     - 19,547
+   * - core, on the row and placement grids (um)
+     - 115.3 x 143.1
+     - 136.9 x 143.1
+   * - partition outline with a 1.08 um margin (um)
+     - 117.5 x 145.3
+     - 139.1 x 145.3
+
+The core height is set by a column of four banks, 4 x 33.6 = 134.4 um, with 4.32 um above and below it, which
+gives 143.1 um on the row grid. The width follows from the area. The figures below use the first synthesis, and the
+first placement corrects them again. The first synthesis holds about 43,600 cells per partition, more than the
+estimate of 27,000 and within the limit of 54,000.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Macros keep R0 or MY inside the partition, so their M4 pins stay on a vertical edge, and they stand in columns with
+their pin edges facing logic. Each macro has a 1.08 um halo. Every macro input needs room for about five hold
+buffers at its pins, so shared nets such as the bank write data halves and masks are buffered before they fan out.
+The bank channel is sized from the cells of the eight banks, with the same growth, at 65% density, which gives
+46.2 um for 3,102 um2 of bank cells. In partition coordinates (spine to the east, centre line to the south, as for
+``u_partition0``), the columns are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - x (um)
+     - contents
+     - orientation
+   * - 1.08 to 9.44
+     - column A: banks 0 to 3 from the south, y 5.40 to 139.80
+     - MY, pins east
+   * - 9.44 to 55.66
+     - bank channel: pipelines of the eight banks, each read data register within 20 um of its macro
+     -
+   * - 55.66 to 64.02
+     - column B: banks 4 to 7, beside banks 0 to 3
+     - R0, pins west
+   * - 64.02 to 72.38
+     - column C, back to back with column B: from the north the queue, frontier macro 1 and frontier macro 0,
+       y 55.7 to 139.9
+     - MY, pins east
+   * - 72.38 to 138.02
+     - lane FIFOs, scatter, bit-set buffers, scanner, compactor, maintenance, BIST engine and the port registers
+     -
+
+Column C faces the logic at the pin band, and the scanner and compactor sit between it and the pins. The team may
+place the eleven macros by simulated annealing over sequence pairs instead of this hand layout. Miki, Hiroyasu and
+Murakami, "Consideration of Appropriate Temperature for SA in Rectangle-Packing", give the sequence-pair
+representation in section 3.2 and compare temperature schedules in section 4.3. Any packing must keep the column
+rules above.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - size and place (um, die origin at the south-west corner)
+   * - die
+     - 338.1 x 300.8, from 139.1 + 59.9 + 139.1 across and 145.3 + 10.3 + 145.3 up
+   * - spine
+     - 59.9 wide, between the partitions, the full height
+   * - plain channels
+     - 10.3 high, between the north and the south partition of each side, against the specification's limit of 12
+   * - keep-out (``u_die_monitor``)
+     - 30 x 30, centred in the spine across, with its north edge level with the south partitions' north edge,
+       which puts it 5.1 um south of the centre line
+   * - side channels of the spine
+     - 15.0 each, beside the keep-out
+   * - partition pins
+     - the whole spine-facing edge, starting at the centre line
+   * - edge ports and ``clk``
+     - north edge of the spine
+   * - AHB, scan, BIST, reset and fabric ports
+     - south edge of the spine
+
+The keep-out holds the die's thermal sensor and process monitor, which another team supplies. It is clear on M1 to
+M7. Its black-box view, which the project writes, has supply pins only and obstructions on M1 to M7 over the whole
+outline. The side channels belong to the spine, not to the plain channels between partitions. They hold the south
+partitions' transport registers and carry their buses, and the spine's control buses to the north partitions.
+
+Pins and mirroring
+~~~~~~~~~~~~~~~~~~
+
+A partition has 299 pins: 90 lane, 10 credit and write-done, 66 queue, 80 maintenance, 21 BIST, 24 scan,
+3 control, and 5 clock, reset and test pins. They lie on M4 on the partition's east edge, nine tracks (0.432 um)
+apart, in data-flow order from the south: lanes in, credits and write-done, control, clock and reset, maintenance,
+BIST, test and scan, then the queue. The lanes therefore sit next to the centre line and the crossbar, and the
+queue furthest from it.
+
+The north edge has no top-level channel above the partitions, so all 665 edge pins (400 update, 264 queue and
+``clk``) fall within the spine, 1 um in from each side. They alternate between M5 and M7, each on a track, about 11
+a micron. From west to east they are queue links 0 and 1, update ports 0 to 3, ``clk``, update ports 4 to 7 and
+queue links 2 and 3, so each queue link ends on its own partitions' side. The south edge holds the scan pins of the
+west partitions, the AHB-Lite port, ``hclk`` and ``hresetn``, the reset and test pins, the spine's scan pins and
+those of the east partitions, from west to east.
+
+Mirroring the right pair about the vertical axis moves its pins to the west edge but keeps their order from south
+to north. Mirroring the south pair about the horizontal axis is what brings its lanes next to the centre line, and
+it reverses the order of the pins along the edge. The spine therefore sees the south partitions' pins in the
+opposite order to the north partitions'. Each partition's transport registers are placed against its own lane pins,
+so the reversal costs only the last few microns of wire. The south partitions' queue pins lie furthest from the north
+edge, up to about 280 um, so their queue words take a transport register at least every 150 um of the spine. The
+queue credits cover these stages.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - grid
+     - pins and feeds
+   * - partition
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um. The macros' M4 supply stripes are crossed by M5 straps at
+       2.16 um.
+     - ``VDD`` and ``VSS`` pins on M6
+   * - top
+     - spine with M1 and M2 rails and M5 and M6 straps, M7 straps at 10.8 um over everything, M8 and M9 mesh at
+       8.75 um
+     - M7 straps reach the partitions' M6 pins. The mesh is fed at the bumps.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A partition may drop
+1% (7 mV at the typical corner's 0.70 V) and the top 2% (14 mV). Each macro counts as 2.0 mW, which signoff adds to
+its Liberty view's 1.345 pJ for each edge of each clock pin. Ungated at 1.1 GHz the 44 macros would draw about
+260 mW from their clock pins and 88 mW on top, about 350 mW. That is over 4 W/mm2 on the partitions' area, which
+would put the top's drop well beyond its 2% share. The read and write clocks of
+every macro are therefore gated on access. On the workload a bank clocks each pin in about one cycle in four, so its
+clock pins draw about 1.5 mW instead of 5.9 mW. These power figures rest on the typical-only register-file views and
+are estimates.
+
+The mesh is fed at bumps given as ``power.sources``, not over every strap. The bumps sit about 35 um apart on each
+rail, which holds the top's share of the drop at this density.
+
+Timing budgets
+--------------
+
+Setup is timed at SS, 0.63 V and 100 C, and hold at SS and at FF. The register-file macros have only a typical view,
+so their cell delays are derated by 10% on both edges. Every figure below that includes a macro is an estimate on that view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - budget
+   * - core period
+     - 909 ps
+   * - setup uncertainty, hold uncertainty
+     - 27 ps, 8 ps
+   * - on-chip variation
+     - 5%
+   * - macro access, 218 ps derated by 10%
+     - 240 ps (estimate), ending at a read data register within 20 um
+   * - macro input setup and hold
+     - 50 ps each from the typical view (estimate), hold met at every corner
+   * - compute stage
+     - the whole cycle for half select, forwarding mux and a 32-bit add or compare
+   * - crossbar stage
+     - the whole cycle for a two-of-eight pick and an 8:1 mux of 45 bits
+   * - transport stage
+     - at most 150 um of wire
+   * - edge ports
+     - 360 ps outside, 522 ps inside after uncertainty
+   * - AHB-Lite ports on ``hclk``
+     - 1.25 ns outside, 1.22 ns inside after uncertainty
+   * - test ports, shift mode
+     - 45% of 10 ns outside
+   * - test ports, ``func`` and ``bist``
+     - 45% of 909 ps outside, 473 ps inside after uncertainty
+   * - partition inputs and outputs
+     - 60% of the period (545 ps) outside, 337 ps inside after uncertainty
+   * - clock-domain crossings
+     - one core period, ``-ignore_clock_latency``, no hold check
+
+A partition's input and output delays are each 60% of the period, so the partition needs only registers within
+about 15 um of its pins, and the spine gets the rest of each cycle for its wire. Each level is first closed against
+its own budgets. Flat timing then runs across both levels with extracted parasitics.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the update protocol before its RTL. The first is one
+bank's read-modify-write pipeline, cycle by cycle, with its bank queue, forwarding and bit-set buffer. It is cut to
+three vertices in two words, a queue of two, four updates and three values, and checks each written value and
+frontier bit against the updates in acceptance order. Its fault settings forward from the array, forward over two
+earlier updates only, forward by vertex, drop a bit set in the write-back cycle, or merge into an invalid word, and
+each must be caught. The second model is the credit flow from the crossbar to the banks, with the in-flight count and
+the drain. Both check data, order and deadlock, and each counterexample they find becomes a bench case.
+
+Verification plan
+-----------------
+
+The specification and a reference model come before the RTL. The self-checking top-level testbench is written from
+this specification by someone other than the RTL's author and checks every port against the model. It prints
+``FIGURE update_rate`` and ``FIGURE bist_cycles``, and you can run each of its runs alone by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - bench run
+     - covers
+   * - ``test=workload``
+     - sustained workload on collision-free traffic, same-group banks, every update changing its value. Measures
+       ``update_rate`` (8.0 required) and gives the activity for power.
+   * - ``test=random,seed=1``, ``test=random,seed=2``
+     - random traffic with back pressure on both links, same-vertex and same-word merges, mixed ops
+   * - ``test=scan``
+     - scans of an empty, a sparse and a full frontier, the queue link held off in mid-scan, ``START`` during a scan
+   * - ``test=access``
+     - fills, indirect property and bitmap access in mid-traffic and mid-scan, AHB errors
+   * - ``test=drain``
+     - ``START``, ``FILL`` and indirect access in each cycle after a last update is accepted, and on an idle cluster
+   * - ``test=reset_core,seed=3``, ``test=reset_fabric,seed=4``, ``test=reset_both,seed=5``
+     - each reset alone and both together, at minimum length, in mid-traffic, in each cycle of a crossing, and an
+       access in the first cycle after the reset ends
+   * - ``test=mbist``
+     - the full march on all 44 macros with a stuck bit injected in each half of a bank. Measures ``bist_cycles``.
+   * - ``test=mbist_reset``
+     - back-to-back runs, the first with a fault, and a core reset in each cycle around done
+
+Project scripts cover what the signoff command does not measure: a scan shift simulation through every chain, a
+four-state check that no control output is unknown after reset on the RTL and on the synthesized netlist, flat timing
+across both levels, the update latency, the SLVT share (at most 28% of cells at each level), utilization, channel
+widths, pin sides, macro orientation, keep-outs, routing layers and chain lengths. The signoff command covers the
+bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in every mode and corner,
+port budgets, the layout checks and static IR drop at each level.
