@@ -1,0 +1,66 @@
+# Project checks beside sign-off
+
+PYTHON ?= python3
+STA ?= sta
+CHECKS_BUILD := build/checks
+CHECKS_CASES := tests/cases
+
+.PHONY: checks checks-bad
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-flat-timing check-flat-timing-bad
+
+checks: check-reset-x check-scan-shift check-flat-timing
+checks-bad: check-reset-x-bad check-scan-shift-bad check-flat-timing-bad
+
+# Run a check on a bad input and pass only when it fails with the expected line
+# $(1) target, $(2) command, $(3) regular expression that its output must hold
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
+	  cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; fi
+	@cat $(CHECKS_BUILD)/$(1).log
+	@grep -Eq '$(3)' $(CHECKS_BUILD)/$(1).log \
+	  || { echo "$(1): the check failed, but not with '$(3)'"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+# Four-state reset check on the RTL and the synthesized netlists
+check-reset-x:
+	$(PYTHON) scripts/reset_x_check.py
+
+# The valid flop of the north queue buffer behind a clock gate, with its reset behind the gate
+check-reset-x-bad:
+	$(call expect_failure,check-reset-x-bad,$(PYTHON) scripts/reset_x_check.py --only rtl \
+	  --patch $(CHECKS_CASES)/reset_x_gated_valid.patch --build $(CHECKS_BUILD)/reset_x_bad,^FAIL rtl: unknown after reset: edge_queue0_valid)
+
+# Scan shift through every chain of the latest netlists of both levels
+SCAN_STAGES := synth floorplan place cts route final
+SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),build/tomah_fc/$(stage).v)))
+SCAN_PARTITION_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),build/fc_partition/$(stage).v)))
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift_check.py $(or $(SCAN_TOP_NETLIST),build/tomah_fc/synth.v) \
+	  $(or $(SCAN_PARTITION_NETLIST),build/fc_partition/synth.v)
+
+# The good case must pass, then a swapped link, a flop without scan enable and a netlist without chains must fail
+check-scan-shift-bad:
+	$(PYTHON) scripts/scan_shift_check.py $(CHECKS_CASES)/scan_chains_good.v --top scan_chains --clocks clk \
+	  --build $(CHECKS_BUILD)/scan_shift_good
+	$(call expect_failure,check-scan-shift-swapped,$(PYTHON) scripts/scan_shift_check.py \
+	  $(CHECKS_CASES)/scan_chains_swapped.v --top scan_chains --clocks clk --build $(CHECKS_BUILD)/scan_shift_swapped,^FAIL chain 0: ends at scan_out\[1\])
+	$(call expect_failure,check-scan-shift-cut,$(PYTHON) scripts/scan_shift_check.py \
+	  $(CHECKS_CASES)/scan_chains_cut.v --top scan_chains --clocks clk --build $(CHECKS_BUILD)/scan_shift_cut,^FAIL chain 1: .* bits wrong after shifting)
+	$(call expect_failure,check-scan-shift-none,$(PYTHON) scripts/scan_shift_check.py \
+	  $(CHECKS_CASES)/scan_chains_none.v --top scan_chains --clocks clk --build $(CHECKS_BUILD)/scan_shift_none,^FAIL the netlist has no scan flop)
+
+# Flat timing from the sign-off runs of both levels
+check-flat-timing:
+	$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Run folders without their files must fail, and so must a trial, here one whose slack is negative
+check-flat-timing-bad:
+	$(call expect_failure,check-flat-timing-missing,FLAT_TOP_RUN=$(CHECKS_BUILD)/flat_timing_missing/top \
+	  FLAT_BLOCK_RUN=$(CHECKS_BUILD)/flat_timing_missing/block FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_missing \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func SS: missing .*final\.v)
+	$(call expect_failure,check-flat-timing-trial,FLAT_TOP=scan_chains FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_chains_good.v \
+	  FLAT_SDC_DIR=$(CHECKS_CASES)/flat_timing_tight FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_trial \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func SS \(trial\): setup WNS -)
