@@ -1,0 +1,1 @@
+# tomah_fc engineering changes

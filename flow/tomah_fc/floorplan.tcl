@@ -1,0 +1,242 @@
+# tomah_fc floorplan
+
+# Find the partitions and the die monitor by master
+set design_block [ord::get_db_block]
+set partitions [dict create]
+set monitor ""
+foreach inst [$design_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fc_partition"} {
+    if {![regexp {u_partition(\d)$} [$inst getName] -> index]} {
+      error "partition [$inst getName] has no index"
+    }
+    dict set partitions $index $inst
+  } elseif {$master eq "die_monitor"} {
+    set monitor $inst
+  }
+}
+if {[dict size $partitions] != 4 || $monitor eq ""} {
+  error "expected four fc_partition instances and one die_monitor"
+}
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set monitor_width [ord::dbu_to_microns [[$monitor getMaster] getWidth]]
+set monitor_height [ord::dbu_to_microns [[$monitor getMaster] getHeight]]
+
+# Size the die from the partition outline, the spine and the channels
+set row_height 0.27
+set site_width 0.054
+set spine_width 59.94
+set channel_height 10.26
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+set die_width [snap_up [expr {2 * $partition_width + $spine_width}] $site_width]
+set die_height [snap_up [expr {2 * $partition_height + $channel_height}] $row_height]
+set spine_west $partition_width
+set spine_east [expr {$die_width - $partition_width}]
+set centre_x [expr {$die_width / 2}]
+puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, spine %.2f um" \
+  $die_width $die_height $partition_width $partition_height [expr {$spine_east - $spine_west}]]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site asap7sc7p5t
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# Remove the rows under the edge pins. The spine's M5 straps stop short of the
+# pins there, so rails in those rows would have no strap to join.
+set pin_clearance [ord::microns_to_dbu 0.54]
+set die_top [[$design_block getDieArea] yMax]
+foreach row [$design_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $pin_clearance || [$box yMax] > $die_top - $pin_clearance} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Place the partitions two a side, all pin bands facing the spine
+set north_y [expr {$die_height - $partition_height}]
+set east_x [expr {$die_width - $partition_width}]
+set quadrants [dict create \
+  0 [list 0 $north_y R0] \
+  1 [list 0 0 MX] \
+  2 [list $east_x $north_y MY] \
+  3 [list $east_x 0 R180]]
+# Snap each block onto the track grid, stepping back from the die edge where
+# place_macro rounds a north or east block beyond it.
+proc place_on_track {inst x y orientation} {
+  set die [[ord::get_db_block] getDieArea]
+  set step 0.048
+  for {set attempt 0} {$attempt < 16} {incr attempt} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set over_x [expr {[$box xMax] - [$die xMax]}]
+    set over_y [expr {[$box yMax] - [$die yMax]}]
+    if {$over_x <= 0 && $over_y <= 0} {
+      return
+    }
+    if {$over_x > 0} {
+      set x [expr {$x - $step}]
+    }
+    if {$over_y > 0} {
+      set y [expr {$y - $step}]
+    }
+  }
+  error "[$inst getName] finds no place on track inside the die"
+}
+dict for {index quadrant} $quadrants {
+  place_on_track [dict get $partitions $index] {*}$quadrant
+}
+
+# Place the die monitor in the spine, its top edge level with the south partitions
+set monitor_gap 0.0
+set monitor_x [expr {$centre_x - $monitor_width / 2}]
+set monitor_y [expr {$partition_height - $monitor_height - $monitor_gap}]
+place_on_track $monitor $monitor_x $monitor_y R0
+foreach inst [$design_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep cells and wires on M1 to M7 out of the monitor
+set keepout [$monitor getBBox]
+set keepout_xl [$keepout xMin]
+set keepout_yl [$keepout yMin]
+set keepout_xh [$keepout xMax]
+set keepout_yh [$keepout yMax]
+odb::dbBlockage_create $design_block $keepout_xl $keepout_yl $keepout_xh $keepout_yh
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $design_block [$tech findLayer $layer] $keepout_xl $keepout_yl $keepout_xh $keepout_yh
+}
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" \
+  [ord::dbu_to_microns $keepout_xl] [ord::dbu_to_microns $keepout_yl] \
+  [ord::dbu_to_microns $keepout_xh] [ord::dbu_to_microns $keepout_yh]]
+
+# Sort the scan bits by the side of the partition that their chain serves
+proc port_partition {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {u_partition(\d)$} $name -> index]} {
+      return $index
+    }
+  }
+  return ""
+}
+set scan_sides [dict create west_scan {} spine_scan {} east_scan {}]
+foreach port [lsort -dictionary [lmap port [get_ports {scan_in[*] scan_out[*]}] {get_full_name $port}]] {
+  set index [port_partition $port]
+  if {$index eq ""} {
+    dict lappend scan_sides spine_scan $port
+  } elseif {$index < 2} {
+    dict lappend scan_sides west_scan $port
+  } else {
+    dict lappend scan_sides east_scan $port
+  }
+}
+
+# Pins on the north edge, west to east, in data-flow order
+set north_pin_groups {
+  queue0 {edge_queue0_valid edge_queue0_ready edge_queue0_data*}
+  queue1 {edge_queue1_valid edge_queue1_ready edge_queue1_data*}
+  update0 {edge_update0_*}
+  update1 {edge_update1_*}
+  update2 {edge_update2_*}
+  update3 {edge_update3_*}
+  clock {clk}
+  update4 {edge_update4_*}
+  update5 {edge_update5_*}
+  update6 {edge_update6_*}
+  update7 {edge_update7_*}
+  queue2 {edge_queue2_valid edge_queue2_ready edge_queue2_data*}
+  queue3 {edge_queue3_valid edge_queue3_ready edge_queue3_data*}
+}
+
+# Pins at the south end of the spine, west to east
+set south_pin_groups {
+  west_scan {}
+  ahb {ahb_*}
+  fabric {hclk hresetn}
+  control {rst_n test_mode scan_en mbist_mode mbist_done mbist_fail}
+  spine_scan {}
+  east_scan {}
+}
+
+# Collect the ports of each edge in order
+proc edge_ports {groups sides} {
+  set ports {}
+  foreach {group patterns} $groups {
+    set names {}
+    if {[dict exists $sides $group]} {
+      set names [dict get $sides $group]
+    }
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    lappend ports {*}[lsort -dictionary -unique $names]
+  }
+  return $ports
+}
+set north_ports [edge_ports $north_pin_groups {}]
+set south_ports [edge_ports $south_pin_groups $scan_sides]
+set all_ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
+set placed_ports [lsort [concat $north_ports $south_ports]]
+if {$placed_ports ne $all_ports} {
+  error "pin groups hold [llength $placed_ports] of [llength $all_ports] ports, or hold one twice"
+}
+
+# Spread one edge's pins evenly over the spine, alternating layers, each on a track
+proc place_edge_pins {ports layers edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] : 0.0}]
+  set low [expr {$::spine_west + $::edge_span_margin}]
+  set high [expr {$::spine_east - $::edge_span_margin}]
+  # Leave one track of the widest pitch at the east end for rounding up.
+  set step [expr {($high - $low - 0.064) / ([llength $ports] - 1)}]
+  set last [dict create]
+  set index 0
+  foreach port $ports {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+    lassign [$grid getGridPatternX 0] origin count spacing
+    set offset [ord::dbu_to_microns $origin]
+    set pitch [ord::dbu_to_microns $spacing]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set track [expr {ceil(($low + $index * $step - $offset) / $pitch - 1e-9)}]
+    if {[dict exists $last $layer] && $track <= [dict get $last $layer] + 1} {
+      set track [expr {[dict get $last $layer] + 2}]
+    }
+    dict set last $layer $track
+    set x [expr {$offset + $track * $pitch}]
+    if {$x > $high} {
+      error "$edge pins overrun the spine on $layer at $port"
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width [expr {10 * $width}]] -force_to_die_boundary
+    incr index
+  }
+  puts [format "floorplan: %d pins on the %s edge over %.2f um, %.1f a micron" [llength $ports] $edge [expr {$high - $low}] \
+    [expr {[llength $ports] / ($high - $low)}]]
+}
+set edge_span_margin 1.0
+place_edge_pins $north_ports {M5 M7} north
+place_edge_pins $south_ports {M5 M7} south
+
+# Insert well taps, keeping rows clear of the block halos
+set macro_halo 1.08
+tapcell \
+  -distance 25 \
+  -tapcell_master [primary_cell TAPCELL] \
+  -endcap_master [primary_cell TAPCELL] \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Build the power grid
+source [file join $flow_root flow tomah_fc pdn.tcl]

@@ -1,0 +1,4 @@
+// Die thermal sensor and process monitor
+
+module die_monitor;
+endmodule
