@@ -11,15 +11,15 @@ package fc_pkg;
   localparam int MACROS = PARTITIONS * MACROS_PER_PARTITION;
 
   // per-bank pending-update depth, 2 to 8
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = 2;
 
   // credit loops between spine and partition
   localparam int LANE_FIFO_DEPTH = 8;
   localparam int QUEUE_BUFFER_DEPTH = 8;
 
   // scan chains, set from the first synthesis with 10% headroom
-  localparam int PARTITION_SCAN_CHAINS = 12;
-  localparam int SPINE_CORE_SCAN_CHAINS = 6;
+  localparam int PARTITION_SCAN_CHAINS = 13;
+  localparam int SPINE_CORE_SCAN_CHAINS = 8;
   localparam int SPINE_FABRIC_SCAN_CHAINS = 1;
   localparam int SPINE_SCAN_CHAINS = SPINE_CORE_SCAN_CHAINS + SPINE_FABRIC_SCAN_CHAINS;
   localparam int SCAN_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS + SPINE_SCAN_CHAINS;
