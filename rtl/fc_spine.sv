@@ -67,6 +67,12 @@ module fc_spine
 );
 
   // resets
+  logic        core_reset_async;
+  logic        port_open;
+  logic        slave_hreadyout;
+  logic        fabric_release;
+  logic [7:0]  edge_ready_internal;
+  logic [3:0]  edge_valid_internal;
   logic        reset_north;
   logic        reset_south;
   logic        core_reset_flag;
@@ -160,6 +166,7 @@ module fc_spine
     .hresetn(hresetn),
     .test_mode(test_mode),
     .partition_reset(partition_reset),
+    .core_reset_async(core_reset_async),
     .core_reset_north(reset_north),
     .core_reset_south(reset_south),
     .core_reset_flag(core_reset_flag),
@@ -167,6 +174,20 @@ module fc_spine
     .fabric_reset(fabric_reset),
     .fabric_clear_toggle(fabric_clear_toggle)
   );
+
+  // Close the edge ports as soon as the core reset is asserted
+  // The synchronizer's output rises with rst_n asynchronously, while the
+  // port flops take the reset only two to three edges later, so the ports are
+  // masked with it to accept no transfer once rst_n is low.
+  assign port_open = !core_reset_async;
+
+  // Hold the bus between the release of hresetn and that of the slave
+  // The slave leaves reset two to three hclk edges after hresetn rises. A
+  // transfer started in that window waits with hreadyout low instead of being
+  // lost. hresetn is released synchronously to hclk, as AHB requires, so
+  // hreadyout falls cleanly after an edge.
+  assign fabric_release = hresetn && fabric_reset;
+  assign ahb_hreadyout = slave_hreadyout && !fabric_release;
 
   // Carry the stop to the north edge
   // mbist_mode is static while the core runs, so it joins the stop here.
@@ -190,14 +211,16 @@ module fc_spine
       .clk(clk),
       .reset(reset_north),
       .stop(edge_stop),
-      .valid(edge_update_valid[i]),
-      .ready(edge_update_ready[i]),
+      .valid(edge_update_valid[i] && port_open),
+      .ready(edge_ready_internal[i]),
       .data(edge_update_data[i]),
       .head_request(head_request[i]),
       .head_word(head_word[i]),
       .pop(pop[i]),
       .accepted(accepted[i])
     );
+
+    assign edge_update_ready[i] = edge_ready_internal[i] && port_open;
   end
 
   // Route by owner
@@ -298,10 +321,12 @@ module fc_spine
       .word_valid(queue_word_valid[p]),
       .word_data(queue_word_data[p]),
       .credit(queue_credit_north[p]),
-      .edge_valid(edge_queue_valid[p]),
-      .edge_ready(edge_queue_ready[p]),
+      .edge_valid(edge_valid_internal[p]),
+      .edge_ready(edge_queue_ready[p] && port_open),
       .edge_data(edge_queue_data[p])
     );
+
+    assign edge_queue_valid[p] = edge_valid_internal[p] && port_open;
   end
 
   // Count updates in flight
@@ -401,7 +426,7 @@ module fc_spine
     .hsize(ahb_hsize),
     .hwdata(ahb_hwdata),
     .hready(ahb_hready),
-    .hreadyout(ahb_hreadyout),
+    .hreadyout(slave_hreadyout),
     .hrdata(ahb_hrdata),
     .hresp(ahb_hresp),
     .request(request),

@@ -7,6 +7,7 @@ module fc_spine_reset (
   input  logic       hresetn,
   input  logic       test_mode,
   output logic [3:0] partition_reset,
+  output logic       core_reset_async,
   output logic       core_reset_north,
   output logic       core_reset_south,
   output logic       core_reset_flag,
@@ -42,6 +43,8 @@ module fc_spine_reset (
     .test_mode(test_mode),
     .reset(core_reset_early)
   );
+
+  assign core_reset_async = core_reset_early;
 
   // Pipeline the core reset
   always_ff @(posedge clk) begin
