@@ -45,6 +45,11 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# Thermal sensor and process monitor, in the top bench that tests the partition
+[[macro]]
+name = "die_monitor"
+model = ["rtl/models/die_monitor.v"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

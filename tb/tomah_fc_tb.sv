@@ -1,0 +1,2386 @@
+// tomah-fc top-level testbench
+
+`timescale 1ns / 1ps
+
+module tomah_fc_tb;
+
+  import fc_pkg::*;
+
+  // run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real hclk_period_ns;
+  real watchdog_us;
+
+  // minimum reset lengths
+  int reset_clk_cycles;
+  int reset_hclk_cycles;
+  int reset_assert_edges;
+
+  // clocks and resets
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  // edge update ports
+  logic [7:0] update_valid;
+  logic [7:0] update_ready;
+  logic [47:0] update_data [8];
+
+  // queue links
+  logic [3:0] queue_valid;
+  logic [3:0] queue_ready;
+  logic [63:0] queue_data [4];
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // test ports
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic mbist_mode;
+  logic mbist_done;
+  logic mbist_fail;
+
+  // single-slave bus
+  assign ahb_hready = ahb_hreadyout;
+
+  tomah_fc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .edge_update0_valid(update_valid[0]),
+    .edge_update0_ready(update_ready[0]),
+    .edge_update0_data(update_data[0]),
+    .edge_update1_valid(update_valid[1]),
+    .edge_update1_ready(update_ready[1]),
+    .edge_update1_data(update_data[1]),
+    .edge_update2_valid(update_valid[2]),
+    .edge_update2_ready(update_ready[2]),
+    .edge_update2_data(update_data[2]),
+    .edge_update3_valid(update_valid[3]),
+    .edge_update3_ready(update_ready[3]),
+    .edge_update3_data(update_data[3]),
+    .edge_update4_valid(update_valid[4]),
+    .edge_update4_ready(update_ready[4]),
+    .edge_update4_data(update_data[4]),
+    .edge_update5_valid(update_valid[5]),
+    .edge_update5_ready(update_ready[5]),
+    .edge_update5_data(update_data[5]),
+    .edge_update6_valid(update_valid[6]),
+    .edge_update6_ready(update_ready[6]),
+    .edge_update6_data(update_data[6]),
+    .edge_update7_valid(update_valid[7]),
+    .edge_update7_ready(update_ready[7]),
+    .edge_update7_data(update_data[7]),
+    .edge_queue0_valid(queue_valid[0]),
+    .edge_queue0_ready(queue_ready[0]),
+    .edge_queue0_data(queue_data[0]),
+    .edge_queue1_valid(queue_valid[1]),
+    .edge_queue1_ready(queue_ready[1]),
+    .edge_queue1_data(queue_data[1]),
+    .edge_queue2_valid(queue_valid[2]),
+    .edge_queue2_ready(queue_ready[2]),
+    .edge_queue2_data(queue_data[2]),
+    .edge_queue3_valid(queue_valid[3]),
+    .edge_queue3_ready(queue_ready[3]),
+    .edge_queue3_data(queue_data[3]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_mode(mbist_mode),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // reference model and link checkers
+  fc_reference_model model;
+  fc_queue_checker link_checker [4];
+
+  // ---------------------------------------------------------------------------------------------
+  // Reporting
+
+  longint cycle;
+  longint hcycle;
+  bit finished;
+
+  function automatic void fail(string text);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s (at %0t, clk cycle %0d)", test_name, text, $realtime, cycle);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
+  task automatic run_clk();
+    int period_ps;
+    int high_ps;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  endtask
+
+  // start hclk at a random phase to the core clock
+  task automatic run_hclk();
+    int period_ps;
+    int phase_ps;
+    period_ps = int'(hclk_period_ns * 1000.0);
+    phase_ps = 1 + ($urandom % period_ps);
+    #(phase_ps / 1000.0);
+    forever begin
+      hclk = 1'b1;
+      #((period_ps / 2) / 1000.0);
+      hclk = 1'b0;
+      #((period_ps - period_ps / 2) / 1000.0);
+    end
+  endtask
+
+  task automatic run_watchdog();
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish within %0.1f us", watchdog_us));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Update ports and the tile model
+
+  logic [47:0] port_queue [8][$];
+  bit [7:0] ready_seen;
+  int valid_gap_percent;
+  longint accepted_total;
+  longint accepted_during_fabric_reset;
+  longint last_accept_cycle;
+  longint vertex_accept_cycle [8192];
+  bit measuring;
+  longint measured_cycles [$];
+
+  // background traffic
+  bit background_on;
+  int background_percent;
+  bit background_add_only;
+  int hot_vertex [16];
+  int excluded_vertex;
+
+  // tile feedback: each queued vertex sends one update, and the tile stops reading while its updates wait
+  bit tile_feedback;
+  int tile_backlog_limit;
+  int tile_backlog;
+  int tile_port;
+  bit tile_blocked;
+
+  // queue link control
+  int queue_ready_percent;
+  bit [3:0] queue_hold;
+  bit [3:0] queue_valid_seen;
+  logic [63:0] queue_data_seen [4];
+  longint queue_words_total;
+
+  // per-vertex operation, fixed for the run so that no vertex mixes operations
+  bit vertex_op [8192];
+  logic [31:0] decreasing_value;
+
+  // reset tracking
+  int core_reset_edges;
+  bit core_reset_wipe;
+  int fabric_reset_edges;
+  longint core_release_time;
+  longint fabric_release_time;
+  bit core_ever_released;
+  bit fabric_ever_released;
+
+  function automatic logic [47:0] update_word(int vertex, bit op, logic [31:0] value);
+    logic [1:0] reserved;
+    reserved = 2'($urandom);
+    update_word = {reserved, op, vertex[12:0], value};
+  endfunction
+
+  function automatic void push_update(int port, logic [47:0] word);
+    port_queue[port].push_back(word);
+  endfunction
+
+  function automatic int pending_updates();
+    pending_updates = 0;
+    for (int i = 0; i < 8; i++) begin
+      pending_updates += port_queue[i].size();
+    end
+  endfunction
+
+  // value for an update: changing ones lower a min or add a nonzero amount
+  function automatic logic [31:0] pick_value(int vertex, bit must_change);
+    logic [31:0] current;
+    if (vertex_op[vertex] == OP_ADD) begin
+      pick_value = ($urandom % 4 == 0) ? $urandom : ($urandom % 64);
+      if (must_change && pick_value == 0) begin
+        pick_value = 1;
+      end
+    end else begin
+      current = model.property_known[vertex] ? model.property_value[vertex] : 32'hffff_ffff;
+      if (must_change || $urandom % 4 != 0) begin
+        pick_value = (current == 0) ? 0 : ($urandom % current);
+      end else begin
+        pick_value = $urandom;
+      end
+    end
+  endfunction
+
+  function automatic int random_vertex();
+    int choice;
+    do begin
+      choice = $urandom % 100;
+      if (choice < 20) begin
+        random_vertex = hot_vertex[$urandom % 16];
+      end else if (choice < 35) begin
+        random_vertex = (($urandom % 8192) & ~7) | 5;
+      end else begin
+        random_vertex = $urandom % 8192;
+      end
+    end while (random_vertex == excluded_vertex);
+  endfunction
+
+  function automatic logic [47:0] random_update();
+    int vertex;
+    vertex = random_vertex();
+    if (background_add_only) begin
+      random_update = update_word(vertex, OP_ADD, $urandom % 16);
+    end else begin
+      random_update = update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b0));
+    end
+  endfunction
+
+  // tile answers a queued vertex with an update to another vertex
+  function automatic void tile_answer(int vertex);
+    int target;
+    target = (vertex * 1103 + 4099 + int'(model.scans_checked) * 977) % 8192;
+    if (target == excluded_vertex) begin
+      target = (target + 1) % 8192;
+    end
+    if (background_add_only) begin
+      push_update(tile_port, update_word(target, OP_ADD, 1 + $urandom % 7));
+    end else begin
+      push_update(tile_port, update_word(target, vertex_op[target], pick_value(target, 1'b0)));
+    end
+    tile_port = (tile_port + 1) % 8;
+    tile_backlog++;
+  endfunction
+
+  // update acceptance at the previous edge
+  function automatic void take_acceptance(int port);
+    logic [47:0] word;
+    int vertex;
+    word = update_data[port];
+    if (port_queue[port].size() > 0 && port_queue[port][0] == word) begin
+      void'(port_queue[port].pop_front());
+    end
+    vertex = int'(word[44:32]);
+    if (core_reset_edges >= reset_assert_edges) begin
+      fail($sformatf("edge_update%0d accepted an update at the %0d. clk edge after rst_n fell", port, core_reset_edges));
+    end
+    if (core_reset_edges > 0) begin
+      return;
+    end
+    if (mbist_mode) begin
+      fail($sformatf("edge_update%0d accepted an update with mbist_mode set", port));
+    end
+    model.accept_update(word, cycle);
+    accepted_total++;
+    if (fabric_reset_edges > 0) begin
+      accepted_during_fabric_reset++;
+    end
+    last_accept_cycle = cycle;
+    vertex_accept_cycle[vertex] = cycle;
+    if (measuring) begin
+      measured_cycles.push_back(cycle);
+    end
+    if (tile_backlog > 0) begin
+      tile_backlog--;
+    end
+  endfunction
+
+  // one queue word per link and edge
+  function automatic void take_queue_word(int partition, logic [63:0] data);
+    string text;
+    queue_words_total++;
+    if (core_reset_edges >= reset_assert_edges || !core_ever_released) begin
+      fail($sformatf("edge_queue%0d transferred a word while the core was in reset", partition));
+    end
+    if (core_reset_edges > 0) begin
+      return;
+    end
+    text = link_checker[partition].take_word(data);
+    if (text != "") begin
+      fail(text);
+    end
+    if (tile_feedback) begin
+      for (int s = 0; s < 4; s++) begin
+        if (data[16 * s + 15]) begin
+          tile_answer(int'(data[16 * s +: 13]));
+        end
+      end
+    end
+  endfunction
+
+  // compare finished scans with the model once every link has ended one
+  function automatic void resolve_scans();
+    bit [2047:0] seen [4];
+    string text;
+    while (link_checker[0].completed.size() > 0 && link_checker[1].completed.size() > 0 &&
+           link_checker[2].completed.size() > 0 && link_checker[3].completed.size() > 0) begin
+      for (int p = 0; p < 4; p++) begin
+        seen[p] = link_checker[p].completed.pop_front();
+        void'(link_checker[p].completed_words.pop_front());
+      end
+      text = model.check_scans(seen);
+      if (text != "") begin
+        fail(text);
+      end
+    end
+  endfunction
+
+  // edge ports, sampled and driven at the falling edge
+  always @(negedge clk) begin
+    if (!finished) begin
+
+      // transfers at the previous rising edge
+      for (int i = 0; i < 8; i++) begin
+        if (update_valid[i] && ready_seen[i]) begin
+          take_acceptance(i);
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (queue_valid_seen[p] && queue_ready[p]) begin
+          take_queue_word(p, queue_data_seen[p]);
+        end else if (queue_valid_seen[p] && core_reset_edges == 0 && rst_n) begin
+          if (!queue_valid[p] || queue_data[p] !== queue_data_seen[p]) begin
+            fail($sformatf("edge_queue%0d dropped or changed a word before it was taken", p));
+          end
+        end
+      end
+      resolve_scans();
+
+      // a core reset loses everything accepted up to now
+      if (core_reset_wipe) begin
+        core_reset_applied();
+        core_reset_wipe = 1'b0;
+      end
+
+      // reset behaviour of the ports
+      if (core_reset_edges >= reset_assert_edges) begin
+        if (update_ready !== 8'h00) begin
+          fail($sformatf("edge update ready %b at the %0d. clk edge after rst_n fell", update_ready, core_reset_edges));
+        end
+        if (queue_valid !== 4'h0) begin
+          fail($sformatf("edge queue valid %b while the core is in reset", queue_valid));
+        end
+      end
+      if (mbist_mode && core_ever_released && update_ready !== 8'h00) begin
+        fail($sformatf("edge update ready %b with mbist_mode set", update_ready));
+      end
+      if (rst_n && core_ever_released && cycle > core_release_time + 16) begin
+        if ($isunknown(update_ready) || $isunknown(queue_valid) || $isunknown(mbist_done) || $isunknown(mbist_fail)) begin
+          fail($sformatf("unknown control output: ready %b queue valid %b mbist_done %b mbist_fail %b",
+                         update_ready, queue_valid, mbist_done, mbist_fail));
+        end
+      end
+
+      // background traffic
+      if (background_on) begin
+        for (int i = 0; i < 8; i++) begin
+          if (port_queue[i].size() < 2 && ($urandom % 100) < background_percent) begin
+            push_update(i, random_update());
+          end
+        end
+      end
+
+      // drive update ports; a presented update stays until it is taken
+      for (int i = 0; i < 8; i++) begin
+        if (update_valid[i] && !ready_seen[i] && port_queue[i].size() > 0 && update_data[i] == port_queue[i][0]) begin
+          update_valid[i] = 1'b1;
+        end else if (port_queue[i].size() > 0 && ($urandom % 100) >= valid_gap_percent) begin
+          update_valid[i] = 1'b1;
+          update_data[i] = port_queue[i][0];
+        end else begin
+          update_valid[i] = 1'b0;
+          update_data[i] = {$urandom, $urandom};
+        end
+      end
+      ready_seen = update_ready;
+
+      // drive queue ready
+      tile_blocked = tile_feedback && (tile_backlog > tile_backlog_limit);
+      for (int p = 0; p < 4; p++) begin
+        queue_ready[p] = core_ever_released && !tile_blocked && !queue_hold[p] && (($urandom % 100) < queue_ready_percent);
+      end
+      queue_valid_seen = queue_valid;
+      for (int p = 0; p < 4; p++) begin
+        queue_data_seen[p] = queue_data[p];
+      end
+    end
+  end
+
+  // reset edge counters
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+    end else begin
+      core_reset_edges <= 0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_reset_edges <= fabric_reset_edges + 1;
+    end else begin
+      fabric_reset_edges <= 0;
+    end
+  end
+
+  // wait until every offered update is taken
+  task automatic wait_updates_taken(int limit_cycles = 40000);
+    longint start;
+    start = cycle;
+    while (pending_updates() > 0 || update_valid != 8'h00) begin
+      @(negedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d updates still waiting at the edge ports after %0d cycles (ready %b)",
+                       pending_updates(), limit_cycles, update_ready));
+      end
+    end
+  endtask
+
+  // wait until every started scan has been seen and checked
+  task automatic wait_scans_checked(int limit_cycles = 40000);
+    longint start;
+    start = cycle;
+    while (model.pending_scans() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d scans not ended on the queue links after %0d cycles (words seen %0d %0d %0d %0d)",
+                       model.pending_scans(), limit_cycles, link_checker[0].words_seen, link_checker[1].words_seen,
+                       link_checker[2].words_seen, link_checker[3].words_seen));
+      end
+    end
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AHB-Lite master
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_RESET = 2;
+
+  bit sequence_write [16];
+  logic [11:0] sequence_address [16];
+  logic [2:0] sequence_size [16];
+  logic [31:0] sequence_wdata [16];
+  logic [31:0] sequence_rdata [16];
+  int sequence_response [16];
+  longint sequence_data_cycle [16];
+  longint sequence_done_cycle [16];
+  int ahb_wait_limit;
+  bit ahb_pipelined;
+  bit ahb_busy;
+  longint data_phase_starts;
+
+  task automatic drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'd2;
+  endtask
+
+  // run transfers 0..count-1 from one master process; with immediate set the first address phase is driven at once
+  int ahb_request_count;
+  int ahb_request_length;
+  bit ahb_request_immediate;
+  int ahb_served_count;
+
+  task automatic ahb_sequence(int count, bit immediate = 1'b0);
+    ahb_request_length = count;
+    ahb_request_immediate = immediate;
+    ahb_busy = 1'b1;
+    ahb_request_count++;
+    wait (ahb_served_count == ahb_request_count);
+  endtask
+
+  always begin
+    wait (ahb_request_count != ahb_served_count);
+    run_sequence(ahb_request_length, ahb_request_immediate);
+    ahb_served_count = ahb_request_count;
+  end
+
+  task automatic run_sequence(int count, bit immediate);
+    int next_index;
+    int address_index;
+    int data_index;
+    int completed;
+    int waits;
+    bit last_response;
+    bit last_ready;
+    bit first;
+    next_index = 1;
+    address_index = 0;
+    data_index = -1;
+    completed = 0;
+    waits = 0;
+    last_response = 1'b0;
+    last_ready = 1'b1;
+    first = 1'b1;
+    ahb_busy = 1'b1;
+    while (completed < count) begin
+      if (!(first && immediate && hclk == 1'b0)) begin
+        @(negedge hclk);
+      end
+      first = 1'b0;
+
+      // abort on a fabric reset
+      if (!hresetn) begin
+        for (int i = completed; i < count; i++) begin
+          sequence_response[i] = RESPONSE_RESET;
+        end
+        drive_idle();
+        ahb_busy = 1'b0;
+        return;
+      end
+
+      // drive address and write data
+      if (address_index >= 0) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = sequence_address[address_index];
+        ahb_hwrite = sequence_write[address_index];
+        ahb_hsize = sequence_size[address_index];
+        if (data_index < 0) begin
+          ahb_hwdata = sequence_wdata[address_index];
+        end
+      end else begin
+        drive_idle();
+      end
+      if (data_index >= 0) begin
+        ahb_hwdata = sequence_wdata[data_index];
+      end
+
+      // sample the slave just after the drive
+      #0.001;
+      if (data_index >= 0) begin
+        if (last_response && !last_ready && !(ahb_hresp && ahb_hreadyout)) begin
+          fail($sformatf("AHB ERROR response at 0x%03h not followed by its second cycle (hresp %b hreadyout %b)",
+                         sequence_address[data_index], ahb_hresp, ahb_hreadyout));
+        end
+        if (ahb_hreadyout) begin
+          if (ahb_hresp && !(last_response && !last_ready)) begin
+            fail($sformatf("AHB ERROR response at 0x%03h without its first cycle", sequence_address[data_index]));
+          end
+          if ($isunknown(ahb_hresp) || (!sequence_write[data_index] && !ahb_hresp && $isunknown(ahb_hrdata))) begin
+            fail($sformatf("AHB response at 0x%03h has unknown bits (hresp %b hrdata %h)",
+                           sequence_address[data_index], ahb_hresp, ahb_hrdata));
+          end
+          sequence_rdata[data_index] = ahb_hrdata;
+          sequence_response[data_index] = ahb_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
+          sequence_done_cycle[data_index] = cycle;
+          completed++;
+          data_index = -1;
+        end else begin
+          waits++;
+          if ($isunknown(ahb_hreadyout)) begin
+            fail("AHB hreadyout unknown in a data phase");
+          end
+          if (waits > ahb_wait_limit) begin
+            fail($sformatf("AHB %s at 0x%03h still waiting after %0d hclk cycles",
+                           sequence_write[data_index] ? "write" : "read", sequence_address[data_index], waits));
+          end
+        end
+      end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        if (fabric_reset_edges == 0 && fabric_ever_released && hcycle > fabric_release_time + 4) begin
+          fail($sformatf("AHB slave not ready and OKAY outside a data phase (hreadyout %b hresp %b)",
+                         ahb_hreadyout, ahb_hresp));
+        end
+      end
+      last_response = ahb_hresp;
+      last_ready = ahb_hreadyout;
+
+      // advance at the coming rising edge when hready is high
+      if (ahb_hreadyout) begin
+        if (address_index >= 0) begin
+          data_index = address_index;
+          sequence_data_cycle[data_index] = cycle;
+          data_phase_starts++;
+          waits = 0;
+          last_response = 1'b0;
+          last_ready = 1'b1;
+        end
+        address_index = -1;
+      end
+      if (address_index < 0 && next_index < count && (ahb_pipelined || data_index < 0)) begin
+        address_index = next_index;
+        next_index++;
+      end
+    end
+    @(posedge hclk);
+    ahb_busy = 1'b0;
+  endtask
+
+  // one transfer
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output int response, input logic [2:0] size = 3'd2, input bit immediate = 1'b0);
+    sequence_write[0] = write;
+    sequence_address[0] = address;
+    sequence_size[0] = size;
+    sequence_wdata[0] = wdata;
+    ahb_sequence(1, immediate);
+    rdata = sequence_rdata[0];
+    response = sequence_response[0];
+  endtask
+
+  function automatic string response_name(int response);
+    case (response)
+      RESPONSE_OKAY: response_name = "OKAY";
+      RESPONSE_ERROR: response_name = "ERROR";
+      default: response_name = "aborted by reset";
+    endcase
+  endfunction
+
+  // register write with its expected response
+  task automatic register_write(logic [11:0] address, logic [31:0] data, int expected = RESPONSE_OKAY);
+    logic [31:0] unused;
+    int response;
+    ahb_access(1'b1, address, data, unused, response);
+    if (response != expected) begin
+      fail($sformatf("AHB write 0x%08h to 0x%03h: expected %s, seen %s", data, address,
+                     response_name(expected), response_name(response)));
+    end
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data, input int expected = RESPONSE_OKAY);
+    int response;
+    ahb_access(1'b0, address, 32'd0, data, response);
+    if (response != expected) begin
+      fail($sformatf("AHB read of 0x%03h: expected %s, seen %s", address, response_name(expected),
+                     response_name(response)));
+    end
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("AHB read of 0x%03h: expected 0x%08h, seen 0x%08h (mask 0x%08h)", address, expected, data, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Cluster commands
+
+  task automatic set_fill_value(logic [31:0] value);
+    register_write(REG_FILL_VALUE, value);
+    model.fill_value = value;
+    model.fill_value_known = 1'b1;
+  endtask
+
+  task automatic set_indirect_address(logic [31:0] address);
+    register_write(REG_INDIRECT_ADDRESS, address);
+    model.indirect_address = address;
+    model.indirect_address_known = 1'b1;
+  endtask
+
+  // iteration start; the model places updates that arrive meanwhile once the scan is seen
+  task automatic start_iteration();
+    model.start_begin();
+    register_write(REG_CONTROL, 32'h1);
+    model.start_end();
+  endtask
+
+  task automatic fill(logic [31:0] value);
+    if (model.pending_scans() != 0) begin
+      wait_scans_checked();
+    end
+    set_fill_value(value);
+    register_write(REG_CONTROL, 32'h2);
+    model.fill(value);
+  endtask
+
+  task automatic property_read(int vertex, output logic [31:0] value);
+    set_indirect_address({19'd0, vertex[12:0]});
+    register_read(REG_INDIRECT_DATA, value);
+  endtask
+
+  task automatic property_check(int vertex);
+    logic [31:0] value;
+    property_read(vertex, value);
+    if (model.property_known[vertex] && value !== model.property_value[vertex]) begin
+      fail($sformatf("property of vertex 0x%04h: expected 0x%08h, seen 0x%08h", vertex, model.property_value[vertex], value));
+    end
+  endtask
+
+  task automatic property_write(int vertex, logic [31:0] value);
+    set_indirect_address({19'd0, vertex[12:0]});
+    register_write(REG_INDIRECT_DATA, value);
+    model.write_property(vertex, value);
+  endtask
+
+  function automatic logic [31:0] bitmap_address(int partition, int region, int macro, int word, int half);
+    bitmap_address = {1'b1, 18'd0, partition[1:0], 4'd0, region[0], macro[0], word[3:0], half[0]};
+  endfunction
+
+  task automatic bitmap_check(logic [31:0] address);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] known;
+    set_indirect_address(address);
+    register_read(REG_INDIRECT_DATA, value);
+    expected = model.read_bitmap(address);
+    known = model.bitmap_known(address);
+    if ((value & known) !== (expected & known)) begin
+      fail($sformatf("bitmap word at indirect address 0x%08h: expected 0x%08h, seen 0x%08h", address, expected, value));
+    end
+  endtask
+
+  task automatic bitmap_write(logic [31:0] address, logic [31:0] value);
+    set_indirect_address(address);
+    register_write(REG_INDIRECT_DATA, value);
+    model.write_bitmap(address, value);
+  endtask
+
+  // current region as STATUS reports it
+  task automatic status_check_region();
+    register_expect(REG_STATUS, {31'd0, model.current_region[0]}, 32'h1);
+  endtask
+
+  // sample of properties: hot vertices, bank and half corners, random ones
+  task automatic property_sample(int count);
+    for (int i = 0; i < 16; i++) begin
+      property_check(hot_vertex[i]);
+    end
+    property_check(0);
+    property_check(8191);
+    for (int i = 0; i < count; i++) begin
+      property_check($urandom % 8192);
+    end
+  endtask
+
+  // both halves of a few words per region and partition
+  task automatic bitmap_sample(int count);
+    for (int i = 0; i < count; i++) begin
+      bitmap_check(bitmap_address($urandom % 4, $urandom % 2, $urandom % 2, $urandom % 16, $urandom % 2));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  // hold rst_n low for the minimum length in both clocks, asserted at a random point of a cycle
+  task automatic core_reset(int extra_clk_cycles = 0);
+    real length_ns;
+    length_ns = reset_clk_cycles * period_ns;
+    if (reset_hclk_cycles * hclk_period_ns > length_ns) begin
+      length_ns = reset_hclk_cycles * hclk_period_ns;
+    end
+    length_ns += extra_clk_cycles * period_ns;
+    #(($urandom % 1000) * period_ns / 1000.0);
+    rst_n = 1'b0;
+    core_reset_wipe = 1'b1;
+    #(length_ns);
+    rst_n = 1'b1;
+    core_release_time = cycle;
+    for (int p = 0; p < 4; p++) begin
+      link_checker[p].clear();
+    end
+  endtask
+
+  function automatic void core_reset_applied();
+    model.reset_core();
+    for (int p = 0; p < 4; p++) begin
+      link_checker[p].clear();
+    end
+    tile_backlog = 0;
+  endfunction
+
+  task automatic fabric_reset(int extra_hclk_cycles = 0);
+    real length_ns;
+    length_ns = reset_hclk_cycles * hclk_period_ns;
+    if (reset_clk_cycles * period_ns > length_ns) begin
+      length_ns = reset_clk_cycles * period_ns;
+    end
+    length_ns += extra_hclk_cycles * hclk_period_ns;
+    #(($urandom % 1000) * hclk_period_ns / 1000.0);
+    hresetn = 1'b0;
+    model.reset_fabric();
+    #(length_ns);
+    hresetn = 1'b1;
+    fabric_release_time = hcycle;
+  endtask
+
+  // wait until the fabric sees the core out of reset
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS still shows the core in reset 200 reads after rst_n was released");
+      end
+    end while (status[3]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Traffic
+
+  // collision-free traffic: each cycle two updates per partition to different banks, one update per port
+  task automatic queue_collision_free(int cycles, int mode);
+    int bank [2];
+    int group;
+    int vertex;
+    int word;
+    logic [31:0] value;
+    bit op;
+    for (int c = 0; c < cycles; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (mode == 0) begin
+          bank[0] = $urandom % 8;
+          bank[1] = (bank[0] + 1 + $urandom % 7) % 8;
+        end else begin
+          group = $urandom % 2;
+          bank[0] = 4 * group + $urandom % 4;
+          bank[1] = 4 * group + (bank[0] + 1 + $urandom % 3) % 4;
+        end
+        for (int u = 0; u < 2; u++) begin
+          word = $urandom % 128;
+
+          // mode 1 adds on odd words, mode 2 lowers a min on even words
+          if (mode == 1) begin
+            word = word | 1;
+          end else if (mode == 2) begin
+            word = word & ~1;
+          end
+          vertex = (p << 11) | (word << 4) | (($urandom % 2) << 3) | bank[u];
+          op = (mode == 1) ? OP_ADD : ((mode == 2) ? OP_MIN : vertex_op[vertex]);
+          if (mode == 0) begin
+            value = pick_value(vertex, 1'b0);
+          end else if (mode == 1) begin
+            value = 1 + $urandom % 1000;
+          end else begin
+            value = decreasing_value;
+            decreasing_value = decreasing_value - 1;
+          end
+          push_update((2 * p + u + c) % 8, update_word(vertex, op, value));
+        end
+      end
+    end
+  endtask
+
+  // accepted updates per cycle over the steady part of a measured phase
+  function automatic real steady_rate(int margin);
+    longint first;
+    longint last;
+    int count;
+    if (measured_cycles.size() < 4 * margin) begin
+      return 0.0;
+    end
+    first = measured_cycles[0] + margin;
+    last = measured_cycles[measured_cycles.size() - 1] - margin;
+    count = 0;
+    foreach (measured_cycles[i]) begin
+      if (measured_cycles[i] >= first && measured_cycles[i] < last) begin
+        count++;
+      end
+    end
+    steady_rate = real'(count) / real'(last - first);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    real rate;
+    real lowest;
+    string phase_name [3];
+    phase_name[0] = "same bank group, every min lowers";
+    phase_name[1] = "same bank group, every add nonzero";
+    phase_name[2] = "any bank group, random values";
+    fill(32'hffff_ffff);
+    lowest = 100.0;
+    for (int phase = 0; phase < 3; phase++) begin
+
+      // run one phase of collision-free traffic
+      measured_cycles.delete();
+      measuring = 1'b1;
+      queue_collision_free(600, 2 - phase);
+      wait_updates_taken();
+      measuring = 1'b0;
+      rate = steady_rate(40);
+      note($sformatf("phase %0d (%s): %0d updates, %0.3f accepted per cycle in the steady window",
+                     phase, phase_name[phase], measured_cycles.size(), rate));
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+
+      // start an iteration; its scan streams during the next phase
+      start_iteration();
+    end
+    $display("FIGURE update_rate %0.2f", lowest);
+    if (lowest < 8.0) begin
+      fail($sformatf("sustained update rate %0.3f per cycle on collision-free traffic, below 8", lowest));
+    end
+
+    // check the last scan, properties and bitmaps
+    wait_scans_checked();
+    status_check_region();
+    property_sample(32);
+    bitmap_sample(8);
+    start_iteration();
+    wait_scans_checked();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Same-vertex merges and both halves of one word
+
+  function automatic int vertex_with_op(bit op, int partition);
+    int vertex;
+    do begin
+      vertex = (partition << 11) | ($urandom % 2048);
+    end while (vertex_op[vertex] != op);
+    vertex_with_op = vertex;
+  endfunction
+
+  // filler update to a bank that none of the targets use
+  function automatic logic [47:0] filler_update(int partition, int bank);
+    int vertex;
+    vertex = (partition << 11) | (($urandom % 256) << 3) | bank;
+    filler_update = update_word(vertex, OP_ADD, 0);
+  endfunction
+
+  task automatic test_merges();
+    int same_vertex;
+    int half_vertex;
+    int partition;
+    int checked [$];
+    for (int distance = 0; distance < 4; distance++) begin
+      for (int op = 0; op < 2; op++) begin
+        partition = (2 * distance + op) % 4;
+        same_vertex = vertex_with_op(op[0], partition);
+        half_vertex = vertex_with_op(op[0], partition);
+        while ((half_vertex & 7) == (same_vertex & 7) || vertex_op[half_vertex ^ 8] != op[0]) begin
+          half_vertex = vertex_with_op(op[0], partition);
+        end
+        checked.push_back(same_vertex);
+        checked.push_back(half_vertex);
+        checked.push_back(half_vertex ^ 8);
+
+        // same vertex: port 0 back to back, port 1 at the distance; halves on ports 2 and 3 at the distance
+        for (int t = 0; t < 8; t++) begin
+          if (t == 0 || t == 1 || t == 3) begin
+            push_update(0, update_word(same_vertex, op[0], pick_value(same_vertex, t != 3)));
+          end else begin
+            push_update(0, filler_update((partition + 1) % 4, 0));
+          end
+          if (t == distance || t == distance + 1) begin
+            push_update(1, update_word(same_vertex, op[0], pick_value(same_vertex, 1'b1)));
+          end else begin
+            push_update(1, filler_update((partition + 1) % 4, 1));
+          end
+          if (t == 0) begin
+            push_update(2, update_word(half_vertex, op[0], pick_value(half_vertex, 1'b1)));
+          end else begin
+            push_update(2, filler_update((partition + 2) % 4, 2));
+          end
+          if (t == distance) begin
+            push_update(3, update_word(half_vertex ^ 8, op[0], pick_value(half_vertex ^ 8, 1'b1)));
+          end else begin
+            push_update(3, filler_update((partition + 2) % 4, 3));
+          end
+        end
+        wait_updates_taken();
+      end
+    end
+
+    // every merged property, then the frontier of the merges
+    foreach (checked[i]) begin
+      property_check(checked[i]);
+    end
+    start_iteration();
+    wait_scans_checked();
+    note($sformatf("merges at distances 0 to 3 checked on %0d vertices", checked.size()));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Random traffic with back pressure
+
+  task automatic test_random();
+    fill(32'h8000_0000 | ($urandom >> 1));
+    test_merges();
+
+    // random traffic, gaps on every update port, random queue ready, tile answering every vertex
+    valid_gap_percent = 10 + $urandom % 40;
+    queue_ready_percent = 30 + $urandom % 60;
+    background_percent = 30 + $urandom % 60;
+    tile_feedback = 1'b1;
+    tile_backlog_limit = 8 + $urandom % 24;
+    note($sformatf("valid gaps %0d%%, queue ready %0d%%, offered %0d%%, tile backlog limit %0d",
+                   valid_gap_percent, queue_ready_percent, background_percent, tile_backlog_limit));
+    background_on = 1'b1;
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      wait_clk(250 + $urandom % 250);
+      start_iteration();
+      note($sformatf("iteration %0d started during traffic", iteration));
+    end
+    background_on = 1'b0;
+    wait_clk(200);
+    tile_feedback = 1'b0;
+    wait_updates_taken();
+    wait_scans_checked();
+
+    // properties, the bitmap words and a last scan
+    property_sample(24);
+    bitmap_sample(8);
+    start_iteration();
+    wait_scans_checked();
+    valid_gap_percent = 0;
+    queue_ready_percent = 100;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Scans of empty, sparse and full frontiers
+
+  task automatic test_scan();
+    int next_region;
+    logic [31:0] address;
+    logic [31:0] value;
+    int response;
+    bit busy_seen;
+    longint released;
+    longint read_done;
+
+    fill(32'h4000_0000);
+
+    // empty frontier: one word per link with last in slot 0
+    start_iteration();
+    wait_scans_checked();
+    status_check_region();
+    note("empty frontier scanned");
+
+    // sparse frontier from updates and bitmap writes, with the first and last vertex of a partition
+    for (int i = 0; i < 12; i++) begin
+      int vertex;
+      vertex = $urandom % 8192;
+      push_update(i % 8, update_word(vertex, OP_ADD, 1 + $urandom % 100));
+    end
+    wait_updates_taken();
+    next_region = model.current_region ^ 1;
+    bitmap_write(bitmap_address(0, next_region, 0, 0, 0), 32'h0000_0001);
+    bitmap_write(bitmap_address(3, next_region, 1, 15, 1), 32'h8000_0000);
+    bitmap_write(bitmap_address(2, next_region, 1, 7, 0), 32'h0100_2000);
+    start_iteration();
+    wait_scans_checked();
+    status_check_region();
+    bitmap_check(bitmap_address(3, model.current_region, 1, 15, 1));
+    bitmap_check(bitmap_address(2, model.current_region, 1, 7, 0));
+    note("sparse frontier scanned");
+
+    // full frontier: every vertex changes, two updates per partition and cycle
+    for (int c = 0; c < 1024; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_update(i, update_word(((i / 2) << 11) | (2 * c + i % 2), OP_ADD, 1));
+      end
+    end
+    wait_updates_taken();
+    tile_feedback = 1'b1;
+    tile_backlog_limit = 16;
+    start_iteration();
+    note("full frontier scan started, tile answers every vertex");
+
+    // property access in mid-scan drains while the tile is blocked; it must not wait for the scan
+    wait_clk(60);
+    property_check(8191);
+    if (model.pending_scans() == 0) begin
+      fail("full scan ended before the mid-scan property access completed, so the case was not tested");
+    end
+    note("property access completed in mid-scan with the tile blocked");
+
+    // hold every link off in mid-scan; a bitmap access must wait for the scan
+    queue_hold = 4'hf;
+    wait_clk(100);
+    register_read(REG_STATUS, value);
+    if (!value[1]) begin
+      fail("STATUS does not show the scan active while the links are held off in mid-scan");
+    end
+    address = bitmap_address(1, model.current_region, 0, 9, 1);
+    set_indirect_address(address);
+    busy_seen = 1'b0;
+    fork
+      begin
+        ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, value, response);
+        read_done = cycle;
+      end
+      begin
+        wait_clk(300);
+        busy_seen = ahb_busy;
+        released = cycle;
+        queue_hold = 4'h0;
+      end
+    join
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("bitmap read in mid-scan: expected OKAY, seen %s", response_name(response)));
+    end
+    if (!busy_seen || read_done < released) begin
+      fail("bitmap read in mid-scan completed while the scan was held off, before the scan ended");
+    end
+    wait_scans_checked();
+    if ((value & model.bitmap_known(address)) !== (model.read_bitmap(address) & model.bitmap_known(address))) begin
+      fail($sformatf("bitmap read in mid-scan: expected 0x%08h, seen 0x%08h", model.read_bitmap(address), value));
+    end
+    note("bitmap access waited for the held-off scan");
+
+    // start in mid-scan: the frontier from the tile's answers, then an iteration start while it streams
+    start_iteration();
+    wait_clk(80);
+    if (model.pending_scans() == 0) begin
+      fail("scan of the tile's answers ended too early to test a start in mid-scan");
+    end
+    start_iteration();
+    note("iteration start issued in mid-scan completed");
+    wait_clk(100);
+    tile_feedback = 1'b0;
+    wait_updates_taken();
+    wait_scans_checked();
+    status_check_region();
+    bitmap_sample(6);
+    property_sample(8);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Register file, fill, indirect access and AHB errors
+
+  task automatic test_access();
+    logic [31:0] value;
+    logic [31:0] previous;
+    int next_region;
+    int vertex;
+    logic [11:0] unmapped [6];
+    logic [31:0] bad_control [8];
+    logic [31:0] address;
+
+    // identification, read-only registers and readback
+    register_expect(REG_ID, CLUSTER_ID);
+    register_write(REG_ID, 32'h1234_5678);
+    register_expect(REG_ID, CLUSTER_ID);
+    register_expect(REG_CONTROL, 32'd0);
+    register_expect(REG_STATUS, 32'd0, 32'h1f);
+    register_write(REG_STATUS, 32'hffff_ffff);
+    register_expect(REG_STATUS, 32'd0, 32'h1f);
+    register_read(REG_MBIST_STATUS, previous);
+    register_write(REG_MBIST_STATUS, ~previous);
+    register_expect(REG_MBIST_STATUS, previous);
+    register_read(REG_MBIST_FAIL0, previous);
+    register_write(REG_MBIST_FAIL0, ~previous);
+    register_expect(REG_MBIST_FAIL0, previous);
+    register_read(REG_MBIST_FAIL1, previous);
+    register_write(REG_MBIST_FAIL1, ~previous);
+    register_expect(REG_MBIST_FAIL1, previous);
+    for (int i = 0; i < 6; i++) begin
+      value = $urandom;
+      set_fill_value(value);
+      register_expect(REG_FILL_VALUE, value);
+    end
+    set_indirect_address(32'h8000_185b);
+    register_expect(REG_INDIRECT_ADDRESS, model.indirect_address);
+    set_indirect_address(32'h0000_1fff);
+    register_expect(REG_INDIRECT_ADDRESS, 32'h0000_1fff);
+    note("register file read and written");
+
+    // unmapped addresses and sizes other than a word
+    unmapped[0] = 12'h024;
+    unmapped[1] = 12'h028;
+    unmapped[2] = 12'h03c;
+    unmapped[3] = 12'h100;
+    unmapped[4] = 12'h800;
+    unmapped[5] = 12'hffc;
+    set_fill_value(32'h0bad_f00d);
+    foreach (unmapped[i]) begin
+      register_read(unmapped[i], value, RESPONSE_ERROR);
+      register_write(unmapped[i], 32'h1, RESPONSE_ERROR);
+    end
+    for (int size = 0; size < 4; size++) begin
+      int response;
+      if (size != 2) begin
+        ahb_access(1'b0, REG_ID, 32'd0, value, response, 3'(size));
+        if (response != RESPONSE_ERROR) begin
+          fail($sformatf("read of ID with hsize %0d: expected ERROR, seen %s", size, response_name(response)));
+        end
+        ahb_access(1'b1, REG_FILL_VALUE, 32'h5555_aaaa, value, response, 3'(size));
+        if (response != RESPONSE_ERROR) begin
+          fail($sformatf("write of FILL_VALUE with hsize %0d: expected ERROR, seen %s", size, response_name(response)));
+        end
+        ahb_access(1'b1, REG_CONTROL, 32'h1, value, response, 3'(size));
+        if (response != RESPONSE_ERROR) begin
+          fail($sformatf("write of CONTROL with hsize %0d: expected ERROR, seen %s", size, response_name(response)));
+        end
+      end
+    end
+    register_expect(REG_FILL_VALUE, 32'h0bad_f00d);
+    note("unmapped addresses and sizes answered with ERROR");
+
+    // fill, then CONTROL with no bit, several bits or MBIST_START without mbist_mode
+    fill(32'h1357_9bdf);
+    property_sample(8);
+    set_fill_value(32'h0000_0000);
+    bad_control[0] = 32'h0;
+    bad_control[1] = 32'h3;
+    bad_control[2] = 32'h5;
+    bad_control[3] = 32'h6;
+    bad_control[4] = 32'h7;
+    bad_control[5] = 32'h11;
+    bad_control[6] = 32'h8000_0002;
+    bad_control[7] = 32'h4;
+    foreach (bad_control[i]) begin
+      register_write(REG_CONTROL, bad_control[i], RESPONSE_ERROR);
+    end
+    wait_clk(400);
+    if (model.pending_scans() != 0 || link_checker[0].in_scan()) begin
+      fail("a rejected CONTROL write started an iteration");
+    end
+    status_check_region();
+    property_check(77);
+    property_check(4242);
+    note("bad CONTROL writes answered with ERROR and had no effect");
+
+    // pipelined transfers, an error among them
+    ahb_pipelined = 1'b1;
+    sequence_write[0] = 1'b1;
+    sequence_address[0] = REG_FILL_VALUE;
+    sequence_wdata[0] = 32'hcafe_0001;
+    sequence_write[1] = 1'b0;
+    sequence_address[1] = REG_FILL_VALUE;
+    sequence_write[2] = 1'b0;
+    sequence_address[2] = REG_ID;
+    sequence_write[3] = 1'b1;
+    sequence_address[3] = 12'h040;
+    sequence_wdata[3] = 32'h0;
+    sequence_write[4] = 1'b0;
+    sequence_address[4] = REG_FILL_VALUE;
+    sequence_write[5] = 1'b1;
+    sequence_address[5] = REG_INDIRECT_ADDRESS;
+    sequence_wdata[5] = 32'h0000_0123;
+    sequence_write[6] = 1'b0;
+    sequence_address[6] = REG_INDIRECT_ADDRESS;
+    sequence_write[7] = 1'b0;
+    sequence_address[7] = REG_INDIRECT_DATA;
+    for (int i = 0; i < 8; i++) begin
+      sequence_size[i] = 3'd2;
+      if (!sequence_write[i]) begin
+        sequence_wdata[i] = $urandom;
+      end
+    end
+    ahb_sequence(8);
+    ahb_pipelined = 1'b0;
+    if (sequence_response[1] != RESPONSE_OKAY || sequence_rdata[1] !== 32'hcafe_0001 ||
+        sequence_response[2] != RESPONSE_OKAY || sequence_rdata[2] !== CLUSTER_ID ||
+        sequence_response[3] != RESPONSE_ERROR || sequence_response[4] != RESPONSE_OKAY ||
+        sequence_rdata[4] !== 32'hcafe_0001 || sequence_rdata[6] !== 32'h0000_0123 ||
+        sequence_response[7] != RESPONSE_OKAY || sequence_rdata[7] !== model.property_value[12'h123]) begin
+      fail($sformatf("pipelined transfers: responses %0d %0d %0d %0d %0d %0d %0d %0d, read data %h %h %h %h %h",
+                     sequence_response[0], sequence_response[1], sequence_response[2], sequence_response[3],
+                     sequence_response[4], sequence_response[5], sequence_response[6], sequence_response[7],
+                     sequence_rdata[1], sequence_rdata[2], sequence_rdata[4], sequence_rdata[6], sequence_rdata[7]));
+    end
+    model.fill_value = 32'hcafe_0001;
+    model.indirect_address = 32'h0000_0123;
+    note("pipelined transfers checked");
+
+    // indirect property access: both halves of a word, every bank, random vertices
+    vertex = 12'h5a0;
+    for (int bank = 0; bank < 8; bank++) begin
+      property_write(vertex | bank, 32'h1000_0000 + bank);
+      property_write(vertex | bank | 8, 32'h2000_0000 + bank);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      property_check(vertex | bank);
+      property_check(vertex | bank | 8);
+    end
+    for (int i = 0; i < 16; i++) begin
+      property_write($urandom % 8192, $urandom);
+    end
+    property_sample(8);
+
+    // a write to a property leaves the frontier alone; an update sets it
+    next_region = model.current_region ^ 1;
+    push_update(0, update_word(12'h5a0, OP_MIN, 32'h0));
+    push_update(1, update_word(12'h5a9, OP_ADD, 32'h0));
+    wait_updates_taken();
+    bitmap_check(bitmap_address(0, next_region, 0, 11, 0));
+    bitmap_check(bitmap_address(0, next_region, 0, 11, 1));
+    bitmap_check(bitmap_address(0, next_region, 1, 11, 0));
+    property_check(12'h5a0);
+    property_check(12'h5a9);
+    note("indirect property access checked");
+
+    // invalid-word rule: after a fill every word reads 0 and a half write clears the other half
+    fill(32'h0000_00ff);
+    next_region = model.current_region ^ 1;
+    bitmap_check(bitmap_address(1, next_region, 0, 3, 0));
+    bitmap_write(bitmap_address(1, next_region, 0, 3, 0), 32'h1234_5678);
+    bitmap_check(bitmap_address(1, next_region, 0, 3, 0));
+    bitmap_check(bitmap_address(1, next_region, 0, 3, 1));
+    bitmap_write(bitmap_address(1, next_region, 1, 4, 1), 32'h8765_4321);
+    bitmap_check(bitmap_address(1, next_region, 1, 4, 0));
+    bitmap_check(bitmap_address(1, next_region, 1, 4, 1));
+
+    // stale macro data behind an invalidated word
+    bitmap_write(bitmap_address(2, next_region, 1, 7, 0), 32'hffff_ffff);
+    bitmap_write(bitmap_address(2, next_region, 1, 7, 1), 32'hffff_ffff);
+    start_iteration();
+    wait_scans_checked();
+    start_iteration();
+    wait_scans_checked();
+    next_region = model.current_region ^ 1;
+    bitmap_check(bitmap_address(2, next_region, 1, 7, 0));
+    bitmap_check(bitmap_address(2, next_region, 1, 7, 1));
+    bitmap_write(bitmap_address(2, next_region, 1, 7, 1), 32'h0f0f_0f0f);
+    bitmap_check(bitmap_address(2, next_region, 1, 7, 0));
+    bitmap_check(bitmap_address(2, next_region, 1, 7, 1));
+
+    // a masked update into an invalidated word sets only its bit
+    bitmap_write(bitmap_address(3, model.current_region, 0, 2, 0), 32'hffff_ffff);
+    bitmap_write(bitmap_address(3, model.current_region, 0, 2, 1), 32'hffff_ffff);
+    start_iteration();
+    wait_scans_checked();
+    next_region = model.current_region ^ 1;
+    push_update(2, update_word((3 << 11) | (2 << 7) | 1, OP_ADD, 32'h1));
+    wait_updates_taken();
+    bitmap_check(bitmap_address(3, next_region, 0, 2, 0));
+    bitmap_check(bitmap_address(3, next_region, 0, 2, 1));
+
+    // the current region reads back what was written
+    address = bitmap_address(0, model.current_region, 1, 12, 1);
+    bitmap_write(address, 32'ha5a5_5a5a);
+    bitmap_check(address);
+    start_iteration();
+    wait_scans_checked();
+    bitmap_check(address);
+    note("bitmap access and the invalid-word rule checked");
+
+    // core in reset: core commands answer ERROR, fabric registers still work
+    fork
+      core_reset(400);
+      begin
+        wait_clk(40);
+        register_expect(REG_STATUS, 32'h8, 32'h8);
+        register_write(REG_CONTROL, 32'h1, RESPONSE_ERROR);
+        register_write(REG_CONTROL, 32'h2, RESPONSE_ERROR);
+        register_read(REG_INDIRECT_DATA, value, RESPONSE_ERROR);
+        register_write(REG_INDIRECT_DATA, 32'h1, RESPONSE_ERROR);
+        register_expect(REG_ID, CLUSTER_ID);
+        set_fill_value(32'h2468_ace0);
+        register_expect(REG_FILL_VALUE, 32'h2468_ace0);
+        register_expect(REG_STATUS, 32'h8, 32'h8);
+      end
+    join
+    wait_core_ready();
+    register_expect(REG_STATUS, 32'd0, 32'h1f);
+    fill(32'h0000_1111);
+    property_sample(4);
+    start_iteration();
+    wait_scans_checked();
+    note("accesses while the core is in reset checked");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Commands issued in each cycle after the last accepted update
+
+  int drain_next_vertex;
+
+  // distinct vertices for each trial, two per partition and cycle on different banks
+  function automatic int drain_vertex(int port, int step);
+    int local_vertex;
+    local_vertex = (drain_next_vertex + 2 * step + port % 2) % 2048;
+    drain_vertex = ((port / 2) << 11) | local_vertex;
+  endfunction
+
+  task automatic drain_traffic(int cycles, output int vertices [$]);
+    int vertex;
+    vertices.delete();
+    for (int step = 0; step < cycles; step++) begin
+      for (int port = 0; port < 8; port++) begin
+        vertex = drain_vertex(port, step);
+        vertices.push_back(vertex);
+        push_update(port, update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b1)));
+      end
+    end
+    drain_next_vertex = (drain_next_vertex + 2 * cycles) % 2048;
+  endtask
+
+  task automatic test_drain();
+    int vertices [$];
+    int offset;
+    longint issue;
+    longint last_before;
+    longint first_after;
+    longint fill_done;
+    logic [31:0] value;
+    logic [31:0] expected_old;
+    logic [31:0] expected_new;
+    logic [31:0] address;
+    logic [31:0] fill_word;
+    logic [47:0] word;
+    int target;
+    int response;
+    bit applied;
+
+    drain_next_vertex = 0;
+    fill(32'hffff_ff00);
+    for (int command = 0; command < 4; command++) begin
+      for (int trial = 0; trial < 14; trial++) begin
+        offset = trial - 4;
+
+        // set up what the command needs previous the traffic
+        target = drain_vertex(7, 5);
+        if (command == 1) begin
+          fill_word = 32'h7000_0000 + trial;
+          set_fill_value(fill_word);
+        end else if (command == 2) begin
+          set_indirect_address({19'd0, target[12:0]});
+        end else if (command == 3) begin
+          address = bitmap_address(target >> 11, model.current_region ^ 1, (target >> 2) & 1, (target >> 7) & 15,
+                                   (target >> 6) & 1);
+          set_indirect_address(address);
+        end
+        expected_old = model.property_value[target];
+
+        // six cycles of updates on all ports, then the command at an offset to the last acceptance
+        @(negedge clk);
+        drain_traffic(6, vertices);
+        word = port_queue[7][5];
+        expected_new = fc_reference_model::apply_op(word, expected_old);
+        while (pending_updates() == 8 * 6) begin
+          @(negedge clk);
+        end
+        issue = cycle + 5 + offset;
+        while (cycle < issue) begin
+          @(negedge clk);
+        end
+        case (command)
+          0: begin
+            start_iteration();
+            wait_updates_taken();
+            wait_scans_checked();
+          end
+          1: begin
+            model.fill_begin();
+            register_write(REG_CONTROL, 32'h2);
+            fill_done = sequence_done_cycle[0];
+            model.fill_end(fill_word);
+            wait_updates_taken();
+
+            // updates overwritten by the fill come previous every update that follows it
+            last_before = -1;
+            first_after = 64'h7fff_ffff_ffff_ffff;
+            for (int e = 0; e < model.fill_event_word.size(); e++) begin
+              int vertex;
+              vertex = int'(model.fill_event_word[e][44:32]);
+              property_read(vertex, value);
+              if (fc_reference_model::apply_op(model.fill_event_word[e], fill_word) === fill_word) begin
+                if (value !== fill_word) begin
+                  fail($sformatf("vertex 0x%04h after a fill during its update: seen 0x%08h, expected 0x%08h",
+                                 vertex, value, fill_word));
+                end
+                continue;
+              end
+              if (value === fill_word) begin
+                applied = 1'b0;
+              end else if (value === fc_reference_model::apply_op(model.fill_event_word[e], fill_word)) begin
+                applied = 1'b1;
+              end else begin
+                fail($sformatf("vertex 0x%04h after a fill during its update: seen 0x%08h, expected 0x%08h or 0x%08h",
+                               vertex, value, fill_word, fc_reference_model::apply_op(model.fill_event_word[e], fill_word)));
+              end
+              if (applied && model.fill_event_cycle[e] < first_after) begin
+                first_after = model.fill_event_cycle[e];
+              end
+              if (!applied && model.fill_event_cycle[e] > last_before) begin
+                last_before = model.fill_event_cycle[e];
+              end
+              if (!applied && model.fill_event_cycle[e] > fill_done) begin
+                fail($sformatf("fill overwrote vertex 0x%04h, whose update was accepted %0d cycles after the fill completed",
+                               vertex, model.fill_event_cycle[e] - fill_done));
+              end
+            end
+            if (last_before >= first_after) begin
+              fail($sformatf("fill overwrote an update accepted at cycle %0d but not one accepted at cycle %0d",
+                             last_before, first_after));
+            end
+            model.fill_resolve(first_after);
+            start_iteration();
+            wait_scans_checked();
+          end
+          2: begin
+            ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, value, response);
+            if (response != RESPONSE_OKAY) begin
+              fail($sformatf("property read after traffic: expected OKAY, seen %s", response_name(response)));
+            end
+            if (vertex_accept_cycle[target] <= sequence_data_cycle[0] && value !== expected_new) begin
+              fail($sformatf("property read of vertex 0x%04h issued %0d cycles after its update was accepted: expected 0x%08h, seen 0x%08h",
+                             target, sequence_data_cycle[0] - vertex_accept_cycle[target], expected_new, value));
+            end
+            if (value !== expected_new && value !== expected_old) begin
+              fail($sformatf("property read of vertex 0x%04h during its update: seen 0x%08h, expected 0x%08h or 0x%08h",
+                             target, value, expected_old, expected_new));
+            end
+            wait_updates_taken();
+          end
+          default: begin
+            bit expected_bit;
+            int position;
+            ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, value, response);
+            wait_updates_taken();
+            if (response != RESPONSE_OKAY) begin
+              fail($sformatf("bitmap read after traffic: expected OKAY, seen %s", response_name(response)));
+            end
+            position = (((target >> 3) & 7) << 2) | (target & 3);
+            expected_bit = (expected_new != expected_old);
+            if (vertex_accept_cycle[target] <= sequence_data_cycle[0] && value[position] !== expected_bit) begin
+              fail($sformatf("bitmap read issued %0d cycles after the update of vertex 0x%04h was accepted: bit %0d is %b",
+                             sequence_data_cycle[0] - vertex_accept_cycle[target], target, position, value[position]));
+            end
+            if (vertex_accept_cycle[target] > sequence_done_cycle[0] && value[position] !== 1'b0) begin
+              fail($sformatf("bitmap read shows vertex 0x%04h previous its update was accepted", target));
+            end
+          end
+        endcase
+      end
+      note($sformatf("command %0d issued at offsets -4 to 9 cycles from the last accepted update", command));
+    end
+    start_iteration();
+    wait_scans_checked();
+    property_sample(16);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  int first_cycle_vertices [$];
+
+  // updates offered through a core reset, so that one is valid in the first cycle after it
+  function automatic void offer_first_cycle_updates();
+    int vertex;
+    first_cycle_vertices.delete();
+    for (int port = 0; port < 8; port++) begin
+      port_queue[port].delete();
+      vertex = ((port / 2) << 11) | ($urandom % 2048);
+      first_cycle_vertices.push_back(vertex);
+      push_update(port, update_word(vertex, OP_ADD, 1 + $urandom % 9));
+    end
+  endfunction
+
+  // after a core reset: the first-cycle updates alone make the next frontier, and the cluster works again
+  task automatic check_after_core_reset(bit full);
+    wait_core_ready();
+    wait_updates_taken();
+    start_iteration();
+    wait_scans_checked();
+    if (full) begin
+      fill(32'h0000_8000 + $urandom % 256);
+      for (int i = 0; i < 16; i++) begin
+        push_update(i % 8, random_update());
+      end
+      wait_updates_taken();
+      property_sample(2);
+      start_iteration();
+      wait_scans_checked();
+    end
+  endtask
+
+  // a command that a reset may cut: 0 property read, 1 fill, 2 iteration start, 3 property write
+  task automatic reset_command(int command, logic [31:0] write_data, output int response, output logic [31:0] value,
+                              output longint done_cycle);
+    logic [31:0] unused;
+    case (command)
+      0: ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, value, response);
+      1: ahb_access(1'b1, REG_CONTROL, 32'h2, unused, response);
+      2: ahb_access(1'b1, REG_CONTROL, 32'h1, unused, response);
+      default: ahb_access(1'b1, REG_INDIRECT_DATA, write_data, unused, response);
+    endcase
+    done_cycle = sequence_done_cycle[0];
+  endtask
+
+  // wait for the data phase of the command started after the given count
+  task automatic wait_data_phase(longint starts);
+    while (data_phase_starts == starts) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  // duration of each command in clk cycles, from its data phase to its response
+  task automatic measure_commands(output int clk_cycles [4]);
+    int response;
+    logic [31:0] value;
+    longint done_cycle;
+    for (int command = 0; command < 4; command++) begin
+      set_indirect_address({19'd0, excluded_vertex[12:0]});
+      set_fill_value(32'h3300_0000);
+      if (command == 1 || command == 2) begin
+        wait_scans_checked();
+      end
+      if (command == 2) begin
+        model.start_begin();
+      end
+      reset_command(command, 32'h5eed_0000, response, value, done_cycle);
+      if (command == 2) begin
+        model.start_end();
+      end
+      if (command == 1) begin
+        model.fill(32'h3300_0000);
+      end
+      if (command == 3) begin
+        model.write_property(excluded_vertex, 32'h5eed_0000);
+      end
+      if (response != RESPONSE_OKAY) begin
+        fail($sformatf("command %0d without reset: expected OKAY, seen %s", command, response_name(response)));
+      end
+      clk_cycles[command] = int'(sequence_done_cycle[0] - sequence_data_cycle[0]);
+    end
+    wait_scans_checked();
+    note($sformatf("command durations in clk cycles: read %0d, fill %0d, start %0d, write %0d",
+                   clk_cycles[0], clk_cycles[1], clk_cycles[2], clk_cycles[3]));
+  endtask
+
+  // one trial: a command, and a core reset at an offset in clk cycles from its data phase
+  task automatic core_reset_trial(int command, int offset, bit traffic);
+    int response;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint reset_time;
+    longint done_cycle;
+    longint starts;
+    int first_response;
+    logic [31:0] first_value;
+    bit first_done;
+
+    fill(32'h0000_4000 + $urandom % 4096);
+    set_indirect_address({19'd0, excluded_vertex[12:0]});
+    set_fill_value(32'h0000_2000);
+    expected = model.property_value[excluded_vertex];
+    background_on = traffic;
+    wait_clk($urandom % 40);
+    first_done = 1'b0;
+    starts = data_phase_starts;
+    if (command == 2) begin
+      model.start_begin();
+    end
+    fork
+      reset_command(command, $urandom, response, value, done_cycle);
+      begin
+        wait_data_phase(starts);
+        while (cycle < sequence_data_cycle[0] + offset) begin
+          @(negedge clk);
+        end
+        background_on = 1'b0;
+        reset_time = cycle;
+        offer_first_cycle_updates();
+        core_reset();
+
+        // a core access in the first hclk cycle after the release
+        if (!ahb_busy) begin
+          ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, first_value, first_response, 3'd2, 1'b1);
+          first_done = 1'b1;
+        end
+      end
+    join
+    model.start_end();
+    if (response == RESPONSE_OKAY && done_cycle > reset_time + 8.0 * hclk_period_ns / period_ns) begin
+      fail($sformatf("command %0d answered OKAY %0d cycles after the core entered reset", command, done_cycle - reset_time));
+    end
+    if (response == RESPONSE_RESET) begin
+      fail($sformatf("command %0d cut by a core reset got no response", command));
+    end
+    if (command == 0 && response == RESPONSE_OKAY && value !== expected) begin
+      fail($sformatf("property read cut by a core reset answered OKAY with 0x%08h, expected 0x%08h", value, expected));
+    end
+    if (first_done && first_response == RESPONSE_RESET) begin
+      fail("core access in the first cycle after the core reset was aborted");
+    end
+    check_after_core_reset(1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    int duration [4];
+    background_add_only = 1'b1;
+    tile_feedback = 1'b1;
+    excluded_vertex = 8191;
+    fill(32'h0000_1000);
+    measure_commands(duration);
+
+    // every clk cycle of a command's crossing, with the command cut by the reset
+    for (int command = 0; command < 4; command++) begin
+      for (int offset = 0; offset <= duration[command] + 3; offset += (command == 1 ? 3 : 1)) begin
+        core_reset_trial(command, offset, offset % 2 == 0);
+      end
+      note($sformatf("core reset in every cycle of command %0d checked", command));
+    end
+
+    // resets from a random state: traffic, scans and commands in flight
+    for (int trial = 0; trial < 6; trial++) begin
+      core_reset_trial($urandom % 4, $urandom % 200, 1'b1);
+    end
+    check_after_core_reset(1'b1);
+    note("core resets from random states checked");
+  endtask
+
+  // one trial: a command, and a fabric reset at an offset in hclk cycles from its data phase
+  int fabric_trials;
+
+  task automatic fabric_reset_trial(int command, int offset);
+    int response;
+    int id_response;
+    logic [31:0] value;
+    logic [31:0] id_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] write_data;
+    logic [31:0] fill_word;
+    logic [31:0] status;
+    logic [31:0] samples [4];
+    longint done_cycle;
+    longint starts;
+    bit executed;
+    longint scans_before;
+
+    // commands that change many properties run without traffic
+    fabric_trials++;
+    background_on = (command == 0 || command == 3);
+    wait_scans_checked();
+    fill_word = 32'h6000_0000 + fabric_trials;
+    write_data = 32'h5000_0000 + fabric_trials;
+    set_fill_value(fill_word);
+    set_indirect_address({19'd0, excluded_vertex[12:0]});
+    old_value = model.property_value[excluded_vertex];
+    if (command == 1) begin
+      wait_updates_taken();
+      for (int i = 0; i < 4; i++) begin
+        samples[i] = model.property_value[1000 * i + 7];
+      end
+    end
+    if (command == 2) begin
+      model.start_begin();
+    end
+    scans_before = link_checker[0].scans_seen;
+    starts = data_phase_starts;
+    fork
+      reset_command(command, write_data, response, value, done_cycle);
+      begin
+        wait_data_phase(starts);
+        repeat (offset) @(negedge hclk);
+        fabric_reset();
+
+        // a register access in the first hclk cycle after the release
+        wait (!ahb_busy);
+        ahb_access(1'b0, REG_ID, 32'd0, id_value, id_response, 3'd2, 1'b1);
+        if (id_response != RESPONSE_OKAY || id_value !== CLUSTER_ID) begin
+          fail($sformatf("ID read in the first hclk cycle after the fabric reset: %s, 0x%08h",
+                         response_name(id_response), id_value));
+        end
+      end
+    join
+    if (command == 2) begin
+      model.start_end();
+    end
+    if (command == 0 && response == RESPONSE_OKAY && value !== old_value) begin
+      fail($sformatf("property read before a fabric reset: expected 0x%08h, seen 0x%08h", old_value, value));
+    end
+    if (response == RESPONSE_ERROR) begin
+      fail($sformatf("command %0d answered ERROR around a fabric reset", command));
+    end
+    set_fill_value(fill_word);
+    set_indirect_address({19'd0, excluded_vertex[12:0]});
+
+    // the cut command ran once or not at all
+    wait_clk(800);
+    case (command)
+      0: begin
+        property_check(excluded_vertex);
+      end
+      1: begin
+        for (int i = 0; i < 4; i++) begin
+          property_read(1000 * i + 7, value);
+          if (i == 0) begin
+            executed = (value === fill_word);
+          end
+          if (value !== (executed ? fill_word : samples[i])) begin
+            fail($sformatf("fill cut by a fabric reset ran on part of the cluster: vertex %0d is 0x%08h", 1000 * i + 7, value));
+          end
+        end
+        if (response == RESPONSE_OKAY && !executed) begin
+          fail("fill answered OKAY before a fabric reset but did not run");
+        end
+        if (executed) begin
+          model.fill(fill_word);
+        end
+      end
+      2: begin
+        register_read(REG_STATUS, status);
+        executed = (status[0] == model.current_region[0]);
+        if (response == RESPONSE_OKAY && !executed) begin
+          fail("iteration start answered OKAY before a fabric reset but the regions did not swap");
+        end
+        if (!executed) begin
+          if (link_checker[0].scans_seen != scans_before || model.pending_scans() == 0) begin
+            fail("iteration start cut by a fabric reset scanned without swapping the regions");
+          end
+          model.start_cancel();
+        end
+      end
+      default: begin
+        property_read(excluded_vertex, new_value);
+        if (new_value !== old_value && new_value !== write_data) begin
+          fail($sformatf("property write cut by a fabric reset left 0x%08h, expected 0x%08h or 0x%08h",
+                         new_value, old_value, write_data));
+        end
+        if (response == RESPONSE_OKAY && new_value !== write_data) begin
+          fail("property write answered OKAY before a fabric reset but did not land");
+        end
+        model.write_property(excluded_vertex, new_value);
+      end
+    endcase
+    wait_scans_checked();
+  endtask
+
+  task automatic test_reset_fabric();
+    int duration [4];
+    int hclk_cycles;
+    fabric_trials = 0;
+    excluded_vertex = 4097;
+    tile_feedback = 1'b1;
+    background_percent = 40;
+    fill(32'h0000_1000);
+    measure_commands(duration);
+    for (int command = 0; command < 4; command++) begin
+      hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 3;
+      for (int offset = 0; offset <= hclk_cycles; offset++) begin
+        fabric_reset_trial(command, offset);
+      end
+      note($sformatf("fabric reset in every hclk cycle of command %0d checked", command));
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      fabric_reset_trial($urandom % 4, $urandom % 60);
+    end
+    background_on = 1'b0;
+    tile_feedback = 1'b0;
+    wait_updates_taken();
+    wait_scans_checked();
+    if (accepted_during_fabric_reset == 0) begin
+      fail("no update was accepted while the fabric was in reset");
+    end
+    property_sample(8);
+    start_iteration();
+    wait_scans_checked();
+    note($sformatf("%0d updates accepted while the fabric was in reset", accepted_during_fabric_reset));
+  endtask
+
+  // both resets at their minimum length, with a random skew, from a random state
+  task automatic both_reset_trial(int command, int offset_hclk, bit longer);
+    int response;
+    logic [31:0] value;
+    int id_response;
+    logic [31:0] id_value;
+    longint done_cycle;
+    longint starts;
+    fill(32'h0000_5000 + $urandom % 4096);
+    set_indirect_address({19'd0, excluded_vertex[12:0]});
+    background_on = 1'b1;
+    wait_clk($urandom % 60);
+    starts = data_phase_starts;
+    if (command == 2) begin
+      model.start_begin();
+    end
+    fork
+      reset_command(command, $urandom, response, value, done_cycle);
+      begin
+        wait_data_phase(starts);
+        repeat (offset_hclk) @(negedge hclk);
+        background_on = 1'b0;
+        offer_first_cycle_updates();
+        fork
+          core_reset(longer ? $urandom % 4 : 0);
+          begin
+            #(($urandom % 3000) / 1000.0);
+            fabric_reset(longer ? $urandom % 2 : 0);
+            wait (!ahb_busy);
+            ahb_access(1'b0, REG_ID, 32'd0, id_value, id_response, 3'd2, 1'b1);
+            if (id_response != RESPONSE_OKAY || id_value !== CLUSTER_ID) begin
+              fail($sformatf("ID read in the first hclk cycle after both resets: %s, 0x%08h",
+                             response_name(id_response), id_value));
+            end
+          end
+        join
+      end
+    join
+    model.start_end();
+    model.reset_fabric();
+    check_after_core_reset(1'b0);
+  endtask
+
+  task automatic test_reset_both();
+    int duration [4];
+    int hclk_cycles;
+    excluded_vertex = 2049;
+    background_add_only = 1'b1;
+    tile_feedback = 1'b1;
+    fill(32'h0000_1000);
+    measure_commands(duration);
+    for (int command = 0; command < 4; command++) begin
+      hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 2;
+      for (int offset = 0; offset <= hclk_cycles; offset += 2) begin
+        both_reset_trial(command, offset, 1'b0);
+      end
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      both_reset_trial($urandom % 4, $urandom % 80, 1'b1);
+    end
+    check_after_core_reset(1'b1);
+    note("both resets together checked");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Memory BIST
+
+  // wait for the done pin to rise; returns the cycles waited
+  task automatic wait_mbist_done(output int cycles);
+    longint start;
+    start = cycle;
+    while (mbist_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > 40000) begin
+        fail("mbist_done not set 40,000 cycles after the run started");
+      end
+    end
+    cycles = int'(cycle - start);
+  endtask
+
+  // results that AHB reads once done is seen in the fabric
+  task automatic mbist_results(output logic [43:0] fails);
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(REG_MBIST_STATUS, status);
+      polls++;
+      if (polls > 50) begin
+        fail("MBIST_STATUS done not set 50 reads after mbist_done");
+      end
+    end while (!status[0]);
+    register_read(REG_MBIST_FAIL0, fail0);
+    register_read(REG_MBIST_FAIL1, fail1);
+    if (fail1[31:12] != '0) begin
+      fail($sformatf("MBIST_FAIL1 has bits above 11 set: 0x%08h", fail1));
+    end
+    fails = {fail1[11:0], fail0};
+    if (status[1] != (fails != '0)) begin
+      fail($sformatf("MBIST_STATUS any-fail %b with fail bits 0x%011h", status[1], fails));
+    end
+    if (mbist_fail !== (fails != '0)) begin
+      fail($sformatf("mbist_fail pin %b with fail bits 0x%011h", mbist_fail, fails));
+    end
+  endtask
+
+  // start a run over AHB: the results read as cleared at once
+  task automatic mbist_start(output int cycles);
+    logic [31:0] status;
+    register_write(REG_CONTROL, 32'h4);
+    register_read(REG_MBIST_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("MBIST_STATUS 0x%08h right after MBIST_START, expected done and fail clear", status));
+    end
+    register_expect(REG_MBIST_FAIL0, 32'd0);
+    register_expect(REG_MBIST_FAIL1, 32'd0);
+    register_expect(REG_STATUS, 32'h14, 32'h1c);
+    if (mbist_done !== 1'b0) begin
+      fail("mbist_done pin still set after MBIST_START completed");
+    end
+    wait_mbist_done(cycles);
+  endtask
+
+  function automatic void set_fault(int kind, int instance_number, int address, int bit_index, bit value);
+    fc_fault_pkg::fault_kind = kind;
+    fc_fault_pkg::fault_instance = instance_number;
+    fc_fault_pkg::fault_address = address;
+    fc_fault_pkg::fault_bit = bit_index;
+    fc_fault_pkg::fault_value = value;
+  endfunction
+
+  task automatic check_fault_hook();
+    if (fc_fault_pkg::instances_128x64 != 32 || fc_fault_pkg::instances_64x64 != 12) begin
+      fail($sformatf("macro models registered %0d 128x64 and %0d 64x64 instances with the fault package (expected 32 and 12), so faults cannot be injected",
+                     fc_fault_pkg::instances_128x64, fc_fault_pkg::instances_64x64));
+    end
+  endtask
+
+  task automatic test_mbist();
+    int cycles;
+    logic [43:0] fails;
+    logic [43:0] single;
+    logic [31:0] status;
+
+    // run started by the end of the core reset, with updates offered throughout
+    for (int port = 0; port < 8; port++) begin
+      push_update(port, update_word(port, OP_ADD, 1));
+    end
+    wait_clk(200);
+    register_expect(REG_STATUS, 32'h14, 32'h1c);
+    while (mbist_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - core_release_time > 40000) begin
+        fail("mbist_done not set 40,000 cycles after the core reset ended");
+      end
+    end
+    cycles = int'(cycle - core_release_time);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles >= 20000) begin
+      fail($sformatf("MBIST run took %0d cycles, the limit is 20,000", cycles));
+    end
+    mbist_results(fails);
+    if (fails != '0) begin
+      fail($sformatf("fault-free MBIST run reports fail bits 0x%011h", fails));
+    end
+    register_expect(REG_STATUS, 32'h10, 32'h1c);
+    note("fault-free run passed");
+    check_fault_hook();
+
+    // stuck-at-1 in the low half of word 5 of every bank
+    set_fault(fc_fault_pkg::FAULT_128X64, -1, 5, 3, 1'b1);
+    mbist_start(cycles);
+    mbist_results(fails);
+    if (fails !== fc_reference_model::mbist_fail_mask(1)) begin
+      fail($sformatf("stuck bit 3 of word 5 in every bank: fail bits 0x%011h, expected 0x%011h", fails,
+                     fc_reference_model::mbist_fail_mask(1)));
+    end
+    note($sformatf("stuck bit in the low half of every bank found in %0d cycles", cycles));
+
+    // one macro: stuck-at-0 in the high half, then stuck-at-1 in the low half of the same word above 63
+    set_fault(fc_fault_pkg::FAULT_128X64, 9, 77, 35, 1'b0);
+    mbist_start(cycles);
+    mbist_results(single);
+    if ($countones(single) != 1 || (single & fc_reference_model::mbist_fail_mask(1)) == '0) begin
+      fail($sformatf("stuck bit 35 of word 77 in one bank: fail bits 0x%011h, expected one bank bit", single));
+    end
+    set_fault(fc_fault_pkg::FAULT_128X64, 9, 77, 30, 1'b1);
+    mbist_start(cycles);
+    mbist_results(fails);
+    if (fails !== single) begin
+      fail($sformatf("stuck bit 30 of word 77 in the same bank: fail bits 0x%011h, expected 0x%011h", fails, single));
+    end
+    note("stuck bits in both halves of one bank word found");
+
+    // frontier and queue macros, in a word that only BIST uses
+    set_fault(fc_fault_pkg::FAULT_64X64, -1, 40, 63, 1'b0);
+    mbist_start(cycles);
+    mbist_results(fails);
+    if (fails !== fc_reference_model::mbist_fail_mask(2)) begin
+      fail($sformatf("stuck bit 63 of word 40 in every 64x64 macro: fail bits 0x%011h, expected 0x%011h", fails,
+                     fc_reference_model::mbist_fail_mask(2)));
+    end
+
+    // back-to-back run without the fault
+    set_fault(fc_fault_pkg::FAULT_NONE, -1, 0, 0, 1'b0);
+    mbist_start(cycles);
+    mbist_results(fails);
+    if (fails != '0) begin
+      fail($sformatf("fault-free run after a failing one reports fail bits 0x%011h", fails));
+    end
+    note("back-to-back runs checked");
+
+    // leave MBIST mode through a core reset and run the cluster
+    for (int port = 0; port < 8; port++) begin
+      port_queue[port].delete();
+    end
+    fork
+      core_reset(20);
+      begin
+        wait_clk(4);
+        mbist_mode = 1'b0;
+      end
+    join
+    wait_core_ready();
+    register_expect(REG_STATUS, 32'h0, 32'h1f);
+    fill(32'h0000_0fff);
+    for (int i = 0; i < 64; i++) begin
+      push_update(i % 8, random_update());
+    end
+    wait_updates_taken();
+    property_sample(4);
+    start_iteration();
+    wait_scans_checked();
+    bitmap_sample(4);
+  endtask
+
+  // results read by AHB while core resets land around done
+  bit poll_on;
+  logic [43:0] poll_allowed [2];
+  longint polls_done;
+
+  task automatic poll_mbist_results();
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    while (poll_on) begin
+      register_read(REG_MBIST_STATUS, status);
+      register_read(REG_MBIST_FAIL0, fail0);
+      register_read(REG_MBIST_FAIL1, fail1);
+      if (status[1:0] != 2'b11) begin
+        fail($sformatf("MBIST_STATUS 0x%08h while only failing runs have completed", status));
+      end
+      if (fail0 !== poll_allowed[0][31:0] && fail0 !== poll_allowed[1][31:0]) begin
+        fail($sformatf("MBIST_FAIL0 0x%08h is neither run's result (0x%08h, 0x%08h)", fail0, poll_allowed[0][31:0],
+                       poll_allowed[1][31:0]));
+      end
+      if (fail1 !== {20'd0, poll_allowed[0][43:32]} && fail1 !== {20'd0, poll_allowed[1][43:32]}) begin
+        fail($sformatf("MBIST_FAIL1 0x%08h is neither run's result", fail1));
+      end
+      polls_done++;
+    end
+  endtask
+
+  task automatic test_mbist_reset();
+    int run_cycles;
+    int kind;
+    logic [43:0] fails;
+    longint target;
+    logic [31:0] fail0;
+
+    // first run with banks failing measures the run length
+    check_fault_hook();
+    set_fault(fc_fault_pkg::FAULT_128X64, -1, 11, 44, 1'b1);
+    wait_mbist_done(run_cycles);
+    run_cycles = int'(cycle - core_release_time);
+    mbist_results(fails);
+    if (fails !== fc_reference_model::mbist_fail_mask(1)) begin
+      fail($sformatf("first run: fail bits 0x%011h, expected 0x%011h", fails, fc_reference_model::mbist_fail_mask(1)));
+    end
+    note($sformatf("run length %0d cycles from the end of the core reset", run_cycles));
+    poll_allowed[0] = fc_reference_model::mbist_fail_mask(1);
+    poll_allowed[1] = fc_reference_model::mbist_fail_mask(2);
+    kind = 1;
+
+    // core reset in each cycle around done; the next run fails on the other macro kind
+    polls_done = 0;
+    poll_on = 1'b1;
+    fork
+      poll_mbist_results();
+    join_none
+    for (int offset = -3; offset <= 12; offset++) begin
+      fork
+        core_reset();
+        begin
+          wait (!rst_n);
+          kind = 3 - kind;
+          if (kind == 1) begin
+            set_fault(fc_fault_pkg::FAULT_128X64, -1, 11, 44, 1'b1);
+          end else begin
+            set_fault(fc_fault_pkg::FAULT_64X64, -1, 50, 2, 1'b0);
+          end
+        end
+      join
+      target = core_release_time + run_cycles + offset;
+      while (cycle < target) begin
+        @(negedge clk);
+        if (core_reset_edges == 0 && cycle > core_release_time + 4 && cycle < core_release_time + run_cycles - 3 && mbist_done !== 1'b0) begin
+          fail("mbist_done set while the run after a core reset is still running");
+        end
+      end
+    end
+    wait_mbist_done(run_cycles);
+    wait_clk(40);
+    poll_on = 1'b0;
+    wait (!ahb_busy);
+    mbist_results(fails);
+    if (fails !== fc_reference_model::mbist_fail_mask(kind)) begin
+      fail($sformatf("last run: fail bits 0x%011h, expected 0x%011h", fails, fc_reference_model::mbist_fail_mask(kind)));
+    end
+    note($sformatf("core reset at offsets -3 to 12 cycles around done, %0d result polls checked", polls_done));
+    set_fault(fc_fault_pkg::FAULT_NONE, -1, 0, 0, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    string text;
+
+    // options
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.909;
+    hclk_period_ns = 2.5;
+    reset_clk_cycles = 16;
+    reset_hclk_cycles = 8;
+    reset_assert_edges = 3;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%s", text)) begin
+      period_ns = text.atoreal();
+    end
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
+
+    // initial state
+    finished = 1'b0;
+    cycle = 0;
+    hcycle = 0;
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    update_valid = '0;
+    queue_ready = '0;
+    for (int i = 0; i < 8; i++) begin
+      update_data[i] = '0;
+    end
+    drive_idle();
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    valid_gap_percent = 0;
+    queue_ready_percent = 100;
+    queue_hold = '0;
+    background_on = 1'b0;
+    background_percent = 50;
+    background_add_only = 1'b0;
+    tile_feedback = 1'b0;
+    tile_backlog_limit = 24;
+    tile_backlog = 0;
+    tile_port = 0;
+    measuring = 1'b0;
+    core_reset_wipe = 1'b0;
+    accepted_total = 0;
+    accepted_during_fabric_reset = 0;
+    queue_words_total = 0;
+    core_ever_released = 1'b0;
+    fabric_ever_released = 1'b0;
+    ahb_wait_limit = 20000;
+    ahb_pipelined = 1'b0;
+    data_phase_starts = 0;
+    ahb_request_count = 0;
+    ahb_served_count = 0;
+    decreasing_value = 32'hffff_fffe;
+    model = new();
+    for (int p = 0; p < 4; p++) begin
+      link_checker[p] = new(p);
+    end
+    for (int v = 0; v < 8192; v++) begin
+      vertex_op[v] = 1'($urandom);
+      vertex_accept_cycle[v] = -1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      hot_vertex[i] = (i < 8) ? ((($urandom % 8192) & ~8) | ((i % 2) << 3)) : ($urandom % 8192);
+    end
+    for (int i = 0; i < 8; i += 2) begin
+      hot_vertex[i + 1] = hot_vertex[i] ^ 8;
+    end
+    excluded_vertex = -1;
+    watchdog_us = 400.0;
+    if (test_name == "mbist" || test_name == "mbist_reset") begin
+      watchdog_us = 900.0;
+    end
+    note($sformatf("seed %0d, clk %0.3f ns, hclk %0.3f ns, minimum reset %0d clk and %0d hclk cycles",
+                   seed, period_ns, hclk_period_ns, reset_clk_cycles, reset_hclk_cycles));
+
+    fork
+      run_clk();
+      run_hclk();
+      run_watchdog();
+    join_none
+
+    // power-on reset of both domains, asserted with an edge for the asynchronous clears
+    #0.2;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (test_name == "mbist" || test_name == "mbist_reset") begin
+      mbist_mode = 1'b1;
+    end
+    #(40.0 * hclk_period_ns);
+    @(negedge clk);
+    hresetn = 1'b1;
+    fabric_release_time = hcycle;
+    fabric_ever_released = 1'b1;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    core_release_time = cycle;
+    core_ever_released = 1'b1;
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "scan": test_scan();
+      "access": test_access();
+      "drain": test_drain();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "mbist": test_mbist();
+      "mbist_reset": test_mbist_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // every started scan seen, every update taken
+    wait_updates_taken();
+    wait_scans_checked();
+    note($sformatf("%0d updates accepted, %0d changed a property, %0d scans and %0d queue words checked",
+                   model.updates_accepted, model.updates_changed, model.scans_checked, queue_words_total));
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
