@@ -1,0 +1,4 @@
+# fc_partition bist mode
+
+set sdc_mode bist
+source constraints/fc_partition/partition.sdc

@@ -1,0 +1,4 @@
+# fc_partition func mode
+
+set sdc_mode func
+source constraints/fc_partition/partition.sdc

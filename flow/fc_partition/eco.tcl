@@ -1,0 +1,1 @@
+# fc_partition engineering changes

@@ -1,0 +1,89 @@
+# Flow stages for each hardened level
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+FLOW_VT ?= L R SL
+export FLOW_VT
+FLOW_BLOCKS ?= fc_partition
+FLOW_BUILD := build
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+FLOW_LIB := flow/lib/setup.tcl flow/lib/openroad.tcl flow/lib/stage.tcl
+FLOW_STAMP := sh flow/lib/stamp.sh
+flow_design = $(firstword $(wildcard designs/$(1).json) design.json)
+flow_rtl = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(call flow_design,$(1))"))["files"] if not f.startswith("rtl/models/")))')
+FLOW_TOOLS = $(eval FLOW_TOOLS := $$(shell $(YOSYS) -V; $(OPENROAD) -version 2>/dev/null | tail -1))$(FLOW_TOOLS)
+FLOW_PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+.PHONY: flow-force
+flow-force:
+
+# Run one OpenROAD stage, keeping its log and printing its figures
+define flow_openroad
+	@echo "flow: $(1) $(2)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed"; exit 1; }
+	@grep -E '^($(2)|floorplan|stage):' $(FLOW_BUILD)/$(1)/logs/$(2).log
+endef
+
+# Stages of one level. Each output has a stamp of its inputs' contents beside
+# it, which flow-force recomputes on every call, so a stage reruns when the
+# content of an input changes and never on a new date alone.
+define flow_level
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+$(1)_SETUP := flow/$(1)/setup.tcl $$(wildcard constraints/$(1)/*.sdc)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-pictures
+$(1)-synth: $$($(1)_DIR)/synth.v
+$(1)-floorplan: $$($(1)_DIR)/floorplan.odb
+$(1)-place: $$($(1)_DIR)/place.odb
+$(1)-cts: $$($(1)_DIR)/cts.odb
+$(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png
+
+$$($(1)_DIR)/synth.hash: flow-force
+	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" | $(FLOW_STAMP) $$@ \
+	  $$(call flow_design,$(1)) $$(or $(FLOW_SOURCES),$$(call flow_rtl,$(1))) flow/lib/setup.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
+	@echo "flow: $(1) synth"
+	@mkdir -p $$($(1)_DIR)/logs
+	@FLOW_BLOCK=$(1) FLOW_SOURCES="$(FLOW_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/synth.log; echo "flow: $(1) synth failed"; exit 1; }
+	@grep '^synth:' $$($(1)_DIR)/logs/synth.log
+
+$$($(1)_DIR)/floorplan.hash: $$($(1)_DIR)/synth.v flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	  $$< $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP)
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
+	$$(call flow_openroad,$(1),floorplan)
+
+$$($(1)_DIR)/place.hash: $$($(1)_DIR)/floorplan.odb flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	  $$< $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/place.tcl $$($(1)_SETUP)
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
+	$$(call flow_openroad,$(1),place)
+
+$$($(1)_DIR)/cts.hash: $$($(1)_DIR)/place.odb flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	  $$< $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/place.tcl flow/$(1)/clock.tcl $$($(1)_SETUP)
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
+	$$(call flow_openroad,$(1),cts)
+
+# Draw each stage's layout from its DEF
+$$($(1)_DIR)/floorplan.png: $$($(1)_DIR)/floorplan.odb flow/lib/picture.py
+	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/floorplan.def \
+	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M5 M6 M4.PIN" 2>/dev/null
+$$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/lib/picture.py
+	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/place.def \
+	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M4.PIN" 2>/dev/null
+endef
+
+$(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))

@@ -1,0 +1,110 @@
+# OpenROAD common procedures
+
+# Read the technology, cells and macros for every corner
+proc load_libraries {{with_lef 1}} {
+  if {$with_lef} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+      read_lef $lef
+    }
+  }
+  source [file join $::platform_dir liberty_suppressions.tcl]
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib [concat [corner_liberty $corner] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the flow's constraints, the platform's wire parasitics and the cells
+# that no repair may use
+proc load_constraints {} {
+  set_dont_use $::dont_use_cells
+  read_sdc [file join $::flow_root $::flow_sdc]
+  source [file join $::platform_dir setRC.tcl]
+}
+
+# Load the database that the named stage wrote
+proc load_stage {stage} {
+  read_db [file join $::level_dir $stage.odb]
+}
+
+# Save the stage's database, DEF and Verilog netlist
+proc save_stage {stage} {
+  write_db [file join $::level_dir $stage.odb]
+  write_def [file join $::level_dir $stage.def]
+  write_verilog [file join $::level_dir $stage.v]
+}
+
+# Sum the area of the instances whose master passes a filter
+proc instance_area {filter} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[{*}$filter $master]} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc is_macro {master} {
+  return [$master isBlock]
+}
+
+proc is_standard_cell {master} {
+  return [expr {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"}]
+}
+
+proc is_any_cell {master} {
+  return 1
+}
+
+# Report the figures of one stage, and keep them in the level's report folder
+proc report_stage {stage} {
+  set report_dir [file join $::level_dir reports]
+  file mkdir $report_dir
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cell_area [instance_area is_standard_cell]
+  set macro_area [instance_area is_macro]
+  set all_area [instance_area is_any_cell]
+  set cells 0
+  set flops 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_standard_cell $master]} {
+      continue
+    }
+    incr cells
+    if {[$master isSequential]} {
+      incr flops
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set lines {}
+  lappend lines [format "%s: core %.1f x %.1f um, %d cells, %d sequential, SLVT %.1f%%" $stage \
+    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $cells $flops [expr {100.0 * $slvt / max($cells, 1)}]]
+  lappend lines [format "%s: cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $stage \
+    $cell_area $macro_area [expr {100.0 * $all_area / $core_area}]]
+  if {[llength [all_clocks]] > 0} {
+    foreach corner $::corners {
+      lappend lines [format "%s: %s setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $stage $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min]]
+    }
+  }
+  set handle [open [file join $report_dir $stage.txt] w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+  report_checks -path_delay max -corner ss -group_path_count 20 -format end > [file join $report_dir $stage.setup_ends.txt]
+  report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} > [file join $report_dir $stage.setup_paths.txt]
+}
