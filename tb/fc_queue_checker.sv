@@ -11,7 +11,6 @@ class fc_queue_checker;
 
   // scans that ended with their last word
   bit [2047:0] completed [$];
-  int completed_words [$];
   longint scans_seen;
   longint words_seen;
 
@@ -28,7 +27,6 @@ class fc_queue_checker;
     vertex_count = 0;
     word_count = 0;
     completed.delete();
-    completed_words.delete();
   endfunction
 
   // check one transferred word; returns "" or the rule it breaks
@@ -110,7 +108,6 @@ class fc_queue_checker;
   // close the scan
   function void end_scan();
     completed.push_back(vertices);
-    completed_words.push_back(word_count);
     scans_seen++;
     vertices = '0;
     vertex_count = 0;

@@ -149,13 +149,6 @@ class fc_reference_model;
     end
   endfunction
 
-  // a changed update on a vertex whose property is unknown has an unknown frontier outcome
-  function bit update_outcome_known(logic [47:0] word);
-    int vertex;
-    vertex = int'(word[44:32]);
-    update_outcome_known = property_known[vertex] || word[45];
-  endfunction
-
   // iteration start issued: swap now, frontier events inside the window are placed when the scan is seen
   function void start_begin();
     record_region.push_back(current_region ^ 1);

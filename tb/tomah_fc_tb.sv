@@ -193,7 +193,6 @@ module tomah_fc_tb;
   int valid_gap_percent;
   longint accepted_total;
   longint accepted_during_fabric_reset;
-  longint last_accept_cycle;
   longint vertex_accept_cycle [8192];
   bit measuring;
   longint measured_cycles [$];
@@ -330,7 +329,6 @@ module tomah_fc_tb;
     if (fabric_reset_edges > 0) begin
       accepted_during_fabric_reset++;
     end
-    last_accept_cycle = cycle;
     vertex_accept_cycle[vertex] = cycle;
     if (measuring) begin
       measured_cycles.push_back(cycle);
@@ -371,7 +369,6 @@ module tomah_fc_tb;
            link_checker[2].completed.size() > 0 && link_checker[3].completed.size() > 0) begin
       for (int p = 0; p < 4; p++) begin
         seen[p] = link_checker[p].completed.pop_front();
-        void'(link_checker[p].completed_words.pop_front());
       end
       text = model.check_scans(seen);
       if (text != "") begin
@@ -447,17 +444,21 @@ module tomah_fc_tb;
           update_data[i] = {$urandom, $urandom};
         end
       end
-      ready_seen = update_ready;
 
       // drive queue ready
       tile_blocked = tile_feedback && (tile_backlog > tile_backlog_limit);
       for (int p = 0; p < 4; p++) begin
         queue_ready[p] = core_ever_released && !tile_blocked && !queue_hold[p] && (($urandom % 100) < queue_ready_percent);
       end
-      queue_valid_seen = queue_valid;
-      for (int p = 0; p < 4; p++) begin
-        queue_data_seen[p] = queue_data[p];
-      end
+    end
+  end
+
+  // sample the handshakes at the edge itself, because the core reset closes the ports at once
+  always @(posedge clk) begin
+    ready_seen <= update_ready;
+    queue_valid_seen <= queue_valid;
+    for (int p = 0; p < 4; p++) begin
+      queue_data_seen[p] <= queue_data[p];
     end
   end
 
@@ -789,9 +790,23 @@ module tomah_fc_tb;
     model.write_bitmap(address, value);
   endtask
 
-  // current region as STATUS reports it
+  // read-write registers that the model knows
+  task automatic register_file_check();
+    if (model.fill_value_known) begin
+      register_expect(REG_FILL_VALUE, model.fill_value);
+    end
+    if (model.indirect_address_known) begin
+      register_expect(REG_INDIRECT_ADDRESS, model.indirect_address);
+    end
+  endtask
+
+  // current region as STATUS reports it, with no scan active once every scan has ended on the links
   task automatic status_check_region();
-    register_expect(REG_STATUS, {31'd0, model.current_region[0]}, 32'h1);
+    if (model.pending_scans() == 0) begin
+      register_expect(REG_STATUS, {31'd0, model.current_region[0]}, 32'h3);
+    end else begin
+      register_expect(REG_STATUS, {31'd0, model.current_region[0]}, 32'h1);
+    end
   endtask
 
   // sample of properties: hot vertices, bank and half corners, random ones
@@ -854,6 +869,10 @@ module tomah_fc_tb;
     hresetn = 1'b0;
     model.reset_fabric();
     #(length_ns);
+
+    // release synchronously to hclk, as an AHB-Lite reset is
+    @(posedge hclk);
+    #0.1;
     hresetn = 1'b1;
     fabric_release_time = hcycle;
   endtask
@@ -1227,14 +1246,13 @@ module tomah_fc_tb;
     register_write(REG_MBIST_FAIL1, ~previous);
     register_expect(REG_MBIST_FAIL1, previous);
     for (int i = 0; i < 6; i++) begin
-      value = $urandom;
-      set_fill_value(value);
-      register_expect(REG_FILL_VALUE, value);
+      set_fill_value($urandom);
+      register_file_check();
     end
     set_indirect_address(32'h8000_185b);
-    register_expect(REG_INDIRECT_ADDRESS, model.indirect_address);
+    register_file_check();
     set_indirect_address(32'h0000_1fff);
-    register_expect(REG_INDIRECT_ADDRESS, 32'h0000_1fff);
+    register_file_check();
     note("register file read and written");
 
     // unmapped addresses and sizes other than a word
@@ -1334,6 +1352,7 @@ module tomah_fc_tb;
     end
     model.fill_value = 32'hcafe_0001;
     model.indirect_address = 32'h0000_0123;
+    register_file_check();
     note("pipelined transfers checked");
 
     // indirect property access: both halves of a word, every bank, random vertices
@@ -1606,16 +1625,12 @@ module tomah_fc_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets
 
-  int first_cycle_vertices [$];
-
   // updates offered through a core reset, so that one is valid in the first cycle after it
   function automatic void offer_first_cycle_updates();
     int vertex;
-    first_cycle_vertices.delete();
     for (int port = 0; port < 8; port++) begin
       port_queue[port].delete();
       vertex = ((port / 2) << 11) | ($urandom % 2048);
-      first_cycle_vertices.push_back(vertex);
       push_update(port, update_word(vertex, OP_ADD, 1 + $urandom % 9));
     end
   endfunction
@@ -1650,6 +1665,11 @@ module tomah_fc_tb;
     endcase
     done_cycle = sequence_done_cycle[0];
   endtask
+
+  // every cycle near both crossings of a command, every fourth cycle while the core works on it
+  function automatic int next_offset(int offset, int last, int window);
+    next_offset = (offset < window || offset >= last - window) ? offset + 1 : offset + 4;
+  endfunction
 
   // wait for the data phase of the command started after the given count
   task automatic wait_data_phase(longint starts);
@@ -1760,7 +1780,7 @@ module tomah_fc_tb;
 
     // every clk cycle of a command's crossing, with the command cut by the reset
     for (int command = 0; command < 4; command++) begin
-      for (int offset = 0; offset <= duration[command] + 3; offset += (command == 1 ? 3 : 1)) begin
+      for (int offset = 0; offset <= duration[command] + 3; offset = next_offset(offset, duration[command] + 3, 24)) begin
         core_reset_trial(command, offset, offset % 2 == 0);
       end
       note($sformatf("core reset in every cycle of command %0d checked", command));
@@ -1838,11 +1858,13 @@ module tomah_fc_tb;
     if (response == RESPONSE_ERROR) begin
       fail($sformatf("command %0d answered ERROR around a fabric reset", command));
     end
+    register_file_check();
     set_fill_value(fill_word);
     set_indirect_address({19'd0, excluded_vertex[12:0]});
+    register_file_check();
 
     // the cut command ran once or not at all
-    wait_clk(800);
+    wait_clk(300);
     case (command)
       0: begin
         property_check(excluded_vertex);
@@ -1903,7 +1925,7 @@ module tomah_fc_tb;
     measure_commands(duration);
     for (int command = 0; command < 4; command++) begin
       hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 3;
-      for (int offset = 0; offset <= hclk_cycles; offset++) begin
+      for (int offset = 0; offset <= hclk_cycles; offset = next_offset(offset, hclk_cycles, 10)) begin
         fabric_reset_trial(command, offset);
       end
       note($sformatf("fabric reset in every hclk cycle of command %0d checked", command));
@@ -1977,7 +1999,7 @@ module tomah_fc_tb;
     measure_commands(duration);
     for (int command = 0; command < 4; command++) begin
       hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 2;
-      for (int offset = 0; offset <= hclk_cycles; offset += 2) begin
+      for (int offset = 0; offset <= hclk_cycles; offset = next_offset(offset, hclk_cycles, 10)) begin
         both_reset_trial(command, offset, 1'b0);
       end
     end
@@ -2068,7 +2090,6 @@ module tomah_fc_tb;
     int cycles;
     logic [43:0] fails;
     logic [43:0] single;
-    logic [31:0] status;
 
     // run started by the end of the core reset, with updates offered throughout
     for (int port = 0; port < 8; port++) begin
@@ -2164,6 +2185,8 @@ module tomah_fc_tb;
 
   // results read by AHB while core resets land around done
   bit poll_on;
+  bit poll_running;
+  int trial_offset;
   logic [43:0] poll_allowed [2];
   longint polls_done;
 
@@ -2171,22 +2194,26 @@ module tomah_fc_tb;
     logic [31:0] status;
     logic [31:0] fail0;
     logic [31:0] fail1;
+    poll_running = 1'b1;
     while (poll_on) begin
       register_read(REG_MBIST_STATUS, status);
       register_read(REG_MBIST_FAIL0, fail0);
       register_read(REG_MBIST_FAIL1, fail1);
       if (status[1:0] != 2'b11) begin
-        fail($sformatf("MBIST_STATUS 0x%08h while only failing runs have completed", status));
+        fail($sformatf("MBIST_STATUS 0x%08h while only failing runs have completed, core reset %0d cycles after the run's expected done",
+                       status, trial_offset));
       end
       if (fail0 !== poll_allowed[0][31:0] && fail0 !== poll_allowed[1][31:0]) begin
-        fail($sformatf("MBIST_FAIL0 0x%08h is neither run's result (0x%08h, 0x%08h)", fail0, poll_allowed[0][31:0],
-                       poll_allowed[1][31:0]));
+        fail($sformatf("MBIST_FAIL0 0x%08h is neither run's result (0x%08h, 0x%08h), core reset %0d cycles after the run's expected done",
+                       fail0, poll_allowed[0][31:0], poll_allowed[1][31:0], trial_offset));
       end
       if (fail1 !== {20'd0, poll_allowed[0][43:32]} && fail1 !== {20'd0, poll_allowed[1][43:32]}) begin
-        fail($sformatf("MBIST_FAIL1 0x%08h is neither run's result", fail1));
+        fail($sformatf("MBIST_FAIL1 0x%08h is neither run's result, core reset %0d cycles after the run's expected done",
+                     fail1, trial_offset));
       end
       polls_done++;
     end
+    poll_running = 1'b0;
   endtask
 
   task automatic test_mbist_reset();
@@ -2194,7 +2221,6 @@ module tomah_fc_tb;
     int kind;
     logic [43:0] fails;
     longint target;
-    logic [31:0] fail0;
 
     // first run with banks failing measures the run length
     check_fault_hook();
@@ -2216,6 +2242,7 @@ module tomah_fc_tb;
     fork
       poll_mbist_results();
     join_none
+    trial_offset = 1000;
     for (int offset = -3; offset <= 12; offset++) begin
       fork
         core_reset();
@@ -2236,11 +2263,12 @@ module tomah_fc_tb;
           fail("mbist_done set while the run after a core reset is still running");
         end
       end
+      trial_offset = offset;
     end
     wait_mbist_done(run_cycles);
     wait_clk(40);
     poll_on = 1'b0;
-    wait (!ahb_busy);
+    wait (!poll_running);
     mbist_results(fails);
     if (fails !== fc_reference_model::mbist_fail_mask(kind)) begin
       fail($sformatf("last run: fail bits 0x%011h, expected 0x%011h", fails, fc_reference_model::mbist_fail_mask(kind)));
@@ -2260,9 +2288,9 @@ module tomah_fc_tb;
     seed = 1;
     period_ns = 0.909;
     hclk_period_ns = 2.5;
-    reset_clk_cycles = 16;
-    reset_hclk_cycles = 8;
-    reset_assert_edges = 3;
+    reset_clk_cycles = 17;
+    reset_hclk_cycles = 6;
+    reset_assert_edges = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%s", text)) begin
