@@ -1,7 +1,7 @@
 tomah-fc integration notes
 ==========================
 
-tomah-fc is one hardened top, ``tomah_fc``, of about 338 x 301 um, with four ``fc_partition`` instances around a
+tomah-fc is one hardened top, ``tomah_fc``, of about 349 x 301 um, with four ``fc_partition`` instances around a
 vertical spine. Its edge-tile ports sit on the north edge of the spine, and its AHB-Lite, scan and BIST ports on the
 south edge. A 30 x 30 um keep-out in the spine holds the die's thermal sensor and process monitor. These notes tell
 you how to connect, constrain and test the cluster. Port behaviour and registers are in the tomah-fc interface
@@ -37,8 +37,12 @@ Resets
 
 ``rst_n`` resets the core and ``hresetn`` the fabric side. Both are active low, may be asserted at any time without
 a clock, and are released through a synchronizer inside the cluster. You may reset either domain alone, and the
-interface document says what each does and gives each reset's minimum length in cycles of both clocks. Start no AHB
-transfer and offer no update before the first access that the interface document allows after each reset.
+interface document says what each does and gives each reset's minimum length in cycles of both clocks.
+
+* Release ``hresetn`` synchronously to ``hclk``, as AHB-Lite requires. ``rst_n`` may be released at any time.
+* The edge ports close as soon as ``rst_n`` falls, without a clock edge, and take no transfer while it is low.
+* Start no AHB transfer while ``hresetn`` is low. A transfer that starts in the first cycle after the release is
+  held with ``ahb_hreadyout`` low until the slave has left reset, and then completes.
 
 After a core reset the properties hold whatever they held before, so write ``FILL`` before the first iteration.
 
@@ -98,17 +102,22 @@ The cluster is timed with these external delays. Your side of each port must fit
      - 4.5 ns
      - 4.5 ns
 
-Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 10 fF. Every edge and AHB output comes from a flop and every
-input goes to a flop, with no logic between flop and pin other than buffers.
+Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 10 fF. Every edge and AHB input goes to a flop, with no logic
+between pin and flop other than buffers. Every edge and AHB output comes from a flop, with one exception each.
+``edge_update{i}_ready`` and ``edge_queue{p}_valid`` pass an AND gate with the core reset synchronizer's output, which
+is placed at the north edge for that reason. ``ahb_hreadyout`` passes an AND gate with ``hresetn``, so that path
+runs from pin to pin. Because ``hresetn`` rises just after an ``hclk`` edge, your side must see ``ahb_hreadyout`` fall
+before the next ``hclk`` edge.
 
 Die monitor keep-out
 --------------------
 
 The keep-out is a 30 x 30 um area centred across the spine, with its north edge level with the south partitions'
-north edge, 5.1 um south of the die's centre line. With the outline of the first synthesis that is x 154.1 to 184.1 um
-and y 115.3 to 145.3 um from the die's south-west corner. It holds the instance ``u_die_monitor`` of the black box
-``die_monitor``, which the other team delivers. The cluster puts no cell, wire or via of M1 to M7 over it. Its power
-reaches it through the M8 and M9 mesh, which passes over it.
+north edge, 5.1 um south of the die's centre line. With the current partition outline that is x 159.3 to 189.3 um
+and y 115.3 to 145.3 um from the die's south-west corner. The partition outline is being resized, so the x figures
+will move. It holds the instance ``u_die_monitor`` of the black box ``die_monitor``, which the other team delivers.
+The cluster puts no cell, wire or via of M1 to M7 over it. Its power reaches it through the M8 and M9 mesh, which
+passes over it.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +174,7 @@ the top, with each register file counted at 2.0 mW.
 Scan chains
 -----------
 
-``scan_in`` and ``scan_out`` are 55 bits wide. Chain n goes from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_in`` and ``scan_out`` are 61 bits wide. Chain n goes from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1
@@ -174,33 +183,35 @@ Scan chains
    * - bits
      - domain
      - chains
-   * - 0 to 11
+   * - 0 to 12
      - ``clk``
      - ``u_partition0``
-   * - 12 to 23
+   * - 13 to 25
      - ``clk``
      - ``u_partition1``
-   * - 24 to 35
+   * - 26 to 38
      - ``clk``
      - ``u_partition2``
-   * - 36 to 47
+   * - 39 to 51
      - ``clk``
      - ``u_partition3``
-   * - 48 to 53
+   * - 52 to 59
      - ``clk``
      - spine, core clock
-   * - 54
+   * - 60
      - ``hclk``
      - spine, fabric clock
 
 Each chain holds at most 700 flops, so a load takes at most 7 us at 100 MHz. The scan flops have only an inverted
-output, so a chain of an odd number of flops inverts its data from ``scan_in`` to ``scan_out``. Shift with ``test_mode`` and ``scan_en`` at 1, both clocks at 10 ns, and
-capture with ``scan_en`` at 0. Reset synchronizer flops are not in any chain.
+output, so a chain of an odd number of flops inverts its data from ``scan_in`` to ``scan_out``. Shift with
+``test_mode`` and ``scan_en`` at 1, both clocks at 10 ns, and capture with ``scan_en`` at 0. Reset synchronizer flops are not in any chain.
 
 Memory BIST
 -----------
 
-One run tests all 44 register files, with the four partitions in parallel, in about 3,300 core cycles.
+One run tests all 44 register files, with the four partitions in parallel, in 3,113 core cycles from the end of
+the core reset in simulation. The masked-write element does not detect a write-mask bit of the upper half stuck at 1,
+because the second masked write repairs the bit before it is read.
 
 1. Assert ``rst_n``, set ``mbist_mode`` to 1, and release ``rst_n``. A run starts when the core reset ends. The update
    ports hold ready low for as long as ``mbist_mode`` is 1.
@@ -213,6 +224,7 @@ One run tests all 44 register files, with the four partitions in parallel, in ab
 5. Assert ``rst_n``, set ``mbist_mode`` to 0 and release ``rst_n`` to return to functional mode. The march overwrites
    every macro, so write ``FILL`` next.
 
-``MBIST_START`` with ``mbist_mode`` at 0 gets an ERROR response. The AHB results keep the last run's values across a
-core reset. After step 1 they may still show an earlier run until the new run ends, so check
+``MBIST_START`` with ``mbist_mode`` at 0 gets an ERROR response. With ``mbist_mode`` at 1, ``START``, ``FILL`` and
+``INDIRECT_DATA`` accesses complete but have no defined effect, so write only ``MBIST_START`` then. The AHB results
+keep the last run's values across a core reset. After step 1 they may still show an earlier run until the new run ends, so check
 ``STATUS.mbist_running`` or write ``MBIST_START`` when you need a fresh result.

@@ -11,7 +11,9 @@ resource. The constants named here are in ``rtl/fc_pkg.sv``.
 Ports of tomah_fc
 -----------------
 
-Every edge port is registered at the north edge of the spine, and every output is driven from a flop.
+Every edge port is registered at the north edge of the spine, and every output is driven from a flop. Two kinds of
+output also pass one gate of reset: ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` are masked by the core
+reset synchronizer's output, and ``ahb_hreadyout`` is held low by ``hresetn`` until the slave leaves reset.
 ``{i}`` runs from 0 to 7 and ``{p}`` from 0 to 3.
 
 .. list-table::
@@ -135,12 +137,12 @@ Every edge port is registered at the north edge of the spine, and every output i
      - scan test, bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 55
+     - 61
      - shift
      - chain inputs, ``SCAN_CHAINS`` bits
    * - ``scan_out``
      - out
-     - 55
+     - 61
      - shift
      - chain outputs
    * - ``mbist_mode``
@@ -159,14 +161,17 @@ Every edge port is registered at the north edge of the spine, and every output i
      - ``clk``
      - BIST run found a fault in some macro
 
-Scan bits ``[12p+11:12p]`` belong to partition p, bits ``[53:48]`` to the spine's core-clock chains and bit 54 to
+Scan bits ``[13p+12:13p]`` belong to partition p, bits ``[59:52]`` to the spine's core-clock chains and bit 60 to
 its fabric-clock chain. The rules for the static pins are in the integration notes.
 
 Ports of fc_partition
 ---------------------
 
-The partition has no parameters. Every input, ``reset_in`` included, is registered at the pins before use, and
-every output comes from a flop, so the spine sees one register at each end of every wire.
+The partition has no parameters. Every input except the static test pins, ``reset_in`` included, is registered at
+the pins before use, and every output comes from a flop, so the spine sees one register at each end of every wire.
+A pulse or lane entry presented while ``reset_in`` is high, or in the first cycle after it falls, is dropped, and
+the partition takes transfers from the second cycle after ``reset_in`` falls. The spine leaves reset three cycles
+after the partitions' input registers, so it never sends earlier.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +195,11 @@ every output comes from a flop, so the spine sees one register at each end of ev
      - test pins, passed from the top ports
    * - ``scan_in``
      - in
-     - 12
+     - 13
      - chain inputs, ``PARTITION_SCAN_CHAINS`` bits
    * - ``scan_out``
      - out
-     - 12
+     - 13
      - chain outputs, tied to 0 in the RTL and stitched by the flow
    * - ``lane_valid``
      - in
@@ -634,8 +639,9 @@ property write is applied after it.
 One bank in one cycle
 ~~~~~~~~~~~~~~~~~~~~~
 
-A bank queue takes both lane heads in one cycle when it has room for two. Otherwise one lane waits a cycle and gets
-priority at the next conflict, so neither lane is starved. A full bank queue holds its lane, the lane FIFO fills, the
+A bank queue always takes one lane head a cycle, because its own head leaves in every cycle, and it takes both lane
+heads when it holds fewer than ``BANK_QUEUE_DEPTH`` (2) updates. Otherwise one lane waits a cycle and gets priority
+at the next conflict, so neither lane is starved. A full bank queue holds its lane, the lane FIFO fills, the
 spine runs out of that lane's credits, and the edge buffers then drop ``ready`` on the ports whose updates wait. No
 update is dropped. The cluster sustains 8 updates a cycle whenever each cycle's two updates to a partition go to
 different banks, whatever their bank groups and whether or not they change a value. Up to four banks can set
@@ -702,7 +708,9 @@ bus with ``ahb_hreadyout`` low until it does.
 Resets
 ~~~~~~
 
-Hold each reset low for at least 15 ns with both clocks running, alone or together, at any time.
+Hold each reset low for at least 15 ns with both clocks running, alone or together. Either reset may be asserted
+at any time. ``rst_n`` may also be released at any time, but ``hresetn`` must be released synchronously to ``hclk``,
+as AHB-Lite requires.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -735,16 +743,19 @@ Counting edges from the moment the reset pin falls or rises, the ports behave as
    * - event
      - ports
    * - ``rst_n`` falls
-     - ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` are low from the third ``clk`` edge. An update
-       transferred on the first three edges is lost.
+     - ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` fall at once, without a clock edge, and stay low
+       while ``rst_n`` is low. No update or queue word is transferred at any edge while ``rst_n`` is low.
    * - ``rst_n`` rises
      - ``edge_update{i}_ready`` rises on the 12th ``clk`` edge. With ``mbist_mode`` at 1 a BIST run starts from the
        10th. ``CONTROL`` writes and ``INDIRECT_DATA`` accesses get ERROR until ``STATUS.core_reset`` reads 0, at
        most 14.8 ns after ``rst_n`` rises.
+   * - ``hresetn`` falls
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY by the second ``hclk`` edge, as AHB-Lite requires in reset.
+       A transfer started while ``hresetn`` is low is not defined, because the AHB masters are in reset too.
    * - ``hresetn`` rises
-     - the slave leaves reset on the third ``hclk`` edge. Drive the first address phase from that edge or later,
-       so that the slave samples it on the fourth. An earlier transfer is not seen and ends OKAY without effect,
-       because ``ahb_hreadyout`` is 1 in reset as AHB-Lite requires.
+     - ``ahb_hreadyout`` is 0 from the release until the slave leaves reset on the third ``hclk`` edge. A transfer
+       whose address phase starts in the first cycle after the release waits, is sampled on the fourth edge and
+       completes normally.
 
 While one domain sees the other in reset, it blocks the command handshake. The fabric stops waiting, and the access
 ends with ERROR. The core offers no new command and drops the acknowledge of the command in progress, which still
@@ -758,12 +769,11 @@ runs to its end.
      - ``rst_n`` alone (core)
      - ``hresetn`` alone (fabric)
    * - update ports
-     - ready low from the third ``clk`` edge. Accepted updates not yet written are lost, including any
-       transferred on the first three edges. An update in flight when the reset arrives may or may
-       not have been written.
+     - ready low at once. Accepted updates not yet written are lost. An update in flight when the reset arrives
+       may or may not have been written.
      - keep running
    * - queue links
-     - valid low. Queue contents and the scan in progress are lost.
+     - valid low at once. Queue contents and the scan in progress are lost.
      - keep running
    * - properties
      - not reset. Write ``FILL`` before the first iteration.
@@ -774,7 +784,8 @@ runs to its end.
    * - AHB
      - ``CONTROL`` writes and ``INDIRECT_DATA`` accesses get ERROR, including one that is waiting.
        Other registers answer as usual and keep their values. ``STATUS.core_reset`` is 1.
-     - ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY, transfers ignored, registers to their reset values
+     - ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY, registers to their reset values. Start no transfer until
+       ``hresetn`` is released.
    * - commands
      - a command in progress stops, and a fill may leave the banks partly filled
      - a command that the core has already taken completes in the core. One issued in the last cycles before the

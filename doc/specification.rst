@@ -6,11 +6,13 @@ such clusters, each beside an edge-processing tile. A cluster owns 8,192 vertice
 partitions of 2,048. In each iteration it scans its current frontier bitmap, streams the set vertices to the edge
 tile as a dense queue, and applies the updates that the tile returns to the vertex properties. Every update that
 changes a value sets the vertex's bit in the next frontier. The design is in ASAP7 at 1.1 GHz, with four hardened,
-mirrored partitions around a spine. It holds about 125,000 cells and 44 register-file macros as placed, with memory
-BIST and full scan.
+mirrored partitions around a spine. It holds 44 register-file macros, with memory BIST and full scan. The plan
+estimated about 125,000 cells as placed, but each placed partition already holds about 40,000 (see Partition
+outline).
 
 You find the ports, word formats, registers and the outcome of every collision in the tomah-fc interface document.
-This document gives the structure, the floorplan, the power and timing plans and the verification plan.
+This document gives the structure, the floorplan, the power and timing plans, the verification and the known
+limitations.
 
 Function
 --------
@@ -83,6 +85,13 @@ reset, because no ASAP7 scan flop has an asynchronous reset. The core reset reac
 registered reset pipeline, and the partition registers it again at its pin. The minimum length of each reset, and
 what a reset of one domain alone does, are in the interface document.
 
+The core synchronizer's output is asserted together with ``rst_n``, without waiting for a clock edge, and it masks
+every edge ready and queue valid. The edge ports therefore close at once, and no edge transfer is taken while
+``rst_n`` is low. On the fabric side ``ahb_hreadyout`` is held low from the release of ``hresetn`` until the AHB-Lite
+slave leaves reset on the third ``hclk`` edge after it, so a transfer started in the first cycle after the release
+waits and then completes. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and may be
+asserted at any time.
+
 A toggle handshake must not replay a command when one side is reset. On reset, a side holds its toggle at its last
 value until the other domain has blocked the handshake, and only then clears it. The other side resynchronizes its
 reference while it is blocked, so the clearing edge is never taken as a new command.
@@ -121,8 +130,15 @@ The crossbar takes up to two updates a cycle for each partition from any of the 
 rotating priority. Each partition has two input lanes. Each lane has a credit count in the spine and a FIFO of
 ``LANE_FIFO_DEPTH`` (8) entries in the partition, which covers the credit round trip with the spare transport stages
 in place, so both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
-of ``BANK_QUEUE_DEPTH`` entries. This per-bank pending-update depth is planned at 4 and may lie between 2 and 8.
-Area depends on it more than on anything else, and you change it only in the package. A bank issues one update a cycle.
+of ``BANK_QUEUE_DEPTH`` entries. This per-bank pending-update depth may lie between 2 and 8, and it is set to 2.
+A bank issues its queue head in every cycle without a stall, so the depth costs area but not throughput. Each entry
+is 43 flops in every bank. The placed partition held 45,062 cells at depth 4, about 5,000 more than at depth 2, and
+at depth 2 the workload run (``+test=workload``) still gives ``update_rate`` 8.00. Depth 2 is therefore the one
+nearest the plan's 27,000 cells. You change it only in the package.
+
+A bank queue always takes one push, because its head leaves in the same cycle, and it takes a push from each lane
+when it holds fewer than ``BANK_QUEUE_DEPTH`` entries. Two pushes in one cycle enter lane 0 first, and that is the
+order in which the bank applies them.
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +181,23 @@ word beside the macro, so the macro access and its wire end at a register. The h
 the compute stage. The BIST comparator reads the same register, so BIST adds no load to the read path and tests both
 halves in one read.
 
-A bank word holds two vertices. An update whose word has a write still in flight takes that word, both halves, from
-the newest such update in flight and never from the array. This covers the three updates issued before it to the
-same bank, so a second update to a vertex merges with the forwarded value in the next cycle without a stall.
-Forwarding by word, not by vertex, matters because the macro returns unknown data when one word is read and written
-on the same edge. An update to the other half of a word being written would otherwise merge with that unknown data.
+A bank word holds two vertices. The compute stage takes the old word, both halves, from the newest of three
+in-flight copies: the result register, which holds the update issued one cycle earlier, and two write-history
+registers, which hold the words written at the last two edges. Only when none of them matches the word address
+``v[10:4]`` does it use the read data register. The third copy is needed for correctness, not for speed. An update
+whose read is latched at edge e meets at that edge the write of the update issued three cycles before it, and the
+macro returns unknown data when one word is read and written on the same edge. The match is on the word and never on
+the vertex, because an update to the other half of a word being written would otherwise merge with that unknown data
+or with a stale half. A second update to a vertex therefore merges with the forwarded value in the next cycle without
+a stall, and a bank's property writes leave it in the order in which its queue took them. The write carries the
+merged word with a mask over the updated half.
 
 Each frontier macro has a bit-set buffer with a 64-bit dirty mask for every word of the next region (16 words, 1,024
 flops). A changed update ORs its bit into its word's mask, so up to four banks set bits in one cycle and no bank
 waits for the buffer. Each cycle the buffer writes one dirty word to the macro by masked write, with the dirty bits as
-the mask, and clears only the bits that it wrote. The next bitmap is the macro's next region together with the dirty
+the mask, and clears only the bits that it wrote. A set that arrives in the write-back cycle for the same word
+stays dirty. The word to write back is picked round robin from a pointer that moves past the word just written, so no
+word starves while other banks keep setting bits. The next bitmap is the macro's next region together with the dirty
 masks. Banks therefore collide only when two updates reach one bank in the same cycle, and 8 updates a cycle are
 sustained whenever each cycle's two updates to a partition go to different banks.
 
@@ -186,12 +209,21 @@ Drain
 -----
 
 The spine counts updates in flight, from acceptance at an edge port until the partition reports the property write
-with a ``write_done`` pulse. A drain stops acceptance. It then waits until the stop has reached every ready flop and
-the last acceptance that was still possible has reached the count, then for the count to reach zero, and then for
-every partition's idle flag sampled at least one full flag round trip after that. Updates in the edge buffers, the
-crossbar and the transport registers are counted, so none of them can cross a region swap or a fill. A drain of an
-idle cluster takes the same steps, because an update can still be accepted in the cycles before the stop reaches
-the ready flops.
+with a ``write_done`` pulse. Updates in the edge buffers, the crossbar and the transport registers are counted, so
+none of them can cross a region swap or a fill. A drain stops acceptance and then waits in three steps.
+
+1. It waits until the stop has reached every ready flop and the last acceptance that was still possible has reached
+   the count. With the stop register set at edge t, S register stages from it to the ready flops and C stages from
+   an acceptance to the count register, the last acceptance is at edge t+S+1 and is counted after edge t+S+1+C. The
+   zero test reads the count after edge t+S+2+C, one cycle later than the minimum. In the RTL S is 2 and C is 5.
+2. It waits for the count to reach zero.
+3. It samples every partition's idle flag, first at least one flag round trip after the zero (the command's delay
+   to the partition, one cycle, and the flag's delay back), and then in every cycle until all four read idle.
+
+The idle flag covers the lane FIFOs, bank queues, bank pipelines, maintenance and the bit-set buffers. The buffers
+must be in it, because a group's dirty masks can need up to 16 more cycles after the count has reached zero. The
+scanner is not in it. A drain of an idle cluster takes the same steps, because an update can still be accepted in the
+cycles before the stop reaches the ready flops.
 
 Frontier scan and queue
 -----------------------
@@ -200,6 +232,11 @@ An iteration starts on the ``START`` command. The spine waits until no partition
 accepted, then drains, swaps the regions, invalidates the new next region, and resumes. Starting during a scan
 would discard the part of the current region that had not been read. Waiting before the drain, not after it, keeps
 the cluster from deadlock when the edge tile needs its updates accepted before it takes more queue words.
+
+``START`` completes 24 cycles after the spine sends the iteration start, which is longer than the round trip through
+a partition's ``scan_busy`` flag. A following ``START`` or frontier access therefore always sees the new scan. The
+wait must cover at least the command's delay to the partition and the flag's delay back, or a second ``START`` reads a
+stale flag and reaches a partition in mid-scan. Acceptance resumes when the command completes.
 
 Each partition then reads its 32 current words, word w of frontier macro 0 before word w of macro 1, and word w
 before word w + 1. The compactor turns each word into up to four vertex indices a cycle in three stages: a prefix
@@ -219,10 +256,12 @@ From north to south the spine holds the edge buffers, the crossbar, the transpor
 AHB-Lite slave and its register file, the maintenance sequencer, the MBIST controller, the reset synchronizers and
 the test ports.
 
-An indirect access or a fill drains the cluster, waits for the scan to end first when it needs a frontier macro,
-uses the macros' maintenance port, and then resumes. An indirect frontier access during a scan would take the
-macro's read port from the scanner, which is why it waits. A property access does not wait for a scan, since the
-scanner never uses a bank. A fill writes ``FILL_VALUE`` into both halves of every bank word in 128 cycles and
+A fill, and an indirect access to a frontier macro, first waits for the scan to end with updates still accepted,
+then drains the cluster, uses the macros' maintenance port, and resumes when the partition reports the access done.
+An indirect frontier access during a scan would take the macro's read port from the scanner, which is why it waits.
+A property access drains without waiting for a scan, since the scanner never uses a bank. The scan may stall on a
+full queue during that drain, but the idle flag does not include the scanner, so the drain completes and the scan
+resumes afterwards. A fill writes ``FILL_VALUE`` into both halves of every bank word in 128 cycles and
 invalidates both frontier regions.
 
 Memory BIST
@@ -231,8 +270,10 @@ Memory BIST
 The MBIST controller broadcasts march elements over a pipelined command bus to one engine in each partition. The
 engine runs each element on its 11 macros in parallel and compares the registered read data. The march is March C-
 on a solid background and then on a checkerboard, whose final read element also writes the inverse by masked
-halves, and a last read of it. The 64-word macros
-skip addresses 64 to 127. The engine never reads and writes one word in the same cycle.
+halves, and a last read of it. The 64-word macros skip addresses 64 to 127. The engine gives each read and each
+write its own cycle, so it never reads and writes one word in the same cycle. In the masked element the first write
+has the low-half mask and the second the high-half mask, and each carries the half that its mask excludes inverted.
+A low-half mask bit stuck at 1 then leaves a wrong bit for the last read.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +295,8 @@ skip addresses 64 to 127. The engine never reads and writes one word in the same
      - checkerboard
      - up r1
 
-The run takes about 3,300 cycles (estimate), against the specification's limit of 20,000. Each engine returns 11
+A full run takes 3,113 core cycles from the end of the core reset to ``mbist_done`` in the MBIST run
+(``+test=mbist``), against the specification's limit of 20,000. Each engine returns 11
 sticky fail bits and a done pulse for each element. The controller drives ``mbist_done`` and ``mbist_fail``. The
 done flag and the 44 fail bits that AHB reads are ``hclk`` registers, cleared by ``MBIST_START`` and loaded only on
 a synchronized rising edge of the core's done while ``hclk`` sees the core out of reset. A second run or a core
@@ -267,9 +309,31 @@ Scan and clock gating
 
 Scan is full. Synthesis maps flops to plain DFFs, and a project script swaps them to ``SDFHx1`` (QN only, so chains
 invert) and stitches them by location. Chains stay in one clock domain and hold at most 700 flops, so no lockup latch
-is needed. Each partition has 12 chains on its own ports, which pass straight to top ports, and the spine has 6
-core chains and one fabric chain. The counts are set after the first synthesis with 10% headroom. Reset
-synchronizer flops stay out of the chains, and ``test_mode`` bypasses them.
+is needed. Each partition has 13 chains on its own ports, which pass straight to top ports, and the spine has 8
+core chains and one fabric chain, 61 in all. The counts come from the first synthesis with 10% headroom.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - chains
+     - flops
+     - with 10% headroom
+     - chains of at most 700
+   * - each partition
+     - 8,214
+     - 9,035
+     - 13
+   * - spine, ``clk``
+     - 4,460
+     - 4,906
+     - 8
+   * - spine, ``hclk``
+     - 251
+     - 276
+     - 1
+
+Reset synchronizer flops stay out of the chains, and ``test_mode`` bypasses them.
 
 Clock gates are ``ICGx1`` cells inserted by the synthesis ``clockgate`` pass, with ``SE`` on ``scan_en``. The pass
 moves a flop's enable onto the gate and leaves its synchronous reset behind it, so it gates only registers without a
@@ -314,52 +378,49 @@ Floorplan
 
 The outline is near square with a vertical spine. Partitions stand two a side, and the right pair is mirrored about
 the vertical axis so that every pin band faces the spine. The south pair is mirrored about the horizontal axis so
-that every pin band also starts at the die's horizontal centre line, where the crossbar is. The sizes below follow
-the first synthesis, and the first placement corrects them.
+that every pin band also starts at the die's horizontal centre line, where the crossbar is. The sizes below come
+from the partition's placement run and the top's floorplan run, and they change when the outline is resized.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The 54% utilization is measured on the placed partition, so the core is sized from the placed cell area, with
 scan, hold buffers, the clock tree and repair in it, and not from synthesis. The floorplan script computes the
-core from the placed cell area that it is given, which the first synthesis has now corrected.
+core from the placed cell area that it is given. Its height is set by a column of four banks, 4 x 33.6 = 134.4 um,
+with 4.32 um above and below it, which gives 143.1 um on the row grid. The width follows from the area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 27 27
 
-   * - item (um2 unless stated)
+   * - item
      - plan estimate
-     - first synthesis
-   * - synthesized standard cells
-     - 4,400
-     - 5,763
-   * - growth by scan swap, clock tree and repair, 22%
-     - 968
-     - 1,268
-   * - hold buffers, about five at each of 1,578 macro inputs
+     - placement run, before scan
+   * - standard cells
+     - 27,000
+     - 40,075
+   * - standard-cell area (um2)
+     - 5,368 placed, 4,400 synthesized
+     - 5,367
+   * - hold buffers, about five at each of 1,578 macro inputs (um2)
      - 575
-     - 575
-   * - macros, 8 x 280.9 + 3 x 234.1 (LEF)
+     - not yet inserted
+   * - macros, 8 x 280.9 + 3 x 234.1 from the LEF (um2)
      - 2,949
      - 2,949
-   * - placed area
-     - 8,892
-     - 10,555
-   * - core at 54%
-     - 16,468
-     - 19,547
-   * - core, on the row and placement grids (um)
+   * - core (um)
      - 115.3 x 143.1
-     - 136.9 x 143.1
-   * - partition outline with a 1.08 um margin (um)
-     - 117.5 x 145.3
-     - 139.1 x 145.3
+     - 142.1 x 143.1
+   * - utilization
+     - 54%
+     - 41.3%
 
-The core height is set by a column of four banks, 4 x 33.6 = 134.4 um, with 4.32 um above and below it, which
-gives 143.1 um on the row grid. The width follows from the area. The figures below use the first synthesis, and the
-first placement corrects them again. The first synthesis holds about 43,600 cells per partition, more than the
-estimate of 27,000 and within the limit of 54,000.
+The placement figures come from the build stage ``place`` of the partition flow. The partition holds about 40,000
+cells against the plan's 27,000, within the specification's limit of 54,000. The excess comes from the bank
+pipelines, which carry whole 64-bit words so that they can forward by word, and from the two bit-set buffers of 1,024
+flops each. The outline of that run was sized for 8,020 um2 of placed cells, so its utilization is only 41.3%. The
+outline is being resized from this placement for 54%, and the figures above and in the die table below will change
+with it.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -367,31 +428,30 @@ Macro columns
 Macros keep R0 or MY inside the partition, so their M4 pins stay on a vertical edge, and they stand in columns with
 their pin edges facing logic. Each macro has a 1.08 um halo. Every macro input needs room for about five hold
 buffers at its pins, so shared nets such as the bank write data halves and masks are buffered before they fan out.
-The bank channel is sized from the cells of the eight banks, with the same growth, at 65% density, which gives
-46.2 um for 3,102 um2 of bank cells. In partition coordinates (spine to the east, centre line to the south, as for
-``u_partition0``), the columns are as follows.
+The bank channel is sized from the cells of the eight banks, grown as the whole partition, at 65% density. In
+partition coordinates (spine to the east, centre line to the south, as for ``u_partition0``), the columns are as
+follows, from the west edge of the core.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 56 26
 
-   * - x (um)
+   * - width (um)
      - contents
      - orientation
-   * - 1.08 to 9.44
-     - column A: banks 0 to 3 from the south, y 5.40 to 139.80
+   * - 8.36
+     - column A: banks 0 to 3 from the south, 4.32 um above the core's south edge
      - MY, pins east
-   * - 9.44 to 55.66
+   * - from the bank cells
      - bank channel: pipelines of the eight banks, each read data register within 20 um of its macro
      -
-   * - 55.66 to 64.02
+   * - 8.36
      - column B: banks 4 to 7, beside banks 0 to 3
      - R0, pins west
-   * - 64.02 to 72.38
-     - column C, back to back with column B: from the north the queue, frontier macro 1 and frontier macro 0,
-       y 55.7 to 139.9
+   * - 8.36
+     - column C, back to back with column B: from the north the queue, frontier macro 1 and frontier macro 0
      - MY, pins east
-   * - 72.38 to 138.02
+   * - the rest
      - lane FIFOs, scatter, bit-set buffers, scanner, compactor, maintenance, BIST engine and the port registers
      -
 
@@ -411,14 +471,15 @@ Die
    * - item
      - size and place (um, die origin at the south-west corner)
    * - die
-     - 338.1 x 300.8, from 139.1 + 59.9 + 139.1 across and 145.3 + 10.3 + 145.3 up
+     - 348.5 x 300.8, from 144.3 + 59.9 + 144.3 across and 145.3 + 10.3 + 145.3 up, with the partition outline of
+       the placement run
    * - spine
      - 59.9 wide, between the partitions, the full height
    * - plain channels
      - 10.3 high, between the north and the south partition of each side, against the specification's limit of 12
    * - keep-out (``u_die_monitor``)
      - 30 x 30, centred in the spine across, with its north edge level with the south partitions' north edge,
-       which puts it 5.1 um south of the centre line
+       which puts it 5.1 um south of the centre line, at x 159.3 to 189.3 and y 115.3 to 145.3
    * - side channels of the spine
      - 15.0 each, beside the keep-out
    * - partition pins
@@ -436,7 +497,7 @@ partitions' transport registers and carry their buses, and the spine's control b
 Pins and mirroring
 ~~~~~~~~~~~~~~~~~~
 
-A partition has 299 pins: 90 lane, 10 credit and write-done, 66 queue, 80 maintenance, 21 BIST, 24 scan,
+A partition has 301 pins: 90 lane, 10 credit and write-done, 66 queue, 80 maintenance, 21 BIST, 26 scan,
 3 control, and 5 clock, reset and test pins. They lie on M4 on the partition's east edge, nine tracks (0.432 um)
 apart, in data-flow order from the south: lanes in, credits and write-done, control, clock and reset, maintenance,
 BIST, test and scan, then the queue. The lanes therefore sit next to the centre line and the crossbar, and the
@@ -492,7 +553,8 @@ Timing budgets
 --------------
 
 Setup is timed at SS, 0.63 V and 100 C, and hold at SS and at FF. The register-file macros have only a typical view,
-so their cell delays are derated by 10% on both edges. Every figure below that includes a macro is an estimate on that view.
+so their cell delays are derated by 10% on both edges. Every figure below that includes a macro is an estimate on
+that view.
 
 .. list-table::
    :header-rows: 1
@@ -533,48 +595,148 @@ A partition's input and output delays are each 60% of the period, so the partiti
 about 15 um of its pins, and the spine gets the rest of each cycle for its wire. Each level is first closed against
 its own budgets. Flat timing then runs across both levels with extracted parasitics.
 
-Protocol models
----------------
-
-Two Murphi models, run by ``make model`` outside CI, check the update protocol before its RTL. The first is one
-bank's read-modify-write pipeline, cycle by cycle, with its bank queue, forwarding and bit-set buffer. It is cut to
-three vertices in two words, a queue of two, four updates and three values, and checks each written value and
-frontier bit against the updates in acceptance order. Its fault settings forward from the array, forward over two
-earlier updates only, forward by vertex, drop a bit set in the write-back cycle, or merge into an invalid word, and
-each must be caught. The second model is the credit flow from the crossbar to the banks, with the in-flight count and
-the drain. Both check data, order and deadlock, and each counterexample they find becomes a bench case.
-
-Verification plan
------------------
+Verification
+------------
 
 The specification and a reference model come before the RTL. The self-checking top-level testbench is written from
 this specification by someone other than the RTL's author and checks every port against the model. It prints
-``FIGURE update_rate`` and ``FIGURE bist_cycles``, and you can run each of its runs alone by its plusargs.
+``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. You can repeat each
+run alone with its plusargs.
+
+Bench runs
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
    * - bench run
      - covers
-   * - ``test=workload``
-     - sustained workload on collision-free traffic, same-group banks, every update changing its value. Measures
-       ``update_rate`` (8.0 required) and gives the activity for power.
-   * - ``test=random,seed=1``, ``test=random,seed=2``
-     - random traffic with back pressure on both links, same-vertex and same-word merges, mixed ops
-   * - ``test=scan``
-     - scans of an empty, a sparse and a full frontier, the queue link held off in mid-scan, ``START`` during a scan
-   * - ``test=access``
-     - fills, indirect property and bitmap access in mid-traffic and mid-scan, AHB errors
-   * - ``test=drain``
-     - ``START``, ``FILL`` and indirect access in each cycle after a last update is accepted, and on an idle cluster
-   * - ``test=reset_core,seed=3``, ``test=reset_fabric,seed=4``, ``test=reset_both,seed=5``
-     - each reset alone and both together, at minimum length, in mid-traffic, in each cycle of a crossing, and an
-       access in the first cycle after the reset ends
-   * - ``test=mbist``
-     - the full march on all 44 macros with a stuck bit injected in each half of a bank. Measures ``bist_cycles``.
-   * - ``test=mbist_reset``
-     - back-to-back runs, the first with a fault, and a core reset in each cycle around done
+   * - ``+test=workload``
+     - three phases of collision-free traffic, two updates per partition and cycle to different banks: same bank
+       group with every min lowering its value, same bank group with every add changing it, and any group with
+       random values. Measures ``update_rate`` (8.00, at least 8 required) and gives the activity for power.
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - updates to one vertex and to both halves of one word at distances of 0 to 3 cycles, from both lanes in one
+       cycle, then random traffic with gaps, queue back pressure, a tile that answers each queued vertex with an
+       update, and six iteration starts during traffic
+   * - ``+test=scan``
+     - scans of an empty, a sparse and a full frontier, a property access in mid-scan, every link held off in
+       mid-scan with a bitmap read that must wait for the scan, and ``START`` in mid-scan while the tile answers
+       every vertex
+   * - ``+test=access``
+     - the register file, writes to read-only registers, unmapped addresses and sizes, bad ``CONTROL`` writes,
+       pipelined transfers, fills, indirect property and bitmap access, the invalid-word rule, and core accesses
+       while the core is in reset
+   * - ``+test=drain``
+     - ``START``, ``FILL``, an indirect property read and an indirect bitmap read issued at each offset from 4
+       cycles before to 9 cycles after the last accepted update
+   * - ``+test=reset_core +seed=3``
+     - a core reset of minimum length in each ``clk`` cycle of a property read, a fill, a ``START`` and a property
+       write, with and without traffic, and from random states. Checks that no port takes a transfer after
+       ``rst_n`` falls, and an access and offered updates in the first cycle after the reset ends.
+   * - ``+test=reset_fabric +seed=4``
+     - a fabric reset of minimum length in each ``hclk`` cycle of the same four commands, with traffic during the
+       property accesses. Checks that each command runs once or not at all, that updates are accepted during the
+       reset, and a register read in the first ``hclk`` cycle after the release.
+   * - ``+test=reset_both +seed=5``
+     - both resets at minimum length with a random skew, in each ``hclk`` cycle of the four commands and from random
+       states, with an access in the first cycle after each reset ends
+   * - ``+test=mbist``
+     - the run that starts at the end of the core reset, with updates offered and refused. Measures
+       ``bist_cycles`` (3,113). Then stuck bits in the low half of every bank, in both halves of one bank word,
+       and in every 64-word macro at an address only BIST uses, a fault-free run straight after a failing one,
+       and the return to functional mode
+   * - ``+test=mbist_reset``
+     - back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the
+       expected done while AHB polls the results
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the update protocol before its RTL. ``make model`` runs both outside CI and fails on any
+error, deadlock or liveness failure, and ``make -C model model-faults`` runs ten deliberately broken variants and
+fails unless each one is caught. The bank model follows one bank's read-modify-write pipeline cycle by cycle, with
+its queue, forwarding and bit-set buffer, and checks every written value and frontier bit against the updates in
+acceptance order. The credit and drain model follows the credit flow from the crossbar to a bank with the in-flight
+count, the drain, the scan wait and the commands, and checks that every command completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 10 8 10
+
+   * - model
+     - size checked
+     - states
+     - time
+     - result
+     - faults caught
+   * - ``bank_pipeline.m``
+     - queue depth 2, three vertices in two words, values 0 to 2 with min 0, min 1 and add 1 modulo 3, five
+       updates, one other bank of the group setting bits
+     - 6,293,776
+     - 158 s
+     - pass
+     - 5 of 5
+   * - ``credit_drain.m``
+     - one lane, FIFO depth 2, bank queue depth 2, three pipeline stages, up to 16 dirty words, a scan of two words
+       into a one-word queue, ``START`` and a property access
+     - 515,595
+     - 37 s
+     - pass
+     - 5 of 5
+
+The models fixed these rules, which the sections above state:
+
+* Forwarding is three deep and by word, and the third copy is needed because a same-word read and write returns
+  unknown data. Forwarding from the array, over two earlier updates only, or by vertex each gave a wrong property.
+* A set that arrives in the write-back cycle of its word stays dirty, and a masked write to an invalid word writes
+  the whole word.
+* The zero test may read the count no earlier than after edge t+S+1+C. The model passes at exactly that minimum and
+  fails one cycle earlier, with a counted update still in the spine at the idle wait. The RTL keeps one cycle of
+  margin.
+* The idle flag includes the bit-set buffers, and it is sampled at least one flag round trip after the zero.
+* ``START``, ``FILL`` and bitmap accesses wait for the scan with acceptance on. Stopping acceptance first deadlocks
+  when the tile takes a queue word only after its update is accepted.
+* A command that starts a scan holds the spine until the partitions' scan flags have been seen, for at least the
+  command's delay plus the flag's delay. The model passes at exactly that wait and fails one cycle shorter.
+* A lane credit returns when an update leaves the lane FIFO, never on entry.
+
+.. list-table:: Counterexamples and the runs that repeat them
+   :header-rows: 1
+   :widths: 55 45
+
+   * - broken variant and what the model found
+     - bench run
+   * - forwarding from the array, forwarding over two updates, forwarding by vertex: a lost update or consumed
+       unknown data
+     - ``+test=random +seed=1`` and ``+seed=2`` (distances 0 to 3, both halves of one word)
+   * - a set dropped in the write-back cycle of its word
+     - ``+test=scan`` (full frontier, two banks of a group setting bits in one word)
+   * - a masked write merged into an invalid word
+     - ``+test=access``
+   * - count tested as soon as the stop is raised, idle flag without the bit-set buffers
+     - ``+test=drain``, with no update offered yet in the cycles while the stop travels
+   * - acceptance stopped before the scan wait: deadlock
+     - ``+test=scan``, ``+test=random``
+   * - scan wait cleared on the first low flag
+     - ``+test=scan`` (``START`` in mid-scan), no directed back-to-back ``START`` yet
+   * - lane credit returned on entry
+     - ``+test=random``, no directed case with a full lane FIFO yet
+
+The models leave out the following. The bank model has one bank, three vertices and five updates, and every
+property starts at the largest value. The other banks of the group appear only as set requests into one frontier
+word. It does not model maintenance or BIST access to the bank. It takes two pushes only into an empty queue, where
+the RTL takes them into any queue that holds fewer than ``BANK_QUEUE_DEPTH`` entries, and it writes the whole merged
+word where the RTL masks the updated half. Neither difference changes the array contents or the sequences of issues
+that the pipeline can see. The drain
+model has one lane and one bank, a one-entry edge buffer, delays of two stages where the RTL has more, a bit-set
+buffer reduced to a count of dirty words, and the scan reduced to two queue words into a one-word queue. Neither
+model checks throughput, the AHB side, the clock crossings or the resets. A first bank model with every start value
+and all nine update kinds ran past 30 minutes and was cut down to the size above.
+
+Scripts and sign-off
+~~~~~~~~~~~~~~~~~~~~
 
 Project scripts cover what the signoff command does not measure: a scan shift simulation through every chain, a
 four-state check that no control output is unknown after reset on the RTL and on the synthesized netlist, flat timing
@@ -582,3 +744,15 @@ across both levels, the update latency, the SLVT share (at most 28% of cells at 
 widths, pin sides, macro orientation, keep-outs, routing layers and chain lengths. The signoff command covers the
 bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in every mode and corner,
 port budgets, the layout checks and static IR drop at each level.
+
+Known limitations
+-----------------
+
+* The masked-write march element does not detect a write-mask bit of the upper half stuck at 1. The first masked
+  write then also writes that bit with the wrong value, and the second masked write repairs it before the last read.
+* With ``mbist_mode`` at 1, ``START``, ``FILL`` and ``INDIRECT_DATA`` accesses complete, but they have no defined
+  effect on the memories or on a run in progress.
+* A transfer started on the AHB port before ``hresetn`` is released is not defined. The AHB masters are in reset
+  then too.
+* The bench gives every vertex one op, so mixed ops on one vertex are not simulated.
+* Figures that include a register-file macro rest on its typical-only view and are estimates.
