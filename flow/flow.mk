@@ -7,13 +7,13 @@ export FLOW_THREADS
 FLOW_VT ?= L R SL
 export FLOW_VT
 FLOW_BLOCKS ?= fc_partition
-FLOW_BUILD := build
+FLOW_BUILD ?= build
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-FLOW_LIB := flow/lib/setup.tcl flow/lib/openroad.tcl flow/lib/stage.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/openroad.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 FLOW_STAMP := sh flow/lib/stamp.sh
 flow_design = $(firstword $(wildcard designs/$(1).json) design.json)
 flow_rtl = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(call flow_design,$(1))"))["files"] if not f.startswith("rtl/models/")))')
@@ -29,10 +29,10 @@ flow-force:
 define flow_openroad
 	@echo "flow: $(1) $(2)"
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	@FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
+	@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed"; exit 1; }
-	@grep -E '^($(2)|floorplan|stage):' $(FLOW_BUILD)/$(1)/logs/$(2).log
+	@grep -E '^($(2)|floorplan|stage|scan|check):' $(FLOW_BUILD)/$(1)/logs/$(2).log
 endef
 
 # Stages of one level. Each output has a stamp of its inputs' contents beside
@@ -55,7 +55,7 @@ $$($(1)_DIR)/synth.hash: flow-force
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
 	@echo "flow: $(1) synth"
 	@mkdir -p $$($(1)_DIR)/logs
-	@FLOW_BLOCK=$(1) FLOW_SOURCES="$(FLOW_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 \
+	@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_SOURCES="$(FLOW_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/synth.log; echo "flow: $(1) synth failed"; exit 1; }
 	@grep '^synth:' $$($(1)_DIR)/logs/synth.log
 
@@ -87,3 +87,39 @@ $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/lib/picture.py
 endef
 
 $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))
+
+# Gate of every landing: synthesis, floorplan and placement of the partition,
+# whose stages stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply
+.PHONY: fc_partition-gpl
+fc_partition-gpl:
+	@start=$$(date +%s); $(MAKE) --no-print-directory fc_partition-place \
+	  && echo "gate: fc_partition passed in $$(( $$(date +%s) - start )) s"
+
+# Run the floorplan stage on a bad input and pass only when the named check
+# stops it. $(1) case, $(2) environment, $(3) regular expression of the log.
+GATE_BAD_DIR := $(FLOW_BUILD)/gate_bad
+define gate_bad_case
+.PHONY: fc_partition-gpl-bad-$(1)
+fc_partition-gpl-bad-$(1): $(FLOW_BUILD)/fc_partition/synth.v
+	@echo "gate: fc_partition floorplan with $(1)"
+	@mkdir -p $(GATE_BAD_DIR)/$(1)/fc_partition/logs
+	@cp $$< $(GATE_BAD_DIR)/$(1)/fc_partition/synth.v
+	@if FLOW_BUILD=$(GATE_BAD_DIR)/$(1) FLOW_BLOCK=fc_partition FLOW_STAGE=floorplan $(2) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
+	  > $(GATE_BAD_DIR)/$(1)/fc_partition/logs/floorplan.log 2>&1; then \
+	  echo "gate: the floorplan passed with $(1)"; exit 1; fi
+	@grep '^check:' $(GATE_BAD_DIR)/$(1)/fc_partition/logs/floorplan.log | head -8
+	@grep -Eq '$(3)' $(GATE_BAD_DIR)/$(1)/fc_partition/logs/floorplan.log \
+	  || { echo "gate: the floorplan failed with $(1), but not with '$(3)'"; exit 1; }
+	@echo "gate: $(1) stopped the floorplan as expected"
+endef
+
+$(eval $(call gate_bad_case,unconstrained,FLOW_EXTRA_SDC=tests/cases/gate_unconstrained_output.sdc,^check: endpoints FAILED: 1 unconstrained endpoints))
+$(eval $(call gate_bad_case,missing-pin,FLOW_EXTRA_SDC=tests/cases/gate_missing_pin.sdc,^check: constraints FAILED: .* gate_missing_pin\.sdc))
+$(eval $(call gate_bad_case,macro-off-grid,FLOW_FLOORPLAN_HOOK=tests/cases/gate_macro_off_grid.tcl,^check: macros FAILED: 1 illegal macro))
+$(eval $(call gate_bad_case,open-supply,FLOW_FLOORPLAN_HOOK=tests/cases/gate_open_supply.tcl,^check: supplies FAILED: 1 unconnected supply pins))
+
+.PHONY: fc_partition-gpl-bad
+fc_partition-gpl-bad: fc_partition-gpl-bad-unconstrained fc_partition-gpl-bad-missing-pin \
+  fc_partition-gpl-bad-macro-off-grid fc_partition-gpl-bad-open-supply

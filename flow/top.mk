@@ -3,10 +3,72 @@
 FLOW_BUILD ?= build
 PYTHON ?= python3
 
-# Stages of the top, with the partition's abstract and the monitor's views as inputs
-$(eval $(call flow_level,tomah_fc))
-tomah_fc_SETUP += flow/tomah_fc/pdn.tcl views/die_monitor.lef views/die_monitor.lib $(FLOW_BUILD)/fc_partition/fc_partition.lef
-$(FLOW_BUILD)/tomah_fc/floorplan.hash: $(FLOW_BUILD)/fc_partition/fc_partition.lef
+# Partition views for the top, from its latest placed or routed database
+PARTITION_DIR := $(FLOW_BUILD)/fc_partition
+PARTITION_VIEW_DIR := $(PARTITION_DIR)/views
+PARTITION_VIEW_STAGES := place cts route final
+PARTITION_VIEW_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(PARTITION_VIEW_STAGES),$(PARTITION_DIR)/$(stage).odb)))
+PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/fc_partition.lef \
+  $(foreach view,slow typical fast,$(PARTITION_VIEW_DIR)/fc_partition_$(view).lib)
+
+.PHONY: fc_partition-views
+fc_partition-views: $(PARTITION_VIEWS)
+
+$(PARTITION_VIEW_DIR)/views.hash: flow-force
+	@test -n "$(PARTITION_VIEW_SOURCE)" || { echo "views: no placed fc_partition database"; exit 1; }
+	@echo "$(PARTITION_VIEW_SOURCE) $(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ $(PARTITION_VIEW_SOURCE) \
+	  $(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl $(wildcard constraints/fc_partition/*.sdc)
+
+# Write each view in an OpenROAD session of its own, with one corner loaded
+VIEW_THREADS ?= 1
+view_name = $(patsubst fc_partition_%.lib,%,$(patsubst fc_partition.lef,lef,$(notdir $(1))))
+$(PARTITION_VIEWS): $(PARTITION_VIEW_DIR)/views.hash
+	@echo "flow: fc_partition views $(call view_name,$@) from $(PARTITION_VIEW_SOURCE)"
+	@mkdir -p $(PARTITION_DIR)/logs
+	@VIEWS_BLOCK=fc_partition VIEWS_VIEW=$(call view_name,$@) VIEWS_DATABASE=$(PARTITION_VIEW_SOURCE) FLOW_THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) flow/lib/views.tcl > $(PARTITION_DIR)/logs/views_$(call view_name,$@).log 2>&1 \
+	  || { tail -20 $(PARTITION_DIR)/logs/views_$(call view_name,$@).log; echo "flow: fc_partition views $(call view_name,$@) failed"; exit 1; }
+	@grep '^views: .*\.l[ei][fb]$$' $(PARTITION_DIR)/logs/views_$(call view_name,$@).log
+
+# Top synthesis, with the partitions as black boxes
+TOP_DIR := $(FLOW_BUILD)/tomah_fc
+TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl $(wildcard constraints/tomah_fc/*.sdc) \
+  views/die_monitor.lef views/die_monitor.lib $(PARTITION_VIEWS)
+
+.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-pictures
+tomah_fc-synth: $(TOP_DIR)/synth.v
+tomah_fc-floorplan: $(TOP_DIR)/floorplan.odb
+tomah_fc-place: $(TOP_DIR)/place.odb
+tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
+
+$(TOP_DIR)/synth.hash: flow-force
+	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	  design.json $(call flow_rtl,tomah_fc) flow/lib/setup.tcl flow/tomah_fc/synth.tcl flow/tomah_fc/setup.tcl
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	@echo "flow: tomah_fc synth"
+	@mkdir -p $(TOP_DIR)/logs
+	@$(YOSYS) -c flow/tomah_fc/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/synth.log; echo "flow: tomah_fc synth failed"; exit 1; }
+	@grep '^synth:' $(TOP_DIR)/logs/synth.log
+
+# Floorplan and placement through the partition flow's stage runner
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(PARTITION_VIEWS) flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	  $< $(FLOW_LIB) flow/lib/floorplan.tcl flow/tomah_fc/floorplan.tcl $(TOP_SETUP)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(call flow_openroad,tomah_fc,floorplan)
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/floorplan.odb flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	  $< $(FLOW_LIB) flow/lib/place.tcl flow/tomah_fc/place.tcl $(TOP_SETUP)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
+	$(call flow_openroad,tomah_fc,place)
+
+# Draw the floorplan and the placement
+TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.py
+	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$(TOP_DIR)/$*.def -rd size=800 \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$@ -rd layers="OUTLINE M5 M6 M4.PIN" 2>/dev/null
 
 # Bump feed points for the configuration's [power] table
 .PHONY: tomah_fc-bumps
@@ -16,7 +78,7 @@ flow/tomah_fc/bump_sources.toml: $(FLOW_BUILD)/tomah_fc/floorplan.odb flow/tomah
 
 # Floorplan and scan targets on the placed partition and the top
 CHECK_PARTITION_DB ?= $(FLOW_BUILD)/fc_partition/place.odb
-CHECK_TOP_DB ?= $(FLOW_BUILD)/tomah_fc/floorplan.odb
+CHECK_TOP_DB ?= $(FLOW_BUILD)/tomah_fc/place.odb
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 FLOORPLAN_BAD_ITEMS := partition:utilization partition:macro_orientations partition:pin_side partition:scan_chains \
   top:partition_orientations top:channels top:partition_pins top:keepout top:port_sides top:port_pitch top:scan_chains

@@ -28,7 +28,9 @@ proc block_setting {block name} {
   $interp eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
   $interp eval [list source [file join $::flow_root flow lib setup.tcl]]
   $interp eval [list source [file join $::flow_root flow $block setup.tcl]]
-  $interp eval [list source [file join $::flow_root flow $block place.tcl]]
+  # The placement settings go on to commands of the placer, which this
+  # interpreter lacks, so only the settings set before them are read.
+  catch {$interp eval [list source [file join $::flow_root flow $block place.tcl]]}
   set value [$interp eval [list set ::$name]]
   interp delete $interp
   return $value
@@ -81,8 +83,10 @@ proc next_scan_pins {net} {
       continue
     }
     dict set seen [$net getName] 1
+    # Count only scan ports and block scan inputs, since a flop's functional
+    # loads may include an output port or a pin of a block
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -94,7 +98,9 @@ proc next_scan_pins {net} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[$master isBlock]} {
-        lappend found [list block [$inst getName]/$pin]
+        if {[string match {scan_in*} $pin]} {
+          lappend found [list block [$inst getName]/$pin]
+        }
       } elseif {$pin eq "SI"} {
         lappend found [list flop $inst]
       } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {

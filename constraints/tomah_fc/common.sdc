@@ -106,4 +106,8 @@ if {$test_enable} {
   set_max_delay -ignore_clock_latency $core_period -from [get_ports hresetn]
   # hresetn reaches only the asynchronous clears of its synchronizer, which resolve a release near the clock edge
   set_false_path -hold -from [get_ports hresetn]
+  # hresetn also holds ahb_hreadyout low until the slave leaves reset. It rises synchronously to hclk, as AHB-Lite
+  # requires, so the hold must reach the master within that hclk cycle: 1.5 ns from the pin, of which the output
+  # budget takes 1.25 ns.
+  set_max_delay -ignore_clock_latency 1500 -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 }

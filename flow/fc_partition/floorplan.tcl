@@ -2,10 +2,10 @@
 
 # Outline and margins
 set target_utilization 0.54
-# Placed cell area, from the first placement: 5,999 um2 of placed cells, 652 um2
-# for the scan flop swap, 575 um2 of hold buffers at the macro inputs, 150 um2
-# of clock tree, 10% timing repair and 47 um2 of taps.
-set placed_cell_area 8020
+# Standard-cell area of the placed partition with its scan flops and taps, as
+# measured after placement. Utilization is judged on the placed partition, so
+# the outline is sized from this figure and not from synthesis.
+set placed_cell_area 6130
 set die_margin 1.08
 set column_margin 4.32
 set bank_channel_density 0.65

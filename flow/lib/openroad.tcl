@@ -18,10 +18,16 @@ proc load_libraries {{with_lef 1}} {
 }
 
 # Read the flow's constraints, the platform's wire parasitics and the cells
-# that no repair may use
+# that no repair may use. FLOW_EXTRA_SDC names more constraint files, read
+# after the flow's own under the same checks.
 proc load_constraints {} {
   set_dont_use $::dont_use_cells
-  read_sdc [file join $::flow_root $::flow_sdc]
+  read_constraints [file join $::flow_root $::flow_sdc]
+  if {[info exists ::env(FLOW_EXTRA_SDC)]} {
+    foreach file $::env(FLOW_EXTRA_SDC) {
+      read_constraints [file join $::flow_root $file]
+    }
+  }
   source [file join $::platform_dir setRC.tcl]
 }
 
@@ -30,11 +36,21 @@ proc load_stage {stage} {
   read_db [file join $::level_dir $stage.odb]
 }
 
-# Save the stage's database, DEF and Verilog netlist
+# Save the stage's database, DEF and Verilog netlist. The netlist leaves out
+# taps, fillers and other cells that have no function, since simulation and
+# timing have no model of them.
 proc save_stage {stage} {
   write_db [file join $::level_dir $stage.odb]
   write_def [file join $::level_dir $stage.def]
-  write_verilog [file join $::level_dir $stage.v]
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only [file join $::level_dir $stage.v]
 }
 
 # Sum the area of the instances whose master passes a filter

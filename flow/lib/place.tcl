@@ -7,12 +7,26 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # Spread the cells with timing and routability driven
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Repair slew, capacitance and fanout on the placed wires
+# Stitch the scan chains by location, one clock domain at a time
+if {[info exists scan_chains]} {
+  foreach {clock scan_ins scan_outs} $scan_chains {
+    stitch_scan_chains $clock $scan_ins $scan_outs
+  }
+}
+
+# Repair slew, capacitance and fanout on the placed wires, then setup
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
+
+# Check the endpoints, the macros and the supplies
+check_constrained_endpoints
+check_macros
+check_supplies

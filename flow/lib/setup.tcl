@@ -4,6 +4,9 @@ set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set platform_lib_dir [file join $platform_dir lib NLDM]
 set build_dir [file join $flow_root build]
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build_dir [file join $flow_root $::env(FLOW_BUILD)]
+}
 
 # Corners as the kit names them
 set corners {ss tt ff}
@@ -37,7 +40,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # Unpack one Liberty file into the build area, once
 proc runtime_liberty {source} {
-  set target_dir [file join $::build_dir asap7 lib]
+  set target_dir [file join $::flow_root build asap7 lib]
   set name [file tail $source]
   if {[file extension $name] ne ".gz"} {
     return $source

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib openroad.tcl]
+source [file join $flow_root flow lib checks.tcl]
+source [file join $flow_root flow lib scan.tcl]
 set block $::env(FLOW_BLOCK)
 set stage $::env(FLOW_STAGE)
 source [file join $flow_root flow $block setup.tcl]

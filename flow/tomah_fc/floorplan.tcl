@@ -238,5 +238,149 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Fix a cell in the row at a point, on the first free sites from x towards
+# the east (step 1) or the west (step -1), in microns
+set row_cells [dict create]
+proc anchor_instance {inst x y step} {
+  set design_block [ord::get_db_block]
+  set x_dbu [ord::microns_to_dbu $x]
+  set y_dbu [ord::microns_to_dbu $y]
+  set found ""
+  foreach row [$design_block getRows] {
+    set box [$row getBBox]
+    if {$y_dbu >= [$box yMin] && $y_dbu < [$box yMax] && $x_dbu >= [$box xMin] && $x_dbu < [$box xMax]} {
+      set found $row
+    }
+  }
+  if {$found eq ""} {
+    error "[$inst getName] has no row at $x $y"
+  }
+  set row_box [$found getBBox]
+  set row_key [$found getName]
+  if {![dict exists $::row_cells $row_key]} {
+    set spans {}
+    foreach other [$design_block getInsts] {
+      set box [$other getBBox]
+      if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    dict set ::row_cells $row_key $spans
+  }
+  set spans [dict get $::row_cells $row_key]
+  set site_width [[$found getSite] getWidth]
+  set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width * $site_width}]
+  set cell_x [expr {[$row_box xMin] + ($x_dbu - [$row_box xMin]) / $site_width * $site_width}]
+  if {$step < 0} {
+    set cell_x [expr {$cell_x - $width}]
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $spans {
+      lassign $span low high
+      if {$cell_x < $high && $cell_x + $width > $low} {
+        set cell_x [expr {$step > 0 ? $high : $low - $width}]
+        set cell_x [expr {[$row_box xMin] + ($cell_x - [$row_box xMin]) / $site_width * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  if {$cell_x < [$row_box xMin] || $cell_x + $width > [$row_box xMax]} {
+    error "[$inst getName] finds no free sites in row $row_key"
+  }
+  $inst setOrient [$found getOrient]
+  $inst setLocation $cell_x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  dict lappend ::row_cells $row_key [list $cell_x [expr {$cell_x + $width}]]
+}
+
+# Keep the core reset synchronizer at the north edge. Its output masks every
+# edge ready and queue valid as soon as rst_n falls, so it must sit by the
+# edge ports, while rst_n itself is bounded as an asynchronous input.
+set core_sync {}
+foreach inst [$design_block getInsts] {
+  if {[string match {u_spine.u_reset.u_core_sync.*} [$inst getName]]} {
+    anchor_instance $inst [expr {$centre_x - 3.0}] [expr {$die_height - 6.0}] 1
+    lappend core_sync $inst
+  }
+}
+if {[llength $core_sync] != 2} {
+  error "expected the two flops of the core reset synchronizer, found [llength $core_sync]"
+}
+puts "floorplan: core reset synchronizer fixed at the north edge"
+
+# Keep the MBIST controller at the south end with the register file and the
+# test ports. Its command bus has a register at every pin band, which would
+# otherwise draw the controller north of the keep-out.
+set mbist_x [expr {$centre_x - 8.0}]
+set mbist_y 30.0
+set mbist_flops 0
+foreach inst [$design_block getInsts] {
+  if {[string match {u_spine.u_mbist.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    anchor_instance $inst $mbist_x [expr {$mbist_y + ($mbist_flops / 8) * 0.54}] 1
+    incr mbist_flops
+  }
+}
+if {$mbist_flops == 0} {
+  error "no MBIST controller register found"
+}
+puts "floorplan: $mbist_flops MBIST controller registers fixed at the south end"
+
+# Find the flop behind a net, through buffers and inverters
+proc source_flop {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      return ""
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Fix each partition's transport registers against its pin band, every
+# register level with the pin that it drives. A partition gets only 40% of the
+# period from its pins, so the spine's register must sit at the pin, and the
+# mirrored south pair reverses the pin order, which is followed pin by pin.
+set band_gap 2.0
+dict for {index inst} $partitions {
+  set box [$inst getBBox]
+  set west_side [expr {$index < 2}]
+  set edge_x [ord::dbu_to_microns [expr {$west_side ? [$box xMax] : [$box xMin]}]]
+  set start_x [expr {$west_side ? $edge_x + $band_gap : $edge_x - $band_gap}]
+  set step [expr {$west_side ? 1 : -1}]
+  set fixed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set flop [source_flop $net]
+    if {$flop eq "" || [$flop getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    anchor_instance $flop $start_x [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] $step
+    incr fixed
+  }
+  puts [format "floorplan: %d transport registers fixed against the pins of %s" $fixed [$inst getName]]
+}
+
 # Build the power grid
 source [file join $flow_root flow tomah_fc pdn.tcl]

@@ -12,10 +12,20 @@ set kept_modules {}
 set blackbox_modules {fc_partition}
 
 # Hardened partition and the die monitor
-set partition_lef [file join $build_dir fc_partition fc_partition.lef]
-if {[info exists ::env(FLOW_PARTITION_LEF)] && $::env(FLOW_PARTITION_LEF) ne ""} {
-  set partition_lef [file normalize $::env(FLOW_PARTITION_LEF)]
-}
+set partition_views [file join $build_dir fc_partition views]
 lappend macro_names die_monitor
-lappend macro_lefs [file join $flow_root views die_monitor.lef] $partition_lef
+lappend macro_lefs [file join $flow_root views die_monitor.lef] [file join $partition_views fc_partition.lef]
 lappend macro_libs [file join $flow_root views die_monitor.lib]
+
+# Time the partitions by the view of each corner. The partition's Liberty
+# differs by corner, so it joins the cell libraries of that corner.
+set partition_libs [dict create \
+  ss [file join $partition_views fc_partition_slow.lib] \
+  tt [file join $partition_views fc_partition_typical.lib] \
+  ff [file join $partition_views fc_partition_fast.lib]]
+if {[info commands cell_liberty] eq ""} {
+  rename corner_liberty cell_liberty
+  proc corner_liberty {corner} {
+    return [concat [cell_liberty $corner] [dict get $::partition_libs $corner]]
+  }
+}
