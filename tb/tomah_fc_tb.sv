@@ -1145,6 +1145,23 @@ module tomah_fc_tb;
     bitmap_check(bitmap_address(2, model.current_region, 1, 7, 0));
     note("sparse frontier scanned");
 
+    // dense frontier from bitmap writes, so that ranks carry between nibbles past the 32nd set bit of a word
+    next_region = model.current_region ^ 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        int macro;
+        int word;
+        macro = $urandom % 2;
+        word = $urandom % 16;
+        bitmap_write(bitmap_address(p, next_region, macro, word, 0), $urandom | $urandom);
+        bitmap_write(bitmap_address(p, next_region, macro, word, 1), $urandom | $urandom);
+      end
+    end
+    start_iteration();
+    wait_scans_checked();
+    status_check_region();
+    note("dense frontier scanned");
+
     // full frontier: every vertex changes, two updates per partition and cycle
     for (int c = 0; c < 1024; c++) begin
       for (int i = 0; i < 8; i++) begin
