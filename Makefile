@@ -3,27 +3,80 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
-export THREADS
+FLOW_THREADS ?= $(THREADS)
+export FLOW_THREADS
 
--include flow/flow.mk
--include flow/top.mk
+include flow/flow.mk
+include flow/top.mk
+include scripts/checks.mk
+include scripts/latency.mk
 
-.PHONY: help ci check-lock bench-rtl early model signoff
+SIGNOFF_CI := build/signoff-ci
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: help ci ci-function ci-function-top ci-function-partition ci-flow ci-early ci-checks
+.PHONY: check-lock check-vt check-vt-bad model signoff
 
 help:
-	@echo "make ci         checks run on every landing"
+	@echo "make ci         the checks of every landing (the README's test command)"
 	@echo "make model      Murphi models of the bank pipeline and the drain"
-	@echo "make signoff    every level to GDS and the sign-off runs"
+	@echo "make signoff    every level through the flow and the sign-off runs"
 
-# lock, design description and bench
+# Locked limits
 check-lock:
 	signoff lock
 
-bench-rtl:
-	signoff run signoff/tomah_fc.toml --only lock,design,bench --out build/signoff-ci/tomah_fc
-	signoff run signoff/fc_partition.toml --only lock,design,bench --out build/signoff-ci/fc_partition
+# Bench, coverage and mutants at both levels
+ci-function: ci-function-top ci-function-partition
 
+ci-function-top:
+	signoff run signoff/tomah_fc.toml --only $(FUNCTION_CHECKS) -j 5 --out $(SIGNOFF_CI)/tomah_fc
+
+ci-function-partition:
+	signoff run signoff/fc_partition.toml --only $(FUNCTION_CHECKS) -j 3 --out $(SIGNOFF_CI)/fc_partition
+
+# Partition through placement with its gate, then the top floorplan on its views
+ci-flow:
+	$(MAKE) fc_partition-gpl
+	$(MAKE) fc_partition-gpl-bad
+	$(MAKE) fc_partition-views
+	$(MAKE) tomah_fc-floorplan
+	$(MAKE) check-floorplan CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/floorplan.odb
+	$(MAKE) check-floorplan-bad
+
+# Constraints and taps of every level before routing
+ci-early:
+	signoff run signoff/fc_partition.toml --early $(FLOW_BUILD)/fc_partition/place.odb --out $(SIGNOFF_CI)/fc_partition.early
+	signoff run signoff/tomah_fc.toml --early $(FLOW_BUILD)/tomah_fc/floorplan.odb --out $(SIGNOFF_CI)/tomah_fc.early
+
+# Own checks of the targets that sign-off does not measure
+check-vt:
+	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/place.v $(FLOW_BUILD)/tomah_fc/synth.v
+
+check-vt-bad:
+	@if python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v; then \
+	  echo "check-vt-bad: the check passed a bad input"; exit 1; fi
+	@echo "check-vt-bad: failed as expected"
+
+ci-checks: check-vt check-vt-bad check-reset-x check-latency checks-bad check-latency-bad
+
+ci: check-lock
+	$(MAKE) -j 3 ci-function ci-flow-and-checks
+
+.PHONY: ci-flow-and-checks
+ci-flow-and-checks: ci-flow
+	$(MAKE) ci-early
+	$(MAKE) ci-checks
+
+# Protocol models, outside CI
 model:
 	$(MAKE) -C model model
 
-ci: check-lock bench-rtl
+# Every level and the sign-off runs; routing and GDS are not in the flow yet,
+# so the sign-off runs report the layout checks as failed
+signoff:
+	$(MAKE) fc_partition-cts
+	$(MAKE) tomah_fc-place
+	signoff run signoff/fc_partition.toml -j $(THREADS)
+	signoff run signoff/tomah_fc.toml -j $(THREADS)
+	$(MAKE) checks check-latency check-floorplan

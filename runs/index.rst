@@ -1,0 +1,77 @@
+Runs of tomah-fc
+================
+
+Each row is one flow run at the stage that it reached. Slack is at the slow corner (SS) with 5% OCV, 27 ps setup
+and 8 ps hold uncertainty, and the register files derated by 10% on their typical-only views, so every slack in
+this table is an estimate. Before the clock tree, clocks are ideal and hold is not meaningful. Area is the
+standard-cell area without macros. Overflow and DRC counts come from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - fc_partition
+     - place
+     - 45,062
+     - -115.5
+     - -34,701
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 5,999
+     - `Partition placement and the pending-update depth <partition-placement.rst>`_
+   * - P2
+     - fc_partition
+     - place
+     - 40,123
+     - -24.0
+     - -213
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 5,369
+     - `Partition placement and the pending-update depth <partition-placement.rst>`_
+   * - P3
+     - fc_partition
+     - place
+     - 40,075
+     - -7.2
+     - -14
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 5,367
+     - `Partition placement and the pending-update depth <partition-placement.rst>`_
+   * - P4
+     - fc_partition
+     - cts (trial)
+     - 46,155
+     - -12.2
+     - -340
+     - +18.0 (FF -2.0)
+     - not routed
+     - not routed
+     - 6,034
+     - none
+   * - T1
+     - tomah_fc
+     - place
+     - 15,010
+     - -444.4
+     - -444
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 2,359
+     - `Top placement and the AHB ready hold <top-placement.rst>`_
