@@ -6,15 +6,16 @@ PYTHON ?= python3
 # Partition views for the top, from its latest placed or routed database
 PARTITION_DIR := $(FLOW_BUILD)/fc_partition
 PARTITION_VIEW_DIR := $(PARTITION_DIR)/views
-PARTITION_VIEW_STAGES := place cts route final
-PARTITION_VIEW_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(PARTITION_VIEW_STAGES),$(PARTITION_DIR)/$(stage).odb)))
+# Take the placed partition, through its own stage chain, so that a stale
+# database of a later stage is never read
+PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/place.odb
 PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/fc_partition.lef \
   $(foreach view,slow typical fast,$(PARTITION_VIEW_DIR)/fc_partition_$(view).lib)
 
 .PHONY: fc_partition-views
 fc_partition-views: $(PARTITION_VIEWS)
 
-$(PARTITION_VIEW_DIR)/views.hash: flow-force
+$(PARTITION_VIEW_DIR)/views.hash: $(PARTITION_VIEW_SOURCE) flow-force
 	@test -n "$(PARTITION_VIEW_SOURCE)" || { echo "views: no placed fc_partition database"; exit 1; }
 	@echo "$(PARTITION_VIEW_SOURCE) $(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ $(PARTITION_VIEW_SOURCE) \
 	  $(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl $(wildcard constraints/fc_partition/*.sdc)
