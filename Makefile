@@ -35,19 +35,19 @@ ci-function-top:
 ci-function-partition:
 	signoff run signoff/fc_partition.toml --only $(FUNCTION_CHECKS) -j 3 --out $(SIGNOFF_CI)/fc_partition
 
-# Partition through placement with its gate, then the top floorplan on its views
+# Partition through placement with its gate, then the top on its views
 ci-flow:
 	$(MAKE) fc_partition-gpl
 	$(MAKE) fc_partition-gpl-bad
 	$(MAKE) fc_partition-views
-	$(MAKE) tomah_fc-floorplan
-	$(MAKE) check-floorplan CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/floorplan.odb
+	$(MAKE) tomah_fc-place
+	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
 # Constraints and taps of every level before routing
 ci-early:
 	signoff run signoff/fc_partition.toml --early $(FLOW_BUILD)/fc_partition/place.odb --out $(SIGNOFF_CI)/fc_partition.early
-	signoff run signoff/tomah_fc.toml --early $(FLOW_BUILD)/tomah_fc/floorplan.odb --out $(SIGNOFF_CI)/tomah_fc.early
+	signoff run signoff/tomah_fc.toml --early $(FLOW_BUILD)/tomah_fc/place.odb --out $(SIGNOFF_CI)/tomah_fc.early
 
 # Own checks of the targets that sign-off does not measure
 check-vt:

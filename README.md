@@ -61,7 +61,7 @@ The test command, run on every landing by `.ci/run`:
     make ci
 
 It runs the bench, coverage and mutants at both levels, the partition flow through placement with its gate, the
-top floorplan on the partition's views, `signoff run --early` on both levels and the project's own checks.
+top placement on the partition's views, `signoff run --early` on both levels and the project's own checks.
 
 Other targets: `make fc_partition-place`, `make tomah_fc-place`, `make model`, `make signoff`.
 
