@@ -64,6 +64,17 @@ standard-cell area without macros. Overflow and DRC counts come from routing, wh
      - not routed
      - 6,034
      - none
+   * - P5
+     - fc_partition
+     - place, resized, scan flops
+     - 40,423
+     - -4.4
+     - -9
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 5,992
+     - `Top placement and the AHB ready hold <top-placement.rst>`_ (the resize)
    * - T1
      - tomah_fc
      - place
@@ -75,3 +86,28 @@ standard-cell area without macros. Overflow and DRC counts come from routing, wh
      - not routed
      - 2,359
      - `Top placement and the AHB ready hold <top-placement.rst>`_
+   * - T2
+     - tomah_fc
+     - place
+     - 14,918
+     - -410.7
+     - -502
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 2,718
+     - `Top placement and the AHB ready hold <top-placement.rst>`_
+   * - T3
+     - tomah_fc
+     - place
+     - 14,885
+     - +68.2
+     - 0
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 2,715
+     - `Top placement and the AHB ready hold <top-placement.rst>`_
+
+P5 and T3 are at commit 3cc0c49, with 8 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
+299.3 x 300.8 um. At TT and FF every placed run meets setup.

@@ -60,10 +60,10 @@ Result
      - -7.4
    * - T3
      - 299.3 x 300.8
-     - T3_CELLS
-     - T3_WNS
-     - T3_WNS
-     - T3_HOLD
+     - 14,885
+     - +68.2
+     - +68.2
+     - -7.6
 
 In T2 the remaining clk misses were three ``scan_out`` paths from the north partitions to the south edge, which the
 setup repair added to the place stage removes in T3. Not checked in these runs: clock trees, hold repair, routing and
