@@ -49,8 +49,8 @@ runs are named by their plusargs, as the signoff command runs them, so you can r
        clock tree and repair are placed, and a column of four banks has no margin in it.
      - high
      - The outline is sized from the placed cell area, and shared macro nets are buffered before they fan out.
-     - floorplan check on the placed partition. Open: the placement run gives 41.3% on a 142.1 x 143.1 um core,
-       and the outline is being resized for 54%.
+     - floorplan check on the placed partition. Run P5 gives 53.7% on a 117.5 x 143.1 um core, before hold
+       buffers and the clock tree.
    * - DR7. Ungated, the 44 macros draw about 350 mW with the 2.0 mW that each counts for, over 4 W/mm2 on the
        partitions, and the top's drop exceeds its 2% share.
      - high

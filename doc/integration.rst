@@ -113,9 +113,8 @@ Die monitor keep-out
 --------------------
 
 The keep-out is a 30 x 30 um area centred across the spine, with its north edge level with the south partitions'
-north edge, 5.1 um south of the die's centre line. With the current partition outline that is x 159.3 to 189.3 um
-and y 115.3 to 145.3 um from the die's south-west corner. The partition outline is being resized, so the x figures
-will move. It holds the instance ``u_die_monitor`` of the black box ``die_monitor``, which the other team delivers.
+north edge, 5.1 um south of the die's centre line, at x 134.6 to 164.6 um and y 115.3 to 145.3 um from the die's
+south-west corner. It holds the instance ``u_die_monitor`` of the black box ``die_monitor``, which the other team delivers.
 The cluster puts no cell, wire or via of M1 to M7 over it. Its power reaches it through the M8 and M9 mesh, which
 passes over it.
 

@@ -395,13 +395,13 @@ with 4.32 um above and below it, which gives 143.1 um on the row grid. The width
 
    * - item
      - plan estimate
-     - placement run, before scan
+     - placement run P5, with scan flops
    * - standard cells
      - 27,000
-     - 40,075
+     - 40,423
    * - standard-cell area (um2)
      - 5,368 placed, 4,400 synthesized
-     - 5,367
+     - 5,992
    * - hold buffers, about five at each of 1,578 macro inputs (um2)
      - 575
      - not yet inserted
@@ -410,17 +410,16 @@ with 4.32 um above and below it, which gives 143.1 um on the row grid. The width
      - 2,949
    * - core (um)
      - 115.3 x 143.1
-     - 142.1 x 143.1
+     - 117.5 x 143.1
    * - utilization
      - 54%
-     - 41.3%
+     - 53.7%
 
-The placement figures come from the build stage ``place`` of the partition flow. The partition holds about 40,000
+The placement figures come from run P5 (the build stage ``place`` of the partition flow). The partition holds about 40,400
 cells against the plan's 27,000, within the specification's limit of 54,000. The excess comes from the bank
 pipelines, which carry whole 64-bit words so that they can forward by word, and from the two bit-set buffers of 1,024
-flops each. The outline of that run was sized for 8,020 um2 of placed cells, so its utilization is only 41.3%. The
-outline is being resized from this placement for 54%, and the figures above and in the die table below will change
-with it.
+flops each. An earlier outline, sized from an estimate of 8,020 um2 of placed cells, gave 41.3%, and the core was
+then sized from that placement. Hold buffers and the clock tree are not in P5 yet, so its 53.7% will grow.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -471,15 +470,14 @@ Die
    * - item
      - size and place (um, die origin at the south-west corner)
    * - die
-     - 348.5 x 300.8, from 144.3 + 59.9 + 144.3 across and 145.3 + 10.3 + 145.3 up, with the partition outline of
-       the placement run
+     - 299.3 x 300.8, from 119.7 + 59.9 + 119.7 across and 145.3 + 10.3 + 145.3 up (run T3)
    * - spine
      - 59.9 wide, between the partitions, the full height
    * - plain channels
      - 10.3 high, between the north and the south partition of each side, against the specification's limit of 12
    * - keep-out (``u_die_monitor``)
      - 30 x 30, centred in the spine across, with its north edge level with the south partitions' north edge,
-       which puts it 5.1 um south of the centre line, at x 159.3 to 189.3 and y 115.3 to 145.3
+       which puts it 5.1 um south of the centre line, at x 134.6 to 164.6 and y 115.3 to 145.3
    * - side channels of the spine
      - 15.0 each, beside the keep-out
    * - partition pins
