@@ -35,7 +35,9 @@ ci-function-top:
 ci-function-partition:
 	signoff run signoff/fc_partition.toml --only $(FUNCTION_CHECKS) -j 3 --out $(SIGNOFF_CI)/fc_partition
 
-# Partition through placement with its gate, then the top on its views
+# Partition through placement with its gate, then the top on its views. CI
+# takes the partition views from the placed partition, to stay within its time.
+ci ci-flow ci-flow-and-checks: export PARTITION_VIEW_SOURCE := $(FLOW_BUILD)/fc_partition/place.odb
 ci-flow:
 	$(MAKE) fc_partition-gpl
 	$(MAKE) fc_partition-gpl-bad
@@ -72,11 +74,28 @@ ci-flow-and-checks: ci-flow
 model:
 	$(MAKE) -C model model
 
-# Every level and the sign-off runs; routing and GDS are not in the flow yet,
-# so the sign-off runs report the layout checks as failed
+# Every level to GDS, the sign-off runs and the own checks on the final
+# layouts. Each step runs even when an earlier one failed, so that one call
+# records every miss, and the call fails if any step did.
+SIGNOFF_STEPS := signoff-partition signoff-top signoff-checks
+.PHONY: $(SIGNOFF_STEPS)
 signoff:
-	$(MAKE) fc_partition-cts
-	$(MAKE) tomah_fc-place
-	signoff run signoff/fc_partition.toml -j $(THREADS)
-	signoff run signoff/tomah_fc.toml -j $(THREADS)
-	$(MAKE) checks check-latency check-floorplan
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-partition:
+	$(MAKE) fc_partition-gds fc_partition-views
+	signoff run signoff/fc_partition.toml -j $(THREADS) --out build/signoff/fc_partition
+
+signoff-top:
+	$(MAKE) tomah_fc-gds
+	signoff run signoff/tomah_fc.toml -j $(THREADS) --out build/signoff/tomah_fc
+
+signoff-checks:
+	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/final.odb CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/final.odb
+	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/final.v $(FLOW_BUILD)/tomah_fc/final.v
+	$(MAKE) check-reset-x check-latency
+	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \
+	  SCAN_PARTITION_NETLIST=build/signoff/fc_partition/layout/final.v
+	$(MAKE) check-flat-timing

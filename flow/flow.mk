@@ -31,8 +31,35 @@ define flow_openroad
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed"; exit 1; }
-	@grep -E '^($(2)|floorplan|stage|scan|check):' $(FLOW_BUILD)/$(1)/logs/$(2).log
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; rm -f $(FLOW_BUILD)/$(1)/$(2).hash; echo "flow: $(1) $(2) failed"; exit 1; }
+	@grep -E '^($(2)|floorplan|stage|scan|check|groute|route):' $(FLOW_BUILD)/$(1)/logs/$(2).log
+endef
+
+# A stage after the clock tree. $(1) level, $(2) stage, $(3) previous stage,
+# $(4) the level's own inputs
+define flow_routing_stage
+$$(FLOW_BUILD)/$(1)/$(2).hash: $$(FLOW_BUILD)/$(1)/$(3).odb flow-force
+	@echo "$$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_LIB) flow/lib/$(2).tcl $(4)
+$$(FLOW_BUILD)/$(1)/$(2).odb: $$(FLOW_BUILD)/$(1)/$(2).hash
+	$$(call flow_openroad,$(1),$(2))
+endef
+
+# Stream the final layout. $(1) level, $(2) more LEF files, $(3) more GDS
+# files, $(4) cells that may stay without layout
+FLOW_TECH_FILE := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+FLOW_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+define flow_stream
+$$(FLOW_BUILD)/$(1)/final.gds: $$(FLOW_BUILD)/$(1)/final.odb flow/lib/stream.py $(3)
+	@echo "flow: $(1) gds"
+	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
+	  -rd source=$$(FLOW_BUILD)/$(1)/final.def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
+	  -rd out=$$@.partial -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) gds failed"; exit 1; }
+	@grep '^stream:' $$(FLOW_BUILD)/$(1)/logs/gds.log | grep -v merged
+	@mv $$@.partial $$@
 endef
 
 # Stages of one level. Each output has a stamp of its inputs' contents beside
@@ -42,12 +69,16 @@ define flow_level
 $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_SETUP := flow/$(1)/setup.tcl $$(wildcard constraints/$(1)/*.sdc)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-pictures
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds $(1)-pictures
 $(1)-synth: $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
 $(1)-cts: $$($(1)_DIR)/cts.odb
-$(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png
+$(1)-groute: $$($(1)_DIR)/groute.odb
+$(1)-route: $$($(1)_DIR)/route.odb
+$(1)-final: $$($(1)_DIR)/final.odb
+$(1)-gds: $$($(1)_DIR)/final.gds
+$(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/final.png
 
 $$($(1)_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" | $(FLOW_STAMP) $$@ \
@@ -77,6 +108,11 @@ $$($(1)_DIR)/cts.hash: $$($(1)_DIR)/place.odb flow-force
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 	$$(call flow_openroad,$(1),cts)
 
+$$(eval $$(call flow_routing_stage,$(1),groute,cts,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
+$$(eval $$(call flow_routing_stage,$(1),route,groute,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
+$$(eval $$(call flow_routing_stage,$(1),final,route,$$($(1)_SETUP)))
+$$(eval $$(call flow_stream,$(1),,,fake.*))
+
 # Draw each stage's layout from its DEF
 $$($(1)_DIR)/floorplan.png: $$($(1)_DIR)/floorplan.odb flow/lib/picture.py
 	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/floorplan.def \
@@ -84,6 +120,9 @@ $$($(1)_DIR)/floorplan.png: $$($(1)_DIR)/floorplan.odb flow/lib/picture.py
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/lib/picture.py
 	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/place.def \
 	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M4.PIN" 2>/dev/null
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/final.odb flow/lib/picture.py
+	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/final.def \
+	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M2 M3 M4 M5 M6" 2>/dev/null
 endef
 
 $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))

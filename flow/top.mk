@@ -6,9 +6,9 @@ PYTHON ?= python3
 # Partition views for the top, from its latest placed or routed database
 PARTITION_DIR := $(FLOW_BUILD)/fc_partition
 PARTITION_VIEW_DIR := $(PARTITION_DIR)/views
-# Take the placed partition, through its own stage chain, so that a stale
-# database of a later stage is never read
-PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/place.odb
+# Take the final partition, through its own stage chain, so that a stale
+# database is never read. CI takes the placed one.
+PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/final.odb
 PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/fc_partition.lef \
   $(foreach view,slow typical fast,$(PARTITION_VIEW_DIR)/fc_partition_$(view).lib)
 
@@ -36,11 +36,17 @@ TOP_DIR := $(FLOW_BUILD)/tomah_fc
 TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl $(wildcard constraints/tomah_fc/*.sdc) \
   views/die_monitor.lef views/die_monitor.lib $(PARTITION_VIEWS)
 
-.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-pictures
+.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final
+.PHONY: tomah_fc-gds tomah_fc-pictures
 tomah_fc-synth: $(TOP_DIR)/synth.v
 tomah_fc-floorplan: $(TOP_DIR)/floorplan.odb
 tomah_fc-place: $(TOP_DIR)/place.odb
-tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
+tomah_fc-cts: $(TOP_DIR)/cts.odb
+tomah_fc-groute: $(TOP_DIR)/groute.odb
+tomah_fc-route: $(TOP_DIR)/route.odb
+tomah_fc-final: $(TOP_DIR)/final.odb
+tomah_fc-gds: $(TOP_DIR)/final.gds
+tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 
 $(TOP_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
@@ -65,16 +71,28 @@ $(TOP_DIR)/place.hash: $(TOP_DIR)/floorplan.odb flow-force
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
 	$(call flow_openroad,tomah_fc,place)
 
+# Clock tree, routing and the final layout
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/place.odb flow-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	  $< $(FLOW_LIB) flow/lib/cts.tcl flow/tomah_fc/place.tcl flow/tomah_fc/clock.tcl $(TOP_SETUP)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
+	$(call flow_openroad,tomah_fc,cts)
+
+$(eval $(call flow_routing_stage,tomah_fc,groute,cts,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
+$(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
+$(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
+$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/final.gds,fake.*|die_monitor))
+
 # Draw the floorplan and the placement
 TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.py
 	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$(TOP_DIR)/$*.def -rd size=800 \
 	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$@ -rd layers="OUTLINE M5 M6 M4.PIN" 2>/dev/null
 
-# Bump feed points for the configuration's [power] table
+# Bump feed points for the top's sign-off configuration
 .PHONY: tomah_fc-bumps
-tomah_fc-bumps: flow/tomah_fc/bump_sources.toml
-flow/tomah_fc/bump_sources.toml: $(FLOW_BUILD)/tomah_fc/floorplan.odb flow/tomah_fc/bump_sources.tcl
+tomah_fc-bumps: signoff/tomah_fc.bumps.toml
+signoff/tomah_fc.bumps.toml: $(FLOW_BUILD)/tomah_fc/floorplan.odb flow/tomah_fc/bump_sources.tcl
 	BUMP_DATABASE=$< BUMP_OUTPUT=$@ $(OPENROAD) -exit -no_init flow/tomah_fc/bump_sources.tcl | grep '^bumps:'
 
 # Floorplan and scan targets on the placed partition and the top

@@ -1,4 +1,4 @@
-include = "signoff/tomah_fc.limits.toml"
+include = ["signoff/tomah_fc.limits.toml", "signoff/tomah_fc.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,9 +1,9 @@
 # fc_partition constraints
 
-set period [dict get {func 909 shift 10000 bist 909} $sdc_mode]
-set scan_enable [dict get {func 0 shift 1 bist 0} $sdc_mode]
-set test_enable [dict get {func 0 shift 1 bist 0} $sdc_mode]
-set bist_enable [dict get {func 0 shift 0 bist 1} $sdc_mode]
+set period [dict get {func 909 shift 10000 bist 909 flow 909} $sdc_mode]
+set scan_enable [dict get {func 0 shift 1 bist 0 flow free} $sdc_mode]
+set test_enable [dict get {func 0 shift 1 bist 0 flow free} $sdc_mode]
+set bist_enable [dict get {func 0 shift 0 bist 1 flow free} $sdc_mode]
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -12,11 +12,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test mode pins
 # Hold scan_en at this mode's value, so that shift paths are timed only in the shift mode.
-set_case_analysis $scan_enable [get_ports scan_en]
-# Hold test_mode at this mode's value, because it is a static pin that changes only in reset.
-set_case_analysis $test_enable [get_ports test_mode]
-# Hold mbist_mode at this mode's value, because it is a static pin that changes only in reset.
-set_case_analysis $bist_enable [get_ports mbist_mode]
+# Hold test_mode and mbist_mode at this mode's value, because they are static pins that change only in reset.
+# The flow's mode leaves all three free, so that repair buffers their nets and hold repair covers the shift paths.
+foreach {port value} [list scan_en $scan_enable test_mode $test_enable mbist_mode $bist_enable] {
+  if {$value ne "free"} {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -21,12 +21,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # mode pins
-# Hold scan_en at the mode's value, because it is static within each mode
-set_case_analysis $scan_enable [get_ports scan_en]
-# Hold test_mode at the mode's value, because it changes only while rst_n is asserted
-set_case_analysis $test_enable [get_ports test_mode]
-# Hold mbist_mode at the mode's value, because it changes only while rst_n is asserted
-set_case_analysis $mbist_enable [get_ports mbist_mode]
+# Hold scan_en at the mode's value, because it is static within each mode.
+# Hold test_mode and mbist_mode at the mode's value, because they change only while rst_n is asserted.
+# The flow's mode leaves all three free, so that repair buffers their nets and hold repair covers the shift paths.
+foreach {port value} [list scan_en $scan_enable test_mode $test_enable mbist_mode $mbist_enable] {
+  if {$value ne "free"} {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,7 +1,7 @@
 # fc_partition settings
 
 set top_module fc_partition
-set flow_sdc constraints/fc_partition/func.sdc
+set flow_sdc constraints/fc_partition/flow.sdc
 
 # Synthesis
 # Map for a delay well inside the period, because ABC sees neither wires,

@@ -16,7 +16,7 @@ set_thread_count $thread_count
 puts "stage $stage of $block, $thread_count threads"
 
 # Load the previous stage
-set stages {synth floorplan place cts route finish}
+set stages {synth floorplan place cts groute route final}
 set previous [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]]
 if {$previous eq "synth"} {
   load_libraries
@@ -26,9 +26,24 @@ if {$previous eq "synth"} {
   load_libraries 0
   load_stage $previous
 }
+# Time the ports from the built tree after the clock tree stage
+set ::clock_tree_built [expr {[lsearch -exact $stages $stage] > [lsearch -exact $stages cts]}]
 load_constraints
 
 # Run the stage
 source [file join $flow_root flow lib $stage.tcl]
 save_stage $stage
+
+# Extract the routed wires for the report, after saving, because extraction
+# drops the router's patches from the database
+if {$stage in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+}
 report_stage $stage
+
+# Fail the stage on a check that it left for after saving
+if {[info exists ::stage_failure]} {
+  puts $::stage_failure
+  error $::stage_failure
+}

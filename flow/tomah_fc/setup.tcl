@@ -1,7 +1,7 @@
 # tomah_fc settings
 
 set top_module tomah_fc
-set flow_sdc constraints/tomah_fc/func.sdc
+set flow_sdc constraints/tomah_fc/flow.sdc
 
 # Synthesis
 # Map for a delay well inside the period, as in the partition.

@@ -1,0 +1,8 @@
+# fc_partition routing settings
+
+# Reserve a quarter of each layer's tracks in global routing, as the platform does
+set route_adjustment 0.25
+
+# Repair hold with a margin above the bound, because hold inside a partition
+# reads a few picoseconds worse in flat timing than alone
+set hold_margin_ps 10

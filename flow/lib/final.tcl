@@ -1,0 +1,16 @@
+# Final stage
+
+# Fill every row that the cells leave free
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells [primary_cell $name]
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Check the supplies and the routing once more
+check_supplies
+if {![grt::have_detailed_routes]} {
+  error "the routing stage left no detailed routes"
+}
