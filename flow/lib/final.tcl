@@ -1,5 +1,7 @@
 # Final stage
 
+source [file join $flow_root flow lib static_pins.tcl]
+
 # Fill every row that the cells leave free
 set fill_cells {}
 foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
