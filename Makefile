@@ -37,11 +37,11 @@ ci-function-partition:
 
 # Partition through placement with its gate, then the top on its views. CI
 # takes the partition views from the placed partition, to stay within its time.
-ci ci-flow ci-flow-and-checks: export PARTITION_VIEW_SOURCE := $(FLOW_BUILD)/fc_partition/place.odb
+ci ci-flow ci-flow-and-checks: export PARTITION_FLOW_VIEW_SOURCE := $(FLOW_BUILD)/fc_partition/place.odb
 ci-flow:
 	$(MAKE) fc_partition-gpl
 	$(MAKE) fc_partition-gpl-bad
-	$(MAKE) fc_partition-views
+	$(MAKE) fc_partition-flow-views
 	$(MAKE) tomah_fc-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

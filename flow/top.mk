@@ -3,33 +3,43 @@
 FLOW_BUILD ?= build
 PYTHON ?= python3
 
-# Partition views for the top, from its latest placed or routed database
+# Partition views. The top's flow times the partitions by views of the
+# partition after its clock tree, so that the top can start before the
+# partition is routed, and sign-off takes the views of the final partition.
+# Each set follows its database through the partition's own stage chain, so
+# that a stale database is never read. CI takes the flow views from the placed
+# partition, to stay within its time.
 PARTITION_DIR := $(FLOW_BUILD)/fc_partition
-PARTITION_VIEW_DIR := $(PARTITION_DIR)/views
-# Take the final partition, through its own stage chain, so that a stale
-# database is never read. CI takes the placed one.
+PARTITION_FLOW_VIEW_SOURCE ?= $(PARTITION_DIR)/cts.odb
 PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/final.odb
-PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/fc_partition.lef \
-  $(foreach view,slow typical fast,$(PARTITION_VIEW_DIR)/fc_partition_$(view).lib)
-
-.PHONY: fc_partition-views
-fc_partition-views: $(PARTITION_VIEWS)
-
-$(PARTITION_VIEW_DIR)/views.hash: $(PARTITION_VIEW_SOURCE) flow-force
-	@test -n "$(PARTITION_VIEW_SOURCE)" || { echo "views: no placed fc_partition database"; exit 1; }
-	@echo "$(PARTITION_VIEW_SOURCE) $(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ $(PARTITION_VIEW_SOURCE) \
-	  $(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl $(wildcard constraints/fc_partition/*.sdc)
-
-# Write each view in an OpenROAD session of its own, with one corner loaded
 VIEW_THREADS ?= 1
 view_name = $(patsubst fc_partition_%.lib,%,$(patsubst fc_partition.lef,lef,$(notdir $(1))))
-$(PARTITION_VIEWS): $(PARTITION_VIEW_DIR)/views.hash
-	@echo "flow: fc_partition views $(call view_name,$@) from $(PARTITION_VIEW_SOURCE)"
-	@mkdir -p $(PARTITION_DIR)/logs
-	@VIEWS_BLOCK=fc_partition VIEWS_VIEW=$(call view_name,$@) VIEWS_DATABASE=$(PARTITION_VIEW_SOURCE) FLOW_THREADS=$(VIEW_THREADS) \
-	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) flow/lib/views.tcl > $(PARTITION_DIR)/logs/views_$(call view_name,$@).log 2>&1 \
-	  || { tail -20 $(PARTITION_DIR)/logs/views_$(call view_name,$@).log; echo "flow: fc_partition views $(call view_name,$@) failed"; exit 1; }
-	@grep '^views: .*\.l[ei][fb]$$' $(PARTITION_DIR)/logs/views_$(call view_name,$@).log
+
+# Write each view in an OpenROAD session of its own, with one corner loaded.
+# $(1) set name, $(2) folder, $(3) source database
+define partition_view_set
+$(1)_VIEWS := $(2)/fc_partition.lef $$(foreach view,slow typical fast,$(2)/fc_partition_$$(view).lib)
+
+$(2)/views.hash: $(3) flow-force
+	@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $(3) \
+	  $$(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl $$(wildcard constraints/fc_partition/*.sdc)
+
+$$($(1)_VIEWS): $(2)/views.hash
+	@echo "flow: fc_partition $(1) view $$(call view_name,$$@) from $(3)"
+	@mkdir -p $$(PARTITION_DIR)/logs
+	@VIEWS_BLOCK=fc_partition VIEWS_VIEW=$$(call view_name,$$@) VIEWS_DATABASE=$(3) VIEWS_DIR=$(2) FLOW_THREADS=$$(VIEW_THREADS) \
+	  $$(OPENROAD) -exit -no_init -threads $$(VIEW_THREADS) flow/lib/views.tcl > $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log 2>&1 \
+	  || { tail -20 $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log; echo "flow: fc_partition $(1) view failed"; exit 1; }
+	@grep '^views: .*\.l[ei][fb]$$$$' $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log
+endef
+$(eval $(call partition_view_set,flow,$(PARTITION_DIR)/views_flow,$(PARTITION_FLOW_VIEW_SOURCE)))
+$(eval $(call partition_view_set,signoff,$(PARTITION_DIR)/views,$(PARTITION_VIEW_SOURCE)))
+PARTITION_VIEW_DIR := $(PARTITION_DIR)/views_flow
+PARTITION_VIEWS := $(flow_VIEWS)
+
+.PHONY: fc_partition-flow-views fc_partition-views
+fc_partition-flow-views: $(flow_VIEWS)
+fc_partition-views: $(signoff_VIEWS)
 
 # Top synthesis, with the partitions as black boxes
 TOP_DIR := $(FLOW_BUILD)/tomah_fc

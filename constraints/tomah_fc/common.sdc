@@ -94,7 +94,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
-if {$test_enable} {
+# The flow mode times the resets as in the functional mode
+if {$test_enable eq "1"} {
   set_input_delay {*}$core_clock -max $core_test_budget [get_ports rst_n]
   set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
   set_input_delay {*}$fabric_clock -max $fabric_test_budget [get_ports hresetn]

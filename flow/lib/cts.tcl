@@ -8,7 +8,10 @@ source [file join $flow_root flow $block clock.tcl]
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+if {![info exists cts_repair_options]} {
+  set cts_repair_options {}
+}
+repair_timing -setup -hold -hold_margin 10 {*}$cts_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

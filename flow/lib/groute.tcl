@@ -37,7 +37,10 @@ route_globally -end_incremental -verbose
 
 # Repair setup, then hold with a margin for flat timing
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin_ps
+if {![info exists repair_options]} {
+  set repair_options {}
+}
+repair_timing -setup -hold -hold_margin $hold_margin_ps {*}$repair_options
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental -verbose \

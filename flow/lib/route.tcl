@@ -11,10 +11,7 @@ file mkdir $report_dir
 if {![grt::have_routes]} {
   error "the global routing stage left no routes"
 }
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -droute_end_iter 64 \
   -or_seed 1 \
   -output_drc [file join $report_dir route_drc.rpt] \

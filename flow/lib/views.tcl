@@ -6,7 +6,7 @@ set block $::env(VIEWS_BLOCK)
 set view $::env(VIEWS_VIEW)
 set database $::env(VIEWS_DATABASE)
 source [file join $flow_root flow $block setup.tcl]
-set view_dir [file join $build_dir $block views]
+set view_dir [file join $flow_root $::env(VIEWS_DIR)]
 file mkdir $view_dir
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 puts "views: $view of $block from $database"

@@ -6,3 +6,7 @@ set route_adjustment 0.25
 # Repair hold with a margin above the bound, because hold inside a partition
 # reads a few picoseconds worse in flat timing than alone
 set hold_margin_ps 10
+
+# Let hold repair add buffers beyond the resizer's default share of the cells,
+# because the spine's scan paths and the partition inputs need many
+set repair_options {-max_buffer_percent 60}

@@ -12,7 +12,7 @@ set kept_modules {}
 set blackbox_modules {fc_partition}
 
 # Hardened partition and the die monitor
-set partition_views [file join $build_dir fc_partition views]
+set partition_views [file join $build_dir fc_partition views_flow]
 lappend macro_names die_monitor
 lappend macro_lefs [file join $flow_root views die_monitor.lef] [file join $partition_views fc_partition.lef]
 lappend macro_libs [file join $flow_root views die_monitor.lib]
