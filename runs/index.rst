@@ -4,7 +4,7 @@ Runs of tomah-fc
 Each row is one flow run at the stage that it reached. Slack is at the slow corner (SS) with 5% OCV, 27 ps setup
 and 8 ps hold uncertainty, and the register files derated by 10% on their typical-only views, so every slack in
 this table is an estimate. Before the clock tree, clocks are ideal and hold is not meaningful. Area is the
-standard-cell area without macros. Overflow and DRC counts come from routing, which no run has reached yet.
+standard-cell area without macros. Overflow comes from global routing and the DRC count from the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,50 @@ standard-cell area without macros. Overflow and DRC counts come from routing, wh
      - not routed
      - 5,992
      - `Top placement and the AHB ready hold <top-placement.rst>`_ (the resize)
+   * - P6
+     - fc_partition
+     - cts, groute (stopped)
+     - 50,340
+     - -51.2 (-232.4 at groute)
+     - -4,276
+     - +9.0 (FF -4.4)
+     - 0
+     - not routed
+     - 6,942
+     - `Partition clock tree and routing <partition-routing.rst>`_
+   * - P7
+     - fc_partition
+     - place, flow mode
+     - 40,870
+     - -0.7
+     - -1
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 6,044
+     - `Partition clock tree and routing <partition-routing.rst>`_
+   * - P8
+     - fc_partition
+     - cts
+     - 51,703
+     - -114.0 (scan_en to clock gates, flow mode only)
+     - -160,684
+     - +8.0 (FF +1.6)
+     - not routed
+     - not routed
+     - 7,080
+     - `Partition clock tree and routing <partition-routing.rst>`_
+   * - P9
+     - fc_partition
+     - groute
+     - 53,793
+     - -113.0
+     - -7,316
+     - +14.0 (FF -7.4)
+     - 0
+     - not routed
+     - 7,248
+     - `Partition clock tree and routing <partition-routing.rst>`_
    * - T1
      - tomah_fc
      - place
@@ -108,6 +152,17 @@ standard-cell area without macros. Overflow and DRC counts come from routing, wh
      - not routed
      - 2,715
      - `Top placement and the AHB ready hold <top-placement.rst>`_
+   * - T4
+     - tomah_fc
+     - place, cts (stopped)
+     - 14,939
+     - +22.0
+     - 0
+     - RSZ-0060 after 3,909 hold buffers
+     - not routed
+     - not routed
+     - 2,725
+     - `Partition clock tree and routing <partition-routing.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup.

@@ -10,3 +10,9 @@ set hold_margin_ps 10
 # Let hold repair add buffers beyond the resizer's default share of the cells,
 # because the spine's scan paths and the partition inputs need many
 set repair_options {-max_buffer_percent 60}
+
+# Time the scan ports for hold only from here on. The flow mode times them at
+# the core period, while they move only in the shift mode, which the sign-off
+# shift mode times at 10 ns.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
