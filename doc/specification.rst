@@ -79,6 +79,22 @@ Commands cross by a toggle handshake, with their payload held stable until the o
 paths are bounded by ``set_max_delay -ignore_clock_latency`` at one core period, with ``set_false_path -hold``, and
 never by clock groups, so that every crossing path stays timed.
 
+Clock trees
+~~~~~~~~~~~
+
+Inside a partition the clock enters at its pin band, and one tree reaches the registers, the clock gates of
+synthesis and the gates in front of each macro's two clock pins. The macros have no tree of their own, so their
+clocks follow the registers that feed them.
+
+At the top the spine's tree and the partitions' trunk are built apart. The tree builder would otherwise put the
+four partitions on one tree with the spine's clock gates and balance the spine to their insertion delay, which
+left 131 ps between neighbouring spine flops. The partitions get a placed trunk from the clock pin: a buffer at the
+pin, a repeater north of the keep-out for the south pair and one buffer between the pins of each pair. Delay
+buffers then go ahead of whichever root is early, until the mean arrival at the spine's registers and the mean
+arrival at the partitions' registers (the clock pin's arrival plus the mean of the slow view's shortest and longest
+clock tree path) lie within 10 ps. The transport registers and the partitions' pin registers then share one arrival,
+so both directions of the partition boundary keep the budgets below.
+
 ``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each is asserted asynchronously and released through a
 two-flop synchronizer in its own domain (``fc_reset_sync``). Everything behind the synchronizers uses synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. The core reset reaches each partition through a

@@ -164,5 +164,29 @@ standard-cell area without macros. Overflow comes from global routing and the DR
      - 2,725
      - `Partition clock tree and routing <partition-routing.rst>`_
 
-P5 and T3 are at commit 3cc0c49, with 8 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
+   * - T5
+     - tomah_fc
+     - place, cts
+     - 24,393
+     - +2.2
+     - 0
+     - +12.0 (FF +8.4)
+     - not routed
+     - not routed
+     - 3,517
+     - `Partition clock tree and routing <partition-routing.rst>`_
+   * - T6
+     - tomah_fc
+     - groute
+     - 24,678
+     - +2.9
+     - 0
+     - +12.8 (FF +9.9)
+     - 0
+     - not routed
+     - 3,539
+     - `Partition clock tree and routing <partition-routing.rst>`_
+
+P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P9 ran with 8 threads and T5 and T6 with 6, at commit f115a4f
+and later; T4 ran with 4 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup.

@@ -1,7 +1,7 @@
 Partition clock tree and routing
 ================================
 
-Runs P6 to P8 took ``fc_partition`` from placement through the clock tree and routing, with 8 threads. Every slack
+Runs P6 to P10 took ``fc_partition`` from placement through the clock tree and routing, with 8 threads. Every slack
 below is at SS and rests on the typical-only register-file views, so it is an estimate.
 
 Unbuffered scan enable (P6)
@@ -37,3 +37,52 @@ tree and the 568 ungated registers on a register tree. Register clock arrivals a
 and the worst path lost 72 ps to skew and OCV on the 400 ps of insertion. Building the tree with ``-balance_levels``
 changed nothing (the same 87 delay buffers and 281 ps of setup skew). The tree also needed 7,797 hold buffers. A
 designed trunk is left for the closure work.
+
+Static test pins after the tree (P7, P8)
+----------------------------------------
+
+P7 placed the partition again with the flow mode: 40,870 cells at 54.0% and -0.7 ps at SS with ideal clocks. After
+the tree (P8) the report read -114 ps, but on paths that sign-off never times::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: g_bank[0].u_bank/_1180_ (rising clock gating-check end-point clocked by clk)
+                            545.40  954.53 v input external delay
+                            219.46 1128.46   clock network delay (propagated)
+                                   -114.04   slack (VIOLATED)
+
+With its pins free, the flow mode timed ``scan_en`` against the early clock of each clock gate (219 ps against a
+mean of 409 ps) with the functional input budget. From global routing on, the flow times the three static test pins
+for hold only. Global routing (P9) then had no overflow, and setup stood at -113 ps on the bank compute path::
+
+    groute: overflow 0
+    groute: core 117.5 x 143.1 um, 53793 cells, 8381 sequential, SLVT 7.8%
+    groute: cell area 7248 um2, macro area 2949 um2, utilization 61.1%
+    groute: ss setup WNS -113.0 ps, TNS -7316 ps, hold WNS 14.0 ps
+
+The launch register of that path had a clock arrival of 421.6 ps with a clock slew of 102 ps, and the capture register
+310.8 ps. On the global routes the registers' clock pins reached slews of up to 311 ps, 87 of them over the 60 ps
+that sign-off allows at TT. The data path itself takes 774 ps of the 849 ps that the period leaves after uncertainty
+and setup, so the tree costs the whole miss. Detailed routing was started at this slack, since this pass is to
+reach GDS and sign-off however dirty, and the tree is the first item of the closure work.
+
+Top clock tree (T4, T5)
+-----------------------
+
+T4 placed the top on views of the partition after its tree, and stopped in hold repair::
+
+    [INFO RSZ-0032] Inserted 3909 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The builder had put the four partitions on its macro tree together with the spine's clock gates and balanced the
+spine to their insertion delay, and neighbouring spine flops were 131 ps apart on their scan paths. Driving the
+partitions from a single buffer at the clock pin instead put their registers about 170 ps after the spine's, and
+hold repair stopped at 11,648 buffers with -346 ps left at the partitions' scan inputs. T5 builds the spine's tree
+alone, gives the partitions a placed trunk, and adds delay buffers ahead of the early root until both sides meet::
+
+    clock: spine registers at 365.0 ps, partition registers at 537.7 ps
+    clock: 5 delay buffers, spine at 493.6 ps, partitions at 495.2 ps
+    cts: core 299.3 x 300.8 um, 24393 cells, 4835 sequential, SLVT 4.2%
+    cts: ss setup WNS 2.2 ps, TNS 0 ps, hold WNS 12.0 ps
+    cts: ff setup WNS 130.5 ps, TNS 0 ps, hold WNS 8.4 ps
+
+Hold repair still added 8,546 buffers, mostly on the spine's scan paths.

@@ -9,12 +9,13 @@ memory BIST.
 
 ![Placed fc_partition, run P5](runs/fc_partition-place.png)
 
-**The design is not signed off.** It is synthesized and placed at both levels. Clock trees, routing, GDS and the
-full sign-off runs are open (see Status).
+**The design is not signed off.** This is the first full pass: both levels have clock trees and global routes, and
+detailed routing, GDS and the full sign-off runs are in progress or open (see Status).
 
 ## Targets and results
 
-Figures are from commit 3cc0c49 unless a row names another. Every timing figure rests on the typical-only
+Each figure names the run that made it, in `runs/index.rst`. Runs P7 to P9 and T5 to T6 are at commit f115a4f and
+later, with 8 threads for the partition and 6 for the top. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
@@ -22,39 +23,47 @@ register-file views, derated by 10%, and is an estimate.
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, placed partition | WNS no worse than -45 ps at placement | -4.4 ps (TNS -9 ps) | run P5 in runs/ |
-| core clock, setup at SS, placed top | as above | +68.2 ps | run T3 in runs/ |
-| partition utilization | 54% | 53.7% on a 117.5 x 143.1 um core | run P5 |
+| core clock, setup at SS, partition | 0 ps at sign-off | -113.0 ps (TNS -7,316 ps) on global routes | run P9 |
+| core clock, setup at SS, top | 0 ps at sign-off | +2.9 ps on global routes | run T6 |
+| hold at FF | 0 ps at sign-off | -7.4 ps (partition), +9.9 ps (top) on global routes | runs P9, T6 |
+| partition utilization | 54% | 54.0% placed, 61.1% with the clock tree and 6,990 hold buffers | runs P7, P9 |
 | channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` |
-| SLVT share at each level | at most 28% | 6.4% placed partition, 9.5% synthesized top (6.7% placed) | `make check-vt`, place report of T3 |
-| scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P5 and T3 |
+| SLVT share at each level | at most 28% | 7.8% partition, 4.2% top | runs P9, T6 |
+| scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P7 and T5 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (tomah_fc), 27 of 30 and 20 of 20 (fc_partition) | sign-off mutants |
-| hold at FF, static IR drop, DRC, LVS, flat timing | see the specification | not measured | routing is open |
+| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,678 after global routing | synthesis, runs P9, T6 |
+| static IR drop, DRC, LVS, flat timing | see the specification | not measured | detailed routing and sign-off are open |
 
 ## Status
 
 Closed:
 - RTL of both levels, the reference model and the self-checking bench (eleven runs), which passes `signoff run
-  --only lock,design,bench,coverage,mutants` at both levels.
+  --only lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
-- Synthesis, floorplan, power grid and placement of `fc_partition`, and of `tomah_fc` on the partition's views.
+- Synthesis, floorplan, power grid, placement, clock tree and global routing of both levels, with no overflow.
+- The flow's stages after the tree: global routing with repair (`groute`), detailed routing (`route`), fill
+  (`final`) and the GDS stream, and `make signoff`, which runs every level to GDS, both sign-off runs and the own
+  checks.
 - Own checks: update latency, SLVT share, floorplan and scan targets, four-state reset, scan shift and flat timing,
   each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- Clock trees, routing, GDS, hand-off views and the full `signoff run` at both levels (`make signoff` stops there).
-- Scan shift through every chain and flat timing across both levels need the routed netlists; the scan shift check
-  has passed on the placed partition alone (13 chains).
-- Hold is not repaired before the clock tree: placed hold WNS with ideal clocks is -7.3 ps (P5) and -7.6 ps (T3).
-- The bump feed points (`flow/tomah_fc/bump_sources.toml`) are not yet in the top's sign-off configuration.
-- The partition holds about 40,400 placed cells against the plan's estimate of 27,000 (the specification gives the
-  cause), within the specification's limit of 54,000.
+- Setup at SS in the partition: -113 ps on global routes (P9). The data path of the bank compute stage fits the
+  period; the clock tree costs the miss, with arrivals spread over about 100 ps and clock-pin slews up to 311 ps on
+  the global routes. A designed trunk for the partition is the next step (runs/partition-routing.rst).
+- Detailed routing, GDS and the full `signoff run` at both levels, and therefore drop, DRC, LVS, power, flat timing
+  and the scan shift on routed netlists. No `signoff/pending` list exists until a full run has given its misses.
+- Partition utilization: the outline was sized for 54% at placement, and the tree and hold buffers took it to 61.1%.
+- The partition holds 39,497 synthesized cells and about 53,800 after the tree and hold repair, against the plan's
+  estimate of 27,000 (the specification gives the cause).
 - Known weaknesses, from the bench, the mutants and the documents: the masked-write march element does not find an
   upper-half write-mask bit stuck at 1; no bench run offers updates while a drain's stop is still travelling, so that
   case rests on the drain model; mixed operations on one vertex in one iteration are not simulated; the in-flight
   count is a second guard that no bench run can see at the ports; `ahb_hreadyout` and the edge ready and valid
   outputs each pass one gate after their flop, which holds them during a reset (the interface document says so).
+- The flow times the three static test pins for hold only from global routing on, in the flow's scripts; the flow
+  mode's SDC should carry that itself once the partition is placed again.
 
 ## Using it
 
@@ -69,7 +78,8 @@ The test command, run on every landing by `.ci/run`:
 It runs the bench, coverage and mutants at both levels, the partition flow through placement with its gate, the
 top placement on the partition's views, `signoff run --early` on both levels and the project's own checks.
 
-Other targets: `make fc_partition-place`, `make tomah_fc-place`, `make model`, `make signoff`.
+Other targets: `make fc_partition-gds`, `make tomah_fc-gds` (each level's stages up to its GDS), `make model`,
+`make signoff`.
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the integration notes
 in `doc/integration.rst` and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
