@@ -86,3 +86,41 @@ alone, gives the partitions a placed trunk, and adds delay buffers ahead of the 
     cts: ff setup WNS 130.5 ps, TNS 0 ps, hold WNS 8.4 ps
 
 Hold repair still added 8,546 buffers, mostly on the spine's scan paths.
+
+Detailed routing (P10, T7)
+--------------------------
+
+Both levels went into detailed routing from their global routes, the partition with 8 threads and the top with 6
+beside it. The router's marker counts after each iteration, and each iteration's time, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - P10 markers
+     - P10 time (min)
+     - T7 markers
+     - T7 time (min)
+   * - 0
+     - 17,377
+     - 35.6
+     - 7,503
+     - 21.1
+   * - 1
+     - 2,700
+     - 42.9
+     - 1,192
+     - 30.3
+   * - 2
+     - 2,029
+     - 35.9
+     - 921
+     - 15.6
+
+In the partition the markers after iteration 2 were end-of-line keep-outs on M2 (525), spacing on M3 (319) and M1
+(220), and shorts on M2 and M3 (61 and 57), all in the lower layers where pins are dense. At 61.1% utilization, with
+6,990 hold buffers among the standard cells, the router spent 4.5 CPU hours an iteration on 54,000 cells. Neither run
+had finished when this pass ended, so no routed database, GDS or sign-off run exists yet. The next partition run
+should lower the density before routing: an outline sized for 54% with the tree and hold buffers in, a designed
+clock trunk that cuts the skew behind most hold buffers, and larger global-routing adjustments on M2 and M3 so that
+global routing sees the pin congestion that the detailed router meets.

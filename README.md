@@ -65,6 +65,24 @@ Open:
 - The flow times the three static test pins for hold only from global routing on, in the flow's scripts; the flow
   mode's SDC should carry that itself once the partition is placed again.
 
+## RTL freeze
+
+The RTL is frozen at commit d86f0df (its files are unchanged since commit 0269c00). From here on every RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
+The outlines below are the ones that 54% partition utilization gives with the clock tree and hold repair in. They
+come from run P9, whose partition held 10,273 um2 of cells, taps and macros (61.1% of its 117.5 x 143.1 um core).
+The core keeps the 143.1 um height of a column of four banks, the width rounds up to the 0.432 um grid, the die adds
+1.08 um all round, and the top adds the 59.94 um spine between the partition pairs.
+
+| level | die width (um) | die height (um) | die area (um2) | from |
+|---|---|---|---|---|
+| `fc_partition` | 135.216 | 145.26 | 19,641.5 | run P9 |
+| `tomah_fc` | 330.372 | 300.78 | 99,369.3 | run P9, with the top's floorplan rules |
+
+This pass ran on the earlier outline (119.664 x 145.26 um partition, 299.27 x 300.78 um top), which run P5 sized for
+54% before the tree. The next placement takes the outline above.
+
 ## Using it
 
 You need the tools of this machine's kind: `signoff`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5.046,
