@@ -56,10 +56,10 @@ $$(FLOW_BUILD)/$(1)/final.gds: $$(FLOW_BUILD)/$(1)/final.odb flow/lib/stream.py 
 	@echo "flow: $(1) gds"
 	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
 	  -rd source=$$(FLOW_BUILD)/$(1)/final.def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
-	  -rd out=$$@.partial -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  -rd out=$$(FLOW_BUILD)/$(1)/final.partial.gds -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) gds failed"; exit 1; }
 	@grep '^stream:' $$(FLOW_BUILD)/$(1)/logs/gds.log | grep -v merged
-	@mv $$@.partial $$@
+	@mv $$(FLOW_BUILD)/$(1)/final.partial.gds $$@
 endef
 
 # Stages of one level. Each output has a stamp of its inputs' contents beside

@@ -4,7 +4,8 @@ Runs of tomah-fc
 Each row is one flow run at the stage that it reached. Slack is at the slow corner (SS) with 5% OCV, 27 ps setup
 and 8 ps hold uncertainty, and the register files derated by 10% on their typical-only views, so every slack in
 this table is an estimate. Before the clock tree, clocks are ideal and hold is not meaningful. Area is the
-standard-cell area without macros. Overflow comes from global routing and the DRC count from the detailed router.
+standard-cell area without macros. Overflow comes from global routing and the DRC count from the detailed router. Slack after detailed routing is
+on the flow's own extraction (the report of the stage), before sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +120,17 @@ standard-cell area without macros. Overflow comes from global routing and the DR
      - not routed
      - 7,248
      - `Partition clock tree and routing <partition-routing.rst>`_
+   * - P10
+     - fc_partition
+     - route, final
+     - 53,793 (110,215 with fill)
+     - -0.6
+     - -1
+     - -45.2 (FF -30.5)
+     - 0
+     - 0
+     - 7,248
+     - `Partition clock tree and routing <partition-routing.rst>`_
    * - T1
      - tomah_fc
      - place
@@ -186,7 +198,18 @@ standard-cell area without macros. Overflow comes from global routing and the DR
      - not routed
      - 3,539
      - `Partition clock tree and routing <partition-routing.rst>`_
+   * - T7
+     - tomah_fc
+     - route, final
+     - 24,678 (92,811 with fill)
+     - +59.8
+     - 0
+     - -62.5 (FF -39.2)
+     - 0
+     - 0
+     - 3,539
+     - `Partition clock tree and routing <partition-routing.rst>`_
 
-P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P9 ran with 8 threads and T5 and T6 with 6, at commit f115a4f
+P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup.

@@ -117,10 +117,27 @@ beside it. The router's marker counts after each iteration, and each iteration's
      - 921
      - 15.6
 
+Both runs then converged: the partition had 4 markers after iteration 3 and none after iteration 4, the top 16 and
+then none. On the extracted wires the partition met setup within a picosecond, far better than on its global routes,
+and both levels missed hold::
+
+    route: 0 router violations
+    route: core 117.5 x 143.1 um, 53793 cells, 8381 sequential, SLVT 7.8%
+    route: ss setup WNS -0.6 ps, TNS -1 ps, hold WNS -45.2 ps
+    route: ff setup WNS 175.3 ps, TNS 0 ps, hold WNS -30.5 ps
+
+    route: 0 router violations
+    route: ss setup WNS 74.5 ps, TNS 0 ps, hold WNS -62.5 ps
+    route: ff setup WNS 212.4 ps, TNS 0 ps, hold WNS -39.2 ps
+
+The partition took 161 minutes to route and the top 94. The hold misses appear only once the wires are extracted, so
+they are for an ECO on the routed databases, which this pass did not reach. The final stage filled the rows (the
+stage report counts fill cells, so its cell count and utilization include them), and both levels were streamed to
+GDS and handed to sign-off.
+
 In the partition the markers after iteration 2 were end-of-line keep-outs on M2 (525), spacing on M3 (319) and M1
 (220), and shorts on M2 and M3 (61 and 57), all in the lower layers where pins are dense. At 61.1% utilization, with
-6,990 hold buffers among the standard cells, the router spent 4.5 CPU hours an iteration on 54,000 cells. Neither run
-had finished when this pass ended, so no routed database, GDS or sign-off run exists yet. The next partition run
-should lower the density before routing: an outline sized for 54% with the tree and hold buffers in, a designed
-clock trunk that cuts the skew behind most hold buffers, and larger global-routing adjustments on M2 and M3 so that
+6,990 hold buffers among the standard cells, the router spent 4.5 CPU hours an iteration on 54,000 cells. The next
+partition run should lower the density before routing: an outline sized for 54% with the tree and hold buffers in,
+a designed clock trunk that cuts the skew behind most hold buffers, and larger global-routing adjustments on M2 and M3 so that
 global routing sees the pin congestion that the detailed router meets.

@@ -2,10 +2,13 @@
 
 source [file join $flow_root flow lib static_pins.tcl]
 
-# Fill every row that the cells leave free
+# Fill every row that the cells leave free, in every threshold flavour, since
+# a gap next to a cell of one flavour takes filler of the same implant
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells [primary_cell $name]
+foreach vt $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

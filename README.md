@@ -7,15 +7,17 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Placed fc_partition, run P5](runs/fc_partition-place.png)
+![Routed fc_partition, run P10](runs/fc_partition-final.png)
 
-**The design is not signed off.** This is the first full pass: both levels have clock trees and global routes, and
-detailed routing, GDS and the full sign-off runs are in progress or open (see Status).
+**The design is not signed off.** This is the first full pass: both levels are routed with no router marker and
+streamed to GDS (runs P10 and T7). The full sign-off runs on them had started but not finished when this pass ended,
+so their verdicts and the pending lists are open (see Status).
 
 ## Targets and results
 
-Each figure names the run that made it, in `runs/index.rst`. Runs P7 to P9 and T5 to T6 are at commit f115a4f and
-later, with 8 threads for the partition and 6 for the top. Every timing figure rests on the typical-only
+Each figure names the run that made it, in `runs/index.rst`. Runs P7 to P10 and T5 to T7 are at commit f115a4f and
+later, with 8 threads for the partition and 6 for the top. Slack after routing is the flow's own extraction, not
+sign-off's. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
@@ -23,9 +25,10 @@ register-file views, derated by 10%, and is an estimate.
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps at sign-off | -113.0 ps (TNS -7,316 ps) on global routes | run P9 |
-| core clock, setup at SS, top | 0 ps at sign-off | +2.9 ps on global routes | run T6 |
-| hold at FF | 0 ps at sign-off | -7.4 ps (partition), +9.9 ps (top) on global routes | runs P9, T6 |
+| core clock, setup at SS, partition | 0 ps at sign-off | -0.6 ps (TNS -1 ps) routed; -113.0 ps on global routes | runs P10, P9 |
+| core clock, setup at SS, top | 0 ps at sign-off | +59.8 ps routed | run T7 |
+| hold at SS and FF | 0 ps at sign-off | partition -45.2 ps and -30.5 ps, top -62.5 ps and -39.2 ps, routed | runs P10, T7 |
+| router markers | none | 0 at both levels | runs P10, T7 |
 | partition utilization | 54% | 54.0% placed, 61.1% with the clock tree and 6,990 hold buffers | runs P7, P9 |
 | channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` |
 | SLVT share at each level | at most 28% | 7.8% partition, 4.2% top | runs P9, T6 |
@@ -33,7 +36,7 @@ register-file views, derated by 10%, and is an estimate.
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (tomah_fc), 27 of 30 and 20 of 20 (fc_partition) | sign-off mutants |
 | planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,678 after global routing | synthesis, runs P9, T6 |
-| static IR drop, DRC, LVS, flat timing | see the specification | not measured | detailed routing and sign-off are open |
+| static IR drop, DRC, LVS, flat timing, scan shift on routed netlists | see the specification | not measured | the sign-off runs did not finish in this pass |
 
 ## Status
 
@@ -41,7 +44,8 @@ Closed:
 - RTL of both levels, the reference model and the self-checking bench (eleven runs), which passes `signoff run
   --only lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
-- Synthesis, floorplan, power grid, placement, clock tree and global routing of both levels, with no overflow.
+- Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, fill and GDS of both levels,
+  with no overflow and no router marker.
 - The flow's stages after the tree: global routing with repair (`groute`), detailed routing (`route`), fill
   (`final`) and the GDS stream, and `make signoff`, which runs every level to GDS, both sign-off runs and the own
   checks.
@@ -49,11 +53,12 @@ Closed:
   each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- Setup at SS in the partition: -113 ps on global routes (P9). The data path of the bank compute stage fits the
-  period; the clock tree costs the miss, with arrivals spread over about 100 ps and clock-pin slews up to 311 ps on
-  the global routes. A designed trunk for the partition is the next step (runs/partition-routing.rst).
-- Detailed routing, GDS and the full `signoff run` at both levels, and therefore drop, DRC, LVS, power, flat timing
-  and the scan shift on routed netlists. No `signoff/pending` list exists until a full run has given its misses.
+- The full `signoff run` at both levels, and with it drop, DRC, LVS, power, flat timing and the scan shift on the
+  routed netlists. No `signoff/pending` list exists until a full run has given its misses.
+- Hold after routing: -45.2 ps in the partition and -62.5 ps at the top at SS, for an ECO on the routed databases.
+- The partition's clock tree: register arrivals spread over about 100 ps, clock-pin slews reached 311 ps on the
+  global routes, and the tree needed 6,990 hold buffers. Setup was -113 ps on the global routes (P9) and -0.6 ps once
+  routed (P10). A designed trunk for the partition is the next step (runs/partition-routing.rst).
 - Partition utilization: the outline was sized for 54% at placement, and the tree and hold buffers took it to 61.1%.
 - The partition holds 39,497 synthesized cells and about 53,800 after the tree and hold repair, against the plan's
   estimate of 27,000 (the specification gives the cause).
