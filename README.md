@@ -53,8 +53,9 @@ Closed:
   each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- The full `signoff run` at both levels, and with it drop, DRC, LVS, power, flat timing and the scan shift on the
-  routed netlists. No `signoff/pending` list exists until a full run has given its misses.
+- The full `signoff run` at both levels, and with it drop, DRC, power, flat timing and the scan shift on the routed
+  netlists. The runs started and had not finished when this pass ended; the checks that had failed by then are rows
+  of `signoff/pending` (runs/first-signoff.rst).
 - Hold after routing: -45.2 ps in the partition and -62.5 ps at the top at SS, for an ECO on the routed databases.
 - The partition's clock tree: register arrivals spread over about 100 ps, clock-pin slews reached 311 ps on the
   global routes, and the tree needed 6,990 hold buffers. Setup was -113 ps on the global routes (P9) and -0.6 ps once
