@@ -3,15 +3,17 @@
 FLOW_BUILD ?= build
 PYTHON ?= python3
 
-# Partition views. The top's flow times the partitions by views of the
-# partition after its clock tree, so that the top can start before the
-# partition is routed, and sign-off takes the views of the final partition.
-# Each set follows its database through the partition's own stage chain, so
-# that a stale database is never read. CI takes the flow views from the placed
-# partition, to stay within its time.
+# Partition views. The top's flow times the partitions by views of the routed
+# and filled partition: a top balanced to the views of the partition's clock
+# stage (run T5) read clock latency and hold that the routed partition no
+# longer had, and its abstract's implant obstructions differed from the final
+# one (runs/first-signoff.rst). Sign-off takes the views of the partition that
+# it signs. Each set follows its database through the partition's own stage
+# chain, so that a stale database is never read. CI takes the flow views from
+# the placed partition, to stay within its time.
 PARTITION_DIR := $(FLOW_BUILD)/fc_partition
-PARTITION_FLOW_VIEW_SOURCE ?= $(PARTITION_DIR)/cts.odb
-PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/final.odb
+PARTITION_FLOW_VIEW_SOURCE ?= $(PARTITION_DIR)/final.odb
+PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/eco.odb
 VIEW_THREADS ?= 1
 view_name = $(patsubst fc_partition_%.lib,%,$(patsubst fc_partition.lef,lef,$(notdir $(1))))
 
@@ -46,7 +48,7 @@ TOP_DIR := $(FLOW_BUILD)/tomah_fc
 TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl $(wildcard constraints/tomah_fc/*.sdc) \
   views/die_monitor.lef views/die_monitor.lib $(PARTITION_VIEWS)
 
-.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final
+.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final tomah_fc-eco
 .PHONY: tomah_fc-gds tomah_fc-pictures
 tomah_fc-synth: $(TOP_DIR)/synth.v
 tomah_fc-floorplan: $(TOP_DIR)/floorplan.odb
@@ -55,8 +57,9 @@ tomah_fc-cts: $(TOP_DIR)/cts.odb
 tomah_fc-groute: $(TOP_DIR)/groute.odb
 tomah_fc-route: $(TOP_DIR)/route.odb
 tomah_fc-final: $(TOP_DIR)/final.odb
-tomah_fc-gds: $(TOP_DIR)/final.gds
-tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/final.png
+tomah_fc-eco: $(TOP_DIR)/eco.odb
+tomah_fc-gds: $(TOP_DIR)/eco.gds
+tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/eco.png
 
 $(TOP_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
@@ -91,7 +94,9 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 $(eval $(call flow_routing_stage,tomah_fc,groute,cts,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
-$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/final.gds,fake.*|die_monitor))
+$(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
+$(TOP_DIR)/eco.hash: $(signoff_VIEWS)
+$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/eco.gds,fake.*|die_monitor))
 
 # Draw the floorplan and the placement
 TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef

@@ -3,8 +3,8 @@ design = "designs/fc_partition.json"
 
 [files]
 synth = "build/fc_partition/synth.v"
-odb = "build/fc_partition/final.odb"
-gds = "build/fc_partition/final.gds"
+odb = "build/fc_partition/eco.odb"
+gds = "build/fc_partition/eco.gds"
 
 # Modes
 [[mode]]
@@ -56,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location after placement"
+
+# Test pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer of its own: it takes reset_in from the spine's synchronizer, which test_mode bypasses at the top, and the port stays so that every partition carries the test pins that the plan lists"

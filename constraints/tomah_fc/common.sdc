@@ -94,7 +94,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
-# The flow mode times the resets as in the functional mode
+# The flow mode times the resets as in the functional mode, and their release for removal as in the test modes
 if {$test_enable eq "1"} {
   set_input_delay {*}$core_clock -max $core_test_budget [get_ports rst_n]
   set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
@@ -103,12 +103,21 @@ if {$test_enable eq "1"} {
 } else {
   # rst_n is asserted asynchronously and released through its synchronizer, so its path is bounded and has no hold check
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-  # rst_n reaches only the asynchronous clears of its synchronizer, which resolve a release near the clock edge
-  set_false_path -hold -from [get_ports rst_n]
+  if {$test_enable ne "free"} {
+    # rst_n reaches only the asynchronous clears of its synchronizer, which resolve a release near the clock edge
+    set_false_path -hold -from [get_ports rst_n]
+  }
   # hresetn is asserted asynchronously and released through its synchronizer, so its path is bounded and has no hold check
   set_max_delay -ignore_clock_latency $core_period -from [get_ports hresetn]
-  # hresetn reaches only the asynchronous clears of its synchronizer, which resolve a release near the clock edge
-  set_false_path -hold -from [get_ports hresetn]
+  if {$test_enable eq "free"} {
+    # The flow mode times the resets' release for removal as the test modes do, where the resets bypass their
+    # synchronizers, so that repair delays them
+    set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+    set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
+  } else {
+    # hresetn reaches only the asynchronous clears of its synchronizer, which resolve a release near the clock edge
+    set_false_path -hold -from [get_ports hresetn]
+  }
   # hresetn also holds ahb_hreadyout low until the slave leaves reset. It rises synchronously to hclk, as AHB-Lite
   # requires, so the hold must reach the master within that hclk cycle: 1.5 ns from the pin, of which the output
   # budget takes 1.25 ns.

@@ -31,6 +31,27 @@ proc load_constraints {} {
   source [file join $::platform_dir setRC.tcl]
 }
 
+# Extract the routed wires and time by them. The technology LEF gives the
+# cuts no resistance, so extraction takes them from the platform's wire
+# estimates (its setRC.tcl), as sign-off's extraction does. The timer sees
+# extracted parasitics only through a SPEF: without it the routed partition
+# was timed with its pins' load alone, and read setup -0.6 ps in the flow
+# and -89.9 ps at sign-off (runs/first-signoff.rst).
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "extract: the technology has no layer $layer"
+    }
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+}
+
 # Load the database that the named stage wrote
 proc load_stage {stage} {
   read_db [file join $::level_dir $stage.odb]

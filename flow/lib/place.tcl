@@ -14,6 +14,11 @@ if {[info exists scan_chains]} {
   }
 }
 
+# Put a buffer between each port and the logic, where the block asks for it
+if {[info exists buffer_every_port] && $buffer_every_port} {
+  buffer_ports -inputs -outputs
+}
+
 # Repair slew, capacitance and fanout on the placed wires, then setup
 estimate_parasitics -placement
 repair_design

@@ -16,7 +16,7 @@ set_thread_count $thread_count
 puts "stage $stage of $block, $thread_count threads"
 
 # Load the previous stage
-set stages {synth floorplan place cts groute route final}
+set stages {synth floorplan place cts groute route final eco}
 set previous [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]]
 if {$previous eq "synth"} {
   load_libraries
@@ -36,9 +36,8 @@ save_stage $stage
 
 # Extract the routed wires for the report, after saving, because extraction
 # drops the router's patches from the database
-if {$stage in {route final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+if {$stage in {route final eco}} {
+  extract_routed [file join $level_dir $stage.spef]
 }
 report_stage $stage
 

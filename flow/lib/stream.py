@@ -1,12 +1,20 @@
 # GDS stream from the final DEF
 
+import os
 import re
 import sys
 
 import pya
 
-lef_files = lefs.split()
-gds_files = gds.split()
+# The DEF reader takes relative LEF paths from the DEF's folder, and on a
+# missing LEF it draws the macro as a dummy at the wrong place for mirrored
+# instances, with a warning only: give it absolute paths and refuse a missing one
+lef_files = [os.path.abspath(name) for name in lefs.split()]
+gds_files = [os.path.abspath(name) for name in gds.split()]
+missing = [name for name in lef_files + gds_files if not os.path.isfile(name)]
+if missing:
+    print(f"stream: FAILED, missing {' '.join(missing)}")
+    sys.exit(1)
 allowed = re.compile(allow_empty) if allow_empty else None
 
 # Read the DEF with the platform's layer map and the given LEFs

@@ -43,9 +43,8 @@ if {$::clock_tree_built} {
 
 # Extract the routed wires, or estimate them before routing
 source [file join $platform_dir setRC.tcl]
-if {$stage in {route finish final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+if {$stage in {route final eco}} {
+  extract_routed [file join $view_dir ${block}_$view.spef]
 } else {
   estimate_parasitics -placement
 }

@@ -129,7 +129,7 @@ foreach iterm [$clock_net getITerms] {
     lappend spine_sinks $iterm
   }
 }
-set partition_sinks [list [$driver findITerm A]]
+set partitions_sinks [list [$driver findITerm A]]
 set stages 0
 while {$stages < 40} {
   estimate_parasitics -placement
@@ -144,7 +144,9 @@ while {$stages < 40} {
   } else {
     set side partitions
   }
-  set buffer [clock_buffer clk_${side}_delay$stages BUFx4 [expr {$stages + 4}]]
+  # The buffer and its net take different names, since a netlist reader
+  # refuses an instance named as a net
+  set buffer [clock_buffer clk_${side}_delay_buffer$stages BUFx4 [expr {$stages + 4}]]
   set head [odb::dbNet_create $design_block clk_${side}_delay$stages]
   $head setSigType CLOCK
   foreach iterm [set ${side}_sinks] {

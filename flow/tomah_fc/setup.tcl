@@ -11,8 +11,13 @@ set clock_gate_min_flops 4
 set kept_modules {}
 set blackbox_modules {fc_partition}
 
-# Hardened partition and the die monitor
+# Hardened partition and the die monitor. The stages up to the final one time
+# the partitions by the flow's views; the engineering changes answer sign-off,
+# so they read the views that sign-off reads.
 set partition_views [file join $build_dir fc_partition views_flow]
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "eco"} {
+  set partition_views [file join $build_dir fc_partition views]
+}
 lappend macro_names die_monitor
 lappend macro_lefs [file join $flow_root views die_monitor.lef] [file join $partition_views fc_partition.lef]
 lappend macro_libs [file join $flow_root views die_monitor.lib]

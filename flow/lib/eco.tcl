@@ -1,0 +1,141 @@
+# Engineering change stage
+
+# Runs the level's scripted changes (flow/LEVEL/eco.tcl) on the routed and
+# filled database of the final stage. Unchanged cells stay where they are; new
+# and resized cells are legalized around them, the nets whose pins changed or
+# moved lose their wires and get new global routes, the detailed router routes
+# them, and the rows are filled again as in the final stage.
+
+source [file join $flow_root flow $block place.tcl]
+source [file join $flow_root flow $block route.tcl]
+source [file join $flow_root flow lib static_pins.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set report_dir [file join $level_dir reports]
+file mkdir $report_dir
+
+# Worst setup and hold slack at each loaded corner, in ps
+proc eco_slack {label} {
+  foreach corner $::corners {
+    puts [format "eco: %s: %s setup %.1f ps (total %.1f ps), hold %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min]]
+  }
+}
+
+# Each signal net's pins, with their cells' masters and places
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [list PORT [$bterm getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Buffer each signal port that meets anything but one buffer, as sign-off
+# wants a buffer between a switching port and the logic. Clock nets and ports
+# on no net are left out.
+proc eco_buffer_ports {buffer_cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    incr count
+  }
+  puts "eco: $count ports buffered"
+  return $count
+}
+
+# Time the routed wires as sign-off extracts them
+extract_routed [file join $level_dir final.spef]
+eco_slack "routed"
+
+# Keep every net's pins and every cell's master, then take out the fill
+set pins_before [eco_net_pins]
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# The level's changes
+source [file join $flow_root flow $block eco.tcl]
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
+detailed_placement
+foreach name $locked {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off the nets whose pins changed or moved
+set pins_after [eco_net_pins]
+set rerouted 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -verbose
+
+# Route them, and count the markers that remain
+detailed_route \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -output_drc [file join $report_dir eco_drc.rpt] \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set markers 0
+set handle [open [file join $report_dir eco_drc.rpt]]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr markers
+  }
+}
+close $handle
+puts "eco: $markers router violations"
+if {$markers > 0} {
+  set ::stage_failure "check: routing FAILED: $markers router violations after the changes"
+}
+
+# Fill the rows again and check as the final stage does
+source [file join $flow_root flow lib final.tcl]
