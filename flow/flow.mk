@@ -7,6 +7,12 @@ export FLOW_THREADS
 FLOW_VT ?= L R SL
 export FLOW_VT
 FLOW_BLOCKS ?= fc_partition
+
+# Stage of each hardened block that is streamed and signed. The partition is
+# signed at its final stage until its ECO routes in reasonable time: the
+# detailed router took 30 to 55 minutes an iteration on it and was stopped at
+# 1,223 markers (runs/signoff-correlation.rst).
+FLOW_SIGNED_STAGE ?= final
 FLOW_BUILD ?= build
 
 YOSYS ?= yosys
@@ -44,22 +50,22 @@ $$(FLOW_BUILD)/$(1)/$(2).odb: $$(FLOW_BUILD)/$(1)/$(2).hash
 	$$(call flow_openroad,$(1),$(2))
 endef
 
-# Stream the layout after the engineering changes. $(1) level, $(2) more LEF files, $(3) more GDS
-# files, $(4) cells that may stay without layout
+# Stream a layout. $(1) level, $(2) more LEF files, $(3) more GDS files, $(4)
+# cells that may stay without layout, $(5) stage
 FLOW_TECH_FILE := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 FLOW_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 define flow_stream
-$$(FLOW_BUILD)/$(1)/eco.gds: $$(FLOW_BUILD)/$(1)/eco.odb flow/lib/stream.py $(3)
+$$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).odb flow/lib/stream.py $(3)
 	@echo "flow: $(1) gds"
 	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
-	  -rd source=$$(FLOW_BUILD)/$(1)/eco.def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
-	  -rd out=$$(FLOW_BUILD)/$(1)/eco.partial.gds -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  -rd source=$$(FLOW_BUILD)/$(1)/$(5).def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
+	  -rd out=$$(FLOW_BUILD)/$(1)/$(5).partial.gds -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) gds failed"; exit 1; }
 	@grep '^stream:' $$(FLOW_BUILD)/$(1)/logs/gds.log | grep -v merged
-	@mv $$(FLOW_BUILD)/$(1)/eco.partial.gds $$@
+	@mv $$(FLOW_BUILD)/$(1)/$(5).partial.gds $$@
 endef
 
 # Stages of one level. Each output has a stamp of its inputs' contents beside
@@ -78,8 +84,8 @@ $(1)-groute: $$($(1)_DIR)/groute.odb
 $(1)-route: $$($(1)_DIR)/route.odb
 $(1)-final: $$($(1)_DIR)/final.odb
 $(1)-eco: $$($(1)_DIR)/eco.odb
-$(1)-gds: $$($(1)_DIR)/eco.gds
-$(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/eco.png
+$(1)-gds: $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).gds
+$(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).png
 
 $$($(1)_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" | $(FLOW_STAMP) $$@ \
@@ -113,7 +119,7 @@ $$(eval $$(call flow_routing_stage,$(1),groute,cts,flow/$(1)/place.tcl flow/$(1)
 $$(eval $$(call flow_routing_stage,$(1),route,groute,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),final,route,$$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),eco,final,flow/lib/final.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
-$$(eval $$(call flow_stream,$(1),,,fake.*))
+$$(eval $$(call flow_stream,$(1),,,fake.*,$(FLOW_SIGNED_STAGE)))
 
 # Draw each stage's layout from its DEF
 $$($(1)_DIR)/floorplan.png: $$($(1)_DIR)/floorplan.odb flow/lib/picture.py
@@ -122,8 +128,8 @@ $$($(1)_DIR)/floorplan.png: $$($(1)_DIR)/floorplan.odb flow/lib/picture.py
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/lib/picture.py
 	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/place.def \
 	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M4.PIN" 2>/dev/null
-$$($(1)_DIR)/eco.png: $$($(1)_DIR)/eco.odb flow/lib/picture.py
-	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/eco.def \
+$$($(1)_DIR)/%.png: $$($(1)_DIR)/%.odb flow/lib/picture.py
+	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$$($(1)_DIR)/$$*.def \
 	  -rd lefs="$(FLOW_PLATFORM_LEFS)" -rd png=$$@ -rd layers="OUTLINE M2 M3 M4 M5 M6" 2>/dev/null
 endef
 

@@ -13,7 +13,7 @@ PYTHON ?= python3
 # the placed partition, to stay within its time.
 PARTITION_DIR := $(FLOW_BUILD)/fc_partition
 PARTITION_FLOW_VIEW_SOURCE ?= $(PARTITION_DIR)/final.odb
-PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/eco.odb
+PARTITION_VIEW_SOURCE ?= $(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).odb
 VIEW_THREADS ?= 1
 view_name = $(patsubst fc_partition_%.lib,%,$(patsubst fc_partition.lef,lef,$(notdir $(1))))
 
@@ -96,7 +96,7 @@ $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl f
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
 $(TOP_DIR)/eco.hash: $(signoff_VIEWS)
-$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/eco.gds,fake.*|die_monitor))
+$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).gds,fake.*|die_monitor,eco))
 
 # Draw the floorplan and the placement
 TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef

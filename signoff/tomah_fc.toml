@@ -33,7 +33,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fc_partition"
 lef = "build/fc_partition/views/fc_partition.lef"
-gds = "build/fc_partition/eco.gds"
+gds = "build/fc_partition/final.gds"
 lib = { slow = "build/fc_partition/views/fc_partition_slow.lib", typical = "build/fc_partition/views/fc_partition_typical.lib", fast = "build/fc_partition/views/fc_partition_fast.lib" }
 
 # Thermal sensor and process monitor

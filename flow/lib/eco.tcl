@@ -69,8 +69,10 @@ proc eco_buffer_ports {buffer_cell} {
   return $count
 }
 
-# Time the routed wires as sign-off extracts them
-extract_routed [file join $level_dir final.spef]
+# Time the routed wires by the final stage's extraction. Extracting here
+# would take the router's patches off the wires that stay, and the detailed
+# router then met 676,171 markers a third of the way through its first pass.
+read_spef [file join $level_dir final.spef]
 eco_slack "routed"
 
 # Keep every net's pins and every cell's master, then take out the fill
@@ -115,26 +117,30 @@ dict for {name pins} $pins_after {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -verbose
 
-# Route them, and count the markers that remain
-detailed_route \
-  -droute_end_iter 64 \
-  -or_seed 1 \
-  -output_drc [file join $report_dir eco_drc.rpt] \
-  -drc_report_iter_step 10 \
-  -verbose 1
-set markers 0
-set handle [open [file join $report_dir eco_drc.rpt]]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*violation type:} $line]} {
-    incr markers
+# Route only when a change touched a net
+if {$rerouted > 0} {
+  global_route -end_incremental -verbose
+
+  # Route them, and count the markers that remain
+  detailed_route \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -output_drc [file join $report_dir eco_drc.rpt] \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  set markers 0
+  set handle [open [file join $report_dir eco_drc.rpt]]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    }
   }
-}
-close $handle
-puts "eco: $markers router violations"
-if {$markers > 0} {
-  set ::stage_failure "check: routing FAILED: $markers router violations after the changes"
+  close $handle
+  puts "eco: $markers router violations"
+  if {$markers > 0} {
+    set ::stage_failure "check: routing FAILED: $markers router violations after the changes"
+  }
 }
 
 # Fill the rows again and check as the final stage does

@@ -384,3 +384,19 @@ dict for {index inst} $partitions {
 
 # Build the power grid
 source [file join $flow_root flow tomah_fc pdn.tcl]
+
+# Give each tied pin a tie cell of its own. One tie cell drove both reset
+# synchronizers, and its long net reached their set and reset pins with
+# 447 ps of slew (runs/first-signoff.rst). Placement puts each beside its pin.
+foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
+  set library [get_name [get_property [lindex [get_lib_cells */[primary_cell $cell]] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/[primary_cell $cell]/$pin
+}
+
+# Leave the new tie cells to global placement, as every other cell
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+global_connect

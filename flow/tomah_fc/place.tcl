@@ -46,11 +46,3 @@ set scan_chains [list clk $scan_ins $scan_outs hclk [list "scan_in\[$fabric_chai
 # Buffer every port after the chains are stitched, since a port that meets
 # logic directly failed sign-off's port check at 63 ports (runs/first-signoff.rst)
 set buffer_every_port 1
-
-# Give each tied pin a tie cell of its own. One tie cell drove both reset
-# synchronizers, and its long net reached their set and reset pins with
-# 447 ps of slew (runs/first-signoff.rst).
-foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
-  set library [get_name [get_property [lindex [get_lib_cells */[primary_cell $cell]] 0] library]]
-  repair_tie_fanout -separation 0.5 $library/[primary_cell $cell]/$pin
-}
