@@ -183,6 +183,36 @@ proc check_chains {} {
 }
 
 # Check the signal wires and pins against the level's top layer
+# Count a routed wire's segments up to a routing level that overlap a box
+proc wire_segments_inside {wire box top_level} {
+  set count 0
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $layer ne "" && [$layer getRoutingLevel] <= $top_level} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
+            && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
+          incr count
+        }
+      }
+      set previous $point
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $count
+}
+
 proc check_layers {block top_layer} {
   if {[catch {
     set range [block_setting $block signal_layers]
@@ -199,13 +229,20 @@ proc check_layers {block top_layer} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-          set highest_wire [expr {max($highest_wire, [[$shape getTechLayer] getRoutingLevel])}]
-        }
+    if {$wire eq "NULL"} {
+      continue
+    }
+
+    # Walk the wire's paths, whose layer the decoder gives
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $paths} {
+        set highest_wire [expr {max($highest_wire, [[$decoder getLayer] getRoutingLevel])}]
       }
     }
+    odb::delete_dbWireDecoder $decoder
   }
   set highest_pin 0
   foreach bterm [$::design_block getBTerms] {
@@ -354,11 +391,7 @@ proc check_top {} {
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-          if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= 7 && [overlap $shape $box]} {
-            incr wires
-          }
-        }
+        incr wires [wire_segments_inside $wire $box 7]
       }
     }
     if {$wires} {
