@@ -209,7 +209,55 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 3,539
      - `Partition clock tree and routing <partition-routing.rst>`_
+   * - P11
+     - fc_partition
+     - eco (stopped in detailed routing)
+     - not saved
+     - -52.7
+     - -1,268
+     - +25.0 (FF +10.0)
+     - 0
+     - 1,223 after two router iterations
+     - not saved
+     - `Sign-off correlation and the first ECO <signoff-correlation.rst>`_
+   * - T8
+     - tomah_fc
+     - cts
+     - 23,935
+     - -0.8
+     - -1
+     - +9.4 (FF +6.4)
+     - not routed
+     - not routed
+     - 3,526
+     - `Sign-off correlation and the first ECO <signoff-correlation.rst>`_
+   * - T9
+     - tomah_fc
+     - groute
+     - 24,162
+     - +3.9
+     - 0
+     - +11.1 (FF +10.0)
+     - 0
+     - not routed
+     - 3,543
+     - `Sign-off correlation and the first ECO <signoff-correlation.rst>`_
+   * - T10
+     - tomah_fc
+     - route, final, eco
+     - 24,162 (90,597 with fill)
+     - +14.0
+     - 0
+     - +0.2 (FF -1.2)
+     - 0
+     - 0
+     - 3,543
+     - `Sign-off correlation and the first ECO <signoff-correlation.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
-and later; T4 ran with 4 threads. P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
+and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
+partition and 6 for the top (the top's ECO stage 8). The slack after detailed routing of P10 and T7 was read without
+the wires' parasitics and does not stand (runs/signoff-correlation.rst). P11 times the P10 layout by its extraction
+before the changes (setup -89.9 ps) and after them, before routing. T8 to T10 balance the top against views of the
+routed partition (P10). P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup.

@@ -10,8 +10,13 @@ verdict::
     SIGNOFF FAIL fc_partition (not signed off): 21 passed; failed: rtl, ir, slack, clocks, electrical, record;
     open: structure
 
-DRC, LVS, equivalence, crossings, gate simulation, power, mutants and routing passed. The misses, in the tool's
-lines:
+DRC, LVS, equivalence, crossings, gate simulation, power, mutants and routing passed. With ``test_mode`` listed as
+an unread input (the partition takes its reset from the spine's synchronizer), the recorded run
+(``signoff run -j 6 --record``, 39 minutes) read::
+
+    SIGNOFF FAIL fc_partition (not signed off): 22 passed; failed: rtl, ir, slack, clocks, electrical
+
+The misses, in the tool's lines:
 
 .. code-block:: text
 
@@ -85,3 +90,84 @@ The GDS of the top
 The stream read the partition's LEF by a relative path, which the DEF reader takes from the DEF's folder. It found
 no LEF, drew a dummy and placed the mirrored partitions by their DEF origin, so sign-off's LVS found u_partition1
 to 3 away from their places. The stream now takes absolute paths and stops on a missing file.
+
+The top, routed again (run T10)
+-------------------------------
+
+The top was placed, balanced and routed again against the views of the routed partition, with port buffers after
+the chains are stitched, one tie cell for each tied pin, removal timing of the resets in the flow mode and the
+clock delay buffers named apart from their nets. The clock stage needed four delay buffers ahead of the spine's
+root, which left both sides at 496 ps. Detailed routing ended with no marker in 91 minutes at 6 threads. The
+final stage's own report read setup -29.1 ps at SS, while the route and ECO stages read +14.0 ps from the same
+extraction; the cause of that difference is not known. The ECO stage made no change.
+
+Sign-off on it (``signoff run -j 8 --record``, 64 minutes, most of them in DRC on 186 of 930 windows)::
+
+    SIGNOFF FAIL tomah_fc (not signed off): 20 passed; failed: structure, crossings, macros, lvs, parasitics,
+    slack, clocks, electrical, levels
+
+Macros, LVS, parasitics and electrical failed only on rows of the pending list that nothing failed under any
+more, and levels fails while the partition's own run does. The run cleared the misses of the first run at this level: parasitics,
+the reset synchronizers' slew, removal in the shift mode, LVS of the mirrored partitions and the partition LEF.
+The structure and crossings checks first failed on ports and crossings that the configuration did not list. With
+the queue's constant bits, the reserved update bits, ``ahb_htrans[0]`` and eight crossing entries listed, both pass
+(``signoff run --only structure,crossings``). What still fails:
+
+.. code-block:: text
+
+    fail output_setup/func/SS: -0.040846 ns (at least 0), u_partition2/scan_out[7] to scan_out[33]; 11 of 333 endpoints miss
+    fail hold/func/FF: -0.004607 ns (at least 0), scan_in[49] to u_partition3/scan_in[10]; 2 of 10129 endpoints miss
+    fail slew/func/TT: 72.878 ps (at most 60), u_spine.crossbar_data[169]$_DFFE_PP_/CLK; 12 of 4745 pins over
+
+The scan outputs are timed at the core period in the functional mode, while the flow mode had them timed for hold
+only from global routing on, so repair never saw them.
+
+Flat timing and the own checks
+------------------------------
+
+``make check-flat-timing`` read both sign-off netlists and their extractions, the partition's once for each of
+the four instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func SS
+     - -35
+     - -45
+     - -5,381
+   * - func FF
+     - +123
+     - -40
+     - -26,551
+   * - shift SS
+     - +486
+     - +25
+     - 0
+   * - shift FF
+     - +672
+     - -8
+     - -58
+   * - bist SS
+     - -35
+     - -45
+     - -5,381
+   * - bist FF
+     - +123
+     - -40
+     - -26,551
+
+The worst hold paths lie inside the partitions, from a bank's result register to its register file's write data
+(-40 ps at FF, against -8.8 ps in the partition's own run). The partition is timed alone with its clock port
+driven by the SDC's driving cell; flat, the top's trunk drives each pair of partitions, and the register files'
+gated clocks and the banks' flops then see the edge differently. The partition's constraints or the trunk must
+give the edge that the partition was built for.
+
+The scan shift simulation passed on the routed netlists of both levels (61 chains, 64 bits through each). The
+floorplan check on the final partition and the top passed 13 items and failed the partition's utilization
+(61.1% against 54%). Its routed-layer and keep-out items had never read routed wires, and stopped on them; they now
+walk each wire's paths, and a probe box in the spine found 6,127 segments. The SLVT share is 7.8% in the partition
+and 4.3% at the top.

@@ -7,17 +7,18 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Routed fc_partition, run P10](runs/fc_partition-final.png)
+![Routed tomah_fc, run T10](runs/tomah_fc-eco.png)
 
-**The design is not signed off.** This is the first full pass: both levels are routed with no router marker and
-streamed to GDS (runs P10 and T7). The full sign-off runs on them had started but not finished when this pass ended,
-so their verdicts and the pending lists are open (see Status).
+**The design is not signed off.** Both levels are routed with no router marker, streamed to GDS and have been
+through a full `signoff run`: the partition on its final layout (run P10) and the top on its layout of run T10.
+Neither passes. Their misses are rows of `signoff/pending`, with figures and causes, and the records are in
+`runs/signoff-correlation.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it, in `runs/index.rst`. Runs P7 to P10 and T5 to T7 are at commit f115a4f and
-later, with 8 threads for the partition and 6 for the top. Slack after routing is the flow's own extraction, not
-sign-off's. Every timing figure rests on the typical-only
+Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. Sign-off figures come
+from commit 59c04e5 (partition P10 layout, top T10 layout), run with `signoff run -j 6` (partition) and `-j 8`
+(top). The partition ran with 8 threads and the top with 6. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
@@ -25,18 +26,22 @@ register-file views, derated by 10%, and is an estimate.
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps at sign-off | -0.6 ps (TNS -1 ps) routed; -113.0 ps on global routes | runs P10, P9 |
-| core clock, setup at SS, top | 0 ps at sign-off | +59.8 ps routed | run T7 |
-| hold at SS and FF | 0 ps at sign-off | partition -45.2 ps and -30.5 ps, top -62.5 ps and -39.2 ps, routed | runs P10, T7 |
-| router markers | none | 0 at both levels | runs P10, T7 |
-| partition utilization | 54% | 54.0% placed, 61.1% with the clock tree and 6,990 hold buffers | runs P7, P9 |
-| channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` |
-| SLVT share at each level | at most 28% | 7.8% partition, 4.2% top | runs P9, T6 |
-| scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P7 and T5 |
+| core clock, setup at SS, partition | 0 ps | -89.9 ps, 254 endpoints (TNS -5.26 ns) | sign-off on P10 |
+| core clock, setup at SS, top | 0 ps | met inside the spine; the scan outputs miss by 40.8 ps in the functional mode | sign-off on T10 |
+| hold at SS and FF | 0 ps | partition -0.1 ps and -8.8 ps; top met at SS, -4.6 ps at FF | sign-off on P10, T10 |
+| flat timing, both levels | 0 ps | setup -35 ps at SS; hold -45 ps at SS and -40 ps at FF, inside the partitions | `make check-flat-timing` on P10 and T10 |
+| clock-pin slew at TT | 60 ps | 154 ps partition, 72.9 ps top | sign-off on P10, T10 |
+| static IR drop | 1% partition, 2% top | 1.208% partition; top passes | sign-off on P10, T10 |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on 36 of 180 windows (partition) and 186 of 930 (top) | sign-off on P10, T10 |
+| router markers | none | 0 at both levels | runs P10, T10 |
+| partition utilization | 54% | 54.0% placed, 61.1% with the clock tree and 6,990 hold buffers | runs P7, P9, `make check-floorplan` |
+| channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` on T10 |
+| SLVT share at each level | at most 28% | 7.8% partition, 4.3% top | `scripts/check_vt_share.py` on P10, T10 |
+| scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P10 and T10 |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on P10, T10 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (tomah_fc), 27 of 30 and 20 of 20 (fc_partition) | sign-off mutants |
-| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,678 after global routing | synthesis, runs P9, T6 |
-| static IR drop, DRC, LVS, flat timing, scan shift on routed netlists | see the specification | not measured | the sign-off runs did not finish in this pass |
+| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,162 routed | synthesis, runs P10, T10 |
 
 ## Status
 
@@ -46,28 +51,38 @@ Closed:
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
 - Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, fill and GDS of both levels,
   with no overflow and no router marker.
-- The flow's stages after the tree: global routing with repair (`groute`), detailed routing (`route`), fill
-  (`final`) and the GDS stream, and `make signoff`, which runs every level to GDS, both sign-off runs and the own
-  checks.
-- Own checks: update latency, SLVT share, floorplan and scan targets, four-state reset, scan shift and flat timing,
-  each shown failing on a bad input under `tests/cases/`.
+- Full sign-off runs at both levels, with every mode and corner. The partition passes 22 checks, among them DRC,
+  LVS, equivalence, crossings, gate simulation, power and mutants. The top passes DRC, LVS, RTL, equivalence,
+  power, drop, routing, gate simulation, mutants, macros, structure and crossings.
+- The flow times routed layouts as sign-off does: the stages write the extraction to a SPEF and read it back, with
+  the platform's cut resistances. Before, the routed layouts were timed without their wires.
+- Flat timing across both levels, the scan shift on the routed netlists and the floorplan, layer and SLVT checks on
+  the final layouts, each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- The full `signoff run` at both levels, and with it drop, DRC, power, flat timing and the scan shift on the routed
-  netlists. The runs started and had not finished when this pass ended; the checks that had failed by then are rows
-  of `signoff/pending` (runs/first-signoff.rst).
-- Hold after routing: -45.2 ps in the partition and -62.5 ps at the top at SS, for an ECO on the routed databases.
-- The partition's clock tree: register arrivals spread over about 100 ps, clock-pin slews reached 311 ps on the
-  global routes, and the tree needed 6,990 hold buffers. Setup was -113 ps on the global routes (P9) and -0.6 ps once
-  routed (P10). A designed trunk for the partition is the next step (runs/partition-routing.rst).
-- Partition utilization: the outline was sized for 54% at placement, and the tree and hold buffers took it to 61.1%.
+- Partition sign-off (`signoff/pending`): setup -89.9 ps at SS, hold -8.8 ps at FF, 43 slew misses at the register
+  files' clock gates, 8 unbuffered ports, clock-pin slew and port-register skew, static drop 1.208%, and the
+  registers check, which pairs the widened `dirty_mask` rows with the wrong RTL words.
+- The partition's ECO stage (`make fc_partition-eco`) buffers the ports, sizes the register files' clock gates
+  and repairs setup to -52.7 ps and hold before routing, but its detailed route took 30 to 55 minutes an iteration
+  and was stopped at 1,223 markers. The partition is signed at its final stage until the ECO routes.
+- Top sign-off: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs, and
+  clock-pin slew 72.9 ps at TT on 12 spine flops. The top's ECO stage has no change yet. The levels check fails
+  while the partition's own run does.
+- Flat hold is 31 ps worse inside the partitions than the partition's own run, because the top's trunk gives the
+  partition's clock port another edge than its constraints assume.
+- The partition's clock tree and floorplan: a designed trunk, the 54% outline below, a denser grid, and synthesis
+  with `memory -nowiden`. Together they take a new partition layout, and then the top's.
 - The partition holds 39,497 synthesized cells and about 53,800 after the tree and hold repair, against the plan's
-  estimate of 27,000 (the specification gives the cause).
+  estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
+  `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
 - Known weaknesses, from the bench, the mutants and the documents: the masked-write march element does not find an
   upper-half write-mask bit stuck at 1; no bench run offers updates while a drain's stop is still travelling, so that
   case rests on the drain model; mixed operations on one vertex in one iteration are not simulated; the in-flight
   count is a second guard that no bench run can see at the ports; `ahb_hreadyout` and the edge ready and valid
   outputs each pass one gate after their flop, which holds them during a reset (the interface document says so).
+- The floorplan check's routed-wire items have no failing case under `tests/cases/` yet; a probe found 6,127 wire
+  segments in a box of the spine.
 - The flow times the three static test pins for hold only from global routing on, in the flow's scripts; the flow
   mode's SDC should carry that itself once the partition is placed again.
 
