@@ -35,3 +35,6 @@ figure for T7 (-62.5 ps), which read the partitions by their clock-tree views. T
 the GDS, the partition LEF of the top's flow and the delay buffers' parasitics are faults of this project's flow;
 none of their causes was diagnosed in this pass. Timing of the partition, drop, power, DRC, gate simulation,
 mutants, crossings and the own checks on the routed netlists had not run.
+
+The causes of these misses were found in the next pass: the flow's stream, the clock stage's naming, one tie cell
+for both reset synchronizers and the flow mode's reset timing (runs/signoff-correlation.rst).

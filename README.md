@@ -18,7 +18,8 @@ Neither passes. Their misses are rows of `signoff/pending`, with figures and cau
 
 Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. Sign-off figures come
 from commit 59c04e5 (partition P10 layout, top T10 layout), run with `signoff run -j 6` (partition) and `-j 8`
-(top). The partition ran with 8 threads and the top with 6. Every timing figure rests on the typical-only
+(top), and the top's structure and crossings checks again at commit b67df75. The partition's flow ran with 8
+threads and the top's with 6. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
