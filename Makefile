@@ -60,6 +60,32 @@ check-vt-bad:
 	  echo "check-vt-bad: the check passed a bad input"; exit 1; fi
 	@echo "check-vt-bad: failed as expected"
 
+# Routed wires in the top's keep-out and above each level's top layer. The
+# case is clean apart from its wires, so exactly these items must fail.
+FLOORPLAN_WIRES := tests/cases/floorplan_wires
+FLOORPLAN_WIRES_ITEMS := partition:routing_layers top:keepout top:routing_layers
+FLOORPLAN_WIRES_LOG := $(FLOW_BUILD)/checks/floorplan_wires.txt
+
+.PHONY: check-floorplan-wires-bad
+check-floorplan-bad: check-floorplan-wires-bad
+check-floorplan-wires-bad:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@echo "check-floorplan-bad: routed wires of $(FLOORPLAN_WIRES)"
+	@if $(PYTHON) scripts/check_floorplan.py --partition $(FLOORPLAN_WIRES)/partition.def --top $(FLOORPLAN_WIRES)/top.def \
+	    --lef $(FLOORPLAN_WIRES)/fc_partition.lef > $(FLOORPLAN_WIRES_LOG); then \
+	  cat $(FLOORPLAN_WIRES_LOG); echo "check-floorplan-bad: the check passed the routed wires"; exit 1; fi
+	@cat $(FLOORPLAN_WIRES_LOG)
+	@failed="$$(sed -n 's/^FAIL  \([^ ]*\)  .*/\1/p' $(FLOORPLAN_WIRES_LOG) | LC_ALL=C sort | xargs)"; \
+	  [ "$$failed" = "$(sort $(FLOORPLAN_WIRES_ITEMS))" ] \
+	    || { echo "check-floorplan-bad: failed '$$failed', expected exactly '$(sort $(FLOORPLAN_WIRES_ITEMS))'"; exit 1; }
+	@grep -Eq '^FAIL  partition:routing_layers  .*, wires up to M7 \(at most M6\)$$' $(FLOORPLAN_WIRES_LOG) \
+	  || { echo "check-floorplan-bad: partition:routing_layers did not name the M7 wire"; exit 1; }
+	@grep -Eq '^FAIL  top:keepout  2 wires on M1 to M7 inside$$' $(FLOORPLAN_WIRES_LOG) \
+	  || { echo "check-floorplan-bad: top:keepout did not count the M1 and M7 wires alone"; exit 1; }
+	@grep -Eq '^FAIL  top:routing_layers  .*, wires up to M8 \(at most M7\)$$' $(FLOORPLAN_WIRES_LOG) \
+	  || { echo "check-floorplan-bad: top:routing_layers did not name the M8 wire"; exit 1; }
+	@echo "check-floorplan-bad: the check failed the routed wires on exactly $(words $(FLOORPLAN_WIRES_ITEMS)) items, as expected"
+
 ci-checks: check-vt check-vt-bad check-reset-x check-latency checks-bad check-latency-bad
 
 ci: check-lock

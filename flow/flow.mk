@@ -45,7 +45,7 @@ endef
 # $(4) the level's own inputs
 define flow_routing_stage
 $$(FLOW_BUILD)/$(1)/$(2).hash: $$(FLOW_BUILD)/$(1)/$(3).odb flow-force
-	@echo "$$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_LIB) flow/lib/$(2).tcl flow/lib/static_pins.tcl $(4)
+	@echo "$$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_LIB) flow/lib/$(2).tcl $(4)
 $$(FLOW_BUILD)/$(1)/$(2).odb: $$(FLOW_BUILD)/$(1)/$(2).hash
 	$$(call flow_openroad,$(1),$(2))
 endef

@@ -229,6 +229,7 @@ module tomah_fc_tb;
   longint core_release_time;
   longint fabric_release_time;
   bit core_ever_released;
+  bit mbist_mode_used;
   bit fabric_ever_released;
 
   function automatic logic [47:0] update_word(int vertex, bit op, logic [31:0] value);
@@ -411,6 +412,18 @@ module tomah_fc_tb;
         end
         if (queue_valid !== 4'h0) begin
           fail($sformatf("edge queue valid %b while the core is in reset", queue_valid));
+        end
+      end
+      // BIST outputs low in reset, in the first cycles after it and in functional mode
+      if (mbist_mode) begin
+        mbist_mode_used = 1'b1;
+      end else if (core_reset_edges >= 4) begin
+        mbist_mode_used = 1'b0;
+      end
+      if (core_reset_edges >= 4 || (rst_n && core_ever_released && (cycle <= core_release_time + 100 || !mbist_mode_used))) begin
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+          fail($sformatf("mbist_done %b and mbist_fail %b with no BIST run able to end or fail (mbist_mode %b, %0d cycles after the core reset)",
+                         mbist_done, mbist_fail, mbist_mode, cycle - core_release_time));
         end
       end
       if (mbist_mode && core_ever_released && update_ready !== 8'h00) begin
@@ -957,6 +970,71 @@ module tomah_fc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // Bank conflicts between the two lanes
+
+  // one burst on two ports per partition: one port's pairs alternate bank 0 and another bank, two pairs collide
+  task automatic lane_conflict_burst(int length, bit swap, output int span [4]);
+    int vertices [4][$];
+    int bank;
+    int vertex;
+    int port;
+    longint first;
+    longint last;
+    for (int p = 0; p < 4; p++) begin
+      vertices[p].delete();
+      for (int k = 0; k < length; k++) begin
+        for (int side = 0; side < 2; side++) begin
+          if (side == 0) begin
+            bank = (k % 2 == 0 || k == 3) ? 0 : 1 + k % 7;
+          end else begin
+            bank = (k % 2 == 1 || k == 2) ? 0 : 1 + k % 7;
+          end
+          vertex = (p << 11) | (k << 4) | (side << 3) | bank;
+          port = 2 * p + (side ^ int'(swap));
+          vertices[p].push_back(vertex);
+          push_update(port, update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b0)));
+        end
+      end
+    end
+    wait_updates_taken();
+    for (int p = 0; p < 4; p++) begin
+      first = vertex_accept_cycle[vertices[p][0]];
+      last = first;
+      foreach (vertices[p][i]) begin
+        if (vertex_accept_cycle[vertices[p][i]] < first) begin
+          first = vertex_accept_cycle[vertices[p][i]];
+        end
+        if (vertex_accept_cycle[vertices[p][i]] > last) begin
+          last = vertex_accept_cycle[vertices[p][i]];
+        end
+      end
+      span[p] = int'(last - first) + 1;
+    end
+  endtask
+
+  // Each colliding pair delays one lane by one cycle, and the loser takes the next conflict, so the lane FIFOs
+  // absorb the delay and every port keeps taking one update a cycle. A lane that kept losing would fill its FIFO.
+  task automatic test_lane_conflicts();
+    int span [4];
+    int length;
+    length = 24;
+    for (int burst = 0; burst < 8; burst++) begin
+
+      // vary the phase and which port of a pair carries the colliding updates
+      wait_clk(20 + burst);
+      lane_conflict_burst(length, burst[1], span);
+      for (int p = 0; p < 4; p++) begin
+        if (span[p] > length + 1) begin
+          fail($sformatf("partition %0d took %0d cycles for %0d updates with two colliding pairs (burst %0d), at most %0d expected",
+                         p, span[p], 2 * length, burst, length + 1));
+        end
+      end
+      note($sformatf("conflict burst %0d: %0d %0d %0d %0d cycles for %0d updates per partition",
+                     burst, span[0], span[1], span[2], span[3], 2 * length));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Sustained workload
 
   task automatic test_workload();
@@ -990,6 +1068,9 @@ module tomah_fc_tb;
     if (lowest < 8.0) begin
       fail($sformatf("sustained update rate %0.3f per cycle on collision-free traffic, below 8", lowest));
     end
+
+    // two colliding pairs in each burst cost no port any cycle
+    test_lane_conflicts();
 
     // check the last scan, properties and bitmaps
     wait_scans_checked();
@@ -1162,6 +1243,19 @@ module tomah_fc_tb;
     status_check_region();
     note("dense frontier scanned");
 
+    // words one to three bits short of full, so that a rank carries out of every nibble past the 32nd bit
+    next_region = model.current_region ^ 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 1; k <= 3; k++) begin
+        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 0), 32'hffff_ffff << k);
+        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 1), 32'hffff_ffff);
+      end
+    end
+    start_iteration();
+    wait_scans_checked();
+    status_check_region();
+    note("near-full frontier words scanned");
+
     // full frontier: every vertex changes, two updates per partition and cycle
     for (int c = 0; c < 1024; c++) begin
       for (int i = 0; i < 8; i++) begin
@@ -1239,6 +1333,7 @@ module tomah_fc_tb;
   task automatic test_access();
     logic [31:0] value;
     logic [31:0] previous;
+    logic [31:0] pattern;
     int next_region;
     int vertex;
     logic [11:0] unmapped [6];
@@ -1372,16 +1467,20 @@ module tomah_fc_tb;
     register_file_check();
     note("pipelined transfers checked");
 
-    // indirect property access: both halves of a word, every bank, random vertices
-    vertex = 12'h5a0;
-    for (int bank = 0; bank < 8; bank++) begin
-      property_write(vertex | bank, 32'h1000_0000 + bank);
-      property_write(vertex | bank | 8, 32'h2000_0000 + bank);
+    // indirect property access: complementary halves of a word, every bank of every partition
+    // Each half is read after a write to the other half, so a write-mask bit stuck at 1 on either side shows.
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        vertex = (partition << 11) | 12'h5a0 | bank;
+        pattern = 32'h5a5a_0000 | (partition << 8) | bank;
+        property_write(vertex, pattern);
+        property_write(vertex | 8, ~pattern);
+        property_check(vertex);
+        property_write(vertex, pattern);
+        property_check(vertex | 8);
+      end
     end
-    for (int bank = 0; bank < 8; bank++) begin
-      property_check(vertex | bank);
-      property_check(vertex | bank | 8);
-    end
+    note("both halves of a word written in each order in every bank");
     for (int i = 0; i < 16; i++) begin
       property_write($urandom % 8192, $urandom);
     end
@@ -2351,6 +2450,7 @@ module tomah_fc_tb;
     accepted_during_fabric_reset = 0;
     queue_words_total = 0;
     core_ever_released = 1'b0;
+    mbist_mode_used = 1'b0;
     fabric_ever_released = 1'b0;
     ahb_wait_limit = 20000;
     ahb_pipelined = 1'b0;
@@ -2415,6 +2515,7 @@ module tomah_fc_tb;
       "reset_both": test_reset_both();
       "mbist": test_mbist();
       "mbist_reset": test_mbist_reset();
+      "lane_conflicts": test_lane_conflicts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2,10 +2,11 @@
 
 # Outline and margins
 set target_utilization 0.54
-# Standard-cell area of the placed partition with its scan flops and taps, as
-# measured after placement. Utilization is judged on the placed partition, so
-# the outline is sized from this figure and not from synthesis.
-set placed_cell_area 6130
+# Standard-cell area of the partition with its scan flops, taps, clock tree
+# and hold repair, as run P9 measured it on the routed partition. Utilization
+# is judged on the finished partition, so the outline is sized from this
+# figure and not from synthesis.
+set placed_cell_area 7324
 set die_margin 1.08
 set column_margin 4.32
 set bank_channel_density 0.65
@@ -166,7 +167,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um, which halves the rail length from a cell to its
+# strap: at 5.4 um the static drop reached 1.208% at a clock buffer
+# (runs/signoff-correlation.rst)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

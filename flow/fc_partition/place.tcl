@@ -13,3 +13,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   lappend scan_outs "scan_out\[$index\]"
 }
 set scan_chains [list clk $scan_ins $scan_outs]
+
+# Put a buffer between each port and the logic: eight ports met logic with no
+# buffer at sign-off (runs/signoff-correlation.rst)
+set buffer_every_port 1

@@ -1,6 +1,5 @@
 # Final stage
 
-source [file join $flow_root flow lib static_pins.tcl]
 
 # Fill every row that the cells leave free, in every threshold flavour, since
 # a gap next to a cell of one flavour takes filler of the same implant

@@ -145,3 +145,53 @@ proc report_stage {stage} {
   report_checks -path_delay max -corner ss -group_path_count 20 -format end > [file join $report_dir $stage.setup_ends.txt]
   report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} > [file join $report_dir $stage.setup_paths.txt]
 }
+
+# Give each flop that the clock builder hung on a branch net, among clock
+# buffers that drive on, a buffer of its own next to it. The builder's dummy
+# loads drive nothing and do not count. Such a flop sits at the end of a
+# branch wire that was sized for buffer inputs, and took up to 188 ps of
+# clock slew at SS; its own buffer also brings its latency to the leaf level.
+proc buffer_lone_clock_sinks {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set flops {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $cell]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr buffers
+        }
+      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      }
+    }
+    if {$buffers == 0 || [llength $flops] == 0} {
+      continue
+    }
+    foreach iterm $flops {
+      set flop [$iterm getInst]
+      set name "clkbuf_lone_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block "clknet_lone_$count"]
+      $branch setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      incr count
+    }
+  }
+  puts "clock: $count flops on branch nets given their own $buffer_cell"
+}

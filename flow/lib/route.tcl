@@ -2,7 +2,6 @@
 
 source [file join $flow_root flow $block place.tcl]
 source [file join $flow_root flow $block route.tcl]
-source [file join $flow_root flow lib static_pins.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir [file join $level_dir reports]
 file mkdir $report_dir

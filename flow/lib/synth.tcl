@@ -22,6 +22,12 @@ read_slang {*}$slang_args {*}[design_sources $block]
 setattr -unset init
 hierarchy -check -top $top_module
 
+# Map the register arrays to flip-flops word by word. Merging words into wide
+# rows renamed the dirty_mask words of fc_frontier, and sign-off's registers
+# check then paired them with the wrong RTL words (runs/signoff-correlation.rst).
+yosys proc
+yosys memory -nowiden
+
 # Decide which modules keep their boundary
 synth -top $top_module -run :fine
 setattr -mod -set keep_hierarchy 1 {*}$kept_modules

@@ -27,6 +27,7 @@ clock_tree_synthesis \
   -root_buf [primary_cell BUFx12] \
   -buf_list [list [primary_cell BUFx4] [primary_cell BUFx8] [primary_cell BUFx12]] \
   -sink_clustering_enable
+buffer_lone_clock_sinks [primary_cell BUFx4]
 
 # Place a new buffer near the clock pin
 set port_box [[lindex [[$design_block findBTerm clk] getBPins] 0] getBBox]

@@ -1,4 +1,8 @@
 # tomah_fc engineering changes
 
-# No change yet. The routed top read setup +14.0 ps at SS and hold -1.2 ps at
-# FF in the flow (run T10), and its changes wait for sign-off's reading of it.
+# Hold: -4.6 ps at FF from scan_in[49] into u_partition3/scan_in[10] at sign-off
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Setup: the scan outputs missed their functional budget by 40.8 ps at SS
+repair_timing -setup
+eco_slack "repaired"

@@ -11,8 +11,9 @@ set hold_margin_ps 10
 # because the spine's scan paths and the partition inputs need many
 set repair_options {-max_buffer_percent 60}
 
-# Time the scan ports for hold only from here on. The flow mode times them at
+# Time the scan inputs for hold only from here on. The flow mode times them at
 # the core period, while they move only in the shift mode, which the sign-off
-# shift mode times at 10 ns.
+# shift mode times at 10 ns. The scan outputs keep their setup budget: the
+# functional modes time each chain's last flop to its port, and they missed by
+# 40.8 ps at sign-off while the flow did not time them (runs/signoff-correlation.rst).
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]

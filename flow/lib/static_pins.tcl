@@ -1,7 +1,0 @@
-# Static test pins after the clock tree
-
-# Time scan_en, test_mode and mbist_mode for hold only. The flow's mode leaves
-# them free, and against the early clock of a clock gate their input budget
-# would time them as if they changed every cycle. They are static in the
-# functional modes, and the sign-off shift mode times scan_en at 10 ns.
-set_false_path -setup -from [get_ports {scan_en test_mode mbist_mode}]
