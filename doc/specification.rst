@@ -630,18 +630,20 @@ Bench runs
      - three phases of collision-free traffic, two updates per partition and cycle to different banks: same bank
        group with every min lowering its value, same bank group with every add changing it, and any group with
        random values. Measures ``update_rate`` (8.00, at least 8 required) and gives the activity for power.
+       Then eight bursts of 48 updates on two ports of each partition, each burst with two pairs that collide
+       on one bank, each taken in at most 25 cycles (``+test=lane_conflicts`` runs them alone).
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - updates to one vertex and to both halves of one word at distances of 0 to 3 cycles, from both lanes in one
        cycle, then random traffic with gaps, queue back pressure, a tile that answers each queued vertex with an
        update, and six iteration starts during traffic
    * - ``+test=scan``
      - scans of an empty, a sparse and a full frontier, a property access in mid-scan, every link held off in
-       mid-scan with a bitmap read that must wait for the scan, and ``START`` in mid-scan while the tile answers
-       every vertex
+       mid-scan with a bitmap read that must wait for the scan, ``START`` in mid-scan while the tile answers
+       every vertex, and three near-full frontier words per partition whose bit ranks carry into the upper groups
    * - ``+test=access``
      - the register file, writes to read-only registers, unmapped addresses and sizes, bad ``CONTROL`` writes,
-       pipelined transfers, fills, indirect property and bitmap access, the invalid-word rule, and core accesses
-       while the core is in reset
+       pipelined transfers, fills, indirect property and bitmap access, the invalid-word rule, core accesses
+       while the core is in reset, and complementary halves of one word written one after the other in every bank
    * - ``+test=drain``
      - ``START``, ``FILL``, an indirect property read and an indirect bitmap read issued at each offset from 4
        cycles before to 9 cycles after the last accepted update
@@ -664,6 +666,9 @@ Bench runs
    * - ``+test=mbist_reset``
      - back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the
        expected done while AHB polls the results
+
+Every run also checks that ``mbist_done`` and ``mbist_fail`` are 0 from the fourth ``clk`` edge of a core reset, for
+100 cycles after it ends, and whenever ``mbist_mode`` has stayed 0 since the last reset.
 
 Protocol models
 ~~~~~~~~~~~~~~~

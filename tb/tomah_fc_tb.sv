@@ -1199,6 +1199,7 @@ module tomah_fc_tb;
     bit busy_seen;
     longint released;
     longint read_done;
+    logic [63:0] near_full [3];
 
     fill(32'h4000_0000);
 
@@ -1243,12 +1244,17 @@ module tomah_fc_tb;
     status_check_region();
     note("dense frontier scanned");
 
-    // words one to three bits short of full, so that a rank carries out of every nibble past the 32nd bit
+    // words whose ranks carry out of a nibble into groups 9 to 15
+    // Bit 63 is clear in two of them, so a carry bit of bits 28 to 31 that a late group took by mistake would
+    // change that group's last vertex instead of merging into it.
+    near_full[0] = 64'h7fff_fffe_ffff_fffe;
+    near_full[1] = 64'h7fff_fffe_f000_0007;
+    near_full[2] = 64'hffff_ffff_ffff_fffc;
     next_region = model.current_region ^ 1;
     for (int p = 0; p < 4; p++) begin
-      for (int k = 1; k <= 3; k++) begin
-        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 0), 32'hffff_ffff << k);
-        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 1), 32'hffff_ffff);
+      for (int k = 0; k < 3; k++) begin
+        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 0), near_full[k][31:0]);
+        bitmap_write(bitmap_address(p, next_region, k % 2, 4 * k + p, 1), near_full[k][63:32]);
       end
     end
     start_iteration();
