@@ -253,6 +253,50 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 3,543
      - `Sign-off correlation and the first ECO <signoff-correlation.rst>`_
+   * - P12
+     - fc_partition
+     - place
+     - 40,579
+     - -1.6
+     - -2
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 6,122
+     - `Partition layout for closure <partition-closure.rst>`_
+   * - P12
+     - fc_partition
+     - cts
+     - 50,552
+     - -16.8
+     - -240
+     - +9.1 (FF -25.3)
+     - not routed
+     - not routed
+     - 7,080
+     - `Partition layout for closure <partition-closure.rst>`_
+   * - P12
+     - fc_partition
+     - groute (layers by wire length, stopped in hold repair)
+     - not saved
+     - -118.0
+     - -3,644
+     - not read
+     - 0
+     - not routed
+     - not saved
+     - `Partition layout for closure <partition-closure.rst>`_
+   * - P12
+     - fc_partition
+     - groute
+     - 51,359
+     - -23.6
+     - -551
+     - +17.9 (FF +9.8)
+     - 0
+     - not routed
+     - 7,152
+     - `Partition layout for closure <partition-closure.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -260,4 +304,5 @@ partition and 6 for the top (the top's ECO stage 8). The slack after detailed ro
 the wires' parasitics and does not stand (runs/signoff-correlation.rst). P11 times the P10 layout by its extraction
 before the changes (setup -89.9 ps) and after them, before routing. T8 to T10 balance the top against views of the
 routed partition (P10). P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
-299.3 x 300.8 um. At TT and FF every placed run meets setup.
+299.3 x 300.8 um. At TT and FF every placed run meets setup. P12 ran with 8 threads at commit 7279b7d (its last global route at
+the commit that followed, with resistance-aware layer assignment), on the 133.06 x 143.10 um core of the freeze.

@@ -119,7 +119,7 @@ puts "eco: $rerouted nets to route again"
 
 # Route only when a change touched a net
 if {$rerouted > 0} {
-  global_route -end_incremental -verbose
+  global_route -end_incremental -resistance_aware -verbose
 
   # Route them, and count the markers that remain
   detailed_route \

@@ -8,9 +8,13 @@ set report_dir [file join $level_dir reports]
 file mkdir $report_dir
 
 # Route with congestion allowed, so that the stage still saves a database to
-# read, and keep the overflow of the summary's total row
+# read, and keep the overflow of the summary's total row. Assign layers by
+# resistance: by wire length alone, long nets stayed on M2 and M3 and went round
+# the partition's centre column of macros instead of over it on M6, and the
+# partition read setup -540 ps and hold -186 ps after routing against -58 ps
+# and -9 ps with it (runs/partition-closure.rst).
 proc route_globally {args} {
-  tee -variable ::groute_log -quiet [list global_route -allow_congestion {*}$args]
+  tee -variable ::groute_log -quiet [list global_route -allow_congestion -resistance_aware {*}$args]
   set total ""
   foreach line [split $::groute_log "\n"] {
     if {[regexp {^Total\s} $line]} {

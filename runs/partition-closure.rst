@@ -1,0 +1,108 @@
+Partition layout for closure
+============================
+
+Run P12 lays the partition out again for the misses of its first sign-off (`Sign-off correlation and the first ECO
+<signoff-correlation.rst>`_). It takes the 54% outline of the RTL freeze, M5 straps every 2.7 um instead of 5.4 um,
+synthesis with ``memory -nowiden``, a buffer on every port after the scan chains are stitched, and the static test
+pins' exception in the flow SDC. The clock tree stage sizes the 22 register-file clock gates to ``ICGx8DC`` before
+the tree is built, clusters sinks within 20 um, repairs long clock wires and gives each flop that the builder hung
+on a branch net a buffer of its own. The run used 8 threads at commit 7279b7d.
+
+.. image:: fc_partition-place.png
+   :width: 480
+
+Placement and clock tree
+------------------------
+
+Synthesis gave 39,010 cells and 8,198 flops (39,497 before, when the ``dirty_mask`` store was widened into two rows).
+The core is 133.06 x 143.10 um, with a 40.6 um bank channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - utilization
+     - setup WNS at SS (ps)
+     - TNS (ps)
+     - hold WNS SS / TT / FF (ps)
+   * - place (ideal clock)
+     - 40,579
+     - 48.1%
+     - -1.6
+     - -2
+     - +11.8 / +6.3 / -3.7
+   * - cts
+     - 50,552
+     - 53.1%
+     - -16.8
+     - -240
+     - +9.1 / -14.1 / -25.3
+
+On the tree's database, with placement parasitics at SS, the worst clock pin slew is 51 ps (the register files'
+read clocks had 289 to 308 ps in P10 at the same stage), and clock arrivals span 307 to 404 ps. The builder hung five
+flops on branch nets of up to 136 um, with up to 188 ps of slew, before they were given buffers.
+
+Clock leaf nets on the lower layers
+-----------------------------------
+
+The 154 ps of clock slew that sign-off found at TT on P10 sat on ten flops of a gated group in bank 3. Their leaf
+net spanned 37 um, but the router laid 117 um of it, 76 um on M3 and 33 um on M2, with 4.8 kOhm in all. The global
+router keeps clock leaf nets in the signal layers, so the clock layers M4 to M6 hold only the trunk. The top's leaf
+nets with slew misses were on M2 and M3 as well.
+
+Global routing round the centre column
+--------------------------------------
+
+The first global route of P12 read setup -540 ps and hold -186 ps at SS before repair, and the repair reached only
+-118 ps. The worst paths were inside banks 4 to 7, whose cells the placer had spread over both sides of the centre
+column of macros (573 to 1,111 cells of each bank east of it). A net of bank 6 from an inverter east of the column to
+six loads 31 um west of it was routed 203 um long, on M2 to M5 round the end of the column, although M6 over the
+macros was 13% used. The macros block M1 to M4, so M6 is the only horizontal layer across the column.
+
+Global routing with ``-resistance_aware`` moves long nets to the upper layers. Each variant below routed the tree's
+database with 4 threads and was timed by its global routes before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - setup WNS at SS (ps)
+     - TNS (ns)
+     - hold WNS at SS (ps)
+     - bank 6 net (um)
+   * - as before
+     - -539.9
+     - -365.9
+     - -185.5
+     - 203 (M2 to M5)
+   * - M5 and M6 adjustment 0.1 and 0.05
+     - -124.3
+     - -17.3
+     - -44.3
+     - 39 (27 on M6)
+   * - resistance-aware
+     - -58.0
+     - -9.5
+     - -9.3
+     - 38 (32 on M6)
+   * - both
+     - -55.6
+     - -9.1
+     - -16.8
+     - 39 (27 on M6)
+
+The flow now routes resistance-aware in every global route and in the ECO's incremental route, and keeps the
+platform's adjustment of 0.25. The first global route's stage was stopped in hold repair, after setup repair had
+reached -118.0 ps. With resistance-aware routing the stage read::
+
+    groute: overflow 0
+    groute: core 133.1 x 143.1 um, 51359 cells, 8365 sequential, SLVT 7.7%
+    groute: cell area 7152 um2, macro area 2949 um2, utilization 53.5%
+    groute: ss setup WNS -23.6 ps, TNS -551 ps, hold WNS 17.9 ps
+    groute: tt setup WNS 92.9 ps, TNS 0 ps, hold WNS 14.0 ps
+    groute: ff setup WNS 144.5 ps, TNS 0 ps, hold WNS 9.8 ps
+
+Against P10 at the same stage (setup -113.0 ps, TNS -7,316 ps, 53,793 cells, 61.1%), the partition holds 2,434
+fewer cells. Hold repair added 437 buffers instead of the 6,990 that P10's tree stage needed. Setup starts at
+``g_bank[0].u_bank/result_data``, the end of the bank's add, as before.

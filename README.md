@@ -41,7 +41,7 @@ register-file views, derated by 10%, and is an estimate.
 | scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P10 and T10 |
 | scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on P10, T10 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (tomah_fc), 27 of 30 and 20 of 20 (fc_partition) | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants (`--only mutants`) at commit 8a0d923 |
 | planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,162 routed | synthesis, runs P10, T10 |
 
 ## Status
@@ -77,15 +77,20 @@ Open:
 - The partition holds 39,497 synthesized cells and about 53,800 after the tree and hold repair, against the plan's
   estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
   `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
-- Known weaknesses, from the bench, the mutants and the documents: the masked-write march element does not find an
-  upper-half write-mask bit stuck at 1; no bench run offers updates while a drain's stop is still travelling, so that
-  case rests on the drain model; mixed operations on one vertex in one iteration are not simulated; the in-flight
-  count is a second guard that no bench run can see at the ports; `ahb_hreadyout` and the edge ready and valid
-  outputs each pass one gate after their flop, which holds them during a reset (the interface document says so).
-- The floorplan check's routed-wire items have no failing case under `tests/cases/` yet; a probe found 6,127 wire
-  segments in a box of the spine.
-- The flow times the three static test pins for hold only from global routing on, in the flow's scripts; the flow
-  mode's SDC should carry that itself once the partition is placed again.
+- Known weaknesses, from the bench, the mutants and the documents: the bench cannot inject a write-mask fault (the
+  register-file models inject faults on read data only), so BIST's handling of mask faults is not tested, and the
+  surviving BIST mutant (a background bit stuck at 1 in masked-out data) stays; a read clock gate's scan enable stuck
+  at 0 has no effect that the ports can show; the surviving sequencer mutant (`done_expected` loaded one state early)
+  and the surviving control mutant (`result_word` loaded while `result_valid` is 0) are equivalent for every input;
+  the lane-conflict bound of the workload run has one cycle of margin (24 against 25); no bench run offers updates
+  while a drain's stop is still travelling, so that case rests on the drain model; mixed operations on one vertex in
+  one iteration are not simulated; the in-flight count is a second guard that no bench run can see at the ports;
+  `ahb_hreadyout` and the edge ready and valid outputs each pass one gate after their flop, which holds them during
+  a reset (the interface document says so).
+- The floorplan check reads routed wires by their centre lines only. It sees no via or patch, so a via stack in the
+  keep-out or a via to a layer above the limit passes, and a wire whose edge but not its centre line enters the
+  keep-out passes. It skips the keep-out and layer items when the top does not hold exactly four partitions (the
+  orientation item then fails).
 
 ## RTL freeze
 
