@@ -297,6 +297,39 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - not routed
      - 7,152
      - `Partition layout for closure <partition-closure.rst>`_
+   * - T11 (trial)
+     - tomah_fc
+     - place
+     - 15,884
+     - -24.9
+     - -45
+     - (ideal clock)
+     - not routed
+     - not routed
+     - 2,834
+     - `Partition layout for closure <partition-closure.rst>`_
+   * - T11 (trial)
+     - tomah_fc
+     - cts
+     - 22,970
+     - -35.9
+     - -73
+     - +11.0 (FF +4.1)
+     - not routed
+     - not routed
+     - 3,451
+     - `Partition layout for closure <partition-closure.rst>`_
+   * - T11 (trial)
+     - tomah_fc
+     - groute
+     - 23,619
+     - -2.2
+     - -2
+     - +21.8 (FF +9.1)
+     - 0
+     - not routed
+     - 3,499
+     - `Partition layout for closure <partition-closure.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -305,4 +338,5 @@ the wires' parasitics and does not stand (runs/signoff-correlation.rst). P11 tim
 before the changes (setup -89.9 ps) and after them, before routing. T8 to T10 balance the top against views of the
 routed partition (P10). P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup. P12 ran with 8 threads at commit 7279b7d (its last global route at
-the commit that followed, with resistance-aware layer assignment), on the 133.06 x 143.10 um core of the freeze.
+the commit that followed, with resistance-aware layer assignment), on the 133.06 x 143.10 um core of the freeze. T11 is a trial of the top at commit 9be12d9, with 6 threads, on views
+of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept.

@@ -104,5 +104,21 @@ reached -118.0 ps. With resistance-aware routing the stage read::
     groute: ff setup WNS 144.5 ps, TNS 0 ps, hold WNS 9.8 ps
 
 Against P10 at the same stage (setup -113.0 ps, TNS -7,316 ps, 53,793 cells, 61.1%), the partition holds 2,434
-fewer cells. Hold repair added 437 buffers instead of the 6,990 that P10's tree stage needed. Setup starts at
-``g_bank[0].u_bank/result_data``, the end of the bank's add, as before.
+fewer cells. Hold repair added 437 buffers instead of the 6,990 that P10's tree stage needed. The worst endpoint is
+``g_bank[0].u_bank/result_data``, at the end of the bank's add, as in P10.
+
+The top on the new outline
+--------------------------
+
+Run T11 is a trial of the top on views of P12's global-routing database, with placement-estimated parasitics for
+the partition's timing models. The die grows to 330.37 x 300.78 um, as the freeze states, and the top reaches global
+routing with no overflow::
+
+    groute: core 330.4 x 300.8 um, 23619 cells, 4835 sequential, SLVT 4.6%
+    groute: ss setup WNS -2.2 ps, TNS -2 ps, hold WNS 21.8 ps
+    groute: tt setup WNS 78.1 ps, TNS 0 ps, hold WNS 13.4 ps
+    groute: ff setup WNS 123.8 ps, TNS 0 ps, hold WNS 9.1 ps
+
+The builder found no flop on a branch net at the top. A trial of the spine's tree with sinks clustered within 20 um,
+on the database of run T10, made longer leaf nets (ten flop nets over 50 um against three) and 72 ps of
+clock-pin slew at SS against 52 ps, so the top keeps the builder's default clustering.

@@ -12,7 +12,10 @@ memory BIST.
 **The design is not signed off.** Both levels are routed with no router marker, streamed to GDS and have been
 through a full `signoff run`: the partition on its final layout (run P10) and the top on its layout of run T10.
 Neither passes. Their misses are rows of `signoff/pending`, with figures and causes, and the records are in
-`runs/signoff-correlation.rst`.
+`runs/signoff-correlation.rst`. The flow has since changed for those misses. The partition's new layout (run P12,
+`runs/partition-closure.rst`) reaches global routing at setup -23.6 ps at SS with hold met and no overflow, and a
+trial of the top on its views (run T11) reaches global routing at -2.2 ps. Neither has been routed in detail or
+signed off yet, so the sign-off figures below are still those of P10 and T10.
 
 ## Targets and results
 
@@ -35,7 +38,7 @@ register-file views, derated by 10%, and is an estimate.
 | static IR drop | 1% partition, 2% top | 1.208% partition; top passes | sign-off on P10, T10 |
 | DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on 36 of 180 windows (partition) and 186 of 930 (top) | sign-off on P10, T10 |
 | router markers | none | 0 at both levels | runs P10, T10 |
-| partition utilization | 54% | 54.0% placed, 61.1% with the clock tree and 6,990 hold buffers | runs P7, P9, `make check-floorplan` |
+| partition utilization | 54% | 61.1% on the routed P10; 53.5% on P12 after global routing, with its tree and hold repair | run P9, `make check-floorplan`; run P12 |
 | channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` on T10 |
 | SLVT share at each level | at most 28% | 7.8% partition, 4.3% top | `scripts/check_vt_share.py` on P10, T10 |
 | scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P10 and T10 |
@@ -61,21 +64,26 @@ Closed:
   the final layouts, each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- Partition sign-off (`signoff/pending`): setup -89.9 ps at SS, hold -8.8 ps at FF, 43 slew misses at the register
-  files' clock gates, 8 unbuffered ports, clock-pin slew and port-register skew, static drop 1.208%, and the
-  registers check, which pairs the widened `dirty_mask` rows with the wrong RTL words.
-- The partition's ECO stage (`make fc_partition-eco`) buffers the ports, sizes the register files' clock gates
-  and repairs setup to -52.7 ps and hold before routing, but its detailed route took 30 to 55 minutes an iteration
-  and was stopped at 1,223 markers. The partition is signed at its final stage until the ECO routes.
-- Top sign-off: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs, and
-  clock-pin slew 72.9 ps at TT on 12 spine flops. The top's ECO stage has no change yet. The levels check fails
-  while the partition's own run does.
+- Partition sign-off of P10 (`signoff/pending`): setup -89.9 ps at SS, hold -8.8 ps at FF, 43 slew misses at the
+  register files' clock gates, 8 unbuffered ports, clock-pin slew and port-register skew, static drop 1.208%, and
+  the registers check, which paired the widened `dirty_mask` rows with the wrong RTL words. Run P12 takes the flow's
+  answers: synthesis with `memory -nowiden`, the 54% outline, M5 straps every 2.7 um, a buffer on every port, the
+  register files' clock gates sized to `ICGx8DC` before the tree, a buffer for each flop that the tree hung on a
+  branch net, and resistance-aware global routing. Its detailed routing, sign-off and views for the top are next.
+- Clock leaf nets are routed in the signal layers, because the global router keeps the clock layers for the
+  trunk. On P10 a 37 um leaf net was laid 117 um long on M2 and M3 and gave 154 ps of slew at TT; whether
+  resistance-aware routing clears the clock-pin slew and the port-register skew is read only at P12's sign-off.
+- The partition's ECO stage (`make fc_partition-eco`) repairs setup and hold on the routed database, but on P10 its
+  detailed route took 30 to 55 minutes an iteration and was stopped at 1,223 markers. The partition is signed at
+  its final stage until the ECO routes.
+- Top sign-off of T10: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs,
+  and clock-pin slew 72.9 ps at TT on 12 spine flops. The flow now times the scan outputs for setup after global
+  routing, and the top's ECO stage repairs hold and setup at sign-off's views. The levels check fails while the
+  partition's own run does.
 - Flat hold is 31 ps worse inside the partitions than the partition's own run, because the top's trunk gives the
   partition's clock port another edge than its constraints assume.
-- The partition's clock tree and floorplan: a designed trunk, the 54% outline below, a denser grid, and synthesis
-  with `memory -nowiden`. Together they take a new partition layout, and then the top's.
-- The partition holds 39,497 synthesized cells and about 53,800 after the tree and hold repair, against the plan's
-  estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
+- The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, global routing),
+  against the plan's estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
   `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
 - Known weaknesses, from the bench, the mutants and the documents: the bench cannot inject a write-mask fault (the
   register-file models inject faults on read data only), so BIST's handling of mask faults is not tested, and the
@@ -108,7 +116,7 @@ The core keeps the 143.1 um height of a column of four banks, the width rounds u
 | `tomah_fc` | 330.372 | 300.78 | 99,369.3 | run P9, with the top's floorplan rules |
 
 This pass ran on the earlier outline (119.664 x 145.26 um partition, 299.27 x 300.78 um top), which run P5 sized for
-54% before the tree. The next placement takes the outline above.
+54% before the tree. Runs P12 and T11 take the outline above.
 
 ## Using it
 
