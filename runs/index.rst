@@ -297,6 +297,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - not routed
      - 7,152
      - `Partition layout for closure <partition-closure.rst>`_
+   * - P12
+     - fc_partition
+     - route, final
+     - 51,359 (121,640 with fill)
+     - -16.2
+     - -161
+     - -7.1 (FF -0.1)
+     - 0
+     - 0
+     - 7,152
+     - `Partition layout for closure <partition-closure.rst>`_
    * - T11 (trial)
      - tomah_fc
      - place

@@ -107,6 +107,20 @@ Against P10 at the same stage (setup -113.0 ps, TNS -7,316 ps, 53,793 cells, 61.
 fewer cells. Hold repair added 437 buffers instead of the 6,990 that P10's tree stage needed. The worst endpoint is
 ``g_bank[0].u_bank/result_data``, at the end of the bank's add, as in P10.
 
+Detailed routing
+----------------
+
+The detailed router took 134 minutes with 8 threads and left no marker (11,983 after its first iteration). Timed by
+the stage's own extraction, the routed partition reads::
+
+    route: 0 router violations
+    route: ss setup WNS -16.2 ps, TNS -161 ps, hold WNS -7.1 ps
+    route: tt setup WNS 111.8 ps, TNS 0 ps, hold WNS -0.7 ps
+    route: ff setup WNS 155.1 ps, TNS 0 ps, hold WNS -0.1 ps
+
+The final stage filled it (121,640 cells with fill) with the same timing. P10 read -89.9 ps and TNS -5.26 ns by the
+same extraction. Sign-off has not run on P12 yet, and its remaining setup and hold misses are for the ECO stage.
+
 The top on the new outline
 --------------------------
 

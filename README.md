@@ -13,9 +13,10 @@ memory BIST.
 through a full `signoff run`: the partition on its final layout (run P10) and the top on its layout of run T10.
 Neither passes. Their misses are rows of `signoff/pending`, with figures and causes, and the records are in
 `runs/signoff-correlation.rst`. The flow has since changed for those misses. The partition's new layout (run P12,
-`runs/partition-closure.rst`) reaches global routing at setup -23.6 ps at SS with hold met and no overflow, and a
-trial of the top on its views (run T11) reaches global routing at -2.2 ps. Neither has been routed in detail or
-signed off yet, so the sign-off figures below are still those of P10 and T10.
+`runs/partition-closure.rst`) is routed with no marker and reads setup -16.2 ps (TNS -161 ps) and hold -7.1 ps at
+SS by its own extraction, against -89.9 ps for P10. A trial of the top on its global-routing views (run T11) reaches
+global routing at -2.2 ps. Neither has been signed off yet, so the sign-off figures below are still those of P10
+and T10.
 
 ## Targets and results
 
@@ -69,7 +70,7 @@ Open:
   the registers check, which paired the widened `dirty_mask` rows with the wrong RTL words. Run P12 takes the flow's
   answers: synthesis with `memory -nowiden`, the 54% outline, M5 straps every 2.7 um, a buffer on every port, the
   register files' clock gates sized to `ICGx8DC` before the tree, a buffer for each flop that the tree hung on a
-  branch net, and resistance-aware global routing. Its detailed routing, sign-off and views for the top are next.
+  branch net, and resistance-aware global routing. It is routed; its ECO, sign-off and the top on its views are next.
 - Clock leaf nets are routed in the signal layers, because the global router keeps the clock layers for the
   trunk. On P10 a 37 um leaf net was laid 117 um long on M2 and M3 and gave 154 ps of slew at TT; whether
   resistance-aware routing clears the clock-pin slew and the port-register skew is read only at P12's sign-off.
