@@ -104,6 +104,8 @@ model:
 # layouts. Each step runs even when an earlier one failed, so that one call
 # records every miss, and the call fails if any step did.
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-checks
+# More options of both sign-off runs, such as --record
+SIGNOFF_ARGS ?=
 .PHONY: $(SIGNOFF_STEPS)
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -112,11 +114,11 @@ signoff:
 
 signoff-partition:
 	$(MAKE) fc_partition-gds fc_partition-views
-	signoff run signoff/fc_partition.toml -j $(THREADS) --out build/signoff/fc_partition
+	signoff run signoff/fc_partition.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fc_partition
 
 signoff-top:
 	$(MAKE) tomah_fc-gds
-	signoff run signoff/tomah_fc.toml -j $(THREADS) --out build/signoff/tomah_fc
+	signoff run signoff/tomah_fc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
 
 signoff-checks:
 	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/eco.odb

@@ -22,6 +22,16 @@ proc eco_slack {label} {
   }
 }
 
+# Detailed routing of the ECO
+proc eco_detailed_route {report_dir} {
+  detailed_route \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -output_drc [file join $report_dir eco_drc.rpt] \
+    -drc_report_iter_step 10 \
+    -verbose 1
+}
+
 # Each signal net's pins, with their cells' masters and places
 proc eco_net_pins {} {
   set pins {}
@@ -121,13 +131,48 @@ puts "eco: $rerouted nets to route again"
 if {$rerouted > 0} {
   global_route -end_incremental -resistance_aware -verbose
 
-  # Route them, and count the markers that remain
-  detailed_route \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -output_drc [file join $report_dir eco_drc.rpt] \
-    -drc_report_iter_step 10 \
-    -verbose 1
+  # Route them, and count the markers that remain. The router can stop on a
+  # pin of a net that no change touched, finding no access point for it beside
+  # the wires that stay (DRT-1231, run P12's first ECO): take the wires off
+  # each such pin's net, which keeps its global-route guides, and route again.
+  set log_file [file join $level_dir logs eco.log]
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {eco_detailed_route $report_dir} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 5} {
+      error $message
+    }
+    flush stdout
+    if {![file exists $log_file]} {
+      error "eco: $message, and no log at $log_file to name the pin"
+    }
+    set handle [open $log_file]
+    set text [read $handle]
+    close $handle
+    set new 0
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $cleared $pin]} {
+        continue
+      }
+      dict set cleared $pin 1
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net found on pin $pin"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: pin $pin has no access point; net [$net getName] loses its wires"
+      incr new
+    }
+    if {$new == 0} {
+      error "eco: $message, and the log names no new pin"
+    }
+  }
   set markers 0
   set handle [open [file join $report_dir eco_drc.rpt]]
   foreach line [split [read $handle] "\n"] {
