@@ -58,7 +58,10 @@ FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 define flow_stream
-$$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).odb flow/lib/stream.py $(3)
+# The stream reruns when the content of its inputs changes, as a stage does.
+$$(FLOW_BUILD)/$(1)/$(5).gds.hash: $$(FLOW_BUILD)/$(1)/$(5).odb flow-force
+	@echo "$$(FLOW_VT) $(4)" | $$(FLOW_STAMP) $$@ $$(FLOW_BUILD)/$(1)/$(5).def flow/lib/stream.py $(2) $(3)
+$$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).gds.hash
 	@echo "flow: $(1) gds"
 	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
 	  -rd source=$$(FLOW_BUILD)/$(1)/$(5).def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \

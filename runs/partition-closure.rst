@@ -121,6 +121,48 @@ the stage's own extraction, the routed partition reads::
 The final stage filled it (121,640 cells with fill) with the same timing. P10 read -89.9 ps and TNS -5.26 ns by the
 same extraction. Sign-off has not run on P12 yet, and its remaining setup and hold misses are for the ECO stage.
 
+Sign-off of the final layout
+----------------------------
+
+``signoff run`` on P12's final layout (commit d1a6955, ``-j 6``, with ``--record``) fails on two groups. Setup
+misses at SS by the same figure as the flow's own extraction, and 29 data pins miss the slew limit; every other
+miss of P10 is gone: hold, clock-pin slew and port-register skew, static drop, the registers check and the port
+buffers all pass. The tool's lines::
+
+    FAIL  electrical   13 of 20 items passed
+            fail slew/func/SS: 29 pins over; worst g_bank[1].u_bank/_1132_/A 0.3637 ns (at most 0.32), ...
+            fail slew/func/FF: 10 pins over; worst g_bank[1].u_bank/u_compute/_1830_/A1 0.3228 ns (at most 0.32), ...
+    FAIL  slack        52 of 55 items passed
+            fail setup/func/SS: -0.016161 ns (at least 0), g_bank[4].u_bank/data_from_history1$_DFFE_PP_/QN to
+                 g_bank[4].u_bank/result_data[62]$_DFFE_PP_/D; 25 of 18140 endpoints miss, by 0.1605 ns in all
+    figures: ... setup_slack_ns=-0.016161 hold_slack_ns=0.0007 timed_endpoints=54825 ...
+
+The verdict is ``SIGNOFF OPEN fc_partition (not signed off): 25 passed; open: slack, electrical``: each miss is on
+the pending list. Among the passed checks, sign-off read a clock-pin slew of 39.9 ps (limit 60 ps at TT, P10 read
+154 ps), port-register skew of 24.8 ps (limit 45 ps), static drop of 0.299% (limit 1%, P10 read 1.208%), no DRC
+violation and 29 of 30 mutants caught. The slew and setup misses are for the ECO stage.
+
+The ECO stage on P12
+--------------------
+
+The ECO stage reads the final stage's extraction, repairs slew on 9 nets, setup and hold, and routes the changed
+nets again. On P12 its repairs read, before routing::
+
+    eco: routed: ss setup -16.2 ps (total -160.5 ps), hold -7.1 ps
+    eco: repaired: ss setup -3.1 ps (total -3.1 ps), hold 17.3 ps
+    eco: repaired: ff setup 155.1 ps (total 0.0 ps), hold 10.0 ps
+    eco: 820 nets to route again
+
+It added 289 hold buffers and left 3.1 ps of setup on bank 4's add, where each rebuffering move failed
+(RSZ-0075). The detailed router then stopped twice, 20% and 60% into its first pass, on a scan flop's SE pin that no
+change had touched (``DRT-1231 ... does not have access point``): the pins' access points are computed again beside
+the wires that stay, and found none. The first pin lies more than 2 um from any new or resized cell, and routing its
+cell's neighbours again did not help; taking the wires off the pin's own net did, as the router then passed that
+place. The stage now routes again, up to five times, with the net of each pin that the router names unrouted, and
+the partition's ECO takes the wires off its 363 scan enable nets before routing, since both pins were SE pins. This
+run of the stage was stopped with the session's other runs before its router finished, so P12 is signed at its final
+stage, and the ECO's routing is still to be seen.
+
 The top on the new outline
 --------------------------
 
