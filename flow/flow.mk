@@ -59,7 +59,7 @@ FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 define flow_stream
 # The stream reruns when the content of its inputs changes, as a stage does.
-$$(FLOW_BUILD)/$(1)/$(5).gds.hash: $$(FLOW_BUILD)/$(1)/$(5).odb flow-force
+$$(FLOW_BUILD)/$(1)/$(5).gds.hash: $$(FLOW_BUILD)/$(1)/$(5).odb $(3) flow-force
 	@echo "$$(FLOW_VT) $(4)" | $$(FLOW_STAMP) $$@ $$(FLOW_BUILD)/$(1)/$(5).def flow/lib/stream.py $(2) $(3)
 $$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).gds.hash
 	@echo "flow: $(1) gds"

@@ -9,44 +9,42 @@ memory BIST.
 
 ![Routed tomah_fc, run T10](runs/tomah_fc-eco.png)
 
-**The design is not signed off.** Both levels are routed with no router marker, streamed to GDS and have been
-through a full `signoff run`: the partition on its final layout (run P10) and the top on its layout of run T10.
-Neither passes. Their misses are rows of `signoff/pending`, with figures and causes, and the records are in
-`runs/signoff-correlation.rst`. The flow has since changed for those misses. The partition's new layout (run P12,
-`runs/partition-closure.rst`) is routed with no marker and reads setup -16.2 ps (TNS -161 ps) and hold -7.1 ps at
-SS by its own extraction, against -89.9 ps for P10. A trial of the top on its global-routing views (run T11) reaches
-global routing at -2.2 ps. Neither has been signed off yet, so the sign-off figures below are still those of P10
-and T10.
+**The design is not signed off.** The partition's new layout (run P12, `runs/partition-closure.rst`) has been
+through a full `signoff run` on its final stage: the verdict is OPEN, with 25 checks passed and two misses, both rows
+of `signoff/pending`: setup -16.2 ps at SS on 25 endpoints of one bank's add, and 29 data pins over the slew limit.
+Hold, clock-pin slew, port-register skew, static drop, DRC, LVS and the registers check, which P10 failed, now pass.
+The top's full run on P12's views (run T12) is routed with no marker; its ECO stage and its sign-off are the next
+step, so the top's sign-off figures below are still those of run T10 on the earlier layout.
 
 ## Targets and results
 
-Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. Sign-off figures come
-from commit 59c04e5 (partition P10 layout, top T10 layout), run with `signoff run -j 6` (partition) and `-j 8`
-(top), and the top's structure and crossings checks again at commit b67df75. The partition's flow ran with 8
-threads and the top's with 6. Every timing figure rests on the typical-only
-register-file views, derated by 10%, and is an estimate.
+Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The partition's
+sign-off figures come from its P12 final layout at commit d1a6955 (`signoff run -j 6 --record`, figures in
+`runs/signoff.csv`); the top's are still those of T10 at commit 59c04e5 (`-j 8`, the structure and crossings
+checks again at commit b67df75). The partition's flow ran with 8 threads and the top's with 6. Every timing figure
+rests on the typical-only register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps | -89.9 ps, 254 endpoints (TNS -5.26 ns) | sign-off on P10 |
+| core clock, setup at SS, partition | 0 ps | -16.2 ps, 25 endpoints (TNS -0.16 ns); P10 read -89.9 ps | sign-off on P12 |
 | core clock, setup at SS, top | 0 ps | met inside the spine; the scan outputs miss by 40.8 ps in the functional mode | sign-off on T10 |
-| hold at SS and FF | 0 ps | partition -0.1 ps and -8.8 ps; top met at SS, -4.6 ps at FF | sign-off on P10, T10 |
+| hold at SS and FF | 0 ps | partition +0.7 ps and +3.6 ps; top met at SS, -4.6 ps at FF | sign-off on P12, T10 |
 | flat timing, both levels | 0 ps | setup -35 ps at SS; hold -45 ps at SS and -40 ps at FF, inside the partitions | `make check-flat-timing` on P10 and T10 |
-| clock-pin slew at TT | 60 ps | 154 ps partition, 72.9 ps top | sign-off on P10, T10 |
-| static IR drop | 1% partition, 2% top | 1.208% partition; top passes | sign-off on P10, T10 |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on 36 of 180 windows (partition) and 186 of 930 (top) | sign-off on P10, T10 |
-| router markers | none | 0 at both levels | runs P10, T10 |
-| partition utilization | 54% | 61.1% on the routed P10; 53.5% on P12 after global routing, with its tree and hold repair | run P9, `make check-floorplan`; run P12 |
-| channels between partitions | at most 12 um | 10.2 um | `make check-floorplan` on T10 |
-| SLVT share at each level | at most 28% | 7.8% partition, 4.3% top | `scripts/check_vt_share.py` on P10, T10 |
-| scan chain length | at most 700 flops | 632 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P10 and T10 |
+| clock-pin slew at TT | 60 ps | 39.9 ps partition (port-register skew 24.8 ps, limit 45), 72.9 ps top | sign-off on P12, T10 |
+| static IR drop | 1% partition, 2% top | 0.299% partition; top passes | sign-off on P12, T10 |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on 42 of 210 windows (partition) and 186 of 930 (top) | sign-off on P12, T10 |
+| router markers | none | 0 at both levels | runs P12, T12 |
+| partition utilization | 54% | 53.5% on the routed P12 (61.1% on P10) | `make check-floorplan` on P12's final layout |
+| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's final layout |
+| SLVT share at each level | at most 28% | 7.7% partition, 4.6% top | `scripts/check_vt_share.py` on the final netlists of P12, T12 |
+| scan chain length | at most 700 flops | 631 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P12 and T12 |
 | scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on P10, T10 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants (`--only mutants`) at commit 8a0d923 |
-| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,497 and 14,392 synthesized; 53,793 and 24,162 routed | synthesis, runs P10, T10 |
+| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 and 23,319 routed | synthesis, runs P12, T12 |
 
 ## Status
 
@@ -56,34 +54,35 @@ Closed:
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
 - Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, fill and GDS of both levels,
   with no overflow and no router marker.
-- Full sign-off runs at both levels, with every mode and corner. The partition passes 22 checks, among them DRC,
-  LVS, equivalence, crossings, gate simulation, power and mutants. The top passes DRC, LVS, RTL, equivalence,
-  power, drop, routing, gate simulation, mutants, macros, structure and crossings.
+- Full sign-off runs at both levels, with every mode and corner. The partition (P12) passes 25 checks, among them
+  timing at hold, clocks, drop, DRC, LVS, equivalence, the registers check, crossings, gate simulation, power and
+  mutants, and its verdict is OPEN on the two pending rows. The top (T10) passed DRC, LVS, RTL, equivalence, power,
+  drop, routing, gate simulation, mutants, macros, structure and crossings.
 - The flow times routed layouts as sign-off does: the stages write the extraction to a SPEF and read it back, with
   the platform's cut resistances. Before, the routed layouts were timed without their wires.
 - Flat timing across both levels, the scan shift on the routed netlists and the floorplan, layer and SLVT checks on
   the final layouts, each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- Partition sign-off of P10 (`signoff/pending`): setup -89.9 ps at SS, hold -8.8 ps at FF, 43 slew misses at the
-  register files' clock gates, 8 unbuffered ports, clock-pin slew and port-register skew, static drop 1.208%, and
-  the registers check, which paired the widened `dirty_mask` rows with the wrong RTL words. Run P12 takes the flow's
-  answers: synthesis with `memory -nowiden`, the 54% outline, M5 straps every 2.7 um, a buffer on every port, the
-  register files' clock gates sized to `ICGx8DC` before the tree, a buffer for each flop that the tree hung on a
-  branch net, and resistance-aware global routing. It is routed; its ECO, sign-off and the top on its views are next.
-- Clock leaf nets are routed in the signal layers, because the global router keeps the clock layers for the
-  trunk. On P10 a 37 um leaf net was laid 117 um long on M2 and M3 and gave 154 ps of slew at TT; whether
-  resistance-aware routing clears the clock-pin slew and the port-register skew is read only at P12's sign-off.
-- The partition's ECO stage (`make fc_partition-eco`) repairs setup and hold on the routed database, but on P10 its
-  detailed route took 30 to 55 minutes an iteration and was stopped at 1,223 markers. The partition is signed at
-  its final stage until the ECO routes.
+- Partition sign-off of P12's final layout (`signoff/pending`): setup -16.2 ps at SS on 25 endpoints, the end of
+  bank 4's add into `result_data[62]`, and 29 data pins of the banks' compute logic over 320 ps of slew at SS (worst
+  364 ps), 10 at FF. The flow's extraction read the same setup figure.
+- The partition's ECO stage (`make fc_partition-eco`) repairs slew on 9 nets, setup to -3.1 ps and hold, with 289
+  hold buffers, but its detailed route stopped twice on a scan flop's SE pin with no access point beside the wires
+  that stay (DRT-1231), on nets that no change touched. The stage now routes again with each named pin's net
+  unrouted, and the partition's ECO unroutes its scan enable nets first. That version had not finished routing at
+  this landing (its run was stopped once with the session's other runs), so the partition is signed at its final
+  stage.
+- The top's flow is routed on P12's views (run T12) with no marker, but detailed routing moved the scan outputs from
+  +0.3 ps at global routing to -43.1 ps at SS, and hold to -12.1 ps at FF. Its ECO repairs reach -16.0 ps on two
+  scan outputs and met hold before routing; its router also met DRT-1231, on two spine pins, and routes again.
 - Top sign-off of T10: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs,
   and clock-pin slew 72.9 ps at TT on 12 spine flops. The flow now times the scan outputs for setup after global
   routing, and the top's ECO stage repairs hold and setup at sign-off's views. The levels check fails while the
   partition's own run does.
 - Flat hold is 31 ps worse inside the partitions than the partition's own run, because the top's trunk gives the
   partition's clock port another edge than its constraints assume.
-- The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, global routing),
+- The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, routed),
   against the plan's estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
   `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
 - Known weaknesses, from the bench, the mutants and the documents: the bench cannot inject a write-mask fault (the
