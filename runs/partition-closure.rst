@@ -142,6 +142,12 @@ the pending list. Among the passed checks, sign-off read a clock-pin slew of 39.
 154 ps), port-register skew of 24.8 ps (limit 45 ps), static drop of 0.299% (limit 1%, P10 read 1.208%), no DRC
 violation and 29 of 30 mutants caught. The slew and setup misses are for the ECO stage.
 
+.. image:: fc_partition-final.png
+   :width: 480
+
+The final layout of P12 (M2 to M6): M6 (red) carries the long nets across the centre column of macros, as
+resistance-aware global routing laid them.
+
 The ECO stage on P12
 --------------------
 
