@@ -184,3 +184,23 @@ routing with no overflow::
 The builder found no flop on a branch net at the top. A trial of the spine's tree with sinks clustered within 20 um,
 on the database of run T10, made longer leaf nets (ten flop nets over 50 um against three) and 72 ps of
 clock-pin slew at SS against 52 ps, so the top keeps the builder's default clustering.
+
+The top on P12's views (T12)
+----------------------------
+
+Run T12 takes the top through every stage on views of P12's final layout, with 6 threads at commit e09752e. Global
+routing had no overflow and met setup after repair (+0.3 ps at SS); detailed routing left no marker, but its
+extraction reads::
+
+    route: ss setup WNS -43.1 ps, TNS -180 ps, hold WNS -3.2 ps
+    route: tt setup WNS 59.0 ps, TNS 0 ps, hold WNS -6.6 ps
+    route: ff setup WNS 119.1 ps, TNS 0 ps, hold WNS -12.1 ps
+
+The setup misses are the scan outputs in the functional mode (``scan_out[30]`` and ``scan_out[33]`` worst, 11
+endpoints), whose routed wires run from the partitions' pins to the spine's south edge. The top's ECO stage (8
+threads, commit d1a6955) resized 38 cells for -16.0 ps and repaired hold before routing (+26.9 ps at SS, +10.0 ps at
+FF), with 751 nets to route again. Its router stopped on DRT-1231 at two spine pins (an SE pin and a D pin) after its
+first pass, took the two nets' wires off and routed again; that second route read 1,299, 1,094 and 1,094 markers
+after its first three passes, far more than the 547 of the first attempt's first pass, and had not converged at
+this landing. The top is therefore not yet signed off on P12's views; its sign-off figures are still those of T10.
+
