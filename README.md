@@ -41,7 +41,7 @@ rests on the typical-only register-file views, derated by 10%, and is an estimat
 | channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's final layout |
 | SLVT share at each level | at most 28% | 7.7% partition, 4.6% top | `scripts/check_vt_share.py` on the final netlists of P12, T12 |
 | scan chain length | at most 700 flops | 631 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P12 and T12 |
-| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on P10, T10 |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the final netlists of P12, T12 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants (`--only mutants`) at commit 8a0d923 |
 | planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 and 23,319 routed | synthesis, runs P12, T12 |
