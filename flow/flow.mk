@@ -9,9 +9,9 @@ export FLOW_VT
 FLOW_BLOCKS ?= fc_partition
 
 # Stage of each hardened block that is streamed and signed. The partition is
-# signed at its final stage until its ECO routes in reasonable time: the
-# detailed router took 30 to 55 minutes an iteration on it and was stopped at
-# 1,223 markers (runs/signoff-correlation.rst).
+# signed at its final stage until its ECO routes: on P10 the detailed router
+# took 30 to 55 minutes an iteration and was stopped at 1,223 markers, and on
+# P12 it stopped on pins without access points (runs/partition-closure.rst).
 FLOW_SIGNED_STAGE ?= final
 FLOW_BUILD ?= build
 
