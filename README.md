@@ -82,6 +82,10 @@ Open:
   and clock-pin slew 72.9 ps at TT on 12 spine flops. The flow now times the scan outputs for setup after global
   routing, and the top's ECO stage repairs hold and setup at sign-off's views. The levels check fails while the
   partition's own run does.
+- `make signoff` (every level to GDS, both sign-off runs and the own checks in one call) has not yet completed from
+  a clean checkout. A clean clone with `build/` linked to the kept build folder reused every stage by content and
+  started the partition's sign-off, but the run was ended before it finished. Flat timing has not run on P12 and
+  T12; its figures below are still those of P10 and T10.
 - Flat hold is 31 ps worse inside the partitions than the partition's own run, because the top's trunk gives the
   partition's clock port another edge than its constraints assume.
 - The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, routed),
