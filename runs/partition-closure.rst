@@ -201,6 +201,15 @@ endpoints), whose routed wires run from the partitions' pins to the spine's sout
 threads, commit d1a6955) resized 38 cells for -16.0 ps and repaired hold before routing (+26.9 ps at SS, +10.0 ps at
 FF), with 751 nets to route again. Its router stopped on DRT-1231 at two spine pins (an SE pin and a D pin) after its
 first pass, took the two nets' wires off and routed again; that second route read 1,299, 1,094 and 1,094 markers
-after its first three passes, far more than the 547 of the first attempt's first pass, and had not converged at
-this landing. The top is therefore not yet signed off on P12's views; its sign-off figures are still those of T10.
+after its first three passes and 547 after the fourth, and then stayed at 547 through its 64th pass, so the stage
+failed on its marker count. 539 of the markers are metal spacing on M1 and M2 (the rest six shorts and two
+end-of-line spacings), and 290 of them lie between a supply rail and one of 91 clock nets named ``clknet_0_*``,
+the first level of the top's clock tree; why the ECO took these clock nets' wires off is not yet read. Its
+extraction, before the stage failed, read::
+
+    eco: ss setup WNS 0.3 ps, TNS 0 ps, hold WNS 18.7 ps
+    eco: tt setup WNS 93.5 ps, TNS 0 ps, hold WNS 5.1 ps
+    eco: ff setup WNS 149.2 ps, TNS 0 ps, hold WNS -4.3 ps
+
+The top is therefore not yet signed off on P12's views; its sign-off figures are still those of T10.
 

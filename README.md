@@ -75,9 +75,10 @@ Open:
   stage.
 - The top's flow is routed on P12's views (run T12) with no marker, but detailed routing moved the scan outputs from
   +0.3 ps at global routing to -43.1 ps at SS, and hold to -12.1 ps at FF. Its ECO repairs reach -16.0 ps on two
-  scan outputs and met hold before routing; its router also met DRT-1231, on two spine pins, and its second route
-  had not converged at this landing (1,094 markers after three passes). The top's sign-off on the new partition
-  layout is still to be run.
+  scan outputs and met hold before routing; its router met DRT-1231 on two spine pins, routed again, and stopped
+  at 547 markers, mostly metal spacing between supply rails and 91 first-level clock nets that the ECO had unrouted.
+  Its extraction then read +0.3 ps at SS and hold -4.3 ps at FF. The top's sign-off on the new partition layout is
+  still to be run.
 - Top sign-off of T10: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs,
   and clock-pin slew 72.9 ps at TT on 12 spine flops. The flow now times the scan outputs for setup after global
   routing, and the top's ECO stage repairs hold and setup at sign-off's views. The levels check fails while the
