@@ -385,6 +385,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 3,479
      - `Partition layout for closure <partition-closure.rst>`_
+   * - T12
+     - tomah_fc
+     - eco (failed on 547 markers)
+     - 91,145 with fill
+     - +0.3
+     - 0
+     - +18.7 (FF -4.3)
+     - 0
+     - 547
+     - 3,479 before the ECO
+     - `Partition layout for closure <partition-closure.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
