@@ -167,7 +167,9 @@ cell's neighbours again did not help; taking the wires off the pin's own net did
 place. The stage now routes again, up to five times, with the net of each pin that the router names unrouted, and
 the partition's ECO takes the wires off its 363 scan enable nets before routing, since both pins were SE pins. This
 run of the stage was stopped with the session's other runs before its router finished, so P12 is signed at its final
-stage, and the ECO's routing is still to be seen.
+stage, and the ECO's routing is still to be seen. A run of the stage with the scan enable nets unrouted (6 threads,
+commit d1a6955) passed both places where the router had stopped, without DRT-1231, but its first pass left 6,558
+markers and its second was 60% through at 3,731 when it was stopped for the landing.
 
 The top on the new outline
 --------------------------

@@ -70,9 +70,9 @@ Open:
 - The partition's ECO stage (`make fc_partition-eco`) repairs slew on 9 nets, setup to -3.1 ps and hold, with 289
   hold buffers, but its detailed route stopped twice on a scan flop's SE pin with no access point beside the wires
   that stay (DRT-1231), on nets that no change touched. The stage now routes again with each named pin's net
-  unrouted, and the partition's ECO unroutes its scan enable nets first. That version had not finished routing at
-  this landing (its run was stopped once with the session's other runs), so the partition is signed at its final
-  stage.
+  unrouted, and the partition's ECO unroutes its scan enable nets first. That version passed both places without
+  DRT-1231, but its first pass left 6,558 markers and it was stopped in its second, so the partition is signed at
+  its final stage.
 - The top's flow is routed on P12's views (run T12) with no marker, but detailed routing moved the scan outputs from
   +0.3 ps at global routing to -43.1 ps at SS, and hold to -12.1 ps at FF. Its ECO repairs reach -16.0 ps on two
   scan outputs and met hold before routing; its router met DRT-1231 on two spine pins, routed again, and stopped
