@@ -12,9 +12,10 @@ memory BIST.
 **The design is not signed off.** The partition's new layout (run P12, `runs/partition-closure.rst`) has been
 through a full `signoff run` on its final stage: the verdict is OPEN, with 25 checks passed and two misses, both rows
 of `signoff/pending`: setup -16.2 ps at SS on 25 endpoints of one bank's add, and 29 data pins over the slew limit.
-Hold, clock-pin slew, port-register skew, static drop, DRC, LVS and the registers check, which P10 failed, now pass.
-The top's full run on P12's views (run T12) is routed with no marker; its ECO stage and its sign-off are the next
-step, so the top's sign-off figures below are still those of run T10 on the earlier layout.
+Hold, clock-pin slew, port-register skew, static drop and the registers check, which P10 failed, now pass, as do
+DRC and LVS. The top's full run on P12's views (run T12) is routed with no marker, but its ECO stage failed on 547
+router markers, so the top has not been signed off on the new layout and its sign-off figures below are still those
+of run T10.
 
 ## Targets and results
 
