@@ -19,20 +19,10 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 eco_slack "repaired"
 
-# The router stopped twice on a scan flop's SE pin with no access point beside
-# the wires that stay (DRT-1231 in run P12's ECO, both on nets that no change
-# touched). Take the wires off every net on a scan enable, so that the router
-# lays them again along the guides that they keep.
-set enable_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set enable [$inst findITerm SE]
-  if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] isSpecial]} {
-    continue
-  }
-  set wire [[$enable getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr enable_nets
-  }
-}
-puts "eco: $enable_nets scan enable nets lose their wires"
+# Route every signal net again along its guides. The router stopped twice on
+# a scan flop's SE pin with no access point beside the wires that stay
+# (DRT-1231 in run P12's ECO, both on nets that no change touched); with the
+# scan enable nets' wires taken off as well, it left 6,558 markers after its
+# first pass and was stopped in its second. The route stage had laid the
+# whole partition with none.
+set ::eco_reroute_all 1

@@ -131,6 +131,24 @@ puts "eco: $rerouted nets to route again"
 if {$rerouted > 0} {
   global_route -end_incremental -resistance_aware -verbose
 
+  # A level may take the wires off every signal net as well, clock nets
+  # included, so that the detailed router lays them all again along the
+  # global-route guides that they keep (::eco_reroute_all in its changes)
+  if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
+    set cleared_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared_nets
+      }
+    }
+    puts "eco: every signal net is routed again: $cleared_nets nets lose their wires"
+  }
+
   # Route them, and count the markers that remain. The router can stop on a
   # pin of a net that no change touched, finding no access point for it beside
   # the wires that stay (DRT-1231, run P12's first ECO): take the wires off
