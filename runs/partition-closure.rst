@@ -206,12 +206,32 @@ first pass, took the two nets' wires off and routed again; that second route rea
 after its first three passes and 547 after the fourth, and then stayed at 547 through its 64th pass, so the stage
 failed on its marker count. 539 of the markers are metal spacing on M1 and M2 (the rest six shorts and two
 end-of-line spacings), and 290 of them lie between a supply rail and one of 91 clock nets named ``clknet_0_*``,
-the first level of the top's clock tree; why the ECO took these clock nets' wires off is not yet read. Its
-extraction, before the stage failed, read::
+the first level of the top's clock tree. These clock nets were not among the nets that the ECO unrouted: a
+comparison of the final and ECO DEFs shows the same pins and the same cells on all 89 ``clknet_0_*`` nets, but
+different wires, so the router's own repair passes took them up and laid them again, with tapered M2 stubs beside
+the rails. Its extraction, before the stage failed, read::
 
     eco: ss setup WNS 0.3 ps, TNS 0 ps, hold WNS 18.7 ps
     eco: tt setup WNS 93.5 ps, TNS 0 ps, hold WNS 5.1 ps
     eco: ff setup WNS 149.2 ps, TNS 0 ps, hold WNS -4.3 ps
 
-The top is therefore not yet signed off on P12's views; its sign-off figures are still those of T10.
+The ECO stage now takes the wires off every signal net, clock nets included, once the incremental global route
+has laid the changed ones, and the detailed router lays the whole top again along the guides (commit 7bdd427, 8
+threads). With the same repairs (102 hold buffers, 39 cells resized, 751 changed nets), the router read 7,138
+markers after its first pass, 1,332 after its second and 20 after its fifth, like the route stage's 7,100, 1,225
+and 20, and none after its fourteenth, in 1 h 17 min (peak 17.6 GB)::
+
+    eco: every signal net is routed again: 23589 nets lose their wires
+    eco: 0 router violations
+    eco: ss setup WNS -0.3 ps, TNS -0 ps, hold WNS 18.4 ps
+    eco: tt setup WNS 93.0 ps, TNS 0 ps, hold WNS 5.2 ps
+    eco: ff setup WNS 148.7 ps, TNS 0 ps, hold WNS -4.1 ps
+
+Hold at FF went from +10.0 ps before the routing (the repair's margin) to -4.1 ps on the new wires.
+
+.. image:: tomah_fc-eco.png
+   :width: 480
+
+T12's ECO layout (M5, M6 and the M4 pins): the spine between the four partitions, with the channel between the
+partition pairs and the register-file block at the centre.
 
