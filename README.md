@@ -7,23 +7,22 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Routed tomah_fc, run T10](runs/tomah_fc-eco.png)
+![Routed tomah_fc, run T12's ECO](runs/tomah_fc-eco.png)
 
-**The design is not signed off.** The partition's new layout (run P12, `runs/partition-closure.rst`) has been
-through a full `signoff run` on its final stage: the verdict is OPEN, with 25 checks passed and two misses, both rows
-of `signoff/pending`: setup -16.2 ps at SS on 25 endpoints of one bank's add, and 29 data pins over the slew limit.
-Hold, clock-pin slew, port-register skew, static drop and the registers check, which P10 failed, now pass, as do
-DRC and LVS. The top's full run on P12's views (run T12) is routed with no marker, but its ECO stage failed on 547
-router markers, so the top has not been signed off on the new layout and its sign-off figures below are still those
-of run T10.
+**The design is not signed off.** `make signoff` has run in one call from a clean checkout at commit 7bdd427
+(`runs/clean-signoff.rst`). The partition (run P12, final stage) is OPEN: setup -16.2 ps at SS on 25 endpoints of
+the banks' adds and 29 data pins over the slew limit. The top (run T12, ECO stage, on P12's views) meets setup
+everywhere (+0.66 ps at SS), clock-pin slew, port skew, drop, DRC and LVS; it misses hold at FF by 2.2 ps on one scan
+path, and its run read FAIL only because two pending rows had nothing left under them (since removed; `--only
+slack,clocks` then reads OPEN). Flat timing across both levels misses setup by 36 ps and hold by 33 ps.
 
 ## Targets and results
 
 Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The partition's
-sign-off figures come from its P12 final layout at commit d1a6955 (`signoff run -j 6 --record`, figures in
-`runs/signoff.csv`); the top's are still those of T10 at commit 59c04e5 (`-j 8`, the structure and crossings
-checks again at commit b67df75). The partition's flow ran with 8 threads and the top's with 6. Every timing figure
-rests on the typical-only register-file views, derated by 10%, and is an estimate.
+sign-off figures come from P12's final layout and the top's from T12's ECO layout, both from `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 7bdd427 (figures in `runs/signoff.csv`). The partition's
+flow ran with 8 threads, the top's with 6 and its ECO with 8. Every timing figure rests on the typical-only
+register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -31,21 +30,21 @@ rests on the typical-only register-file views, derated by 10%, and is an estimat
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
 | core clock, setup at SS, partition | 0 ps | -16.2 ps, 25 endpoints (TNS -0.16 ns); P10 read -89.9 ps | sign-off on P12 |
-| core clock, setup at SS, top | 0 ps | met inside the spine; the scan outputs miss by 40.8 ps in the functional mode | sign-off on T10 |
-| hold at SS and FF | 0 ps | partition +0.7 ps and +3.6 ps; top met at SS, -4.6 ps at FF | sign-off on P12, T10 |
-| flat timing, both levels | 0 ps | setup -35 ps at SS; hold -45 ps at SS and -40 ps at FF, inside the partitions | `make check-flat-timing` on P10 and T10 |
-| clock-pin slew at TT | 60 ps | 39.9 ps partition (port-register skew 24.8 ps, limit 45), 72.9 ps top | sign-off on P12, T10 |
-| static IR drop | 1% partition, 2% top | 0.299% partition; top passes | sign-off on P12, T10 |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on 42 of 210 windows (partition) and 186 of 930 (top) | sign-off on P12, T10 |
-| router markers | none | 0 at both levels | runs P12, T12 |
+| core clock, setup at SS, top | 0 ps | +0.66 ps, scan outputs included (T10 missed by 40.8 ps) | sign-off on T12's ECO |
+| hold at SS and FF | 0 ps | partition +0.7 ps and +3.6 ps; top met at SS, -2.2 ps at FF on one scan path | sign-off on P12, T12's ECO |
+| flat timing, both levels | 0 ps | setup -36 ps at SS (scan inputs into the partitions, functional mode); hold -29 ps at SS and -33 ps at FF, inside the partitions; shift mode met | `make check-flat-timing` on P12 and T12's ECO |
+| clock-pin slew at TT | 60 ps | 39.9 ps partition, 22.2 ps top (port-register skew 24.8 ps and 43.96 ps, limit 45.45) | sign-off on P12, T12's ECO |
+| static IR drop | 1% partition, 2% top | 0.299% partition, 1.437% top | sign-off on P12, T12's ECO |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P12, T12's ECO |
+| router markers | none | 0 at both levels | runs P12 (final), T12 (ECO) |
 | partition utilization | 54% | 53.5% on the routed P12 (61.1% on P10) | `make check-floorplan` on P12's final layout |
-| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's final layout |
-| SLVT share at each level | at most 28% | 7.7% partition, 4.6% top | `scripts/check_vt_share.py` on the final netlists of P12, T12 |
+| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's ECO layout |
+| SLVT share at each level | at most 28% | 7.7% partition, 4.6% top | `scripts/check_vt_share.py` on the signed netlists of P12, T12 |
 | scan chain length | at most 700 flops | 631 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P12 and T12 |
-| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the final netlists of P12, T12 |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the signed netlists of P12, T12 |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants (`--only mutants`) at commit 8a0d923 |
-| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 and 23,319 routed | synthesis, runs P12, T12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P12 and T12's ECO |
+| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 routed and 23,677 after the top's ECO | synthesis, runs P12, T12 |
 
 ## Status
 
@@ -57,8 +56,10 @@ Closed:
   with no overflow and no router marker.
 - Full sign-off runs at both levels, with every mode and corner. The partition (P12) passes 25 checks, among them
   timing at hold, clocks, drop, DRC, LVS, equivalence, the registers check, crossings, gate simulation, power and
-  mutants, and its verdict is OPEN on the two pending rows. The top (T10) passed DRC, LVS, RTL, equivalence, power,
-  drop, routing, gate simulation, mutants, macros, structure and crossings.
+  mutants, and its verdict is OPEN on the two pending rows. The top (T12's ECO) passes 26 checks, setup, clocks,
+  drop, DRC and LVS among them.
+- `make signoff` in one call from a clean checkout (commit 7bdd427, `runs/clean-signoff.rst`): both levels to GDS,
+  both sign-off runs and the own checks, which all pass but flat timing.
 - The flow times routed layouts as sign-off does: the stages write the extraction to a SPEF and read it back, with
   the platform's cut resistances. Before, the routed layouts were timed without their wires.
 - Flat timing across both levels, the scan shift on the routed netlists and the floorplan, layer and SLVT checks on
@@ -68,28 +69,23 @@ Open:
 - Partition sign-off of P12's final layout (`signoff/pending`): setup -16.2 ps at SS on 25 endpoints, the end of
   bank 4's add into `result_data[62]`, and 29 data pins of the banks' compute logic over 320 ps of slew at SS (worst
   364 ps), 10 at FF. The flow's extraction read the same setup figure.
-- The partition's ECO stage (`make fc_partition-eco`) repairs slew on 9 nets, setup to -3.1 ps and hold, with 289
-  hold buffers, but its detailed route stopped twice on a scan flop's SE pin with no access point beside the wires
-  that stay (DRT-1231), on nets that no change touched. The stage now routes again with each named pin's net
-  unrouted, and the partition's ECO unroutes its scan enable nets first. That version passed both places without
-  DRT-1231, but its first pass left 6,558 markers and it was stopped in its second, so the partition is signed at
-  its final stage.
-- The top's flow is routed on P12's views (run T12) with no marker, but detailed routing moved the scan outputs from
-  +0.3 ps at global routing to -43.1 ps at SS, and hold to -12.1 ps at FF. Its ECO repairs reach -16.0 ps on two
-  scan outputs and met hold before routing; its router met DRT-1231 on two spine pins, routed again, and stopped
-  at 547 markers, mostly metal spacing between supply rails and 91 first-level clock nets that the ECO had unrouted.
-  Its extraction then read +0.3 ps at SS and hold -4.3 ps at FF. The top's sign-off on the new partition layout is
-  still to be run.
-- Top sign-off of T10: the scan outputs in the functional mode (-40.8 ps), hold -4.6 ps at FF on two scan inputs,
-  and clock-pin slew 72.9 ps at TT on 12 spine flops. The flow now times the scan outputs for setup after global
-  routing, and the top's ECO stage repairs hold and setup at sign-off's views. The levels check fails while the
-  partition's own run does.
-- `make signoff` (every level to GDS, both sign-off runs and the own checks in one call) has not yet completed from
-  a clean checkout. A clean clone with `build/` linked to the kept build folder reused every stage by content and
-  started the partition's sign-off, but the run was ended before it finished. Flat timing has not run on P12 and
-  T12; its figures below are still those of P10 and T10.
-- Flat hold is 31 ps worse inside the partitions than the partition's own run, because the top's trunk gives the
-  partition's clock port another edge than its constraints assume.
+- The partition's ECO stage (`make fc_partition-eco`) repairs slew on 9 nets, setup to -3.1 ps and hold with 289
+  hold buffers, and now routes every signal net again along its guides: it routed with no marker in 3 h 18 min,
+  but its extraction reads setup -20.8 ps at SS (TNS -332 ps), worse than the final stage, with hold met (+8.0 ps
+  at FF). The partition is therefore signed at its final stage. The banks' adds into `result_data` and the clock
+  gates' enables in `u_lane0` lead.
+- The top (T12's ECO, which also routes every net again) misses hold at FF by 2.2 ps on one scan path, from a flop
+  behind a clock gate to the SI pin of a flop on the register tree (`signoff/pending`). The levels check stays open
+  while the partition's run does.
+- Flat timing on P12 and T12's ECO: setup -36 ps at SS from the scan inputs into the partitions' scan flops in the
+  functional mode, which neither level's own run reads, and hold -29 ps at SS and -33 ps at FF inside the
+  partitions, where the partition alone meets hold (+3.6 ps at FF): on the worst path the two flops' clock
+  arrivals are 67.6 ps apart flat. The shift mode meets both. The cause of both gaps is not yet found; P10 and T10
+  showed the same hold gap (31 ps).
+- The partitions' scan outputs leave through clock-to-output arcs of up to 553 ps in the partition's slow view
+  (T12's route stage), and the top met their budget only after its ECO. The likely cause, read from the stitching
+  script and not yet measured on the layout, is that each chain ends wherever its band of rows ends rather than
+  near its port; ending each chain at the flop nearest its port would change the partition's scan stitching.
 - The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, routed),
   against the plan's estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
   `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
