@@ -112,3 +112,15 @@ next six, and none after the eighth, in 3 h 18 min (peak 21.6 GB). Its extractio
 Hold is met with margin, but setup is 4.6 ps worse than the final stage's (-16.2 ps) and 17.7 ps worse than the
 repair's estimate on the old wires: the banks' adds into ``result_data`` (banks 0, 3 and 4) and the clock gates'
 enables in ``u_lane0`` lead. The partition therefore stays signed at its final stage.
+
+A sign-off run on this ECO layout (``signoff run -j 8``, with the configuration's layout files pointed at the ECO
+stage's database and GDS in a scratch copy, so not a recorded run) read::
+
+    SIGNOFF OPEN fc_partition (not signed off): 26 passed; open: slack, electrical
+    fail setup/func/SS: -0.025533 ns (at least 0), lane_valid[0] to u_lane0/_1552_/ENA; 39 of 18140 endpoints miss,
+         by 0.3937 ns in all
+    fail slew/func/SS: 24 pins over; worst g_bank[1].u_bank/_1132_/A 0.3632 ns (at most 0.32)
+
+Hold at FF rises to +7.7 ps (+3.6 ps on the final stage), clock-pin slew is 39.2 ps and drop 0.299%. The worst
+slew pin is the one that the final stage showed (363 ps against 364 ps): the ECO's ``repair_design`` buffered 9
+nets but not this one, so the flow and sign-off do not yet see the same slew there; the cause is not yet read.
