@@ -124,3 +124,18 @@ stage's database and GDS in a scratch copy, so not a recorded run) read::
 Hold at FF rises to +7.7 ps (+3.6 ps on the final stage), clock-pin slew is 39.2 ps and drop 0.299%. The worst
 slew pin is the one that the final stage showed (363 ps against 364 ps): the ECO's ``repair_design`` buffered 9
 nets but not this one, so the flow and sign-off do not yet see the same slew there; the cause is not yet read.
+
+Trial of the top's ECO with 20 ps of hold margin
+------------------------------------------------
+
+A trial of the top's ECO stage (7 threads, in a scratch build folder, with the hold repair's margin raised from 10
+to 20 ps in the level's changes; the change is not committed) inserted 22 hold buffers, but its legalization
+moved 3,415 cells (376 in the run with 10 ps; the cause is not read), so 6,796 nets changed. It routed with no
+marker, and the flow's extraction read::
+
+    eco: ss setup WNS -10.9 ps, TNS -37 ps, hold WNS 36.7 ps
+    eco: tt setup WNS 88.8 ps, TNS 0 ps, hold WNS 24.1 ps
+    eco: ff setup WNS 148.0 ps, TNS 0 ps, hold WNS 9.3 ps
+
+Hold at FF is met with 9.3 ps, but setup at SS is 10.6 ps worse than the committed ECO's (-0.3 ps), so the margin
+was not taken into the flow; the trial was not signed off.
