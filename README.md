@@ -75,8 +75,9 @@ Open:
   at FF). The partition is therefore signed at its final stage. The banks' adds into `result_data` and the clock
   gates' enables in `u_lane0` lead.
 - The top (T12's ECO, which also routes every net again) misses hold at FF by 2.2 ps on one scan path, from a flop
-  behind a clock gate to the SI pin of a flop on the register tree (`signoff/pending`). The levels check stays open
-  while the partition's run does.
+  behind a clock gate to the SI pin of a flop on the register tree (`signoff/pending`). A trial with 20 ps of hold
+  margin met hold in the flow (+9.3 ps at FF) but lost setup (-10.9 ps at SS), and was not taken
+  (`runs/clean-signoff.rst`). The levels check stays open while the partition's run does.
 - Flat timing on P12 and T12's ECO: setup -36 ps at SS from the scan inputs into the partitions' scan flops in the
   functional mode, which neither level's own run reads, and hold -29 ps at SS and -33 ps at FF inside the
   partitions, where the partition alone meets hold (+3.6 ps at FF): on the worst path the two flops' clock
