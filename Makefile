@@ -121,8 +121,8 @@ signoff-top:
 	signoff run signoff/tomah_fc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
 
 signoff-checks:
-	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/eco.odb
-	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).v $(FLOW_BUILD)/tomah_fc/eco.v
+	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb
+	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).v $(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).v
 	$(MAKE) check-reset-x check-latency
 	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \
 	  SCAN_PARTITION_NETLIST=build/signoff/fc_partition/layout/final.v

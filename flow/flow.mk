@@ -8,11 +8,14 @@ FLOW_VT ?= L R SL
 export FLOW_VT
 FLOW_BLOCKS ?= fc_partition
 
-# Stage of each hardened block that is streamed and signed. The partition is
-# signed at its final stage until its ECO routes: on P10 the detailed router
-# took 30 to 55 minutes an iteration and was stopped at 1,223 markers, and on
-# P12 it stopped on pins without access points (runs/partition-closure.rst).
-FLOW_SIGNED_STAGE ?= final
+# Stage of each hardened block that is streamed and signed: the threshold
+# swaps on the routed layout (flow/lib/swap.tcl), which keep every wire. The
+# partition's swaps start from its final stage: its ECO stage routes only with
+# every net laid again (3 h 18 min on run P12), and routing only the changed
+# nets stopped on scan-enable pins without an access point and met 814 to
+# 1,312 markers in the router's first pass (runs/vt-swap.rst). The top's
+# swaps start from its ECO stage.
+FLOW_SIGNED_STAGE ?= swap
 FLOW_BUILD ?= build
 
 YOSYS ?= yosys
@@ -50,6 +53,22 @@ $$(FLOW_BUILD)/$(1)/$(2).odb: $$(FLOW_BUILD)/$(1)/$(2).hash
 	$$(call flow_openroad,$(1),$(2))
 endef
 
+# The swap stage, run by its own runner beside stage.tcl, on the routed
+# layout of the stage named. $(1) level, $(2) the level's own inputs, $(3) the
+# stage that it starts from
+define flow_swap_stage
+$$(FLOW_BUILD)/$(1)/swap.hash: $$(FLOW_BUILD)/$(1)/$(3).odb flow-force
+	@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_BUILD)/$(1)/$(3).spef $$(FLOW_LIB) \
+	  flow/lib/swap.tcl flow/lib/vt.tcl flow/lib/final.tcl flow/$(1)/swap.tcl $(2)
+$$(FLOW_BUILD)/$(1)/swap.odb: $$(FLOW_BUILD)/$(1)/swap.hash
+	@echo "flow: $(1) swap from $(3)"
+	@mkdir -p $$(FLOW_BUILD)/$(1)/logs
+	@FLOW_BUILD=$$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_SWAP_FROM=$(3) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/lib/swap.tcl \
+	  > $$(FLOW_BUILD)/$(1)/logs/swap.log 2>&1 \
+	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/swap.log; rm -f $$(FLOW_BUILD)/$(1)/swap.hash; echo "flow: $(1) swap failed"; exit 1; }
+	@grep -E '^(swap|vt|check):' $$(FLOW_BUILD)/$(1)/logs/swap.log
+endef
+
 # Stream a layout. $(1) level, $(2) more LEF files, $(3) more GDS files, $(4)
 # cells that may stay without layout, $(5) stage
 FLOW_TECH_FILE := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -78,7 +97,7 @@ define flow_level
 $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_SETUP := flow/$(1)/setup.tcl $$(wildcard constraints/$(1)/*.sdc)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-gds $(1)-pictures
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-swap $(1)-gds $(1)-pictures
 $(1)-synth: $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
@@ -87,6 +106,7 @@ $(1)-groute: $$($(1)_DIR)/groute.odb
 $(1)-route: $$($(1)_DIR)/route.odb
 $(1)-final: $$($(1)_DIR)/final.odb
 $(1)-eco: $$($(1)_DIR)/eco.odb
+$(1)-swap: $$($(1)_DIR)/swap.odb
 $(1)-gds: $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).gds
 $(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).png
 
@@ -121,7 +141,8 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 $$(eval $$(call flow_routing_stage,$(1),groute,cts,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),route,groute,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),final,route,$$($(1)_SETUP)))
-$$(eval $$(call flow_routing_stage,$(1),eco,final,flow/lib/final.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
+$$(eval $$(call flow_routing_stage,$(1),eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
+$$(eval $$(call flow_swap_stage,$(1),$$($(1)_SETUP),final))
 $$(eval $$(call flow_stream,$(1),,,fake.*,$(FLOW_SIGNED_STAGE)))
 
 # Draw each stage's layout from its DEF

@@ -48,7 +48,7 @@ TOP_DIR := $(FLOW_BUILD)/tomah_fc
 TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl $(wildcard constraints/tomah_fc/*.sdc) \
   views/die_monitor.lef views/die_monitor.lib $(PARTITION_VIEWS)
 
-.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final tomah_fc-eco
+.PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final tomah_fc-eco tomah_fc-swap
 .PHONY: tomah_fc-gds tomah_fc-pictures
 tomah_fc-synth: $(TOP_DIR)/synth.v
 tomah_fc-floorplan: $(TOP_DIR)/floorplan.odb
@@ -58,8 +58,9 @@ tomah_fc-groute: $(TOP_DIR)/groute.odb
 tomah_fc-route: $(TOP_DIR)/route.odb
 tomah_fc-final: $(TOP_DIR)/final.odb
 tomah_fc-eco: $(TOP_DIR)/eco.odb
-tomah_fc-gds: $(TOP_DIR)/eco.gds
-tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/eco.png
+tomah_fc-swap: $(TOP_DIR)/swap.odb
+tomah_fc-gds: $(TOP_DIR)/swap.gds
+tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/swap.png
 
 $(TOP_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
@@ -94,9 +95,11 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 $(eval $(call flow_routing_stage,tomah_fc,groute,cts,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
-$(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
+$(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
 $(TOP_DIR)/eco.hash: $(signoff_VIEWS)
-$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).gds,fake.*|die_monitor,eco))
+$(eval $(call flow_swap_stage,tomah_fc,$(TOP_SETUP) $(signoff_VIEWS),eco))
+$(TOP_DIR)/swap.hash: $(signoff_VIEWS)
+$(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).gds,fake.*|die_monitor,swap))
 
 # Draw the floorplan and the placement
 TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef

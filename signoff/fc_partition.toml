@@ -3,8 +3,8 @@ design = "designs/fc_partition.json"
 
 [files]
 synth = "build/fc_partition/synth.v"
-odb = "build/fc_partition/final.odb"
-gds = "build/fc_partition/final.gds"
+odb = "build/fc_partition/swap.odb"
+gds = "build/fc_partition/swap.gds"
 
 # Modes
 [[mode]]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/tomah_fc/synth.v"
-odb = "build/tomah_fc/eco.odb"
-gds = "build/tomah_fc/eco.gds"
+odb = "build/tomah_fc/swap.odb"
+gds = "build/tomah_fc/swap.gds"
 
 # Modes
 [[mode]]
@@ -33,7 +33,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fc_partition"
 lef = "build/fc_partition/views/fc_partition.lef"
-gds = "build/fc_partition/final.gds"
+gds = "build/fc_partition/swap.gds"
 lib = { slow = "build/fc_partition/views/fc_partition_slow.lib", typical = "build/fc_partition/views/fc_partition_typical.lib", fast = "build/fc_partition/views/fc_partition_fast.lib" }
 
 # Thermal sensor and process monitor

@@ -6,6 +6,7 @@
 # moved lose their wires and get new global routes, the detailed router routes
 # them, and the rows are filled again as in the final stage.
 
+source [file join $flow_root flow lib vt.tcl]
 source [file join $flow_root flow $block place.tcl]
 source [file join $flow_root flow $block route.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -42,7 +43,7 @@ proc eco_net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [vt_footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -78,6 +79,37 @@ proc eco_buffer_ports {buffer_cell} {
   return $count
 }
 
+# Buffer the pins that stay over their slew limit, one buffer for each net,
+# placed at the net's driver so that it drives the long wire in the driver's
+# stead. Output pins over (a weak driver's own edge) are left to the swaps.
+proc eco_buffer_slew_pins {buffer_cell} {
+  set by_net {}
+  foreach name [vt_slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net pins} $by_net {
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "eco: net $net has [llength $drivers] drivers; not buffered"
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+    puts "eco: net $net: [llength $pins] pins over their slew limit buffered at ($x, $y)"
+    incr count
+  }
+  puts "eco: $count nets buffered for slew"
+  return $count
+}
+
 # Time the routed wires by the final stage's extraction. Extracting here
 # would take the router's patches off the wires that stay, and the detailed
 # router then met 676,171 markers a third of the way through its first pass.
@@ -88,7 +120,7 @@ eco_slack "routed"
 set pins_before [eco_net_pins]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [vt_footprint [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
@@ -101,7 +133,7 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters_before $name] eq [vt_footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }

@@ -43,7 +43,7 @@ if {$::clock_tree_built} {
 
 # Extract the routed wires, or estimate them before routing
 source [file join $platform_dir setRC.tcl]
-if {$stage in {route final eco}} {
+if {$stage in {route final eco swap}} {
   extract_routed [file join $view_dir ${block}_$view.spef]
 } else {
   estimate_parasitics -placement

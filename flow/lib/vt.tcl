@@ -1,0 +1,233 @@
+# Threshold-flavour swaps on a routed database
+#
+# The kit's three flavours of a cell (L, R and SL) share one footprint: their
+# LEF views differ only in the implant obstructions, so a cell that changes
+# flavour keeps its place, its pins and its wires, and no routing runs. SL is
+# the fastest flavour and R the slowest; R also has the smallest input
+# capacitance. Each swap is timed by the routed wires' extraction that the
+# calling stage has read.
+
+set vt_suffix_pattern {_ASAP7_75t_(L|R|SL)$}
+set vt_slower [dict create SL L L R]
+set vt_swaps {}
+
+# A master's name without its flavour, so that flavours of one cell compare
+# equal
+proc vt_footprint {master_name} {
+  regsub $::vt_suffix_pattern $master_name {_ASAP7_75t} footprint
+  return $footprint
+}
+
+# The flavour of a standard cell, or an empty string for anything else
+proc vt_flavour {cell} {
+  if {[regexp $::vt_suffix_pattern [get_property $cell ref_name] -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+# Give a cell another flavour of its master; returns 1 when it changed
+proc vt_swap {cell flavour reason} {
+  set master_name [get_property $cell ref_name]
+  if {![regexp $::vt_suffix_pattern $master_name -> old]} {
+    return 0
+  }
+  if {$old eq $flavour} {
+    return 0
+  }
+  regsub $::vt_suffix_pattern $master_name "_ASAP7_75t_$flavour" new_name
+  set master [[ord::get_db] findMaster $new_name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  $inst swapMaster $master
+  lappend ::vt_swaps [list [get_full_name $cell] $master_name $new_name $reason]
+  return 1
+}
+
+# Pins over their maximum transition, at any loaded corner
+proc vt_slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The cells that drive the net of a pin (the pin's own cell for an output)
+proc vt_pin_drivers {pin} {
+  if {[get_property $pin direction] eq "output"} {
+    return [list [get_cells -of_objects $pin]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  set cells {}
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    lappend cells [get_cells -of_objects $driver]
+  }
+  return $cells
+}
+
+# The worst hold slack at a cell's outputs, over the loaded corners, in ps
+proc vt_hold_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The worst setup slack at a cell's outputs, over the loaded corners, in ps
+proc vt_setup_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Slew: the driver of each pin over its limit goes to SL, and in later rounds
+# the drivers of that driver's inputs too, since a sharper input edge gives a
+# sharper output. Returns the pins still over.
+proc vt_repair_slew {{rounds 3}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [vt_slew_violators]
+    if {[llength $pins] == 0} {
+      break
+    }
+    set count 0
+    foreach name $pins {
+      foreach driver [vt_pin_drivers [get_pins $name]] {
+        set cells [list $driver]
+        if {$round > 1} {
+          foreach input [get_pins -of_objects $driver -filter "direction==input"] {
+            lappend cells {*}[vt_pin_drivers $input]
+          }
+        }
+        foreach cell $cells {
+          incr count [vt_swap $cell SL slew]
+        }
+      }
+    }
+    puts "vt: slew round $round: [llength $pins] pins over their limit, $count cells to SL"
+    if {$count == 0} {
+      break
+    }
+  }
+  set pins [vt_slew_violators]
+  puts "vt: slew: [llength $pins] pins over their limit"
+  return $pins
+}
+
+# Setup: every cell on a path with less than margin_ps of setup slack goes to
+# SL, unless its own hold slack is below hold_floor_ps
+proc vt_repair_setup {margin_ps hold_floor_ps {rounds 8}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # Collect first and swap after: a swap invalidates the paths found
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || [vt_flavour $cell] in {"" SL}} {
+          continue
+        }
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+    set paths {}
+    set count 0
+    set held 0
+    foreach name [dict keys $cells] {
+      set cell [get_cells $name]
+      if {[vt_hold_slack $cell] < $hold_floor_ps} {
+        incr held
+        continue
+      }
+      incr count [vt_swap $cell SL setup]
+    }
+    puts [format "vt: setup round %d: %d cells on paths under %.1f ps, %d to SL, %d kept for hold, worst %.1f ps" \
+      $round [dict size $cells] $margin_ps $count $held [worst_slack -max]]
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
+# Hold: on each path with less than margin_ps of hold slack, the cell with the
+# most setup slack, above setup_floor_ps, goes one flavour slower
+proc vt_repair_hold {margin_ps setup_floor_ps {rounds 10}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # Collect each path's cells first and choose after: slack queries and
+    # swaps invalidate the paths found
+    set path_cells {}
+    foreach path $paths {
+      set names {}
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || ![dict exists $::vt_slower [vt_flavour $cell]]} {
+          continue
+        }
+        lappend names [get_full_name $cell]
+      }
+      lappend path_cells [lsort -unique $names]
+    }
+    set count_paths [llength $paths]
+    set paths {}
+    set count 0
+    foreach names $path_cells {
+      set best ""
+      set best_slack $setup_floor_ps
+      foreach name $names {
+        set cell [get_cells $name]
+        set slack [vt_setup_slack $cell]
+        if {$slack > $best_slack} {
+          set best $cell
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        incr count [vt_swap $best [dict get $::vt_slower [vt_flavour $best]] hold]
+      }
+    }
+    puts [format "vt: hold round %d: %d paths under %.1f ps, %d cells one flavour slower, worst %.1f ps" \
+      $round $count_paths $margin_ps $count [worst_slack -min]]
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
+# Write the swaps made so far, one a line
+proc vt_write_swaps {file} {
+  set handle [open $file w]
+  foreach swap $::vt_swaps {
+    puts $handle [join $swap "\t"]
+  }
+  close $handle
+  puts "vt: [llength $::vt_swaps] swaps written to $file"
+}

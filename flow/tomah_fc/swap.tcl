@@ -1,0 +1,13 @@
+# tomah_fc threshold-flavour swaps on the routed ECO layout
+
+# Hold: -2.2 ps at FF on run T12's ECO layout at sign-off, a scan path
+# (lane0_data[163] to the transport's maint_valid_in SI, through one hold
+# buffer). Routing every net again after the ECO's repairs moved hold at FF
+# from +10.0 ps to -4.1 ps in the flow, so the last picoseconds are taken
+# here, on the routed wires. Keep 3 ps at every corner without taking a cell
+# below 30 ps of setup slack.
+vt_repair_hold 3 30
+
+# Setup and slew after the hold swaps
+vt_repair_setup 2 10
+vt_repair_slew
