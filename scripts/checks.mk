@@ -56,8 +56,17 @@ check-scan-shift-bad:
 check-flat-timing:
 	$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
 
-# Run folders without their files must fail, and so must a trial, here one whose slack is negative
+# Run folders without their files must fail, and so must a trial, here one whose slack is negative. A block whose
+# SPEF holds '/' in its flat names under the divider '|' must take its parasitics (the good case passes), and a
+# block SPEF whose names the netlist does not hold must fail.
+FLAT_SPEF_CASE = FLAT_TOP=top FLAT_BLOCK=blk FLAT_INSTANCES="u_b0 u_b1" FLAT_TOP_RUN=$(CHECKS_CASES)/flat_timing_spef/top \
+  FLAT_SDC_DIR=$(CHECKS_CASES)/flat_timing_spef/sdc FLAT_MODES=func FLAT_CORNERS=FF
 check-flat-timing-bad:
+	$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(CHECKS_CASES)/flat_timing_spef/block FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_spef \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(call expect_failure,check-flat-timing-unannotated,$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(CHECKS_CASES)/flat_timing_spef/block_mismatch \
+	  FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_unannotated \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func FF: parasitics: 4 drivers without parasitics)
 	$(call expect_failure,check-flat-timing-missing,FLAT_TOP_RUN=$(CHECKS_BUILD)/flat_timing_missing/top \
 	  FLAT_BLOCK_RUN=$(CHECKS_BUILD)/flat_timing_missing/block FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_missing \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func SS: missing .*final\.v)

@@ -55,6 +55,17 @@ proc nanoseconds {value} {
   return [expr {[sta::time_ui_sta $value] * 1e9}]
 }
 
+# A copy of a block's SPEF with the divider '/' and each '/' in a name
+# escaped, written once a corner into the check's folder
+proc escaped_spef {spef corner} {
+  set copy [file join $::build $::block.$corner.escaped.spef]
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+    exec sed -e {s#^\*DIVIDER |#*DIVIDER /#} -e {/^\*DIVIDER/!s#/#\\/#g} $spef > $copy.partial
+    file rename -force $copy.partial $copy
+  }
+  return $copy
+}
+
 # Time one mode at one corner and print its slacks
 proc analyse {mode corner} {
   set missing {}
@@ -81,15 +92,44 @@ proc analyse {mode corner} {
   }
   link_design $::top
 
-  # Read each level's parasitics, the block's once for every instance
+  # Read each level's parasitics, the block's once for every instance. The
+  # block's SPEF has the divider '|' and flat names with '/' inside them
+  # (u_scanner/hold13874), which the linked netlist holds as escaped names:
+  # read as written, 47,060 of the partition's 51,437 nets, clock nets among
+  # them, matched no net and took no parasitics. A copy with the divider '/'
+  # and each '/' in a name escaped matches them.
   dict for {instance spef} [parasitics $corner] {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    if {$instance ne "" && $divider ne "/"} {
+      set spef [escaped_spef $spef $corner]
+      set divider /
+    }
+    sta::set_path_divider $divider
     if {$instance eq ""} {
       read_spef $spef
     } else {
       read_spef -path $instance $spef
     }
     sta::set_path_divider /
+  }
+
+  # Every driven net must carry parasitics but those without wires. On the
+  # sign-off layouts those were 792 of the partition's 51,437 nets alone
+  # (1.5%), tie-offs and unloaded outputs; a net with part of its pins
+  # annotated means a name that did not match.
+  if {$::trial_netlists eq ""} {
+    sta::with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+      puts "RESULT $mode $corner unannotated: no annotation report"
+      exit 1
+    }
+    set nets [llength [get_nets -hierarchical *]]
+    if {$partial > 0 || $unannotated > 0.03 * $nets} {
+      puts "RESULT $mode $corner unannotated: $unannotated drivers without parasitics and $partial with part, of $nets nets"
+      exit 1
+    }
+    puts "annotation: $unannotated drivers without parasitics, $partial with part, of $nets nets"
   }
 
   # Take the clocks as built in a routed layout
@@ -142,6 +182,11 @@ foreach mode $modes {
 
     if {[regexp -line {^RESULT \S+ \S+ missing (.*)$} $output -> what]} {
       puts "FAIL $mode $corner: missing $what"
+      incr failed
+      continue
+    }
+    if {[regexp -line {^RESULT \S+ \S+ unannotated: (.*)$} $output -> what]} {
+      puts "FAIL $mode $corner: parasitics: $what"
       incr failed
       continue
     }
