@@ -6,10 +6,10 @@ fc_partition,core_area_um2,19040.3
 fc_partition,die_area_um2,19641.5
 fc_partition,excepted_endpoints,0
 fc_partition,exceptions,1
-fc_partition,hold_slack_ns,0.0007
+fc_partition,hold_slack_ns,0.004922
 fc_partition,period_ns,0.909
 fc_partition,power_mw,34.8311
-fc_partition,setup_slack_ns,-0.016161
+fc_partition,setup_slack_ns,0.006247
 fc_partition,synth_cells,39010
 fc_partition,timed_endpoints,54825
 fc_partition,wire_length_um,342108
