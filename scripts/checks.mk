@@ -59,12 +59,14 @@ check-flat-timing:
 # Run folders without their files must fail, and so must a trial, here one whose slack is negative. A block whose
 # SPEF holds '/' in its flat names under the divider '|' must take its parasitics (the good case passes), and a
 # block SPEF whose names the netlist does not hold must fail.
-FLAT_SPEF_CASE = FLAT_TOP=top FLAT_BLOCK=blk FLAT_INSTANCES="u_b0 u_b1" FLAT_TOP_RUN=$(CHECKS_CASES)/flat_timing_spef/top \
+FLAT_SPEF_RUNS = $(CHECKS_BUILD)/flat_timing_spef_runs
+FLAT_SPEF_CASE = FLAT_TOP=top FLAT_BLOCK=blk FLAT_INSTANCES="u_b0 u_b1" FLAT_TOP_RUN=$(FLAT_SPEF_RUNS)/top \
   FLAT_SDC_DIR=$(CHECKS_CASES)/flat_timing_spef/sdc FLAT_MODES=func FLAT_CORNERS=FF
 check-flat-timing-bad:
-	$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(CHECKS_CASES)/flat_timing_spef/block FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_spef \
+	$(PYTHON) $(CHECKS_CASES)/flat_timing_spef/make_spef.py $(FLAT_SPEF_RUNS)
+	$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(FLAT_SPEF_RUNS)/block FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_spef \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
-	$(call expect_failure,check-flat-timing-unannotated,$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(CHECKS_CASES)/flat_timing_spef/block_mismatch \
+	$(call expect_failure,check-flat-timing-unannotated,$(FLAT_SPEF_CASE) FLAT_BLOCK_RUN=$(FLAT_SPEF_RUNS)/block_mismatch \
 	  FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_unannotated \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func FF: parasitics: 4 drivers without parasitics)
 	$(call expect_failure,check-flat-timing-missing,FLAT_TOP_RUN=$(CHECKS_BUILD)/flat_timing_missing/top \

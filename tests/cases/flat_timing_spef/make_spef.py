@@ -1,9 +1,20 @@
-"""Writes the hand-sized SPEFs of the flat timing case (generated files, committed with this generator).
+"""Lays out the run folders of the flat timing case: each level's netlist and a hand-sized SPEF.
 
-python3 make_spef.py: top/parasitics/FF.spef, block/parasitics/FF.spef and block_mismatch/parasitics/FF.spef.
+python3 make_spef.py OUT writes OUT/top, OUT/block and OUT/block_mismatch, each with layout/final.v (copied from
+this folder) and parasitics/FF.spef (written here; SPEF files are build products and stay out of the repository).
 The block's nets and cells hold '/' in their flat names under the divider '|', as the partition's sign-off SPEF
 does; the mismatched copy names cells (u_z/...) that the netlist does not hold.
 """
+import os
+import shutil
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+OUT = sys.argv[1]
+for folder in ("top", "block", "block_mismatch"):
+    os.makedirs(os.path.join(OUT, folder, "layout"), exist_ok=True)
+    os.makedirs(os.path.join(OUT, folder, "parasitics"), exist_ok=True)
+    shutil.copy(os.path.join(HERE, folder, "layout", "final.v"), os.path.join(OUT, folder, "layout", "final.v"))
 
 HEAD = """*SPEF "ieee 1481-1999"
 *DESIGN "{design}"
@@ -36,7 +47,7 @@ def net(name, pins):
 
 
 def write(path, design, ports, nets):
-    with open(path, "w") as handle:
+    with open(os.path.join(OUT, path), "w") as handle:
         handle.write(HEAD.format(design=design))
         handle.write("*PORTS\n" + "".join(f"{name} {direction}\n" for name, direction in ports) + "\n")
         for name, pins in nets:
