@@ -418,6 +418,39 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 3,479 before the ECO
      - `Partition layout for closure <partition-closure.rst>`_
+   * - P12
+     - fc_partition
+     - swap (187 cells change flavour on the final layout, no routing)
+     - 121,640 with fill
+     - +6.2
+     - 0
+     - +9.0 (FF +2.5)
+     - 0
+     - 0 (wires of the final layout)
+     - 7,152
+     - `Threshold swaps on the routed layouts <vt-swap.rst>`_
+   * - T12
+     - tomah_fc
+     - eco (every net routed again, on the views of P12's swap stage)
+     - 91,145 with fill
+     - +0.5
+     - 0
+     - +18.7 (FF -3.8)
+     - 0
+     - 0
+     - 3,479 before the ECO
+     - `Threshold swaps on the routed layouts <vt-swap.rst>`_
+   * - T12
+     - tomah_fc
+     - swap (2 cells one flavour slower)
+     - 91,145 with fill
+     - +0.5
+     - 0
+     - +26.2 (FF +4.5)
+     - 0
+     - 0 (wires of the ECO layout)
+     - 3,479 before the ECO
+     - `Threshold swaps on the routed layouts <vt-swap.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -427,4 +460,4 @@ before the changes (setup -89.9 ps) and after them, before routing. T8 to T10 ba
 routed partition (P10). P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup. P12 ran with 8 threads at commit 7279b7d (its last global route at
 the commit that followed, with resistance-aware layer assignment), on the 133.06 x 143.10 um core of the freeze. T11 is a trial of the top at commit 9be12d9, with 6 threads, on views
-of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept. T12 is the top's full run on views of P12's final layout, at commit e09752e with 6 threads (its failed ECO stage at commit d1a6955 with 8, the ECO that routes every net again at commit 7bdd427 with 8). P12's ECO that routes every net again ran at commit 7bdd427 with 7 threads.
+of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept. T12 is the top's full run on views of P12's final layout, at commit e09752e with 6 threads (its failed ECO stage at commit d1a6955 with 8, the ECO that routes every net again at commit 7bdd427 with 8). P12's ECO that routes every net again ran at commit 7bdd427 with 7 threads. P12's swap stage ran at commit 1f73047 with 8 threads, and T12's ECO and swap stages on its views at the same commit with 8.

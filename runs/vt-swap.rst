@@ -54,11 +54,43 @@ Sign-off of the swapped partition (``signoff run signoff/fc_partition.toml -j 6`
     SIGNOFF FAIL fc_partition (not signed off): 25 passed; failed: slack, record; open: electrical; not applicable:
       frozen, antenna, rebuilt, levels, goals, faults
 
-- Setup passes in every mode and corner (+6.2 ps at SS) and hold too (+4.9 ps); ``slack`` failed only because the
-  pending setup row had nothing left under it (since removed), and ``record`` because the setup figure moved from
-  the recorded -16.2 ps (renewed with ``--only slack,electrical --record``).
+- Setup passes in every mode and corner (+6.2 ps at SS) and hold too (+4.9 ps at FF); ``slack`` failed only because
+  the pending setup row had nothing left under it (since removed), and ``record`` because the setup figure moved
+  from the recorded -16.2 ps (renewed with ``--only slack,electrical --record``).
 - Slew: 1 pin over at SS (``g_bank[1].u_bank/_1132_/A``, 320.3 ps) and 4 at FF (320.2 ps, far loads of
   ``g_bank[1].u_bank/place7542``, a BUFx10 in SL). No flavour mends either; each needs a buffer, that is, routing.
+
+With the row removed and the figures renewed, the full run again (``-j 10``)::
+
+    SIGNOFF OPEN fc_partition (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+
+Clock-pin slew 39.9 ps at TT, port-register skew 23.0 ps, drop 0.299%, DRC clean on 42 of 210 windows, LVS,
+equivalence, gate simulation and mutants passing, as on the final layout.
+
+The top on the swapped partition
+--------------------------------
+
+The swapped partition's sign-off views changed, so the top's ECO ran again on them (every net routed again, 1 h 30
+min with 8 threads, 0 markers; flow SS +0.5 ps, FF hold -3.8 ps), then its swap stage::
+
+    vt: hold round 1: 2 paths under 3.0 ps, 2 cells one flavour slower, worst 4.5 ps
+    swap: ff setup WNS 150.3 ps, TNS 0 ps, hold WNS 4.5 ps
+
+``signoff run signoff/tomah_fc.toml -j 10`` on it, with the pending hold row removed first::
+
+    SIGNOFF OPEN tomah_fc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt,
+      faults
+
+Setup +0.88 ps at SS, hold +6.4 ps, no data pin over its slew limit, clock-pin slew 22.8 ps at TT, port-register skew
+43.78 ps (limit 45.45 ps), drop 1.437%, DRC clean on 211 of 1,054 windows, LVS, equivalence, gate simulation and
+mutants (28 of 30, 19 of 20 in control) passing. The levels check, run again once the partition's run read OPEN::
+
+    OPEN  levels       0 of 1 items passed, 4 s
+            fail fc_partition: build/signoff/fc_partition/report.json says OPEN
+
+Own checks on the swap stages: floorplan and layers 14 of 14, SLVT 8.1% and 4.6%, scan shift through all 61 chains
+pass.
 
 The partition's ECO with only the changed nets routed
 -----------------------------------------------------
@@ -79,7 +111,23 @@ names with ``/`` inside (``u_scanner/hold13874``), which the linked netlist hold
 ``report_parasitic_annotation`` read 191,742 drivers without parasitics. Through a copy with the divider ``/`` and
 each ``/`` escaped, 3,502 remained (792 for each partition alone, nets without wires) and none in part. The flat
 check now reads that copy and fails on drivers in part or on more than 3% without parasitics
-(``scripts/flat_timing.tcl``; good and mismatched cases in ``tests/cases/flat_timing_spef``). On the P12 final and
-T12 ECO layouts the copy took the worst hold at FF from -32.9 ps to -3.4 ps and the worst setup at SS from -36 ps
-to -54.9 ps; the latter includes SI pins of partition scan flops from the top's scan inputs, whose setup arc in the
-cell's Liberty has no condition, so holding ``scan_en`` at 0 does not remove it.
+(``scripts/flat_timing.tcl``; good and mismatched cases in ``tests/cases/flat_timing_spef``).
+
+``make check-flat-timing`` on the sign-off runs of P12's and T12's swap stages (commit 12e1eeb), each session with
+``annotation: 3502 drivers without parasitics, 0 with part, of 230373 nets``::
+
+    FAIL func SS: setup WNS -0.054 TNS -0.246, hold WNS 0.018 TNS 0.000 (ns)
+    FAIL func FF: setup WNS 0.130 TNS 0.000, hold WNS -0.003 TNS -0.019 (ns)
+    PASS shift SS: setup WNS 0.462 TNS 0.000, hold WNS 0.032 TNS 0.000 (ns)
+    PASS shift FF: setup WNS 0.675 TNS 0.000, hold WNS 0.010 TNS 0.000 (ns)
+    FAIL bist SS: setup WNS -0.054 TNS -0.246, hold WNS 0.018 TNS 0.000 (ns)
+    FAIL bist FF: setup WNS 0.130 TNS 0.000, hold WNS -0.003 TNS -0.019 (ns)
+
+The earlier figures (hold -33 ps at FF inside the partitions, setup -36 ps) rested on the unannotated partitions
+and do not stand. The setup misses run from the top's scan inputs (worst ``scan_in[30]``) into SI pins of partition
+scan flops (worst ``u_partition2/write_done[5]``, -53.8 ps): the scan flop's SI setup arc in the kit's Liberty has
+no condition beside the two with ``SE`` in their ``when`` (read in the kit's SS Liberty of SDFHx1), so holding
+``scan_en`` at 0 does not remove it. How the two levels' port budgets share the period on these paths is not yet
+read. The hold misses run from the top's lane data registers
+into the partitions' lane stores (worst ``lane0_data[161]`` into ``u_partition3/u_lane0/store[5][29]``, -3.3 ps)
+and into one output port; the top's own run, timing the partition by its Liberty view, meets them.

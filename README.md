@@ -7,21 +7,24 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Routed tomah_fc, run T12's ECO](runs/tomah_fc-eco.png)
+![Routed tomah_fc, run T12's swap stage](runs/tomah_fc-swap.png)
 
-**The design is not signed off.** `make signoff` has run in one call from a clean checkout at commit 7bdd427
-(`runs/clean-signoff.rst`). The partition (run P12, final stage) is OPEN: setup -16.2 ps at SS on 25 endpoints of
-the banks' adds and 29 data pins over the slew limit. The top (run T12, ECO stage, on P12's views) meets setup
-everywhere (+0.66 ps at SS), clock-pin slew, port skew, drop, DRC and LVS; it misses hold at FF by 2.2 ps on one scan
-path, and its run read FAIL only because two pending rows had nothing left under them (since removed; `--only
-slack,clocks` then reads OPEN). Flat timing across both levels misses setup by 36 ps and hold by 33 ps.
+**The design is not signed off.** At commit 1f73047 both levels end in a stage that swaps cells between
+threshold flavours of one footprint on the routed layout, with no routing (`runs/vt-swap.rst`). The partition (run
+P12, swap stage) now meets setup (+6.2 ps at SS) and hold (+4.9 ps) at sign-off, passes 27 checks and is OPEN only
+on slew: 1 pin at SS and 4 at FF, each 0.3 ps or less over 320 ps, which only a buffer mends. The top (run T12, ECO and swap stages on
+the swapped partition's views) passes 29 checks, setup +0.88 ps and hold +6.4 ps among them, and is OPEN only on the
+levels check, which waits for the partition. Flat timing, now with the partitions' parasitics read in full, misses
+setup by 54 ps at SS on scan inputs into the partitions' SI pins in the functional mode and hold by 3.3 ps at FF on
+paths from the top's lane registers into the partitions.
 
 ## Targets and results
 
-Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The partition's
-sign-off figures come from P12's final layout and the top's from T12's ECO layout, both from `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 7bdd427 (figures in `runs/signoff.csv`). The partition's
-flow ran with 8 threads, the top's with 6 and its ECO with 8. Every timing figure rests on the typical-only
+Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The sign-off figures
+come from `signoff run` at commit 1f73047 on P12's swap stage and on T12's swap stage (`runs/vt-swap.rst`); the
+slack figures are in `runs/signoff.csv`. The full `make signoff` from a clean checkout last ran at commit 7bdd427,
+on the layouts before the swap stages (`runs/clean-signoff.rst`). The partition's flow ran with 8 threads, the top's
+with 6 and its ECO and swap stages with 8. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
@@ -29,21 +32,22 @@ register-file views, derated by 10%, and is an estimate.
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps | -16.2 ps, 25 endpoints (TNS -0.16 ns); P10 read -89.9 ps | sign-off on P12 |
-| core clock, setup at SS, top | 0 ps | +0.66 ps, scan outputs included (T10 missed by 40.8 ps) | sign-off on T12's ECO |
-| hold at SS and FF | 0 ps | partition +0.7 ps and +3.6 ps; top met at SS, -2.2 ps at FF on one scan path | sign-off on P12, T12's ECO |
-| flat timing, both levels | 0 ps | setup -36 ps at SS (scan inputs into the partitions, functional mode); hold -29 ps at SS and -33 ps at FF, inside the partitions; shift mode met | `make check-flat-timing` on P12 and T12's ECO |
-| clock-pin slew at TT | 60 ps | 39.9 ps partition, 22.2 ps top (port-register skew 24.8 ps and 43.96 ps, limit 45.45) | sign-off on P12, T12's ECO |
-| static IR drop | 1% partition, 2% top | 0.299% partition, 1.437% top | sign-off on P12, T12's ECO |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P12, T12's ECO |
-| router markers | none | 0 at both levels | runs P12 (final), T12 (ECO) |
+| core clock, setup at SS, partition | 0 ps | +6.2 ps (-16.2 ps on the final layout, before the swaps) | sign-off on P12's swap stage |
+| core clock, setup at SS, top | 0 ps | +0.88 ps, scan outputs included | sign-off on T12's swap stage |
+| hold, every corner | 0 ps | +4.9 ps partition, +6.4 ps top (T12's ECO alone read -2.2 ps at FF) | sign-off on P12's and T12's swap stages |
+| data-pin slew | 320 ps | partition: 1 pin at SS (320.3 ps) and 4 at FF (320.2 ps) over; 29 and 10 before the swaps; top: none over | sign-off on P12's and T12's swap stages |
+| flat timing, both levels | 0 ps | functional mode: setup -54 ps at SS (scan inputs into the partitions' SI pins), hold -3.3 ps at FF (top-to-partition and top paths, TNS -19 ps); BIST mode the same; shift mode met | `make check-flat-timing` on P12's and T12's swap stages |
+| clock-pin slew at TT | 60 ps | 39.9 ps partition, 22.8 ps top (port-register skew 23.0 ps and 43.78 ps, limit 45.45) | sign-off on P12's and T12's swap stages |
+| static IR drop | 1% partition, 2% top | 0.299% partition, 1.437% top | sign-off on P12's and T12's swap stages |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P12's and T12's swap stages |
+| router markers | none | 0 at both levels | runs P12 (final), T12 (ECO); the swap stages keep every wire |
 | partition utilization | 54% | 53.5% on the routed P12 (61.1% on P10) | `make check-floorplan` on P12's final layout |
 | channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's ECO layout |
-| SLVT share at each level | at most 28% | 7.7% partition, 4.6% top | `scripts/check_vt_share.py` on the signed netlists of P12, T12 |
+| SLVT share at each level | at most 28% | 8.1% partition, 4.6% top | `scripts/check_vt_share.py` on the swap stages' netlists of P12, T12 |
 | scan chain length | at most 700 flops | 631 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P12 and T12 |
-| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the signed netlists of P12, T12 |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the sign-off netlists of P12's and T12's swap stages |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P12 and T12's ECO |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P12's and T12's swap stages (1f73047) |
 | planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 routed and 23,677 after the top's ECO | synthesis, runs P12, T12 |
 
 ## Status
@@ -54,35 +58,47 @@ Closed:
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
 - Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, fill and GDS of both levels,
   with no overflow and no router marker.
-- Full sign-off runs at both levels, with every mode and corner. The partition (P12) passes 25 checks, among them
-  timing at hold, clocks, drop, DRC, LVS, equivalence, the registers check, crossings, gate simulation, power and
-  mutants, and its verdict is OPEN on the two pending rows. The top (T12's ECO) passes 26 checks, setup, clocks,
-  drop, DRC and LVS among them.
+- Full sign-off runs at both levels, with every mode and corner, on the swap stages (commit 1f73047). The partition
+  (P12) passes 27 checks, setup and hold among them, and is OPEN on slew alone. The top (T12) passes 29
+  checks, setup, hold, slew, clocks, drop, DRC and LVS among them, and is OPEN on the levels check alone.
+- A swap stage at both levels (`flow/lib/swap.tcl`, `flow/lib/vt.tcl`) moves cells between the L, R and SL flavours
+  of one footprint on the routed layout, timed by its extraction: slew and setup misses to SL, hold misses one
+  flavour slower where setup has room. The flavours' LEF views differ only in implant layers, so no wire changes.
+  On P12 it took setup from -16.2 ps to +6.2 ps and slew from 29 pins to 1 at SS with 187 swaps; on T12 it took
+  hold at FF from -3.8 ps to +4.5 ps in the flow with 2.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit eff86f2 in 13 min.
 - `make signoff` in one call from a clean checkout (commit 7bdd427, `runs/clean-signoff.rst`): both levels to GDS,
   both sign-off runs and the own checks, which all pass but flat timing.
 - The flow times routed layouts as sign-off does: the stages write the extraction to a SPEF and read it back, with
   the platform's cut resistances. Before, the routed layouts were timed without their wires.
 - Flat timing across both levels, the scan shift on the routed netlists and the floorplan, layer and SLVT checks on
-  the final layouts, each shown failing on a bad input under `tests/cases/`.
+  the signed layouts, each shown failing on a bad input under `tests/cases/`. The flat check read most of the
+  partitions' nets without parasitics until commit 12e1eeb (the partition SPEF's names did not match the linked
+  netlist); it now reads them in full and fails on drivers left without parasitics.
 
 Open:
-- Partition sign-off of P12's final layout (`signoff/pending`): setup -16.2 ps at SS on 25 endpoints, the end of
-  bank 4's add into `result_data[62]`, and 29 data pins of the banks' compute logic over 320 ps of slew at SS (worst
-  364 ps), 10 at FF. The flow's extraction read the same setup figure.
-- The partition's ECO stage (`make fc_partition-eco`) repairs slew on 9 nets, setup to -3.1 ps and hold with 289
-  hold buffers, and now routes every signal net again along its guides: it routed with no marker in 3 h 18 min,
-  but its extraction reads setup -20.8 ps at SS (TNS -332 ps), worse than the final stage, with hold met (+8.0 ps
-  at FF). The partition is therefore signed at its final stage. The banks' adds into `result_data` and the clock
-  gates' enables in `u_lane0` lead.
-- The top (T12's ECO, which also routes every net again) misses hold at FF by 2.2 ps on one scan path, from a flop
-  behind a clock gate to the SI pin of a flop on the register tree (`signoff/pending`). A trial with 20 ps of hold
-  margin met hold in the flow (+9.3 ps at FF) but lost setup (-10.9 ps at SS), and was not taken
-  (`runs/clean-signoff.rst`). The levels check stays open while the partition's run does.
-- Flat timing on P12 and T12's ECO: setup -36 ps at SS from the scan inputs into the partitions' scan flops in the
-  functional mode, which neither level's own run reads, and hold -29 ps at SS and -33 ps at FF inside the
-  partitions, where the partition alone meets hold (+3.6 ps at FF): on the worst path the two flops' clock
-  arrivals are 67.6 ps apart flat. The shift mode meets both. The cause of both gaps is not yet found; P10 and T10
-  showed the same hold gap (31 ps).
+- Partition slew (`signoff/pending`): on P12's swap stage 1 pin at SS (`g_bank[1].u_bank/_1132_/A`, 320.3 ps, 48 um
+  from a scan flop that is already SL) and 4 at FF (320.2 ps, far loads of the BUFx10 `place7542`) stay over 320
+  ps. Each needs a buffer, so routing. The ECO stage adds it (`flow/fc_partition/eco.tcl`), but routes only with
+  every net laid again (3 h 18 min at 7 threads on P12's earlier ECO): routing just the 2 changed nets met
+  DRT-1231 on untouched scan-enable pins and 814 to 1,312 markers in the first pass, and was stopped. The chain
+  final, ECO, swap is the way to close it; it has not run.
+- The top's levels check stays open while the partition's run is.
+- Flat timing on P12's and T12's swap stages (`runs/vt-swap.rst`): in the functional mode, setup -54 ps at SS from
+  the top's scan inputs into the partitions' scan flops. The SI setup arc of the scan flop's Liberty has no
+  condition beside the two with `SE` in theirs, so holding `scan_en` at 0 does not remove it; how the two levels'
+  port budgets share the period on these paths is not yet read. Hold at FF is -3.3 ps (TNS -19 ps) on paths from
+  the top's lane data registers into the partitions' lane stores (worst `lane0_data[161]` into `u_partition3`) and
+  on one output port, which the top's run, timing the partition by its view, reads with margin. The BIST mode reads
+  the same; the shift mode meets both. Neither is yet mended; a false path on the SI pins in the functional modes
+  would need a written proof.
+- `make signoff` from a clean checkout has not run since the swap stages came in: the figures above come from
+  separate `signoff run` calls and own checks at commits 1f73047 and 12e1eeb (`runs/vt-swap.rst`), with the reset
+  and latency checks last run by CI.
+- The swap stage judges each swap by the flow's own mode, which leaves `scan_en`, `test_mode` and `mbist_mode`
+  free, and by the worst slack at a cell's outputs over the loaded corners; sign-off's functional, shift and BIST
+  modes can read a swapped path differently. On these layouts the flow and sign-off agreed within 0.4 ps of setup
+  and 2.4 ps of hold.
 - The partitions' scan outputs leave through clock-to-output arcs of up to 553 ps in the partition's slow view
   (T12's route stage), and the top met their budget only after its ECO. The likely cause, read from the stitching
   script and not yet measured on the layout, is that each chain ends wherever its band of rows ends rather than
