@@ -131,3 +131,13 @@ no condition beside the two with ``SE`` in their ``when`` (read in the kit's SS 
 read. The hold misses run from the top's lane data registers
 into the partitions' lane stores (worst ``lane0_data[161]`` into ``u_partition3/u_lane0/store[5][29]``, -3.3 ps)
 and into one output port; the top's own run, timing the partition by its Liberty view, meets them.
+
+A trial that did not go in
+--------------------------
+
+On the swapped partition, with the sign-off SPEFs loaded in an OpenROAD session (not a flow stage), the 8 loads of
+the nets still over their limit that were L or SL and had more than 30 ps of setup slack went to R, whose input
+capacitance is the smallest. The 4 pins at FF came under the limit, and ``_1132_/A`` at SS stayed at 320.3 ps (its
+two loads were R already). The session then read a worst setup slack of -1,041 ps at SS, while the worst path that
+``report_checks`` printed met by 4.5 ps, with the R copy of ``place7541`` (BUFx4f) taking 197 ps into 18.5 fF. The
+cause was not read, so no load swap is in the stage; the SS pin needs the ECO's buffer in any case.
