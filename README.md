@@ -21,8 +21,8 @@ paths from the top's lane registers into the partitions.
 ## Targets and results
 
 Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The sign-off figures
-come from `signoff run` at commit 1f73047 on P12's swap stage and on T12's swap stage (`runs/vt-swap.rst`); the
-slack figures are in `runs/signoff.csv`. The full `make signoff` from a clean checkout last ran at commit 7bdd427,
+come from `signoff run` on P12's and T12's swap stages, whose flow ran at commit 1f73047, with the pending rows of
+commit 57c39c2 (`runs/vt-swap.rst`); the slack figures are in `runs/signoff.csv`. The full `make signoff` from a clean checkout last ran at commit 7bdd427,
 on the layouts before the swap stages (`runs/clean-signoff.rst`). The partition's flow ran with 8 threads, the top's
 with 6 and its ECO and swap stages with 8. Every timing figure rests on the typical-only
 register-file views, derated by 10%, and is an estimate.
@@ -93,8 +93,8 @@ Open:
   the same; the shift mode meets both. Neither is yet mended; a false path on the SI pins in the functional modes
   would need a written proof.
 - `make signoff` from a clean checkout has not run since the swap stages came in: the figures above come from
-  separate `signoff run` calls and own checks at commits 1f73047 and 12e1eeb (`runs/vt-swap.rst`), with the reset
-  and latency checks last run by CI.
+  separate `signoff run` calls and own checks on layouts of commit 1f73047, the flat check at commit 12e1eeb
+  (`runs/vt-swap.rst`), with the reset and latency checks last run by CI.
 - The swap stage judges each swap by the flow's own mode, which leaves `scan_en`, `test_mode` and `mbist_mode`
   free, and by the worst slack at a cell's outputs over the loaded corners; sign-off's functional, shift and BIST
   modes can read a swapped path differently. On these layouts the flow and sign-off agreed within 0.4 ps of setup
