@@ -139,5 +139,8 @@ On the swapped partition, with the sign-off SPEFs loaded in an OpenROAD session 
 the nets still over their limit that were L or SL and had more than 30 ps of setup slack went to R, whose input
 capacitance is the smallest. The 4 pins at FF came under the limit, and ``_1132_/A`` at SS stayed at 320.3 ps (its
 two loads were R already). The session then read a worst setup slack of -1,041 ps at SS, while the worst path that
-``report_checks`` printed met by 4.5 ps, with the R copy of ``place7541`` (BUFx4f) taking 197 ps into 18.5 fF. The
-cause was not read, so no load swap is in the stage; the SS pin needs the ECO's buffer in any case.
+``report_checks`` printed met by 4.5 ps, with the R copy of ``place7541`` (BUFx4f) taking 197 ps into 18.5 fF. In the
+same session ``find_timing_paths -slack_max -100`` found no path at all, so the -1,041 ps looks like a stale
+``worst_slack`` after the swaps rather than a path; that is not proven, and a stage that prints ``worst_slack``
+after swaps (as ``flow/lib/vt.tcl`` does in its round lines) can show such a figure. No load swap is in the stage;
+the SS pin needs the ECO's buffer in any case.
