@@ -87,3 +87,8 @@ min = 8.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Outline of the four partitions at 54% utilization around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 99370
