@@ -148,7 +148,8 @@ rotating priority. Each partition has two input lanes. Each lane has a credit co
 in place, so both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
 of ``BANK_QUEUE_DEPTH`` entries. This per-bank pending-update depth may lie between 2 and 8, and it is set to 2.
 A bank issues its queue head in every cycle without a stall, so the depth costs area but not throughput. Each entry
-is 43 flops in every bank. The placed partition held 45,062 cells at depth 4, about 5,000 more than at depth 2, and
+is 41 flops in every bank (op, ``v[10:3]`` and value). The bank index ``v[2:0]`` is not stored, because the bank
+implies it. The placed partition held 45,062 cells at depth 4, about 5,000 more than at depth 2, and
 at depth 2 the workload run (``+test=workload``) still gives ``update_rate`` 8.00. Depth 2 is therefore the one
 nearest the plan's 27,000 cells. You change it only in the package.
 

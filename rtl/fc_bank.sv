@@ -7,13 +7,15 @@ module fc_bank
   input  logic                  reset,
   input  logic                  scan_en,
   input  logic [1:0]            push_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANE_WIDTH-1:0] push_data0,
   input  logic [LANE_WIDTH-1:0] push_data1,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  room_two,
   output logic                  write_done,
   output logic                  set_valid,
   output logic [3:0]            set_word,
-  output logic [5:0]            set_bit,
+  output logic [3:0]            set_bit,
   output logic                  busy,
   input  logic                  alt_select,
   input  logic                  alt_read,
@@ -25,55 +27,63 @@ module fc_bank
   output logic [63:0]           read_data
 );
 
-  // Vertex bit 2 is the bank group and is implied by the instance.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANE_WIDTH-1:0] head_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                  head_valid;
+  // queue entry {op, vertex[10:3], value}
+  localparam int ENTRY_WIDTH = LANE_WIDTH - 3;
+  localparam int ENTRY_HALF = VERTEX_LSB;
+  localparam int ENTRY_WORD_LSB = VERTEX_LSB + 1;
+  localparam int ENTRY_OP = ENTRY_WIDTH - 1;
 
-  logic                  address_valid;
-  logic [6:0]            address_word;
-  logic                  address_half;
-  logic [1:0]            address_low;
-  logic                  address_op;
-  logic [31:0]           address_value;
-  logic                  match_data;
-  logic                  match_result;
-  logic                  match_history1;
+  logic [ENTRY_WIDTH-1:0] push_entry0;
+  logic [ENTRY_WIDTH-1:0] push_entry1;
+  logic [ENTRY_WIDTH-1:0] head_data;
+  logic                   head_valid;
 
-  logic                  data_valid;
-  logic [6:0]            data_word;
-  logic                  data_half;
-  logic [1:0]            data_low;
-  logic                  data_op;
-  logic [31:0]           data_value;
-  logic                  data_from_result;
-  logic                  data_from_history1;
-  logic                  data_from_history2;
+  logic                   address_valid;
+  logic [6:0]             address_word;
+  logic                   address_half;
+  logic                   address_op;
+  logic [31:0]            address_value;
+  logic                   match_data;
+  logic                   match_result;
+  logic                   match_history1;
 
-  logic                  changed;
-  logic [63:0]           merged_word;
+  logic                   data_valid;
+  logic [6:0]             data_word;
+  logic                   data_half;
+  logic                   data_op;
+  logic [31:0]            data_value;
+  logic                   data_from_result;
+  logic                   data_from_history1;
+  logic                   data_from_history2;
 
-  logic                  result_valid;
-  logic [6:0]            result_word;
-  logic                  result_half;
-  logic [1:0]            result_low;
-  logic                  result_changed;
-  logic [63:0]           result_data;
-  logic [63:0]           result_mask;
+  logic                   changed;
+  logic [63:0]            merged_word;
 
-  logic                  history1_valid;
-  logic [6:0]            history1_word;
-  logic [63:0]           history1_data;
-  logic [63:0]           history2_data;
+  logic                   result_valid;
+  logic [6:0]             result_word;
+  logic                   result_half;
+  logic                   result_changed;
+  logic [63:0]            result_data;
+  logic [63:0]            result_mask;
 
-  // queue the pushes
-  fc_bank_queue u_queue (
+  logic                   history1_valid;
+  logic [6:0]             history1_word;
+  logic [63:0]            history1_data;
+  logic [63:0]            history2_data;
+
+  // queue the pushes without the bank index
+  // Vertex bits 2:0 select the bank and are implied by the instance, so they are not stored.
+  assign push_entry0 = {push_data0[LANE_WIDTH-1:VERTEX_LSB+3], push_data0[VERTEX_LSB-1:0]};
+  assign push_entry1 = {push_data1[LANE_WIDTH-1:VERTEX_LSB+3], push_data1[VERTEX_LSB-1:0]};
+
+  fc_bank_queue #(
+    .WIDTH(ENTRY_WIDTH)
+  ) u_queue (
     .clk(clk),
     .reset(reset),
     .push_valid(push_valid),
-    .push_data0(push_data0),
-    .push_data1(push_data1),
+    .push_data0(push_entry0),
+    .push_data1(push_entry1),
     .room_two(room_two),
     .head_valid(head_valid),
     .head_data(head_data)
@@ -90,10 +100,9 @@ module fc_bank
 
   always_ff @(posedge clk) begin
     if (head_valid) begin
-      address_word <= head_data[VERTEX_LSB+10:VERTEX_LSB+4];
-      address_half <= head_data[VERTEX_LSB+3];
-      address_low <= head_data[VERTEX_LSB+1:VERTEX_LSB];
-      address_op <= head_data[LANE_WIDTH-1];
+      address_word <= head_data[ENTRY_WORD_LSB+6:ENTRY_WORD_LSB];
+      address_half <= head_data[ENTRY_HALF];
+      address_op <= head_data[ENTRY_OP];
       address_value <= head_data[VALUE_LSB+31:VALUE_LSB];
     end
   end
@@ -117,7 +126,6 @@ module fc_bank
     if (address_valid) begin
       data_word <= address_word;
       data_half <= address_half;
-      data_low <= address_low;
       data_op <= address_op;
       data_value <= address_value;
       data_from_result <= match_data;
@@ -155,7 +163,6 @@ module fc_bank
     if (data_valid) begin
       result_word <= data_word;
       result_half <= data_half;
-      result_low <= data_low;
       result_changed <= changed;
       result_data <= merged_word;
     end
@@ -198,10 +205,11 @@ module fc_bank
     end
   end
 
+  // The frontier takes vertex bits 1:0 of the set bit from its port index, so only v[6:3] is sent.
   always_ff @(posedge clk) begin
     if (result_valid && result_changed) begin
       set_word <= result_word[6:3];
-      set_bit <= {result_word[2:0], result_half, result_low};
+      set_bit <= {result_word[2:0], result_half};
     end
   end
 
@@ -210,7 +218,7 @@ module fc_bank
     .clk(clk),
     .scan_en(scan_en),
     .read(head_valid),
-    .read_address(head_data[VERTEX_LSB+10:VERTEX_LSB+4]),
+    .read_address(head_data[ENTRY_WORD_LSB+6:ENTRY_WORD_LSB]),
     .write(result_valid),
     .write_address(result_word),
     .write_data(result_data),

@@ -2,15 +2,17 @@
 
 module fc_bank_queue
   import fc_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic [1:0]            push_valid,
-  input  logic [LANE_WIDTH-1:0] push_data0,
-  input  logic [LANE_WIDTH-1:0] push_data1,
-  output logic                  room_two,
-  output logic                  head_valid,
-  output logic [LANE_WIDTH-1:0] head_data
+#(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [1:0]       push_valid,
+  input  logic [WIDTH-1:0] push_data0,
+  input  logic [WIDTH-1:0] push_data1,
+  output logic             room_two,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
 );
 
   // size a field for values below a limit
@@ -31,7 +33,7 @@ module fc_bank_queue
   localparam logic [COUNT_WIDTH-1:0] DEPTH = COUNT_WIDTH'(BANK_QUEUE_DEPTH);
   localparam logic [COUNT_WIDTH-1:0] EMPTY = '0;
 
-  logic [LANE_WIDTH-1:0]    entry [BANK_QUEUE_DEPTH];
+  logic [WIDTH-1:0]         entry [BANK_QUEUE_DEPTH];
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] second_pointer;

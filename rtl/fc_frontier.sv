@@ -6,9 +6,7 @@ module fc_frontier (
   input  logic            scan_en,
   input  logic [3:0]      set_valid,
   input  logic [3:0][3:0] set_word,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][5:0] set_bit,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0][3:0] set_bit,
   input  logic            current_region,
   input  logic            iteration_start,
   input  logic            scan_read,
@@ -60,14 +58,14 @@ module fc_frontier (
   logic              scan_valid_second;
 
   // decode the set requests
-  // Bank 4g+i owns the vertices with v[1:0] = i, so bits 1:0 of a request equal its port index and every mask bit
-  // has exactly one requester.
+  // Bank 4g+i owns the vertices with v[1:0] = i, so a request carries only v[6:3], its port index gives bits 1:0 of
+  // the mask bit, and every mask bit has exactly one requester.
   for (genvar i = 0; i < 4; i++) begin : g_port
     for (genvar w = 0; w < 16; w++) begin : g_word
       assign port_hit[i][w] = set_valid[i] & (set_word[i] == 4'(w));
     end
     for (genvar p = 0; p < 16; p++) begin : g_position
-      assign position_hit[i][p] = set_bit[i][5:2] == 4'(p);
+      assign position_hit[i][p] = set_bit[i] == 4'(p);
     end
   end
 

@@ -68,7 +68,7 @@ module fc_partition
   logic [BANKS-1:0]                bank_write_done;
   logic [BANKS-1:0]                bank_set_valid;
   logic [BANKS-1:0][3:0]           bank_set_word;
-  logic [BANKS-1:0][5:0]           bank_set_bit;
+  logic [BANKS-1:0][3:0]           bank_set_bit;
   logic [BANKS-1:0]                bank_busy;
   logic [BANKS-1:0][63:0]          bank_read_data;
 
