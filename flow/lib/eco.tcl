@@ -43,7 +43,7 @@ proc eco_net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [vt_footprint [[$inst getMaster] getName]] \
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -116,11 +116,15 @@ proc eco_buffer_slew_pins {buffer_cell} {
 read_spef [file join $level_dir final.spef]
 eco_slack "routed"
 
-# Keep every net's pins and every cell's master, then take out the fill
+# Keep every net's pins and every cell's master, then take out the fill. A
+# cell that changes flavour counts as changed too, so its nets are routed
+# again: the router picks new access points for it and its row neighbours,
+# and beside kept wires it stopped on their pins with DRT-1231 (run P12's
+# first ECOs). Flavour swaps belong to the swap stage after routing.
 set pins_before [eco_net_pins]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters_before [$inst getName] [vt_footprint [[$inst getMaster] getName]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
@@ -133,7 +137,7 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [vt_footprint [[$inst getMaster] getName]]} {
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }

@@ -33,7 +33,10 @@ route_globally -congestion_iterations 100 -verbose \
 
 # Repair slew, capacitance and fanout on the routed wires
 estimate_parasitics -global_routing
-repair_design
+if {![info exists slew_margin_percent]} {
+  set slew_margin_percent 0
+}
+repair_design -slew_margin $slew_margin_percent -cap_margin $slew_margin_percent
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental -verbose

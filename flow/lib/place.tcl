@@ -21,7 +21,10 @@ if {[info exists buffer_every_port] && $buffer_every_port} {
 
 # Repair slew, capacitance and fanout on the placed wires, then setup
 estimate_parasitics -placement
-repair_design
+if {![info exists slew_margin_percent]} {
+  set slew_margin_percent 0
+}
+repair_design -slew_margin $slew_margin_percent -cap_margin $slew_margin_percent
 repair_timing -setup
 
 # Legalize
