@@ -9,12 +9,8 @@ export FLOW_VT
 FLOW_BLOCKS ?= fc_partition
 
 # Stage of each hardened block that is streamed and signed: the threshold
-# swaps on the routed layout (flow/lib/swap.tcl), which keep every wire. The
-# partition's swaps start from its final stage: its ECO stage routes only with
-# every net laid again (3 h 18 min on run P12), and routing only the changed
-# nets stopped on scan-enable pins without an access point and met 814 to
-# 1,312 markers in the router's first pass (runs/vt-swap.rst). The top's
-# swaps start from its ECO stage.
+# swaps on the routed layout (flow/lib/swap.tcl), which keep every wire, after
+# the ECO stage of each level. An ECO that changes nothing routes nothing.
 FLOW_SIGNED_STAGE ?= swap
 FLOW_BUILD ?= build
 
@@ -95,7 +91,8 @@ endef
 # content of an input changes and never on a new date alone.
 define flow_level
 $(1)_DIR := $(FLOW_BUILD)/$(1)
-$(1)_SETUP := flow/$(1)/setup.tcl $$(wildcard constraints/$(1)/*.sdc)
+# The flow reads its own mode of the constraints; the sign-off modes are no input
+$(1)_SETUP := flow/$(1)/setup.tcl constraints/$(1)/flow.sdc constraints/$(1)/partition.sdc
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-swap $(1)-gds $(1)-pictures
 $(1)-synth: $$($(1)_DIR)/synth.v
@@ -142,7 +139,7 @@ $$(eval $$(call flow_routing_stage,$(1),groute,cts,flow/$(1)/place.tcl flow/$(1)
 $$(eval $$(call flow_routing_stage,$(1),route,groute,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),final,route,$$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
-$$(eval $$(call flow_swap_stage,$(1),$$($(1)_SETUP),final))
+$$(eval $$(call flow_swap_stage,$(1),$$($(1)_SETUP),eco))
 $$(eval $$(call flow_stream,$(1),,,fake.*,$(FLOW_SIGNED_STAGE)))
 
 # Draw each stage's layout from its DEF

@@ -45,7 +45,7 @@ fc_partition-views: $(signoff_VIEWS)
 
 # Top synthesis, with the partitions as black boxes
 TOP_DIR := $(FLOW_BUILD)/tomah_fc
-TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl $(wildcard constraints/tomah_fc/*.sdc) \
+TOP_SETUP := flow/tomah_fc/setup.tcl flow/tomah_fc/pdn.tcl constraints/tomah_fc/flow.sdc constraints/tomah_fc/common.sdc \
   views/die_monitor.lef views/die_monitor.lib $(PARTITION_VIEWS)
 
 .PHONY: tomah_fc-synth tomah_fc-floorplan tomah_fc-place tomah_fc-cts tomah_fc-groute tomah_fc-route tomah_fc-final tomah_fc-eco tomah_fc-swap
