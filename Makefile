@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/latency.mk
+include scripts/handoff.mk
 
 SIGNOFF_CI := build/signoff-ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -21,6 +22,7 @@ help:
 	@echo "make ci         the checks of every landing (the README's test command)"
 	@echo "make model      Murphi models of the bank pipeline and the drain"
 	@echo "make signoff    every level through the flow and the sign-off runs"
+	@echo "make handoff    the integration views of both levels, with a manifest"
 
 # Locked limits
 check-lock:
