@@ -131,7 +131,7 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
 
 $$($(1)_DIR)/cts.hash: $$($(1)_DIR)/place.odb flow-force
 	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
-	  $$< $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/place.tcl flow/$(1)/clock.tcl $$($(1)_SETUP)
+	  $$< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_reorder.tcl flow/$(1)/place.tcl flow/$(1)/clock.tcl $$($(1)_SETUP)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 	$$(call flow_openroad,$(1),cts)
 

@@ -88,7 +88,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
 # Clock tree, routing and the final layout
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/place.odb flow-force
 	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
-	  $< $(FLOW_LIB) flow/lib/cts.tcl flow/tomah_fc/place.tcl flow/tomah_fc/clock.tcl $(TOP_SETUP)
+	  $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_reorder.tcl flow/tomah_fc/place.tcl flow/tomah_fc/clock.tcl $(TOP_SETUP)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 	$(call flow_openroad,tomah_fc,cts)
 
