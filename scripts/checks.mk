@@ -7,9 +7,10 @@ CHECKS_CASES := tests/cases
 
 .PHONY: checks checks-bad
 .PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-flat-timing check-flat-timing-bad
+.PHONY: check-scan-inputs-bad
 
 checks: check-reset-x check-scan-shift check-flat-timing
-checks-bad: check-reset-x-bad check-scan-shift-bad check-flat-timing-bad
+checks-bad: check-reset-x-bad check-scan-shift-bad check-flat-timing-bad check-scan-inputs-bad
 
 # Run a check on a bad input and pass only when it fails with the expected line
 # $(1) target, $(2) command, $(3) regular expression that its output must hold
@@ -75,3 +76,26 @@ check-flat-timing-bad:
 	$(call expect_failure,check-flat-timing-trial,FLAT_TOP=scan_chains FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_chains_good.v \
 	  FLAT_SDC_DIR=$(CHECKS_CASES)/flat_timing_tight FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_trial \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL func SS \(trial\): setup WNS -)
+
+# The scan inputs' false path in the functional and BIST modes stands on a check in constraints/scan_inputs.sdc. The
+# good case must read (a trial always ends in FAIL, so its analysis line is what counts), then a scan input at a D pin,
+# a scan flop enabled by another port and scan_en without case analysis must each stop the read.
+SCAN_INPUTS_CASE = FLAT_SDC_DIR=$(CHECKS_CASES)/scan_inputs FLAT_CORNERS=SS FLAT_THREADS=1
+SCAN_INPUTS_HELD_LOG = $(CHECKS_BUILD)/check-scan-inputs-held.log
+check-scan-inputs-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "check-scan-inputs-held: scan_en held at 0, scan inputs at SI pins alone"
+	@$(SCAN_INPUTS_CASE) FLAT_TOP=scan_chains FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_chains_good.v FLAT_MODES=held \
+	  FLAT_BUILD=$(CHECKS_BUILD)/scan_inputs_held $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  > $(SCAN_INPUTS_HELD_LOG) 2>&1; cat $(SCAN_INPUTS_HELD_LOG)
+	@grep -Eq '^  scan inputs: 2 ports reach 2 SI pins ' $(SCAN_INPUTS_HELD_LOG) && grep -Eq '^TRIAL held SS: ' $(SCAN_INPUTS_HELD_LOG) \
+	  || { echo "check-scan-inputs-held: the good case did not read"; exit 1; }
+	$(call expect_failure,check-scan-inputs-data,$(SCAN_INPUTS_CASE) FLAT_TOP=scan_inputs \
+	  FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_inputs/scan_in_to_d.v FLAT_MODES=held FLAT_BUILD=$(CHECKS_BUILD)/scan_inputs_data \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL held SS: constraints: .*a scan input reaches u_b2/D )
+	$(call expect_failure,check-scan-inputs-enable,$(SCAN_INPUTS_CASE) FLAT_TOP=scan_inputs \
+	  FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_inputs/scan_enable_other.v FLAT_MODES=held FLAT_BUILD=$(CHECKS_BUILD)/scan_inputs_enable \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL held SS: constraints: .*u_a1/SE is not at 0)
+	$(call expect_failure,check-scan-inputs-free,$(SCAN_INPUTS_CASE) FLAT_TOP=scan_chains \
+	  FLAT_TRIAL_NETLISTS=$(CHECKS_CASES)/scan_chains_good.v FLAT_MODES=free FLAT_BUILD=$(CHECKS_BUILD)/scan_inputs_free \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL free SS: constraints: .*scan_en is not held at 0 by case analysis)

@@ -136,7 +136,10 @@ proc analyse {mode corner} {
   if {$::trial_netlists eq ""} {
     set ::clock_tree_built 1
   }
-  read_sdc $sdc
+  if {[catch {read_sdc $sdc} message]} {
+    puts "RESULT $mode $corner constraints: [join [split $message \n] { }]"
+    exit 1
+  }
   if {$::trial_netlists eq ""} {
     set_propagated_clock [all_clocks]
   }
@@ -148,6 +151,20 @@ proc analyse {mode corner} {
   set report [file join $::build $mode.$corner.paths.txt]
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+
+  # Report the worst paths from the scan inputs, which only the shift mode times
+  set scan_inputs [get_ports -quiet scan_in*]
+  if {[llength $scan_inputs]} {
+    foreach {delay check} {max setup min hold} {
+      set ends [find_timing_paths -from $scan_inputs -path_delay $delay]
+      if {[llength $ends]} {
+        puts [format "scan input paths: %s WNS %.3f (ns)" $check [nanoseconds [get_property [lindex $ends 0] slack]]]
+      } else {
+        puts "scan input paths: no $check path"
+      }
+    }
+    report_checks -from $scan_inputs -path_delay min_max -fields {slew cap fanout} -digits 3 >> $report
+  }
   puts [format "RESULT %s %s slacks %.3f %.3f %.3f %.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 }
 
@@ -190,10 +207,18 @@ foreach mode $modes {
       incr failed
       continue
     }
+    if {[regexp -line {^RESULT \S+ \S+ constraints: (.*)$} $output -> what]} {
+      puts "FAIL $mode $corner: constraints: $what"
+      incr failed
+      continue
+    }
     if {![regexp -line {^RESULT \S+ \S+ slacks (\S+) (\S+) (\S+) (\S+)$} $output -> setup_wns setup_tns hold_wns hold_tns]} {
       puts "FAIL $mode $corner: no result, see $log"
       incr failed
       continue
+    }
+    foreach line [regexp -all -inline -line {^scan input.*$} $output] {
+      puts "  $line"
     }
     set figures "setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns TNS $hold_tns (ns)"
     if {$setup_wns < 0 || $hold_wns < 0} {

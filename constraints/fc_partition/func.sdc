@@ -2,3 +2,4 @@
 
 set sdc_mode func
 source constraints/fc_partition/partition.sdc
+source constraints/scan_inputs.sdc

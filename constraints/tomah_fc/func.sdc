@@ -8,3 +8,4 @@ set mbist_enable 0
 set edge_budget 360
 set ahb_budget 1250
 source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] .. scan_inputs.sdc]

@@ -1,0 +1,7 @@
+# Scan inputs with scan_en held at 0
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay -clock clk 100 [get_ports {data_in[*] scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk 100 [get_ports {data_out scan_out[*]}]
+set_case_analysis 0 [get_ports scan_en]
+source constraints/scan_inputs.sdc
