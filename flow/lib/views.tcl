@@ -27,16 +27,21 @@ load_libraries 0
 read_db $database
 
 # Read the block's constraints without input drivers, because the timing model
-# would count the driving cell's delay into every arc from an input.
+# would count the driving cell's delay into every arc from an input. Leave out
+# the port delays too: the model writer drops them, and the input constraints
+# below are timed from an ideal launch at the clock edge.
 set stage [file rootname [file tail $database]]
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {
-  puts "views: set_driving_cell left out"
+set left_out {set_driving_cell set_input_delay set_output_delay}
+foreach command $left_out {
+  rename $command views_$command
+  proc $command {args} "puts \"views: $command left out\""
 }
 read_sdc [file join $flow_root $flow_sdc]
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
+foreach command $left_out {
+  rename $command {}
+  rename views_$command $command
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -49,8 +54,140 @@ if {$stage in {route final eco swap}} {
   estimate_parasitics -placement
 }
 
-# Write the model
-report_checks -path_delay min_max -group_path_count 1 -format end
+# Boundary slews. The input constraints are tables over the slew at the
+# pin, up to the kit's limit of 320 ps, which the view states as the pin's
+# max_transition. The clock port is taken at the most that the top delivers
+# at this corner (31 to 44 ps were measured at FF and SS) for hold and for the
+# clock-to-output arcs, and ideal for setup, and that limit is its
+# max_transition. The top's sign-off holds it to both.
+set clock_port [get_ports clk]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  }
+}
+set slew_points {0 40 160 320}
+set data_slew_limit [lindex $slew_points end]
+set clock_slew_limit [dict get {ss 50 tt 40 ff 35} $corner]
+
+# Write the model before any timing search. Written after report_checks,
+# the model's clock-to-output arcs came out about 6% slower, and the top
+# derated them again. write_timing_model leaves out the SDC's derates, and the
+# top derates these arcs as cells of its own.
+set_input_transition 0 $data_inputs
+set_input_transition $clock_slew_limit $clock_port
 set liberty [file join $view_dir ${block}_$view.lib]
-write_timing_model -library_name ${block}_$view -cell_name $block $liberty
+set model $liberty.model
+write_timing_model -library_name ${block}_$view -cell_name $block $model
+report_checks -path_delay min_max -group_path_count 1 -format end
+
+# Time the input constraints with the block's derates
+# The top applies no derate to a setup or hold constraint of the view, so
+# each is timed here with the 5% and 10% derates of the SDC: from every input
+# and edge, with the port at the clock edge and no uncertainty, a setup
+# constraint is the period less the worst slack and a hold constraint is the
+# negative worst slack.
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock [get_clocks clk] $data_inputs
+set period [get_property [get_clocks clk] period]
+proc worst_slack_from {port edge side} {
+  set worst ""
+  foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[get_property [get_property $end endpoint] is_port]} {
+      continue
+    }
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set constraints [dict create]
+foreach side {max min} type {setup hold} clock_slew [list 0 $clock_slew_limit] {
+  set_input_transition $clock_slew $clock_port
+  foreach slew $slew_points {
+    set_input_transition $slew $data_inputs
+    foreach port $data_inputs {
+      foreach edge {rise fall} {
+        set slack [worst_slack_from $port $edge $side]
+        if {$slack ne ""} {
+          set value [expr {$type eq "setup" ? $period - $slack : -$slack}]
+          dict set constraints [get_full_name $port] $type $edge $slew $value
+        }
+      }
+    }
+    puts "views: $type constraints timed at input slew $slew ps and clock slew $clock_slew ps"
+  }
+}
+
+# Put the derated constraint tables and the slew limits into the model
+proc view_pin {text name} {
+  set first [string first "\n    pin(\"$name\") \{\n" $text]
+  if {$first < 0} {
+    error "views: the model has no pin $name"
+  }
+  set last [string first "\n    \}" $text [expr {$first + 1}]]
+  return [list $first [expr {$last + 5}]]
+}
+set handle [open $model]
+set text [read $handle]
+close $handle
+set open_brace \u007b
+set close_brace \u007d
+set template "  lu_table_template(input_slew) $open_brace\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join $slew_points {, }]\");\n  $close_brace\n"
+set at [string first "\n  type (" $text]
+if {$at < 0} {
+  set at [string first "\n  cell (" $text]
+}
+set text [string replace $text $at $at "\n$template"]
+set tables 0
+dict for {name types} $constraints {
+  lassign [view_pin $text $name] first last
+  set body [string range $text $first $last]
+  dict for {type edges} $types {
+    set pattern "timing_type : ${type}_rising;(\\s*)rise_constraint\\(scalar\\) \\${open_brace}\\s*values\\(\"(\[^\"\]+)\"\\);\\s*\\${close_brace}(\\s*)fall_constraint\\(scalar\\) \\${open_brace}\\s*values\\(\"(\[^\"\]+)\"\\);\\s*\\${close_brace}"
+    if {![regexp $pattern $body whole space rise between fall]} {
+      error "views: the model has no $type arc at $name"
+    }
+
+    # Keep the model's underated value, timed at an ideal input, where it is larger
+    set replacement "timing_type : ${type}_rising;"
+    foreach edge {rise fall} scalar [list $rise $fall] gap [list $space $between] {
+      set values {}
+      foreach slew $slew_points {
+        set value $scalar
+        if {[dict exists $edges $edge $slew]} {
+          set value [dict get $edges $edge $slew]
+          if {$slew == 0} {
+            set value [expr {max($value, $scalar)}]
+          }
+        }
+        lappend values [format %.5f $value]
+      }
+      append replacement "$gap${edge}_constraint(input_slew) $open_brace\n          values(\"[join $values {, }]\");\n        $close_brace"
+      incr tables
+    }
+    set body [string map [list $whole $replacement] $body]
+  }
+  set text [string replace $text $first $last $body]
+}
+
+# State the slew limits
+foreach port [concat [list $clock_port] $data_inputs] {
+  set name [get_full_name $port]
+  set limit [expr {$name eq "clk" ? $clock_slew_limit : $data_slew_limit}]
+  lassign [view_pin $text $name] first last
+  set body [string range $text $first $last]
+  if {![regsub {(direction : input;\n)} $body "\\1      max_transition : $limit;\n" body]} {
+    error "views: no direction at pin $name"
+  }
+  set text [string replace $text $first $last $body]
+}
+set handle [open $liberty w]
+puts -nonewline $handle $text
+close $handle
+file delete $model
+puts "views: $tables constraint tables over input slew, [llength $data_inputs] data inputs"
 puts "views: $liberty"
