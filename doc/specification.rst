@@ -736,13 +736,21 @@ The models fixed these rules, which the sections above state:
    * - a masked write merged into an invalid word
      - ``+test=access``
    * - count tested as soon as the stop is raised, idle flag without the bit-set buffers
-     - ``+test=drain``, with no update offered yet in the cycles while the stop travels
+     - ``+test=drain_stop``, and ``+test=drain`` after the traffic. ``START``, ``FILL``, a property read and a bitmap
+       read are issued into updates on every port in every cycle, and on an idle cluster with single updates taken
+       1, 2 and 3 cycles before the ports close. Each result must hold every update taken before the closure. Neither
+       RTL variant is caught (see Known limitations).
    * - acceptance stopped before the scan wait: deadlock
      - ``+test=scan``, ``+test=random``
    * - scan wait cleared on the first low flag
-     - ``+test=scan`` (``START`` in mid-scan), no directed back-to-back ``START`` yet
+     - ``+test=start_back_to_back``, with a second ``START`` pipelined behind the first and 0 to 7 ``hclk`` cycles
+       after it, on sparse and dense frontiers and with the tile answering, and ``+test=scan`` (``START`` in
+       mid-scan). The RTL variant is not caught (see Known limitations).
    * - lane credit returned on entry
-     - ``+test=random``, no directed case with a full lane FIFO yet
+     - ``+test=lane_fifo_full``. Both lanes of every partition carry updates to one bank until the lane FIFOs are full,
+       with a property read drained in mid-burst. A partition may take at most one update a cycle more than the 26
+       that its lane FIFOs, bank queue and two ports hold. The RTL variant fails at cycle 354, and no other run
+       catches it.
 
 The models leave out the following. The bank model has one bank, three vertices and five updates, and every
 property starts at the largest value. The other banks of the group appear only as set requests into one frontier
@@ -769,7 +777,23 @@ Known limitations
 -----------------
 
 * The masked-write march element does not detect a write-mask bit of the upper half stuck at 1. The first masked
-  write then also writes that bit with the wrong value, and the second masked write repairs it before the last read.
+  write then also writes that bit with the value that the word already holds, and the second masked write sets it
+  right before the last read. ``+test=mbist_mask`` keeps this case for every bank and every 64-word macro and
+  reports it as an expected fail. The run fails once BIST finds it, so that this item is then removed. Write-mask
+  bits stuck at 0 in either half, and low-half bits stuck at 1, are detected and reported for their own macro.
+* Each broken variant of the counterexample table was also made in a copy of the RTL and run against every bench
+  run. Three of them are covered by other waits of the RTL, so no run can tell them from the design.
+
+  * With ``STOP_SETTLE`` at 0, the count is read as soon as the stop is raised. The 8-cycle wait before the idle
+    test and the partitions' idle flags then cover the updates still in the spine. The in-flight count was 0 at
+    every operation of ``+test=drain_stop``.
+  * Without the bit-set buffers in the idle flag, the buffers still empty before the idle test. A buffer holds at
+    most 16 dirty words and writes one a cycle, and the count reaches zero a few cycles after the last property
+    write. In ``+test=drain_stop`` up to 12 words were still dirty when the count reached zero, and the last of them
+    was written 2 cycles before the operation at the closest.
+  * With ``START_SETTLE`` at 0, ``START`` completes right after the iteration start. The next command reaches the
+    sequencer at least 18 ``clk`` cycles after the completion, through the command handshake, while the scan flags
+    return 6 cycles after the iteration start.
 * With ``mbist_mode`` at 1, ``START``, ``FILL`` and ``INDIRECT_DATA`` accesses complete, but they have no defined
   effect on the memories or on a run in progress.
 * A transfer started on the AHB port before ``hresetn`` is released is not defined. The AHB masters are in reset

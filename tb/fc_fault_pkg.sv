@@ -6,6 +6,8 @@ package fc_fault_pkg;
   localparam int FAULT_NONE = 0;
   localparam int FAULT_128X64 = 1;
   localparam int FAULT_64X64 = 2;
+  localparam int FAULT_MASK_128X64 = 3;
+  localparam int FAULT_MASK_64X64 = 4;
 
   // active fault, set by the testbench
   int fault_kind = FAULT_NONE;
@@ -36,6 +38,24 @@ package fc_fault_pkg;
     if (fault_kind == kind && (fault_instance < 0 || fault_instance == instance_number) && fault_address == address) begin
       stuck[fault_bit] = fault_value;
     end
+  endfunction
+
+  // apply a stuck-at write-mask bit at every address, because one mask input serves every word
+  function automatic logic [63:0] stuck_mask(int kind, int instance_number, logic [63:0] mask);
+    stuck_mask = mask;
+    if (fault_kind == kind && (fault_instance < 0 || fault_instance == instance_number)) begin
+      stuck_mask[fault_bit] = fault_value;
+    end
+  endfunction
+
+  // write mask of a 128x64 model
+  function automatic logic [63:0] mask_128x64(int instance_number, logic [63:0] mask);
+    mask_128x64 = stuck_mask(FAULT_MASK_128X64, instance_number, mask);
+  endfunction
+
+  // write mask of a 64x64 model
+  function automatic logic [63:0] mask_64x64(int instance_number, logic [63:0] mask);
+    mask_64x64 = stuck_mask(FAULT_MASK_64X64, instance_number, mask);
   endfunction
 
   // read data of a 128x64 model

@@ -218,6 +218,28 @@ module tomah_fc_tb;
   logic [63:0] queue_data_seen [4];
   longint queue_words_total;
 
+  // port closure around a drain
+  int edge_accepts;
+  bit stop_watch_on;
+  longint stop_armed;
+  longint stop_closed;
+  longint stop_reopened;
+  int stop_history [4];
+  int stop_travel_accepts [4];
+  int stop_target;
+  logic [31:0] stop_target_value;
+  logic [31:0] stop_bitmap_address;
+  logic [31:0] stop_bitmap_value;
+  int stop_log_vertex [$];
+  longint stop_log_cycle [$];
+
+  // one-bank bursts: acceptances per partition against what the partition can hold
+  bit burst_watch_on;
+  int burst_capacity;
+  longint burst_first [4];
+  longint burst_last [4];
+  int burst_count [4];
+
   // per-vertex operation, fixed for the run so that no vertex mixes operations
   bit vertex_op [8192];
   logic [31:0] decreasing_value;
@@ -307,6 +329,43 @@ module tomah_fc_tb;
     tile_backlog++;
   endfunction
 
+  // Storage that a partition's lane credits may fill: both lane FIFOs and the bank queue, with the updates held in the
+  // edge buffers and spine stages of the two ports that feed it. A burst to one bank can run ahead of the bank's rate
+  // of one update a cycle by no more than that.
+  function automatic void count_burst_acceptance(int partition);
+    if (burst_count[partition] == 0) begin
+      burst_first[partition] = cycle;
+    end
+    burst_count[partition]++;
+    burst_last[partition] = cycle;
+    if (burst_count[partition] > int'(cycle - burst_first[partition]) + 1 + burst_capacity) begin
+      fail($sformatf("partition %0d accepted %0d updates to one bank in %0d cycles, more than one a cycle plus the %0d that its lane FIFOs, bank queue and ports can hold",
+                     partition, burst_count[partition], cycle - burst_first[partition] + 1, burst_capacity));
+    end
+  endfunction
+
+  // note the edge at which every update port closed, and the model state just before it
+  function automatic void watch_stop();
+    if (cycle <= stop_armed) begin
+      return;
+    end
+    if (stop_closed < 0) begin
+      if (ready_seen == 8'h00) begin
+        stop_closed = cycle;
+        stop_travel_accepts = stop_history;
+        stop_target_value = model.property_value[stop_target];
+        stop_bitmap_value = model.read_bitmap(stop_bitmap_address);
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          stop_history[i] = stop_history[i + 1];
+        end
+        stop_history[3] = edge_accepts;
+      end
+    end else if (stop_reopened < 0 && ready_seen != 8'h00) begin
+      stop_reopened = cycle;
+    end
+  endfunction
+
   // update acceptance at the previous edge
   function automatic void take_acceptance(int port);
     logic [47:0] word;
@@ -331,6 +390,13 @@ module tomah_fc_tb;
       accepted_during_fabric_reset++;
     end
     vertex_accept_cycle[vertex] = cycle;
+    if (burst_watch_on) begin
+      count_burst_acceptance(vertex >> 11);
+    end
+    if (stop_watch_on) begin
+      stop_log_vertex.push_back(vertex);
+      stop_log_cycle.push_back(cycle);
+    end
     if (measuring) begin
       measured_cycles.push_back(cycle);
     end
@@ -383,10 +449,15 @@ module tomah_fc_tb;
     if (!finished) begin
 
       // transfers at the previous rising edge
+      edge_accepts = 0;
       for (int i = 0; i < 8; i++) begin
         if (update_valid[i] && ready_seen[i]) begin
           take_acceptance(i);
+          edge_accepts++;
         end
+      end
+      if (stop_watch_on) begin
+        watch_stop();
       end
       for (int p = 0; p < 4; p++) begin
         if (queue_valid_seen[p] && queue_ready[p]) begin
@@ -2400,6 +2471,592 @@ module tomah_fc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Back-to-back iteration starts
+
+  // changed updates spread over the cluster, one vertex in every stride
+  task automatic frontier_updates(int count, int stride);
+    int vertex;
+    for (int i = 0; i < count; i++) begin
+      vertex = (i * stride + $urandom % stride) % 8192;
+      push_update(i % 8, update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b1)));
+    end
+    wait_updates_taken();
+  endtask
+
+  // Two STARTs with no other command between them. The second one must wait for the scan that the first started,
+  // instead of swapping the regions under it. A negative gap sends the second write pipelined behind the first, so
+  // it is on the bus while the first waits for the scan flags.
+  task automatic start_pair(int gap_hclk, bit dense);
+    longint first_done;
+    longint second_data;
+    if (dense) begin
+      frontier_updates(2048, 4);
+    end else begin
+      frontier_updates(16, 512);
+    end
+    if (gap_hclk < 0) begin
+      model.start_begin();
+      model.start_end();
+      model.start_begin();
+      ahb_pipelined = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        sequence_write[i] = 1'b1;
+        sequence_address[i] = REG_CONTROL;
+        sequence_size[i] = 3'd2;
+        sequence_wdata[i] = 32'h1;
+      end
+      ahb_sequence(2);
+      ahb_pipelined = 1'b0;
+      model.start_end();
+      if (sequence_response[0] != RESPONSE_OKAY || sequence_response[1] != RESPONSE_OKAY) begin
+        fail($sformatf("pipelined START pair answered %s and %s", response_name(sequence_response[0]),
+                       response_name(sequence_response[1])));
+      end
+      first_done = sequence_done_cycle[0];
+      second_data = sequence_data_cycle[1];
+    end else begin
+      start_iteration();
+      first_done = sequence_done_cycle[0];
+      repeat (gap_hclk) @(negedge hclk);
+      start_iteration();
+      second_data = sequence_data_cycle[0];
+    end
+    wait_scans_checked();
+    status_check_region();
+    note($sformatf("%s frontier, second START %0d clk cycles after the first completed (%s): both scans checked",
+                   dense ? "dense" : "sparse", second_data - first_done,
+                   gap_hclk < 0 ? "pipelined" : $sformatf("%0d hclk gap", gap_hclk)));
+  endtask
+
+  task automatic test_start_back_to_back();
+    fill(32'h0100_0000);
+    start_pair(-1, 1'b1);
+    start_pair(-1, 1'b0);
+    for (int gap = 0; gap < 8; gap++) begin
+      start_pair(gap, gap == 0);
+    end
+
+    // the tile answers every vertex, so the second START waits with updates still accepted
+    tile_feedback = 1'b1;
+    tile_backlog_limit = 12;
+    start_pair(-1, 1'b1);
+    start_pair(0, 1'b0);
+    tile_feedback = 1'b0;
+    wait_updates_taken();
+    wait_scans_checked();
+    property_sample(8);
+    start_iteration();
+    wait_scans_checked();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Full lane FIFOs
+
+  // Both ports of each partition send only to one bank, which retires one update a cycle, so both lane FIFOs fill
+  // and the lane credits alone must hold the crossbar back.
+  task automatic one_bank_burst(int bank, int length, bit read_in_burst);
+    int vertex;
+    int first_vertex [4];
+    longint span;
+    for (int p = 0; p < 4; p++) begin
+      burst_count[p] = 0;
+      first_vertex[p] = (p << 11) | bank;
+    end
+    for (int k = 0; k < length; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int side = 0; side < 2; side++) begin
+          vertex = (p << 11) | ((2 * k + side) << 3) | bank;
+          push_update(2 * p + side, update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b1)));
+        end
+      end
+    end
+    burst_watch_on = 1'b1;
+
+    // a property read drains the cluster while the lane FIFOs are full
+    if (read_in_burst) begin
+      wait_clk(40);
+      property_check(first_vertex[bank % 4]);
+      if (pending_updates() == 0) begin
+        fail("burst ended before the property read in mid-burst completed, so the drain did not meet full lane FIFOs");
+      end
+    end
+    wait_updates_taken();
+    burst_watch_on = 1'b0;
+
+    // one update a cycle per partition, neither lane starved
+    for (int p = 0; p < 4; p++) begin
+      span = burst_last[p] - burst_first[p] + 1;
+      if (burst_count[p] != 2 * length) begin
+        fail($sformatf("partition %0d: %0d updates of the one-bank burst counted, %0d offered", p, burst_count[p], 2 * length));
+      end
+      if (!read_in_burst && (span < 2 * length - burst_capacity || span > 2 * length + 4)) begin
+        fail($sformatf("partition %0d took %0d cycles for %0d updates to one bank, %0d to %0d expected",
+                       p, span, 2 * length, 2 * length - burst_capacity, 2 * length + 4));
+      end
+    end
+    note($sformatf("bank %0d: %0d updates per partition in %0d %0d %0d %0d cycles", bank, 2 * length,
+                   burst_last[0] - burst_first[0] + 1, burst_last[1] - burst_first[1] + 1,
+                   burst_last[2] - burst_first[2] + 1, burst_last[3] - burst_first[3] + 1));
+    if (read_in_burst) begin
+      note("property read drained the cluster in mid-burst");
+    end
+
+    // both ends of each partition's burst
+    for (int p = 0; p < 4; p++) begin
+      property_check((p << 11) | bank);
+      property_check((p << 11) | ((2 * length - 1) << 3) | bank);
+    end
+  endtask
+
+  task automatic test_lane_fifo_full();
+    burst_capacity = 2 * LANE_FIFO_DEPTH + BANK_QUEUE_DEPTH + 8;
+    fill(32'h00ff_0000);
+    one_bank_burst(0, 64, 1'b0);
+    start_iteration();
+    one_bank_burst(5, 64, 1'b0);
+    wait_scans_checked();
+    start_iteration();
+    one_bank_burst(3, 96, 1'b1);
+    wait_scans_checked();
+    start_iteration();
+    wait_scans_checked();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Updates on the ports while a drain's stop travels to them
+
+  int stop_latency [4];
+  int stop_distances [4][8];
+  bit stream_on;
+  bit stream_running;
+  int stream_mode;
+  int stream_group;
+  int stream_word;
+  int stream_half;
+  int stream_index;
+  int stream_fresh;
+
+  // a vertex of the partition, bank and frontier word that is neither the target nor in the streamed bitmap word
+  function automatic int stream_vertex(int partition, int bank, int word);
+    int vertex;
+    if (stream_mode == 2 && partition == 3 && word == stream_word && bank / 4 == stream_group) begin
+      word = (word + 1) % 16;
+    end
+    do begin
+      vertex = (partition << 11) | (word << 7) | (($urandom % 16) << 3) | bank;
+    end while (vertex == stop_target);
+    stream_vertex = vertex;
+  endfunction
+
+  // Each cycle every partition gets two updates to different banks of one group, and they sweep the group's frontier
+  // words twice as fast as the bit-set buffer writes them back, so nearly every word is dirty when the ports close.
+  // Port 7 carries either the target of the property read (add 1) or fresh bits of the bitmap word read.
+  function automatic logic [47:0] stream_update(int port, int index);
+    int partition;
+    int bank;
+    int vertex;
+    int slot;
+    int position;
+    partition = port / 2;
+    if (port == 7 && stream_mode == 1) begin
+      return update_word(stop_target, OP_ADD, 32'd1);
+    end
+    if (port == 7 && stream_mode == 2 && index >= stream_fresh) begin
+      slot = (index - stream_fresh) % 32;
+      position = 32 * stream_half + 4 * (slot / 4) + (slot + 2) % 4;
+      vertex = (3 << 11) | (stream_word << 7) | ((position >> 2) << 3) | (stream_group << 2) | (position & 3);
+      return update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b1));
+    end
+    if (port == 6 && stream_mode == 1) begin
+      bank = 4 * (1 - ((stop_target >> 2) & 1)) + index % 4;
+    end else begin
+      bank = 4 * stream_group + (index + 2 * (port % 2)) % 4;
+    end
+    vertex = stream_vertex(partition, bank, (2 * index + port % 2) % 16);
+    stream_update = update_word(vertex, vertex_op[vertex], pick_value(vertex, 1'b1));
+  endfunction
+
+  // keep every port offered, all in step
+  task automatic run_stream();
+    bit room;
+    stream_running = 1'b1;
+    while (stream_on) begin
+      @(negedge clk);
+      room = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (port_queue[i].size() >= 2) begin
+          room = 1'b0;
+        end
+      end
+      if (stream_on && room) begin
+        for (int i = 0; i < 8; i++) begin
+          push_update(i, stream_update(i, stream_index));
+        end
+        stream_index++;
+      end
+    end
+    stream_running = 1'b0;
+  endtask
+
+  // One command: 0 START, 1 FILL, 2 property read, 3 bitmap read of the next region. With lead < 0 every port is
+  // offered an update in every cycle from well before the command. Otherwise the cluster is idle and every port is
+  // offered one update lead cycles before the ports are expected to close.
+  task automatic stop_trial(int command, int lead, output int distance);
+    int response;
+    int checked;
+    int warm_up;
+    int fresh_bits;
+    logic [31:0] value;
+    logic [31:0] fill_word;
+    logic [31:0] known;
+    longint starts;
+    longint data_cycle;
+    longint offer_cycle;
+
+    wait_updates_taken();
+    wait_scans_checked();
+
+    // a bitmap read starts from empty regions, so that the streamed bits are new to the word
+    if (command == 3) begin
+      fill(32'h4000_0000 | ($urandom % 32'h0100_0000));
+    end
+    stream_mode = (command == 2) ? 1 : ((command == 3) ? 2 : 0);
+    stream_group = $urandom % 2;
+    stream_word = $urandom % 16;
+    stream_half = $urandom % 2;
+    stream_index = 0;
+    stop_bitmap_address = bitmap_address(3, model.current_region ^ 1, stream_group, stream_word, stream_half);
+    case (command)
+      1: begin
+        fill_word = 32'h7000_0000 | ($urandom % 32'h0100_0000);
+        set_fill_value(fill_word);
+      end
+      2: set_indirect_address({19'd0, stop_target[12:0]});
+      3: set_indirect_address(stop_bitmap_address);
+      default: ;
+    endcase
+
+    // arm the port watch, start the traffic
+    stop_closed = -1;
+    stop_reopened = -1;
+    stop_armed = 64'h7fff_ffff_ffff_ffff;
+    for (int i = 0; i < 4; i++) begin
+      stop_history[i] = 0;
+    end
+    stop_log_vertex.delete();
+    stop_log_cycle.delete();
+    stop_watch_on = 1'b1;
+    stream_fresh = 0;
+    if (lead < 0) begin
+      warm_up = 40 + $urandom % 20;
+
+      // Fresh bits of the word that the bitmap read returns start about 16 cycles before the ports close.
+      stream_fresh = warm_up + ((stop_latency[command] > 0) ? stop_latency[command] : 12) - 16;
+      stream_on = 1'b1;
+      fork
+        run_stream();
+      join_none
+      wait_clk(warm_up);
+    end
+
+    // issue the command, and the single offer at its cycle
+    starts = data_phase_starts;
+    offer_cycle = -1;
+    if (command == 0) begin
+      model.start_begin();
+    end else if (command == 1) begin
+      model.fill_begin();
+    end
+    fork
+      begin
+        case (command)
+          0: ahb_access(1'b1, REG_CONTROL, 32'h1, value, response);
+          1: ahb_access(1'b1, REG_CONTROL, 32'h2, value, response);
+          default: ahb_access(1'b0, REG_INDIRECT_DATA, 32'd0, value, response);
+        endcase
+      end
+      begin
+        wait_data_phase(starts);
+        data_cycle = sequence_data_cycle[0];
+        stop_armed = cycle;
+        if (lead >= 0) begin
+          while (cycle < data_cycle + stop_latency[command] - lead) begin
+            @(negedge clk);
+          end
+          offer_cycle = cycle;
+          for (int i = 0; i < 8; i++) begin
+            push_update(i, stream_update(i, stream_index));
+          end
+          stream_index++;
+        end
+      end
+    join
+    if (command == 0) begin
+      model.start_end();
+    end else if (command == 1) begin
+      model.fill_end(fill_word);
+    end
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("command %0d: expected OKAY, seen %s", command, response_name(response)));
+    end
+
+    // let the ports take updates again, then stop the traffic
+    wait_clk(20);
+    stream_on = 1'b0;
+    wait (!stream_running);
+    wait_updates_taken();
+    stop_watch_on = 1'b0;
+    if (stop_closed < 0 || stop_reopened < 0) begin
+      fail($sformatf("command %0d: the update ports did not close and open again (closed %0d, opened %0d)",
+                     command, stop_closed, stop_reopened));
+    end
+    if (command == 1) begin
+      model.fill_resolve(stop_reopened);
+    end
+
+    // the closure as the ports saw it, which also aims the next trial
+    stop_latency[command] = int'(stop_closed - data_cycle);
+    if (lead < 0) begin
+      for (int i = 1; i < 4; i++) begin
+        if (stop_travel_accepts[i] != 8) begin
+          fail($sformatf("command %0d: %0d updates taken %0d cycles before the ports closed, every port was offered one",
+                         command, stop_travel_accepts[i], 4 - i));
+        end
+      end
+    end
+    distance = -1;
+    if (lead >= 0 && stop_log_cycle.size() > 0 && stop_log_cycle[0] < stop_closed) begin
+      distance = int'(stop_closed - stop_log_cycle[0]);
+      if (distance < 8) begin
+        stop_distances[command][distance]++;
+      end
+    end
+
+    // the command's own result
+    if (command == 3 && lead < 0) begin
+      fresh_bits = 0;
+      for (int e = 0; e < stop_log_cycle.size(); e++) begin
+        if (stop_log_cycle[e] < stop_closed && stop_log_cycle[e] >= stop_closed - 8 && stop_log_vertex[e] >> 11 == 3 &&
+            ((stop_log_vertex[e] >> 7) & 15) == stream_word && ((stop_log_vertex[e] >> 2) & 1) == stream_group &&
+            ((stop_log_vertex[e] >> 6) & 1) == stream_half) begin
+          fresh_bits++;
+        end
+      end
+      if (fresh_bits < 4) begin
+        fail($sformatf("bitmap read: only %0d bits of the word read were set in the 8 cycles before the ports closed", fresh_bits));
+      end
+    end
+    if (command == 2 && value !== stop_target_value) begin
+      fail($sformatf("property read of vertex 0x%04h: 0x%08h, expected 0x%08h from every update taken before the ports closed",
+                     stop_target, value, stop_target_value));
+    end
+    if (command == 3) begin
+      known = model.bitmap_known(stop_bitmap_address);
+      if ((value & known) !== (stop_bitmap_value & known)) begin
+        fail($sformatf("bitmap read at 0x%08h: 0x%08h, expected 0x%08h from every update taken before the ports closed",
+                       stop_bitmap_address, value, stop_bitmap_value));
+      end
+    end
+
+    // properties of the updates taken last before the closure and first after it
+    checked = 0;
+    for (int e = stop_log_cycle.size() - 1; e >= 0 && checked < 2; e--) begin
+      if (stop_log_cycle[e] < stop_closed && stop_log_cycle[e] >= stop_closed - 3) begin
+        property_check(stop_log_vertex[e]);
+        checked++;
+      end
+    end
+    if (command == 1) begin
+      for (int e = 0; e < stop_log_cycle.size() && checked < 4; e++) begin
+        if (stop_log_cycle[e] >= stop_reopened) begin
+          property_check(stop_log_vertex[e]);
+          checked++;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_drain_stop();
+    string command_name [4];
+    int distance;
+    int target;
+    command_name[0] = "START";
+    command_name[1] = "FILL";
+    command_name[2] = "property read";
+    command_name[3] = "bitmap read";
+    do begin
+      stop_target = (3 << 11) | ($urandom % 2048);
+    end while (vertex_op[stop_target] != OP_ADD);
+    fill(32'h4000_0000);
+    for (int command = 0; command < 4; command++) begin
+      stop_latency[command] = 0;
+      for (int d = 0; d < 8; d++) begin
+        stop_distances[command][d] = 0;
+      end
+
+      // full-rate traffic into the closure, which also calibrates when the ports close
+      for (int trial = 0; trial < 2; trial++) begin
+        stop_trial(command, -1, distance);
+      end
+      note($sformatf("%s issued into full-rate traffic: ports close %0d clk cycles after its data phase, every port taken in the three cycles before",
+                     command_name[command], stop_latency[command]));
+
+      // single updates on an idle cluster, aimed at each cycle of the stop's travel
+      // An update offered lead cycles ahead of the closure is taken lead - 1 cycles ahead of it. The clock crossing
+      // moves the closure by a cycle or so, so each aim takes the closure of the trial before.
+      for (int trial = 0; trial < 16; trial++) begin
+        target = 0;
+        for (int d = 3; d > 0; d--) begin
+          if (stop_distances[command][d] == 0) begin
+            target = d;
+          end
+        end
+        if (target == 0) begin
+          break;
+        end
+        stop_trial(command, target + 1, distance);
+      end
+
+      // one offer that meets the closed ports, and one well ahead of the stop
+      stop_trial(command, 0, distance);
+      stop_trial(command, 8, distance);
+      for (int d = 1; d < 4; d++) begin
+        if (stop_distances[command][d] == 0) begin
+          fail($sformatf("%s: no update was taken %0d cycles before the ports closed, so the stop's travel was not covered",
+                         command_name[command], d));
+        end
+      end
+      note($sformatf("%s on an idle cluster: updates taken 1, 2 and 3 cycles before the ports closed in %0d, %0d and %0d cases",
+                     command_name[command], stop_distances[command][1], stop_distances[command][2],
+                     stop_distances[command][3]));
+    end
+    start_iteration();
+    wait_scans_checked();
+    property_sample(8);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Write-mask faults
+
+  // run the march with one write-mask bit stuck
+  task automatic mask_fault_run(int kind, int instance_number, int bit_index, bit value, output logic [43:0] fails);
+    int cycles;
+    set_fault(kind, instance_number, 0, bit_index, value);
+    mbist_start(cycles);
+    mbist_results(fails);
+    set_fault(fc_fault_pkg::FAULT_NONE, -1, 0, 0, 1'b0);
+  endtask
+
+  function automatic string mask_fault_name(int kind, int instance_number, int bit_index, bit value);
+    string half;
+    string place;
+    half = (bit_index < 32) ? "low" : "high";
+    if (instance_number < 0) begin
+      place = (kind == fc_fault_pkg::FAULT_MASK_128X64) ? "every bank" : "every 64-word macro";
+    end else begin
+      place = $sformatf("%s model %0d", (kind == fc_fault_pkg::FAULT_MASK_128X64) ? "bank" : "64-word", instance_number);
+    end
+    mask_fault_name = $sformatf("write-mask bit %0d (%s half) stuck at %0d in %s", bit_index, half, value, place);
+  endfunction
+
+  // A high-half mask bit stuck at 1 is not detected, because the second masked write sets the bit right before the
+  // last read. The case is kept and printed as an expected fail, and the run fails once BIST finds it, so that the
+  // documented miss is removed with it.
+  task automatic mask_fault_every(int kind, int bit_index, bit value);
+    logic [43:0] fails;
+    logic [43:0] expected;
+    bit listed_miss;
+    string name;
+    name = mask_fault_name(kind, -1, bit_index, value);
+    expected = fc_reference_model::mbist_fail_mask(kind == fc_fault_pkg::FAULT_MASK_128X64 ? 1 : 2);
+    listed_miss = bit_index >= 32 && value;
+    mask_fault_run(kind, -1, bit_index, value, fails);
+    if (listed_miss) begin
+      if (fails == '0) begin
+        $display("EXPECTED FAIL %s: %s is not detected (fail bits 0x%011h), a listed limitation of the masked-write march element",
+                 test_name, name, fails);
+      end else if (fails === expected) begin
+        fail($sformatf("%s is now detected (fail bits 0x%011h) but the specification lists it as missed", name, fails));
+      end else begin
+        fail($sformatf("%s: fail bits 0x%011h, expected none as listed or 0x%011h", name, fails, expected));
+      end
+    end else if (fails !== expected) begin
+      fail($sformatf("%s: fail bits 0x%011h, expected 0x%011h", name, fails, expected));
+    end else begin
+      note($sformatf("%s found in every macro of its kind", name));
+    end
+  endtask
+
+  // one macro only: exactly one fail bit, of its kind, and the same bit for both faults of that macro
+  task automatic mask_fault_single(int kind, int instance_number, int bit_index [2], bit value [2]);
+    logic [43:0] fails [2];
+    int index;
+    for (int f = 0; f < 2; f++) begin
+      mask_fault_run(kind, instance_number, bit_index[f], value[f], fails[f]);
+      if ($countones(fails[f]) != 1) begin
+        fail($sformatf("%s: fail bits 0x%011h, expected exactly one macro", mask_fault_name(kind, instance_number,
+                       bit_index[f], value[f]), fails[f]));
+      end
+      index = 0;
+      while (!fails[f][index]) begin
+        index++;
+      end
+      if ((index % 11 < 8) != (kind == fc_fault_pkg::FAULT_MASK_128X64)) begin
+        fail($sformatf("%s: fail bit %0d names a macro of the other kind", mask_fault_name(kind, instance_number,
+                       bit_index[f], value[f]), index));
+      end
+    end
+    if (fails[0] !== fails[1]) begin
+      fail($sformatf("two mask faults of %s model %0d gave fail bits 0x%011h and 0x%011h",
+                     kind == fc_fault_pkg::FAULT_MASK_128X64 ? "bank" : "64-word", instance_number, fails[0], fails[1]));
+    end
+    note($sformatf("%s and %s each named macro %0d alone", mask_fault_name(kind, instance_number, bit_index[0], value[0]),
+                   mask_fault_name(kind, instance_number, bit_index[1], value[1]), index));
+  endtask
+
+  task automatic test_mbist_mask();
+    int cycles;
+    logic [43:0] fails;
+    int bit_index [2];
+    bit value [2];
+
+    // fault-free run at the end of the core reset
+    wait_mbist_done(cycles);
+    mbist_results(fails);
+    if (fails != '0) begin
+      fail($sformatf("fault-free MBIST run reports fail bits 0x%011h", fails));
+    end
+    check_fault_hook();
+
+    // both halves, stuck at 0 and at 1, in every macro of each kind
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 7, 1'b0);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 21, 1'b1);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 52, 1'b0);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 45, 1'b1);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 3, 1'b0);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 30, 1'b1);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 33, 1'b0);
+    mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 62, 1'b1);
+
+    // one bank and one 64-word macro, each with a low-half stuck-at-1 and a high-half stuck-at-0
+    bit_index[0] = 12;
+    value[0] = 1'b1;
+    bit_index[1] = 40;
+    value[1] = 1'b0;
+    mask_fault_single(fc_fault_pkg::FAULT_MASK_128X64, 19, bit_index, value);
+    bit_index[0] = 0;
+    bit_index[1] = 63;
+    mask_fault_single(fc_fault_pkg::FAULT_MASK_64X64, 7, bit_index, value);
+
+    // a clean run after the faults
+    mbist_start(cycles);
+    mbist_results(fails);
+    if (fails != '0) begin
+      fail($sformatf("fault-free run after the mask faults reports fail bits 0x%011h", fails));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2479,8 +3136,13 @@ module tomah_fc_tb;
       hot_vertex[i + 1] = hot_vertex[i] ^ 8;
     end
     excluded_vertex = -1;
+    stop_watch_on = 1'b0;
+    burst_watch_on = 1'b0;
+    stream_on = 1'b0;
+    stream_running = 1'b0;
+    stop_target = -1;
     watchdog_us = 400.0;
-    if (test_name == "mbist" || test_name == "mbist_reset") begin
+    if (test_name == "mbist" || test_name == "mbist_reset" || test_name == "mbist_mask") begin
       watchdog_us = 900.0;
     end
     note($sformatf("seed %0d, clk %0.3f ns, hclk %0.3f ns, minimum reset %0d clk and %0d hclk cycles",
@@ -2496,7 +3158,7 @@ module tomah_fc_tb;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    if (test_name == "mbist" || test_name == "mbist_reset") begin
+    if (test_name == "mbist" || test_name == "mbist_reset" || test_name == "mbist_mask") begin
       mbist_mode = 1'b1;
     end
     #(40.0 * hclk_period_ns);
@@ -2522,6 +3184,10 @@ module tomah_fc_tb;
       "mbist": test_mbist();
       "mbist_reset": test_mbist_reset();
       "lane_conflicts": test_lane_conflicts();
+      "start_back_to_back": test_start_back_to_back();
+      "lane_fifo_full": test_lane_fifo_full();
+      "drain_stop": test_drain_stop();
+      "mbist_mask": test_mbist_mask();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,6 +15,7 @@ module fakeregfile_128x64 (
   int instance_number;
   reg [63:0] memory [0:127];
   integer i;
+  reg [63:0] write_mask;
 
   // number the instance for fault injection
   initial instance_number = fc_fault_pkg::register_128x64();
@@ -42,7 +43,8 @@ module fakeregfile_128x64 (
           memory[i] <= 64'bx;
         end
       end else begin
-        memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        write_mask = fc_fault_pkg::mask_128x64(instance_number, wmask_in);
+        memory[waddr_in] <= (memory[waddr_in] & ~write_mask) | (wdata_in & write_mask);
       end
     end
   end
