@@ -24,7 +24,8 @@ $(1)_VIEWS := $(2)/fc_partition.lef $$(foreach view,slow typical fast,$(2)/fc_pa
 
 $(2)/views.hash: $(3) flow-force
 	@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $(3) \
-	  $$(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl $$(wildcard constraints/fc_partition/*.sdc)
+	  $$(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl constraints/fc_partition/flow.sdc \
+	  constraints/fc_partition/partition.sdc
 
 $$($(1)_VIEWS): $(2)/views.hash
 	@echo "flow: fc_partition $(1) view $$(call view_name,$$@) from $(3)"

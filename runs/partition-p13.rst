@@ -1,0 +1,90 @@
+Partition run P13
+=================
+
+Run P13 lays the partition out again from synthesis, with every fix that the reading of P12 justified before
+routing. It ran in a clean checkout of the commit named at each stage, with 8 threads.
+
+What changed against P12
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+     - commit
+   * - 112 bank register bits removed (``set_bit[1:0]``, the low-bit pipeline, the bank bits of queue entries)
+     - they drive nothing; synthesis kept them behind the banks' kept boundaries
+     - 2332b0d
+   * - slew and capacitance repaired 20% inside the limits at placement and global routing
+     - extraction reads up to 17% more slew than the global-route estimate (runs/slew-margin.rst)
+     - 2bdad9a
+   * - scan chains stitched again by leaf clock net after the tree, each ending at the flop nearest its port
+     - scan hops between clock branches took about 4,400 hold buffers (runs/hold-buffers.rst)
+     - c9a60d3
+
+The sign-off SDCs of each mode no longer count as stage inputs (commit 52bbd53), so the scan-input exception of the
+functional modes sent no stage back.
+
+Stages
+------
+
+::
+
+    synth: 38655 cells, 8086 flops, 11 macros, 8124 um2 with macros, SLVT 12.1%
+    place: core 133.1 x 143.1 um, 40329 cells, 8253 sequential, SLVT 8.0%
+    place: ss setup WNS 1.8 ps, TNS 0 ps, hold WNS 11.8 ps
+    scan: clk chains reordered by leaf clock net, 897 hops between leaf nets, 2 scan nets left undriven removed
+    cts: core 133.1 x 143.1 um, 45711 cells, 8253 sequential, SLVT 8.1%
+    cts: ss setup WNS -24.1 ps, TNS -494 ps, hold WNS 7.6 ps
+    cts: ff setup WNS 108.5 ps, TNS 0 ps, hold WNS -20.1 ps
+    groute: overflow 0
+    groute: core 133.1 x 143.1 um, 46085 cells, 8253 sequential, SLVT 9.1%
+    groute: cell area 6741 um2, macro area 2949 um2, utilization 51.4%
+    groute: ss setup WNS -46.8 ps, TNS -1311 ps, hold WNS 16.8 ps
+    groute: ff setup WNS 127.9 ps, TNS 0 ps, hold WNS 9.8 ps
+
+.. list-table:: Against P12
+   :header-rows: 1
+
+   * - figure
+     - P12
+     - P13
+   * - cells after the tree stage
+     - 50,552
+     - 45,711
+   * - cells after global routing
+     - 51,359 (routed)
+     - 46,085
+   * - setup at SS after global routing (WNS, TNS)
+     - -23.6 ps, -551 ps
+     - -46.8 ps, -1,311 ps
+   * - hold after global routing (SS, FF)
+     - 17.9 ps, not recorded
+     - 16.8 ps, 9.8 ps
+   * - utilization after global routing
+     - 53.5% (final)
+     - 51.4%
+
+The tree stage added 4,841 cells instead of 9,973. Global routing met hold at every corner and had no overflow.
+
+Setup at global routing
+-----------------------
+
+Every endpoint under 0 ps at SS is a bank's ``result_data`` register, as in P12. The worst path starts at
+``g_bank[4].u_bank/data_from_history1``, whose clock arrives at 341.0 ps through a 47 ps delay buffer of the tree
+(``delaybuf_29_clk``) ahead of its clock gate, while the capturing ``result_data[30]`` sees 285.1 ps. The data path
+is 28 gates of the result adder and its selects, all SL, 854 ps from the launching clock pin. Three probes, none
+taken:
+
+- Moving the clock gate of ``data_from_history1`` in each bank ahead of its delay buffer or leaf buffer (a scratch
+  session on ``groute.odb``) took the worst setup from -46.8 to -44.4 ps and TNS from -1,311 to -927 ps, because
+  other select registers launch the same adders, and opened hold to -94.4 ps at SS.
+- ``clock_tree_synthesis -balance_levels``, ``-delay_buffer_derate 0`` and ``-no_insertion_delay`` on P13's
+  placement, with the stage's reorder and before repair: the first two built the same tree (17 delay buffers,
+  worst ``result_data`` -51.2 ps); the third built none and read -53.1 ps with hold 33 ps worse at SS.
+- Synthesis with an ABC delay target of 550 ps instead of 650 mapped the banks' compute module to the same 1,131
+  gates and 671.8 ps.
+
+P12's swap stage recovered 22 ps on the same endpoints by moving their registers to SL, and P12 gained 7 ps from
+global to detailed routing. The adders' margin is therefore the open setup item of this partition.
