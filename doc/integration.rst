@@ -436,16 +436,23 @@ Liberty views
 ~~~~~~~~~~~~~
 
 Each Liberty view is written in an OpenROAD session of its own with only its corner loaded, from the level's
-signed database and a fresh extraction of it, with propagated clocks. With several corners loaded the fast view took the
-slow corner's clock-to-output and hid hold misses at the top. The constraints are the flow's mode, which leaves
-``scan_en``, ``test_mode`` and ``mbist_mode`` free, read without their ``set_driving_cell``, because the model
-would otherwise count the driving cell's delay into every arc from an input. The partition's views are the ones
-that the top's ECO and swap stages and its sign-off read, and the top's views are written the same way. The views
-rest on the register files' typical-only views with a 10% derate, so their macro arcs are estimates.
+signed database and a fresh extraction of it, with propagated clocks and the flow's mode of the constraints, which
+leaves ``scan_en``, ``test_mode`` and ``mbist_mode`` free. With several corners loaded the fast view took the slow
+corner's clock-to-output and hid hold misses at the top. The model is written before any timing report, with no
+driving cell, no port delays and the clock port at the most slew that the top delivers at the corner (50, 40 and
+35 ps at SS, TT and FF). Because the model writer drops the SDC's derates, each input's setup and hold constraint
+is then timed again with the block's 5% and 10% derates and written as a table over input slew (0 to 320 ps), and
+every data input carries a max_transition of 320 ps. The views rest on the register files' typical-only views with
+a 10% derate, so their macro arcs are estimates.
 
-**Distance of the partition's Liberty views from flat timing: not yet measured.** This place is kept for the
-comparison of the top timed with the partitions' views against the same paths timed flat with both levels'
-netlists and parasitics.
+The partition's views were compared with flat timing of both levels on P12's and T12's swap stages, on the worst
+paths that cross a partition's edge (runs/partition-views.rst). Setup at SS and hold at FF into and out of the
+partition read 0.8 to 7 ps more pessimistic through the views than flat, where the earlier views read 11 to 15 ps
+optimistic. Two differences remain. Hold on the partition's outputs reads about 12 ps optimistic through the views
+(45.9 ps against 34.1 ps flat), because the clock-to-output arcs come out about 5% slow, and the view carries no
+setup arc from ``scan_en``, which the flow's mode leaves out. Port budgets in flat timing also count from a mean
+clock arrival that includes the partitions' registers, 38.7 ps later at SS than the spine's alone, which the
+hierarchical sign-off takes.
 
 For timing across both levels, read each level's netlist and SPEF flat rather than the partition's Liberty.
 
