@@ -38,12 +38,14 @@ ci-function-partition:
 	signoff run signoff/fc_partition.toml --only $(FUNCTION_CHECKS) -j 3 --out $(SIGNOFF_CI)/fc_partition
 
 # Partition through placement with its gate, then the top on its views. CI
-# takes the partition views from the placed partition, to stay within its time.
+# takes the partition views from the placed partition, to stay within its time,
+# and writes the three in parallel, since each times every input's constraint
+# at four slews.
 ci ci-flow ci-flow-and-checks: export PARTITION_FLOW_VIEW_SOURCE := $(FLOW_BUILD)/fc_partition/place.odb
 ci-flow:
 	$(MAKE) fc_partition-gpl
 	$(MAKE) fc_partition-gpl-bad
-	$(MAKE) fc_partition-flow-views
+	$(MAKE) -j 3 fc_partition-flow-views
 	$(MAKE) tomah_fc-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -115,7 +117,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-partition:
-	$(MAKE) fc_partition-gds fc_partition-views
+	$(MAKE) fc_partition-gds
+	$(MAKE) -j 3 fc_partition-views
 	signoff run signoff/fc_partition.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fc_partition
 
 signoff-top:
