@@ -9,14 +9,16 @@ memory BIST.
 
 ![Routed tomah_fc, run T12's swap stage](runs/tomah_fc-swap.png)
 
-**The design is not signed off.** At commit 1f73047 both levels end in a stage that swaps cells between
-threshold flavours of one footprint on the routed layout, with no routing (`runs/vt-swap.rst`). The partition (run
-P12, swap stage) now meets setup (+6.2 ps at SS) and hold (+4.9 ps) at sign-off, passes 27 checks and is OPEN only
-on slew: 1 pin at SS and 4 at FF, each 0.3 ps or less over 320 ps, which only a buffer mends. The top (run T12, ECO and swap stages on
-the swapped partition's views) passes 29 checks, setup +0.88 ps and hold +6.4 ps among them, and is OPEN only on the
-levels check, which waits for the partition. Flat timing, now with the partitions' parasitics read in full, misses
-setup by 54 ps at SS on scan inputs into the partitions' SI pins in the functional mode and hold by 3.3 ps at FF on
-paths from the top's lane registers into the partitions.
+**The design is not signed off.** The RTL changed after its freeze at commit 2332b0d, which removes 112 bank
+register bits of each partition that drive nothing, so the signed figures below, from runs P12 and T12, belong to
+the layouts of the earlier RTL. The partition's closing run P13 (`runs/partition-p13.rst`) carries that change, a
+20% slew margin before routing and scan chains stitched again by leaf clock net after the tree: its tree stage
+added 4,841 cells where P12's added 9,973, and it met hold at every corner and had no overflow at global routing,
+but it missed setup at SS by 46.8 ps there, on the banks' result adders, against 23.6 ps on P12. Its detailed
+routing had not ended when this README was written. The top has not run on P13. Flat timing of P12 and T12 now
+misses setup by 13.4 ps at SS instead of 54 ps, since the scan inputs are proven false in the functional and BIST
+modes, and hold by 3.3 ps at FF, and the partition's timing views now bound flat timing on the paths that cross
+them (`runs/partition-views.rst`), so the top would read both misses too.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ register-file views, derated by 10%, and is an estimate.
 | core clock, setup at SS, top | 0 ps | +0.88 ps, scan outputs included | sign-off on T12's swap stage |
 | hold, every corner | 0 ps | +4.9 ps partition, +6.4 ps top (T12's ECO alone read -2.2 ps at FF) | sign-off on P12's and T12's swap stages |
 | data-pin slew | 320 ps | partition: 1 pin at SS (320.3 ps) and 4 at FF (320.2 ps) over; 29 and 10 before the swaps; top: none over | sign-off on P12's and T12's swap stages |
-| flat timing, both levels | 0 ps | functional mode: setup -54 ps at SS (scan inputs into the partitions' SI pins), hold -3.3 ps at FF (top-to-partition and top paths, TNS -19 ps); BIST mode the same; shift mode met | `make check-flat-timing` on P12's and T12's swap stages |
+| flat timing, both levels | 0 ps | functional and BIST modes: setup -13.4 ps at SS (top input `edge_update3_valid` into the spine; the scan inputs are proven false there), hold -3.3 ps at FF (top lane registers into the partitions' lane stores); shift mode met | `check-flat-timing` on P12's and T12's swap stages, with the scan-input exception (commit 581cb75) |
 | clock-pin slew at TT | 60 ps | 39.9 ps partition, 22.8 ps top (port-register skew 23.0 ps and 43.78 ps, limit 45.45) | sign-off on P12's and T12's swap stages |
 | static IR drop | 1% partition, 2% top | 0.299% partition, 1.437% top | sign-off on P12's and T12's swap stages |
 | DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P12's and T12's swap stages |
@@ -48,83 +50,87 @@ register-file views, derated by 10%, and is an estimate.
 | scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the sign-off netlists of P12's and T12's swap stages |
 | RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P12's and T12's swap stages (1f73047) |
-| planned cells | 54,000 partition, 34,000 top, 1.5 times that synthesized | 39,010 and 14,392 synthesized; 51,359 routed and 23,677 after the top's ECO | synthesis, runs P12, T12 |
+| placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 228,755 on P12 and T12 (51,359 a partition, 23,319 top); about 204,500 on P13 to global routing and the T13 trial's tree (46,085 a partition, 20,183 top) | runs P12, T12, P13, T13 trial; the section Cell count below |
+
+## Cell count
+
+The specification plans about 125,000 placed cells: 27,000 for each partition and 17,000 for the spine. The cells
+below are the flow's stage reports, which leave out taps and fill.
+
+| level | synthesized | placed | after the tree | after global routing | plan |
+|---|---|---|---|---|---|
+| `fc_partition` (P13) | 38,655 | 40,329 | 45,711 | 46,085 | 27,000 |
+| `tomah_fc` (T13 trial, on P13's global-routing views) | 14,392 | 15,902 | 20,183 | not run | 17,000 |
+| cluster (four partitions and the top) | 169,012 | 177,218 | 203,027 | about 204,500 | 125,000 |
+
+Two causes make up the difference. The partition maps to 38,655 cells before any physical step: 8,086 flops, each
+an `SDFHx1` scan flop, with their clock gates, and result adders mapped for delay over all three flavours, where the
+estimate of 27,000 counted about 4,400 um2 of logic in fewer, larger cells. The physical steps then added about
+7,400 cells to each partition: port and repair buffers at placement, and at the tree stage the tree (1,901 buffers
+and dummy loads in P12) and hold buffers (3,644 in the trial of the reorder on P12's tree). Before the scan chains
+were stitched again by leaf clock net, hold repair added 8,024 to each partition and 6,169 to the top, so P12 and
+T12 held 228,755 cells (runs/hold-buffers.rst). The corrected plan is therefore about 46,000 cells a
+partition and 20,000 for the top, 204,000 in all. The 112 bank register bits that drove nothing are gone from
+P13 (355 cells a partition).
 
 ## Status
 
 Closed:
-- RTL of both levels, the reference model and the self-checking bench (eleven runs), which passes `signoff run
-  --only lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
+- RTL of both levels, the reference model and the self-checking bench (eleven runs and four directed runs for the
+  protocol models' counterexamples and the write-mask faults), which passes `signoff run --only
+  lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
-- Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, fill and GDS of both levels,
-  with no overflow and no router marker.
-- Full sign-off runs at both levels, with every mode and corner, on the swap stages (commit 1f73047). The partition
-  (P12) passes 27 checks, setup and hold among them, and is OPEN on slew alone. The top (T12) passes 29
-  checks, setup, hold, slew, clocks, drop, DRC and LVS among them, and is OPEN on the levels check alone.
-- A swap stage at both levels (`flow/lib/swap.tcl`, `flow/lib/vt.tcl`) moves cells between the L, R and SL flavours
-  of one footprint on the routed layout, timed by its extraction: slew and setup misses to SL, hold misses one
-  flavour slower where setup has room. The flavours' LEF views differ only in implant layers, so no wire changes.
-  On P12 it took setup from -16.2 ps to +6.2 ps and slew from 29 pins to 1 at SS with 187 swaps; on T12 it took
-  hold at FF from -3.8 ps to +4.5 ps in the flow with 2.
+- Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, ECO, threshold swaps, fill
+  and GDS of both levels (P12, T12), with no overflow and no router marker, and full sign-off runs on them
+  (commit 1f73047): the partition OPEN on slew alone, the top OPEN on its levels check alone.
+- The scan inputs are false paths in the functional and BIST modes at both levels and in flat timing, behind a check
+  in the SDC (`constraints/scan_inputs.sdc`) that stops the read unless `scan_en` is held at 0 and every scan input
+  reaches only SI pins or a partition's scan inputs; `make check-scan-inputs-bad` shows it failing on three bad
+  cases.
+- The partition's timing views carry its derates and tables over input slew, and bound flat timing on the paths
+  that cross a partition (`runs/partition-views.rst`).
+- Scan chains are stitched again by leaf clock net after the tree (`flow/lib/scan_reorder.tcl`), which halves the
+  hold buffers at both levels (`runs/hold-buffers.rst`).
+- `make handoff` writes each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+  every mode with a manifest, and `make handoff-bad` shows the manifest failing on a missing, empty or unlisted
+  file. It ran on P12's and T12's databases only.
 - CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit eff86f2 in 13 min.
-- `make signoff` in one call from a clean checkout (commit 7bdd427, `runs/clean-signoff.rst`): both levels to GDS,
-  both sign-off runs and the own checks, which all pass but flat timing.
-- The flow times routed layouts as sign-off does: the stages write the extraction to a SPEF and read it back, with
-  the platform's cut resistances. Before, the routed layouts were timed without their wires.
-- Flat timing across both levels, the scan shift on the routed netlists and the floorplan, layer and SLVT checks on
-  the signed layouts, each shown failing on a bad input under `tests/cases/`. The flat check read most of the
-  partitions' nets without parasitics until commit 12e1eeb (the partition SPEF's names did not match the linked
-  netlist); it now reads them in full and fails on drivers left without parasitics.
 
 Open:
-- Partition slew (`signoff/pending`): on P12's swap stage 1 pin at SS (`g_bank[1].u_bank/_1132_/A`, 320.3 ps, 48 um
-  from a scan flop that is already SL) and 4 at FF (320.2 ps, far loads of the BUFx10 `place7542`) stay over 320
-  ps. Each needs a buffer, so routing. The ECO stage adds it (`flow/fc_partition/eco.tcl`), but routes only with
-  every net laid again (3 h 18 min at 7 threads on P12's earlier ECO): routing just the 2 changed nets met
-  DRT-1231 on untouched scan-enable pins and 814 to 1,312 markers in the first pass, and was stopped. The chain
-  final, ECO, swap is the way to close it; it has not run.
-- The top's levels check stays open while the partition's run is.
-- Flat timing on P12's and T12's swap stages (`runs/vt-swap.rst`): in the functional mode, setup -54 ps at SS from
-  the top's scan inputs into the partitions' scan flops. The SI setup arc of the scan flop's Liberty has no
-  condition beside the two with `SE` in theirs, so holding `scan_en` at 0 does not remove it; how the two levels'
-  port budgets share the period on these paths is not yet read. Hold at FF is -3.3 ps (TNS -19 ps) on paths from
-  the top's lane data registers into the partitions' lane stores (worst `lane0_data[161]` into `u_partition3`) and
-  on one output port, which the top's run, timing the partition by its view, reads with margin. The BIST mode reads
-  the same; the shift mode meets both. Neither is yet mended; a false path on the SI pins in the functional modes
-  would need a written proof.
-- `make signoff` from a clean checkout has not run since the swap stages came in: the figures above come from
-  separate `signoff run` calls and own checks on layouts of commit 1f73047, the flat check at commit 12e1eeb
-  (`runs/vt-swap.rst`), with the reset and latency checks last run by CI.
-- The swap stage judges each swap by the flow's own mode, which leaves `scan_en`, `test_mode` and `mbist_mode`
-  free, and by the worst slack at a cell's outputs over the loaded corners; sign-off's functional, shift and BIST
-  modes can read a swapped path differently. On these layouts the flow and sign-off agreed within 0.4 ps of setup
-  and 2.4 ps of hold.
-- The partitions' scan outputs leave through clock-to-output arcs of up to 553 ps in the partition's slow view
-  (T12's route stage), and the top met their budget only after its ECO. The likely cause, read from the stitching
-  script and not yet measured on the layout, is that each chain ends wherever its band of rows ends rather than
-  near its port; ending each chain at the flop nearest its port would change the partition's scan stitching.
-- The partition holds 39,010 synthesized cells and 51,359 after the tree and hold repair (P12, routed),
-  against the plan's estimate of 27,000 (the specification gives the cause). 112 bank registers drive nothing (`set_bit[1:0]`,
-  `result_low`, `data_low`, `address_low` and the bank bits of the queue entries); removing them is an RTL change.
-- Known weaknesses, from the bench, the mutants and the documents: the bench cannot inject a write-mask fault (the
-  register-file models inject faults on read data only), so BIST's handling of mask faults is not tested, and the
-  surviving BIST mutant (a background bit stuck at 1 in masked-out data) stays; a read clock gate's scan enable stuck
-  at 0 has no effect that the ports can show; the surviving sequencer mutant (`done_expected` loaded one state early)
-  and the surviving control mutant (`result_word` loaded while `result_valid` is 0) are equivalent for every input;
-  the lane-conflict bound of the workload run has one cycle of margin (24 against 25); no bench run offers updates
-  while a drain's stop is still travelling, so that case rests on the drain model; mixed operations on one vertex in
-  one iteration are not simulated; the in-flight count is a second guard that no bench run can see at the ports;
-  `ahb_hreadyout` and the edge ready and valid outputs each pass one gate after their flop, which holds them during
-  a reset (the interface document says so).
-- The floorplan check reads routed wires by their centre lines only. It sees no via or patch, so a via stack in the
-  keep-out or a via to a layer above the limit passes, and a wire whose edge but not its centre line enters the
-  keep-out passes. It skips the keep-out and layer items when the top does not hold exactly four partitions (the
-  orientation item then fails).
+- Partition setup at SS: run P13 missed by 46.8 ps at global routing, on the banks' result adders, whose launching
+  select registers sit behind a 47 ps delay buffer of the tree. Moving one of their clock gates ahead of it, three
+  tree options and a tighter synthesis target did not mend it (`runs/partition-p13.rst`). P12's swap stage gained
+  22 ps on the same endpoints.
+- Run P13 had not finished detailed routing when this README was written; its ECO, swap, views and sign-off have
+  not run, and the top has not run on it. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
+  at SS after its tree, on the partitions' scan outputs at the top's ports.
+- Flat timing (P12, T12): setup -13.4 ps at SS on the top input `edge_update3_valid` into the spine, and hold
+  -3.3 ps at FF on the top's lane registers into the partitions' lane stores. The flat check's port budgets count
+  from a mean clock arrival that includes the partitions' registers, 38.7 ps later at SS than the spine's alone,
+  because the top's tree clocks the partitions late against the spine (`runs/partition-views.rst`).
+- The partition's views read hold on its outputs about 12 ps optimistic against flat timing, and carry no setup arc
+  from `scan_en` (the flow's mode leaves it out), so the top's shift mode does not time `scan_en` into a partition.
+- The ECO stage's incremental route meets DRT-1231 on scan-enable pins that no change touched, with or without
+  flavour swaps, and its first pass costs as much as a full route (`runs/eco-incremental.rst`).
+- The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization at global routing, under
+  the 54% that sized it, and a smaller outline waits for setup to close.
+- `make signoff` from a clean checkout has not run since the swap stages came in.
+- The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
+  flag, the count tested as soon as the stop is raised, an idle flag without the bit-set buffers), because other
+  waits cover them; BIST misses a write-mask bit of the upper half stuck at 1 (the `mbist_mask` run expects that
+  miss). The four directed runs stand as extra benches, which sign-off runs for coverage and mutants but not in its
+  bench check. Surviving mutants: the top's #4, #20 and #105 and the partition's #15, each without an effect at the
+  ports.
+- The floorplan check reads routed wires by their centre lines only, so a via in the keep-out or above the layer
+  limit passes.
 
 ## RTL freeze
 
 The RTL is frozen at commit d86f0df (its files are unchanged since commit 0269c00). From here on every RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+needs a reason from a report, a review or a failing test, named in its commit. One has followed: commit 2332b0d
+removes the 112 bank register bits of each partition that drive nothing, found by reading the routed netlist,
+because every cell must serve the function. The bench, coverage and mutants pass on it, and a Yosys equivalence
+run of the old RTL against the new proved every compared point.
 
 The outlines below are the ones that 54% partition utilization gives with the clock tree and hold repair in. They
 come from run P9, whose partition held 10,273 um2 of cells, taps and macros (61.1% of its 117.5 x 143.1 um core).
@@ -153,7 +159,7 @@ It runs the bench, coverage and mutants at both levels, the partition flow throu
 top placement on the partition's views, `signoff run --early` on both levels and the project's own checks.
 
 Other targets: `make fc_partition-gds`, `make tomah_fc-gds` (each level's stages up to its GDS), `make model`,
-`make signoff`.
+`make signoff`, `make handoff` (the integration views of both levels, with a manifest).
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the integration notes
 in `doc/integration.rst` and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
