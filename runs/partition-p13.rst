@@ -88,3 +88,23 @@ taken:
 
 P12's swap stage recovered 22 ps on the same endpoints by moving their registers to SL, and P12 gained 7 ps from
 global to detailed routing. The adders' margin is therefore the open setup item of this partition.
+
+Top trial T13 on P13's global routes
+------------------------------------
+
+Run T13 is a trial of the top in a scratch build folder at commit 6e8f0da, with 4 threads, on views that
+``flow/lib/views.tcl`` wrote from P13's ``groute.odb`` (placement-estimated parasitics), to judge the reorder and
+the new views at the top before P13 is routed. Its databases are not kept for sign-off::
+
+    clock: 3 delay buffers, spine at 449.9 ps, partitions at 447.8 ps
+    scan: clk chains reordered by leaf clock net, 399 hops between leaf nets, 0 scan nets left undriven removed
+    cts: core 330.4 x 300.8 um, 20183 cells, 4835 sequential, SLVT 5.5%
+    cts: ss setup WNS -82.1 ps, TNS -1169 ps, hold WNS 10.2 ps
+    groute: overflow 0
+    groute: core 330.4 x 300.8 um, 20691 cells, 4835 sequential, SLVT 5.4%
+    groute: ss setup WNS -21.5 ps, TNS -128 ps, hold WNS 24.0 ps
+    groute: ff setup WNS 99.6 ps, TNS 0 ps, hold WNS 5.0 ps
+
+The top's tree stage now adds 4,281 cells (T12: 7,076). The new views put the partitions' registers at 447.8 ps, and
+the top's tree balances its spine to them (T12 balanced to 400.2 ps). Every setup miss after global routing is a
+scan output port fed from a partition's ``scan_out`` pin (worst ``scan_out[27]``, -21.5 ps).
