@@ -484,6 +484,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - not routed
      - 6,741
      - `Partition run P13 <partition-p13.rst>`_
+   * - P13
+     - fc_partition
+     - route
+     - 46,085
+     - -27.9
+     - -463
+     - +20.4 (FF +1.8)
+     - 0
+     - 0
+     - 6,741
+     - `Partition run P13 <partition-p13.rst>`_
 
    * - T13
      - tomah_fc

@@ -89,6 +89,21 @@ taken:
 P12's swap stage recovered 22 ps on the same endpoints by moving their registers to SL, and P12 gained 7 ps from
 global to detailed routing. The adders' margin is therefore the open setup item of this partition.
 
+Detailed routing
+----------------
+
+Detailed routing ran at commit 738cf9d with 8 threads and took 2 h 28 min (peak 20.1 GB). Its passes left 16,991,
+3,046, 2,414, 73, 9 and 9 markers, and the first pass over stubborn tiles left none. On its extraction::
+
+    route: 0 router violations
+    route: cell area 6741 um2, macro area 2949 um2, utilization 51.4%
+    route: ss setup WNS -27.9 ps, TNS -463 ps, hold WNS 20.4 ps
+    route: tt setup WNS 87.7 ps, TNS 0 ps, hold WNS 13.5 ps
+    route: ff setup WNS 135.5 ps, TNS 0 ps, hold WNS 1.8 ps
+
+Setup at SS gained 18.9 ps from global routing, against 7.4 ps on P12, and hold holds at every corner. The
+remaining misses are the same result adders, for the swap stage; P12's gained 22 ps there.
+
 Top trial T13 on P13's global routes
 ------------------------------------
 
