@@ -104,6 +104,12 @@ Detailed routing ran at commit 738cf9d with 8 threads and took 2 h 28 min (peak 
 Setup at SS gained 18.9 ps from global routing, against 7.4 ps on P12, and hold holds at every corner. The
 remaining misses are the same result adders, for the swap stage; P12's gained 22 ps there.
 
+.. image:: fc_partition-p13-route.png
+   :width: 480
+
+The routed partition (M2 to M6, drawn from ``route.def``): M6 (red) carries the long nets across the centre column
+of macros, and the cells leave the macros' columns at the west and east edges free.
+
 Top trial T13 on P13's global routes
 ------------------------------------
 
