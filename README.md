@@ -14,8 +14,10 @@ register bits of each partition that drive nothing, so the signed figures below,
 the layouts of the earlier RTL. The partition's closing run P13 (`runs/partition-p13.rst`) carries that change, a
 20% slew margin before routing and scan chains stitched again by leaf clock net after the tree: its tree stage
 added 4,841 cells where P12's added 9,973, and it met hold at every corner and had no overflow at global routing,
-but it missed setup at SS by 46.8 ps there, on the banks' result adders, against 23.6 ps on P12. Its detailed
-routing had not ended when this README was written. The top has not run on P13. Flat timing of P12 and T12 now
+but it missed setup at SS by 46.8 ps there, on the banks' result adders, against 23.6 ps on P12. Detailed routing
+ended with no marker, hold met at every corner and setup at SS -27.9 ps on the flow's extraction; its ECO, swap,
+views and sign-off had not run when this README was written. The top has run on P13 only as a trial to global
+routing (T13), on views of P13's global routes. Flat timing of P12 and T12 now
 misses setup by 13.4 ps at SS instead of 54 ps, since the scan inputs are proven false in the functional and BIST
 modes, and hold by 3.3 ps at FF, and the partition's timing views now bound flat timing on the paths that cross
 them (`runs/partition-views.rst`), so the top would read both misses too.
@@ -94,15 +96,17 @@ Closed:
 - `make handoff` writes each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
   every mode with a manifest, and `make handoff-bad` shows the manifest failing on a missing, empty or unlisted
   file. It ran on P12's and T12's databases only.
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit eff86f2 in 13 min.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit fb16b99 in 44 min, on a build folder
+  whose stages all reran after the RTL change.
 
 Open:
-- Partition setup at SS: run P13 missed by 46.8 ps at global routing, on the banks' result adders, whose launching
+- Partition setup at SS: run P13 missed by 46.8 ps at global routing and 27.9 ps after detailed routing, on the
+  banks' result adders, whose launching
   select registers sit behind a 47 ps delay buffer of the tree. Moving one of their clock gates ahead of it, three
   tree options and a tighter synthesis target did not mend it (`runs/partition-p13.rst`). P12's swap stage gained
   22 ps on the same endpoints.
-- Run P13 had not finished detailed routing when this README was written; its ECO, swap, views and sign-off have
-  not run, and the top has not run on it. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
+- Run P13 is routed (0 markers, setup -27.9 ps at SS, hold met, `runs/partition-p13.rst`); its ECO, swap, views
+  and sign-off have not run, and the top has not run on its routed views. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
   at SS after its tree, on the partitions' scan outputs at the top's ports.
 - Flat timing (P12, T12): setup -13.4 ps at SS on the top input `edge_update3_valid` into the spine, and hold
   -3.3 ps at FF on the top's lane registers into the partitions' lane stores. The flat check's port budgets count
