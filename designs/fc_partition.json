@@ -74,7 +74,8 @@
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
       "+test=mbist",
-      "+test=mbist_reset"
+      "+test=mbist_reset",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -667,6 +667,24 @@ Bench runs
    * - ``+test=mbist_reset``
      - back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the
        expected done while AHB polls the results
+   * - ``+test=directed``
+     - the four directed tests below in one run, in this order. Before each test after the first, both resets are
+       applied as at power-on, with ``mbist_mode`` set inside the core reset before ``mbist_mask``. Each test keeps
+       its own watchdog and checks, and the run fails as soon as one of them fails. You can also run each
+       test alone by its name (``+test=lane_fifo_full``).
+
+       * ``start_back_to_back``: two ``START`` writes with no other command between them, the second pipelined
+         behind the first or 0 to 7 ``hclk`` cycles after it, on sparse and dense frontiers and with the tile
+         answering. Both scans and the region in ``STATUS`` are checked.
+       * ``lane_fifo_full``: both lanes of every partition carry updates to one bank until the lane FIFOs are full,
+         on three banks, with a property read drained in mid-burst. The rate limit per partition is given with
+         the counterexamples below.
+       * ``drain_stop``: ``START``, ``FILL``, a property read and a bitmap read, issued into updates on every port
+         in every cycle and on an idle cluster with single updates taken 1, 2 and 3 cycles before the ports close.
+         Each result must hold every update taken before the closure.
+       * ``mbist_mask``: a write-mask bit stuck at 0 and at 1 in each half of every bank and of every 64-word
+         macro, then two faults in one bank and in one 64-word macro that must name that macro alone, between
+         fault-free runs. The upper-half bit stuck at 1 is printed as an expected fail (see Known limitations).
 
 Every run also checks that ``mbist_done`` and ``mbist_fail`` are 0 from the fourth ``clk`` edge of a core reset, for
 100 cycles after it ends, and whenever ``mbist_mode`` has stayed 0 since the last reset.
@@ -749,8 +767,8 @@ The models fixed these rules, which the sections above state:
    * - lane credit returned on entry
      - ``+test=lane_fifo_full``. Both lanes of every partition carry updates to one bank until the lane FIFOs are full,
        with a property read drained in mid-burst. A partition may take at most one update a cycle more than the 26
-       that its lane FIFOs, bank queue and two ports hold. The RTL variant fails at cycle 354, and no other run
-       catches it.
+       that its lane FIFOs, bank queue and two ports hold. The RTL variant fails at cycle 354, and in
+       ``+test=directed`` at cycle 8564. No other run catches it.
 
 The models leave out the following. The bank model has one bank, three vertices and five updates, and every
 property starts at the largest value. The other banks of the group appear only as set requests into one frontier

@@ -62,9 +62,3 @@ reason = "flops are swapped to scan flops and stitched by location after placeme
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer of its own: it takes reset_in from the spine's synchronizer, which test_mode bypasses at the top, and the port stays so that every partition carries the test pins that the plan lists"
-
-# Directed runs for the protocol models' counterexamples and the BIST write-mask faults, in the top bench
-[[extra_bench]]
-top = "tomah_fc_tb"
-files = ["rtl/fc_ahb_slave.sv", "rtl/fc_crossbar.sv", "rtl/fc_crossbar_pick.sv", "rtl/fc_edge_input.sv", "rtl/fc_mbist_controller.sv", "rtl/fc_regs.sv", "rtl/fc_reset_sync.sv", "rtl/fc_spine.sv", "rtl/fc_spine_inflight.sv", "rtl/fc_spine_queue_output.sv", "rtl/fc_spine_reset.sv", "rtl/fc_spine_sequencer.sv", "rtl/fc_spine_transport.sv", "rtl/fc_sync.sv", "rtl/fc_toggle_acknowledge.sv", "rtl/fc_toggle_request.sv", "rtl/tomah_fc.sv", "tb/fc_fault_pkg.sv", "tb/fc_reference_model.sv", "tb/fc_queue_checker.sv", "tb/tomah_fc_tb.sv"]
-plusargs = ["+test=start_back_to_back", "+test=lane_fifo_full", "+test=drain_stop", "+test=mbist_mask"]

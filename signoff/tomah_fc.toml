@@ -106,9 +106,3 @@ scheme = "qualified"
 from = ["u_spine.mbist_fail_result"]
 to = ["u_spine.u_regs.mbist_fail"]
 reason = "the BIST result is held once the run is done, and the register port captures it on the rising edge of the synchronized done flag"
-
-# Directed runs for the protocol models' counterexamples and the BIST write-mask faults
-[[extra_bench]]
-top = "tomah_fc_tb"
-files = ["tb/fc_fault_pkg.sv", "tb/fc_reference_model.sv", "tb/fc_queue_checker.sv", "tb/tomah_fc_tb.sv"]
-plusargs = ["+test=start_back_to_back", "+test=lane_fifo_full", "+test=drain_stop", "+test=mbist_mask"]

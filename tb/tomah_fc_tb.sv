@@ -12,6 +12,7 @@ module tomah_fc_tb;
   real period_ns;
   real hclk_period_ns;
   real watchdog_us;
+  real watchdog_end_ns;
 
   // minimum reset lengths
   int reset_clk_cycles;
@@ -180,9 +181,13 @@ module tomah_fc_tb;
     end
   endtask
 
+  // Wait out the deadline, which a directed run moves on at each part. A new deadline must lie later than the old
+  // one, because the waiting process reads it again only when the old one has passed.
   task automatic run_watchdog();
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: run did not finish within %0.1f us", watchdog_us));
+    while ($realtime < watchdog_end_ns) begin
+      #(watchdog_end_ns - $realtime);
+    end
+    fail($sformatf("watchdog: %s did not finish within %0.1f us", test_name, watchdog_us));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3057,6 +3062,112 @@ module tomah_fc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Directed runs in sequence
+
+  // runs that start in BIST mode
+  function automatic bit bist_test(string name);
+    bist_test = name == "mbist" || name == "mbist_reset" || name == "mbist_mask";
+  endfunction
+
+  function automatic void set_watchdog(string name);
+    watchdog_us = bist_test(name) ? 900.0 : 400.0;
+    watchdog_end_ns = $realtime + watchdog_us * 1000.0;
+  endfunction
+
+  // traffic and checker settings that every test starts from
+  function automatic void bench_defaults();
+    valid_gap_percent = 0;
+    queue_ready_percent = 100;
+    queue_hold = '0;
+    background_on = 1'b0;
+    background_percent = 50;
+    background_add_only = 1'b0;
+    tile_feedback = 1'b0;
+    tile_backlog_limit = 24;
+    tile_backlog = 0;
+    tile_port = 0;
+    measuring = 1'b0;
+    ahb_pipelined = 1'b0;
+    excluded_vertex = -1;
+    stop_watch_on = 1'b0;
+    burst_watch_on = 1'b0;
+    stream_on = 1'b0;
+    stream_running = 1'b0;
+    stop_target = -1;
+    for (int v = 0; v < 8192; v++) begin
+      vertex_accept_cycle[v] = -1;
+    end
+  endfunction
+
+  // Both resets as at power-on, with the core reset longer than its minimum so that mbist_mode changes well inside
+  // it. The model forgets the properties, bitmaps and registers, as it does after any reset.
+  task automatic restart(bit bist);
+    wait_updates_taken();
+    wait_scans_checked();
+    bench_defaults();
+    fork
+      core_reset(20);
+      fabric_reset();
+      begin
+        wait (!rst_n);
+        wait_clk(4);
+        mbist_mode = bist;
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  // The four directed tests in one run, which keeps the bench within its twelve runs. Each part after the first
+  // starts from both resets, with its own watchdog, and ends with the same drain and scan checks as its own run.
+  task automatic test_directed();
+    string parts [4];
+    parts[0] = "start_back_to_back";
+    parts[1] = "lane_fifo_full";
+    parts[2] = "drain_stop";
+    parts[3] = "mbist_mask";
+    for (int i = 0; i < 4; i++) begin
+      test_name = {"directed/", parts[i]};
+      if (i > 0) begin
+        set_watchdog(parts[i]);
+        restart(bist_test(parts[i]));
+      end
+      note($sformatf("part %0d of 4, mbist_mode %b", i + 1, mbist_mode));
+      case (i)
+        0: test_start_back_to_back();
+        1: test_lane_fifo_full();
+        2: test_drain_stop();
+        default: test_mbist_mask();
+      endcase
+      wait_updates_taken();
+      wait_scans_checked();
+      note("part passed");
+    end
+    test_name = "directed";
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "scan": test_scan();
+      "access": test_access();
+      "drain": test_drain();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "mbist": test_mbist();
+      "mbist_reset": test_mbist_reset();
+      "lane_conflicts": test_lane_conflicts();
+      "start_back_to_back": test_start_back_to_back();
+      "lane_fifo_full": test_lane_fifo_full();
+      "drain_stop": test_drain_stop();
+      "mbist_mask": test_mbist_mask();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -3097,17 +3208,6 @@ module tomah_fc_tb;
     test_mode = 1'b0;
     scan_in = '0;
     mbist_mode = 1'b0;
-    valid_gap_percent = 0;
-    queue_ready_percent = 100;
-    queue_hold = '0;
-    background_on = 1'b0;
-    background_percent = 50;
-    background_add_only = 1'b0;
-    tile_feedback = 1'b0;
-    tile_backlog_limit = 24;
-    tile_backlog = 0;
-    tile_port = 0;
-    measuring = 1'b0;
     core_reset_wipe = 1'b0;
     accepted_total = 0;
     accepted_during_fabric_reset = 0;
@@ -3116,7 +3216,6 @@ module tomah_fc_tb;
     mbist_mode_used = 1'b0;
     fabric_ever_released = 1'b0;
     ahb_wait_limit = 20000;
-    ahb_pipelined = 1'b0;
     data_phase_starts = 0;
     ahb_request_count = 0;
     ahb_served_count = 0;
@@ -3127,7 +3226,6 @@ module tomah_fc_tb;
     end
     for (int v = 0; v < 8192; v++) begin
       vertex_op[v] = 1'($urandom);
-      vertex_accept_cycle[v] = -1;
     end
     for (int i = 0; i < 16; i++) begin
       hot_vertex[i] = (i < 8) ? ((($urandom % 8192) & ~8) | ((i % 2) << 3)) : ($urandom % 8192);
@@ -3135,16 +3233,8 @@ module tomah_fc_tb;
     for (int i = 0; i < 8; i += 2) begin
       hot_vertex[i + 1] = hot_vertex[i] ^ 8;
     end
-    excluded_vertex = -1;
-    stop_watch_on = 1'b0;
-    burst_watch_on = 1'b0;
-    stream_on = 1'b0;
-    stream_running = 1'b0;
-    stop_target = -1;
-    watchdog_us = 400.0;
-    if (test_name == "mbist" || test_name == "mbist_reset" || test_name == "mbist_mask") begin
-      watchdog_us = 900.0;
-    end
+    bench_defaults();
+    set_watchdog(test_name);
     note($sformatf("seed %0d, clk %0.3f ns, hclk %0.3f ns, minimum reset %0d clk and %0d hclk cycles",
                    seed, period_ns, hclk_period_ns, reset_clk_cycles, reset_hclk_cycles));
 
@@ -3158,7 +3248,7 @@ module tomah_fc_tb;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    if (test_name == "mbist" || test_name == "mbist_reset" || test_name == "mbist_mask") begin
+    if (bist_test(test_name)) begin
       mbist_mode = 1'b1;
     end
     #(40.0 * hclk_period_ns);
@@ -3172,24 +3262,7 @@ module tomah_fc_tb;
     core_ever_released = 1'b1;
     wait_core_ready();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "scan": test_scan();
-      "access": test_access();
-      "drain": test_drain();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_both": test_reset_both();
-      "mbist": test_mbist();
-      "mbist_reset": test_mbist_reset();
-      "lane_conflicts": test_lane_conflicts();
-      "start_back_to_back": test_start_back_to_back();
-      "lane_fifo_full": test_lane_fifo_full();
-      "drain_stop": test_drain_stop();
-      "mbist_mask": test_mbist_mask();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
 
     // every started scan seen, every update taken
     wait_updates_taken();
