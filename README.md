@@ -78,8 +78,8 @@ P13 (355 cells a partition).
 ## Status
 
 Closed:
-- RTL of both levels, the reference model and the self-checking bench (eleven runs and four directed runs for the
-  protocol models' counterexamples and the write-mask faults), which passes `signoff run --only
+- RTL of both levels, the reference model and the self-checking bench (twelve runs, the last of which runs four
+  directed tests for the protocol models' counterexamples and the write-mask faults), which passes `signoff run --only
   lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
 - Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, ECO, threshold swaps, fill
@@ -122,8 +122,8 @@ Open:
 - The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
   flag, the count tested as soon as the stop is raised, an idle flag without the bit-set buffers), because other
   waits cover them; BIST misses a write-mask bit of the upper half stuck at 1 (the `mbist_mask` run expects that
-  miss). The four directed runs stand as extra benches, which sign-off runs for coverage and mutants but not in its
-  bench check. Surviving mutants: the top's #4, #20 and #105 and the partition's #15, each without an effect at the
+  miss). The four directed runs are one bench run, `+test=directed`; its watchdog can only lengthen a part's
+  deadline, not shorten it, and the bench exits 0 on a failure (sign-off judges its printed verdict). Surviving mutants: the top's #4, #20 and #105 and the partition's #15, each without an effect at the
   ports.
 - The floorplan check reads routed wires by their centre lines only, so a via in the keep-out or above the layer
   limit passes.
