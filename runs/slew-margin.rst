@@ -52,4 +52,28 @@ partition (``slew_margin_percent`` in ``flow/fc_partition/place.tcl``), which pu
 its repair limit of 256 ps. The long nets among them, such as the 48 um wire from ``set_bit[5]`` to ``_1132_/A``,
 are then buffered at placement instead of after routing. The top keeps no margin: its sign-off had no slew miss.
 
-The next partition run shows the effect; until then the margin is judged on these readings alone.
+Result
+------
+
+Run P13 repaired with the margin at placement and global routing. On its routed and filled layout, timed by the
+flow's extraction at SS, TT and FF, the ECO stage found no pin over its slew limit, so it added nothing and routed
+nothing (``flow/fc_partition/eco.tcl``)::
+
+    eco: 0 ports buffered
+    eco: 0 nets buffered for slew
+    eco: 0 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P12
+     - P13
+   * - pins over 320 ps on the final layout, flow extraction, SS
+     - 29
+     - 0
+   * - cell area after global routing (um2)
+     - 7,152
+     - 6,741
+
+Sign-off has not read P13's slews yet.
