@@ -495,6 +495,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 6,741
      - `Partition run P13 <partition-p13.rst>`_
+   * - P13
+     - fc_partition
+     - swap (128 cells change flavour; the ECO before it changed nothing)
+     - 116,244 with fill
+     - -7.0
+     - -22
+     - +20.4 (FF +3.0)
+     - 0
+     - 0 (wires of the final layout)
+     - 6,741 before fill
+     - `Partition run P13 <partition-p13.rst>`_
 
    * - T13
      - tomah_fc

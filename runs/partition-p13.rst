@@ -110,6 +110,44 @@ remaining misses are the same result adders, for the swap stage; P12's gained 22
 The routed partition (M2 to M6, drawn from ``route.def``): M6 (red) carries the long nets across the centre column
 of macros, and the cells leave the macros' columns at the west and east edges free.
 
+ECO and swap stages
+-------------------
+
+The final stage filled the rows and read the same slack. The ECO stage, which now adds only slew buffers, found no
+pin over its limit and routed nothing, and the swap stage then moved 128 cells to other flavours (commit 2bdad9a's
+stages, run at commit 12c8e52 with 8 threads)::
+
+    eco: 0 nets buffered for slew
+    eco: 0 nets to route again
+    vt: setup round 1: 118 cells on paths under 5.0 ps, 117 to SL, 1 kept for hold, worst -19.5 ps
+    vt: setup round 2: 8 cells on paths under 5.0 ps, 8 to SL, 0 kept for hold, worst -806.1 ps
+    vt: setup round 4: 0 cells on paths under 5.0 ps, 0 to SL, 0 kept for hold, worst -806.1 ps
+    swap: 0 pins over their slew limit after the swaps:
+    swap: ss setup WNS -7.0 ps, TNS -22 ps, hold WNS 20.4 ps
+    swap: ff setup WNS 135.5 ps, TNS 0 ps, hold WNS 3.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (WNS, TNS)
+     - hold at FF
+     - slew misses
+   * - route
+     - -27.9 ps, -463 ps
+     - +1.8 ps
+     - 0
+   * - swap
+     - -7.0 ps, -22 ps
+     - +3.0 ps
+     - 0
+
+The swaps stopped with 7 ps still missing: from its second round on, the procedure read a worst slack of
+-806.1 ps over all corners while the stage's own report per corner reads -7.0 ps at SS, and its path search found
+no cell on a path under its 5 ps margin. The same disagreement appeared on P12 (-1,041 ps, runs/vt-swap.rst). The
+timing after an in-place master change is not trusted there; that is the next thing to read. Sign-off has not run
+on this layout.
+
 Top trial T13 on P13's global routes
 ------------------------------------
 

@@ -15,8 +15,9 @@ the layouts of the earlier RTL. The partition's closing run P13 (`runs/partition
 20% slew margin before routing and scan chains stitched again by leaf clock net after the tree: its tree stage
 added 4,841 cells where P12's added 9,973, and it met hold at every corner and had no overflow at global routing,
 but it missed setup at SS by 46.8 ps there, on the banks' result adders, against 23.6 ps on P12. Detailed routing
-ended with no marker, hold met at every corner and setup at SS -27.9 ps on the flow's extraction; its ECO, swap,
-views and sign-off had not run when this README was written. The top has run on P13 only as a trial to global
+ended with no marker, hold met at every corner and setup at SS -27.9 ps on the flow's extraction. Its ECO stage
+found no slew miss and changed nothing, and its swap stage took setup to -7.0 ps at SS (TNS -22 ps) with hold and
+slew met in the flow; sign-off has not run on it. The top has run on P13 only as a trial to global
 routing (T13), on views of P13's global routes. Flat timing of P12 and T12 now
 misses setup by 13.4 ps at SS instead of 54 ps, since the scan inputs are proven false in the functional and BIST
 modes, and hold by 3.3 ps at FF, and the partition's timing views now bound flat timing on the paths that cross
@@ -100,13 +101,15 @@ Closed:
   whose stages all reran after the RTL change.
 
 Open:
-- Partition setup at SS: run P13 missed by 46.8 ps at global routing and 27.9 ps after detailed routing, on the
-  banks' result adders, whose launching
+- Partition setup at SS: run P13 missed by 46.8 ps at global routing, 27.9 ps after detailed routing and 7.0 ps
+  after its swaps, on the banks' result adders, whose launching
   select registers sit behind a 47 ps delay buffer of the tree. Moving one of their clock gates ahead of it, three
   tree options and a tighter synthesis target did not mend it (`runs/partition-p13.rst`). P12's swap stage gained
   22 ps on the same endpoints.
-- Run P13 is routed (0 markers, setup -27.9 ps at SS, hold met, `runs/partition-p13.rst`); its ECO, swap, views
-  and sign-off have not run, and the top has not run on its routed views. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
+- Run P13 is routed and swapped (0 markers, setup -7.0 ps at SS, hold and slew met in the flow,
+  `runs/partition-p13.rst`); its views and sign-off have not run, and the top has not run on it. The swap stage's
+  setup rounds read a worst slack of -806.1 ps over all corners against -7.0 ps at SS per corner, and stopped with
+  7 ps still missing. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
   at SS after its tree, on the partitions' scan outputs at the top's ports.
 - Flat timing (P12, T12): setup -13.4 ps at SS on the top input `edge_update3_valid` into the spine, and hold
   -3.3 ps at FF on the top's lane registers into the partitions' lane stores. The flat check's port budgets count
