@@ -114,8 +114,8 @@ ECO and swap stages
 -------------------
 
 The final stage filled the rows and read the same slack. The ECO stage, which now adds only slew buffers, found no
-pin over its limit and routed nothing, and the swap stage then moved 128 cells to other flavours (commit 2bdad9a's
-stages, run at commit 12c8e52 with 8 threads)::
+pin over its limit and routed nothing, and the swap stage then moved 128 cells to other flavours (run at commit
+5ef0710 with 8 threads)::
 
     eco: 0 nets buffered for slew
     eco: 0 nets to route again
