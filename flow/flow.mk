@@ -107,9 +107,12 @@ $(1)-swap: $$($(1)_DIR)/swap.odb
 $(1)-gds: $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).gds
 $(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/$(FLOW_SIGNED_STAGE).png
 
+# Synthesis reads only the design description's file list (design_sources in
+# flow/lib/setup.tcl), so the stamp takes that list in its order, not the
+# whole file: a change of the bench's settings there reruns no layout.
 $$($(1)_DIR)/synth.hash: flow-force
-	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" | $(FLOW_STAMP) $$@ \
-	  $$(call flow_design,$(1)) $$(or $(FLOW_SOURCES),$$(call flow_rtl,$(1))) flow/lib/setup.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl
+	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" "$$(call flow_rtl,$(1))" | $(FLOW_STAMP) $$@ \
+	  $$(or $(FLOW_SOURCES),$$(call flow_rtl,$(1))) flow/lib/setup.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
 	@echo "flow: $(1) synth"
 	@mkdir -p $$($(1)_DIR)/logs
