@@ -2,7 +2,9 @@
 
 # Hold: -4.6 ps at FF from scan_in[49] into u_partition3/scan_in[10] at run
 # T10's sign-off; -12.1 ps at FF on run T12's routed top
-repair_timing -hold -hold_margin $hold_margin_ps
+# The routed wires need no margin for the estimate (flow/tomah_fc/route.tcl):
+# keep the 10 ps for flat timing
+repair_timing -hold -hold_margin 10
 
 # Setup: the scan outputs missed their functional budget by 40.8 ps at SS at
 # run T10's sign-off, and by 43.1 ps on run T12's routed top

@@ -3,13 +3,21 @@
 # Reserve a quarter of each layer's tracks in global routing, as the platform does
 set route_adjustment 0.25
 
-# Repair hold with a margin above the bound, because hold inside a partition
-# reads a few picoseconds worse in flat timing than alone
-set hold_margin_ps 10
+# Global routing repairs with the margins that its wire estimate lacks against
+# the routed wires' extraction, so that the routed top meets timing without an
+# ECO that routes every net again (81 min on run T12). From run T12's global
+# routing to its routed top, the worst setup slack at SS fell by 43.4 ps
+# (+0.3 to -43.1 ps, the scan outputs' long wires to the south edge) and the
+# worst hold slack by 21.2 ps at SS and 17.0 ps at FF (runs/partition-closure.rst).
+# Hold keeps 10 ps above that shift, because hold inside a partition reads a
+# few picoseconds worse in flat timing than alone; the ECO stage on the
+# routed wires keeps those 10 ps (flow/tomah_fc/eco.tcl).
+set hold_margin_ps 32
 
-# Let hold repair add buffers beyond the resizer's default share of the cells,
-# because the spine's scan paths and the partition inputs need many
-set repair_options {-max_buffer_percent 60}
+# Repair setup 45 ps above the bound (above). Let hold repair add buffers
+# beyond the resizer's default share of the cells, because the spine's scan
+# paths and the partition inputs need many
+set repair_options {-max_buffer_percent 60 -setup_margin 45}
 
 # Time the scan inputs for hold only from here on. The flow mode times them at
 # the core period, while they move only in the shift mode, which the sign-off
