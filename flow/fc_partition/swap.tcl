@@ -11,6 +11,12 @@ vt_repair_slew
 # 5 ps, and leave a cell whose own hold slack is under 10 ps.
 vt_repair_setup 5 10
 
+# Setup by skew: on P13's routed layout the six paths left after the data
+# swaps (-7.0 ps at SS) all start at one register of bank 5 whose clock
+# passes a gate of the R flavour that the capturing branch does not share;
+# that gate at SL alone gave +4.6 ps in a trial. Same margin and hold floor.
+vt_repair_setup_skew 5 10
+
 # Hold: the layout meets hold at sign-off; keep 2 ps at every corner without
 # taking a cell below 30 ps of setup slack
 vt_repair_hold 2 30

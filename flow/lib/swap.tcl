@@ -43,11 +43,18 @@ read_spef [file join $level_dir $previous.spef]
 set report_dir [file join $level_dir reports]
 file mkdir $report_dir
 
+# Worst slacks by path search (vt_corner_slack): after in-place swaps the
+# timer's worst_slack can read a stale figure (flow/lib/vt.tcl). The total
+# sums the worst path of each endpoint under zero, up to 20,000 of them.
 proc swap_status {label} {
   foreach corner $::corners {
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 20000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set total [expr {$total + [get_property $path slack]}]
+    }
     puts [format "swap: %s: %s setup %.1f ps (total %.1f ps), hold %.1f ps" $label $corner \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min]]
+      [vt_corner_slack $corner max] $total [vt_corner_slack $corner min]]
   }
   puts "swap: $label: [sta::max_slew_violation_count] pins over their slew limit"
 }

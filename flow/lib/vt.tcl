@@ -134,6 +134,35 @@ proc vt_repair_slew {{rounds 3}} {
   return $pins
 }
 
+# The worst slack over the loaded corners, in ps, from a path search at each
+# corner. After in-place swaps of registers, worst_slack read -806.1 ps at SS
+# (and -711.4 and -654.7 at TT and FF) on run P13's partition while
+# report_checks in the same session found -12.3 ps, as did a new session on
+# the saved layout; the path search is the one that agrees.
+proc vt_worst_slack {min_max} {
+  set worst 1e6
+  foreach corner $::corners {
+    set slack [vt_corner_slack $corner $min_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The worst slack at one corner, by the same search
+proc vt_corner_slack {corner min_max} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Setup: every cell on a path with less than margin_ps of setup slack goes to
 # SL, unless its own hold slack is below hold_floor_ps
 proc vt_repair_setup {margin_ps hold_floor_ps {rounds 8}} {
@@ -166,8 +195,155 @@ proc vt_repair_setup {margin_ps hold_floor_ps {rounds 8}} {
       incr count [vt_swap $cell SL setup]
     }
     puts [format "vt: setup round %d: %d cells on paths under %.1f ps, %d to SL, %d kept for hold, worst %.1f ps" \
-      $round [dict size $cells] $margin_ps $count $held [worst_slack -max]]
+      $round [dict size $cells] $margin_ps $count $held [vt_worst_slack max]]
     if {$count == 0} {
+      break
+    }
+  }
+}
+
+# The clock cells that drive a register's clock pin, from the port down to
+# the register: each buffer's input, or a clock gate's CLK, is followed back
+# to its net's driver
+proc vt_clock_chain {inst} {
+  set chain {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set chain [linsert $chain 0 [$cell getName]]
+    set iterm [$cell findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set inputs {}
+      foreach candidate [$cell getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  return $chain
+}
+
+# A flavour's neighbour: faster (SL before L before R) or slower
+proc vt_step {flavour direction} {
+  set order {SL L R}
+  set index [expr {[lsearch -exact $order $flavour] + ($direction eq "faster" ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return [lindex $order $index]
+}
+
+# The worst setup slack over the loaded corners at some endpoints, by path search
+proc vt_endpoint_slack {pins} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup by clock skew, for paths whose data cells are all SL already: on each
+# path with less than margin_ps of setup slack, the clock cells that only the
+# launching register's branch passes go one flavour faster, and those that
+# only the capturing register's branch passes one flavour slower, one cell at
+# a time. A swap stays only if the worst slack of the paths that named the
+# cell rises, the worst setup slack over all paths does not fall, and no
+# corner's worst hold slack falls below the lower of its value before and
+# hold_floor_ps; otherwise it is undone. Both branches keep their wires.
+proc vt_repair_setup_skew {margin_ps hold_floor_ps {rounds 4}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # Collect each path's branch cells first: swaps invalidate the paths found
+    set candidates {}
+    set endpoints {}
+    foreach path $paths {
+      set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+      set end_pin [get_property $path endpoint]
+      set end_cell [get_cells -quiet -of_objects $end_pin]
+      if {$start_cell eq "" || $end_cell eq ""} {
+        continue
+      }
+      set launch [vt_clock_chain [sta::sta_to_db_inst $start_cell]]
+      set capture [vt_clock_chain [sta::sta_to_db_inst $end_cell]]
+      set common 0
+      while {$common < [llength $launch] && $common < [llength $capture]
+             && [lindex $launch $common] eq [lindex $capture $common]} {
+        incr common
+      }
+      set end_name [get_full_name $end_pin]
+      foreach name [lrange $launch $common end] {
+        dict set candidates $name faster
+        dict lappend endpoints $name $end_name
+      }
+      foreach name [lrange $capture $common end] {
+        if {![dict exists $candidates $name] || [dict get $candidates $name] eq "slower"} {
+          dict set candidates $name slower
+          dict lappend endpoints $name $end_name
+        }
+      }
+    }
+    set paths {}
+    set kept 0
+    set tried 0
+    dict for {name direction} $candidates {
+      set cell [get_cells $name]
+      set flavour [vt_flavour $cell]
+      set target [vt_step $flavour $direction]
+      if {$flavour eq "" || $target eq ""} {
+        continue
+      }
+      set pins [get_pins [lsort -unique [dict get $endpoints $name]]]
+      set own_before [vt_endpoint_slack $pins]
+      set setup_before [vt_worst_slack max]
+      set hold_before {}
+      foreach corner $::corners {
+        dict set hold_before $corner [vt_corner_slack $corner min]
+      }
+      set master_before [get_property $cell ref_name]
+      if {![vt_swap $cell $target skew]} {
+        continue
+      }
+      incr tried
+      set good [expr {[vt_endpoint_slack $pins] > $own_before + 0.05
+                      && [vt_worst_slack max] >= min($setup_before, $margin_ps) - 0.01}]
+      foreach corner $::corners {
+        set floor [expr {min([dict get $hold_before $corner], $hold_floor_ps)}]
+        if {[vt_corner_slack $corner min] < $floor} {
+          set good 0
+        }
+      }
+      if {$good} {
+        incr kept
+        continue
+      }
+      # Undo: put the master back and drop the record of the swap
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master_before]
+      set ::vt_swaps [lrange $::vt_swaps 0 end-1]
+    }
+    puts [format "vt: skew round %d: %d clock cells on paths under %.1f ps, %d tried, %d kept, worst %.1f ps" \
+      $round [dict size $candidates] $margin_ps $tried $kept [vt_worst_slack max]]
+    if {$kept == 0} {
       break
     }
   }
@@ -215,7 +391,7 @@ proc vt_repair_hold {margin_ps setup_floor_ps {rounds 10}} {
       }
     }
     puts [format "vt: hold round %d: %d paths under %.1f ps, %d cells one flavour slower, worst %.1f ps" \
-      $round $count_paths $margin_ps $count [worst_slack -min]]
+      $round $count_paths $margin_ps $count [vt_worst_slack min]]
     if {$count == 0} {
       break
     }
