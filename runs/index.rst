@@ -506,6 +506,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0 (wires of the final layout)
      - 6,741 before fill
      - `Partition run P13 <partition-p13.rst>`_
+   * - P13
+     - fc_partition
+     - swap again (136 cells change flavour, 8 of them clock cells for skew)
+     - 116,244 with fill
+     - +6.4
+     - 0
+     - +20.4 (FF +3.0)
+     - 0
+     - 0 (wires of the final layout)
+     - 6,741 before fill
+     - `Partition run P13 <partition-p13.rst>`_
 
    * - T13
      - tomah_fc
@@ -537,4 +548,4 @@ before the changes (setup -89.9 ps) and after them, before routing. T8 to T10 ba
 routed partition (P10). P5 has 53.7% utilization on a 117.5 x 143.1 um core; T3 has a die of
 299.3 x 300.8 um. At TT and FF every placed run meets setup. P12 ran with 8 threads at commit 7279b7d (its last global route at
 the commit that followed, with resistance-aware layer assignment), on the 133.06 x 143.10 um core of the freeze. T11 is a trial of the top at commit 9be12d9, with 6 threads, on views
-of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept. T12 is the top's full run on views of P12's final layout, at commit e09752e with 6 threads (its failed ECO stage at commit d1a6955 with 8, the ECO that routes every net again at commit 7bdd427 with 8). P12's ECO that routes every net again ran at commit 7bdd427 with 7 threads. P12's swap stage ran at commit 1f73047 with 8 threads, and T12's ECO and swap stages on its views at the same commit with 8. P13 ran with 8 threads in a clean checkout: synthesis to placement at commit 52bbd53, the tree and global routing at commit c9a60d3, detailed routing at commit 738cf9d, the final, ECO and swap stages at commit 5ef0710. T13 is a trial of the top at commit 6e8f0da with 4 threads, on views of P13's global-routing database; its databases are not kept.
+of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept. T12 is the top's full run on views of P12's final layout, at commit e09752e with 6 threads (its failed ECO stage at commit d1a6955 with 8, the ECO that routes every net again at commit 7bdd427 with 8). P12's ECO that routes every net again ran at commit 7bdd427 with 7 threads. P12's swap stage ran at commit 1f73047 with 8 threads, and T12's ECO and swap stages on its views at the same commit with 8. P13 ran with 8 threads in a clean checkout: synthesis to placement at commit 52bbd53, the tree and global routing at commit c9a60d3, detailed routing at commit 738cf9d, the final, ECO and swap stages at commit 5ef0710, and the ECO and swap stages again at commit 9c42d6b with 4 threads. T13 is a trial of the top at commit 6e8f0da with 4 threads, on views of P13's global-routing database; its databases are not kept.

@@ -144,9 +144,52 @@ pin over its limit and routed nothing, and the swap stage then moved 128 cells t
 
 The swaps stopped with 7 ps still missing: from its second round on, the procedure read a worst slack of
 -806.1 ps over all corners while the stage's own report per corner reads -7.0 ps at SS, and its path search found
-no cell on a path under its 5 ps margin. The same disagreement appeared on P12 (-1,041 ps, runs/vt-swap.rst). The
-timing after an in-place master change is not trusted there; that is the next thing to read. Sign-off has not run
-on this layout.
+no cell on a path under its 5 ps margin. The same disagreement appeared on P12 (-1,041 ps, runs/vt-swap.rst).
+
+Swap stage again: stale worst slack, and setup by clock skew
+------------------------------------------------------------
+
+A session on P13's ECO layout ran the stage's first two setup rounds by hand and then asked both ways::
+
+    after r2 ss -806.0521171649588      (worst_slack -corner ss -max)
+    after r2 tt -711.3800132966555
+    after r2 ff -654.6803680909759
+    ...
+                      -12.3   slack (VIOLATED)      (report_checks, same session)
+
+``worst_slack`` keeps a figure that the in-place swaps of registers left stale, while the path search reads the
+true paths; a new session on the saved layout reads -7.0 ps both ways. The stage's rounds and its status lines now
+take the worst slack from a path search at each corner (``vt_worst_slack``, ``vt_corner_slack`` in
+``flow/lib/vt.tcl``).
+
+The six paths still under zero after the data swaps all start at ``g_bank[5].u_bank/data_from_history1`` and end at
+``result_data`` registers of the same bank, every cell between them already SL. The launching register's clock passes
+two tree delay buffers and the clock gate ``g_bank[5].u_bank/_1169_`` (``ICGx1_ASAP7_75t_R``), which the capturing
+branch (gate ``_1168_``) does not share::
+
+    154.0 ^ clkbuf_leaf_36_clk/Y (BUFx8_ASAP7_75t_L)
+    182.6 ^ g_bank[5].u_bank/delaybuf_25_clk/Y (BUFx12_ASAP7_75t_L)
+    208.9 ^ g_bank[5].u_bank/delaybuf_24_clk/Y (BUFx12_ASAP7_75t_L)
+    235.2 ^ g_bank[5].u_bank/_1169_/GCLK (ICGx1_ASAP7_75t_R)
+    297.4 ^ g_bank[5].u_bank/data_from_history1$_DFFE_PP_/CLK     (capture register's clock: 226.9)
+
+A trial that swapped that gate alone to SL read +4.6 ps at SS with hold unchanged at every corner. The swap stage
+now has a step for this case (``vt_repair_setup_skew``): on each path under the margin, the clock cells that only the
+launching branch passes go one flavour faster and those that only the capturing branch passes one flavour slower,
+one at a time; a swap stays only if those paths' slack rises, the worst setup slack does not fall and no corner's
+hold falls below the lower of its value and the floor. The partition's stage ran again at commit 9c42d6b with 4
+threads (its ECO stage first, whose stamp includes ``flow/lib/vt.tcl``; it again changed nothing)::
+
+    vt: setup round 3: 1 cells on paths under 5.0 ps, 1 to SL, 0 kept for hold, worst -7.0 ps
+    vt: skew round 1: 9 clock cells on paths under 5.0 ps, 8 tried, 8 kept, worst 6.4 ps
+    vt: hold round 2: 1 paths under 2.0 ps, 1 cells one flavour slower, worst 3.0 ps
+    swap: ss setup WNS 6.4 ps, TNS 0 ps, hold WNS 20.4 ps
+    swap: tt setup WNS 92.4 ps, TNS 0 ps, hold WNS 13.5 ps
+    swap: ff setup WNS 135.5 ps, TNS 0 ps, hold WNS 3.0 ps
+
+Eight clock cells changed flavour: the gate ``_1169_`` from R to L, four BUFx12 of the launching branch from L to SL,
+and three BUFx12 of the capturing branch from L to R (``reports/swap.tsv``, reason ``skew``). The stage's figures
+come from a new extraction of the saved layout. The flow now meets setup, hold and slew on P13 at every corner.
 
 Top trial T13 on P13's global routes
 ------------------------------------
