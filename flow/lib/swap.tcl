@@ -38,8 +38,13 @@ puts "stage $stage of $block from $previous, $thread_count threads"
 load_libraries 0
 load_stage $previous
 set ::clock_tree_built 1
-load_constraints
+# Read the extraction before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the constraints choose as
+# they are read. Read before the extraction, on pin loads alone, they took a
+# register 24.7 ps later at SS than the one that sign-off takes, and P13's
+# swap stage read +17.8 ps on scan_out[4] where sign-off read -6.9 ps.
 read_spef [file join $level_dir $previous.spef]
+load_constraints
 set report_dir [file join $level_dir reports]
 file mkdir $report_dir
 

@@ -280,16 +280,24 @@ proc vt_repair_setup_skew {margin_ps hold_floor_ps {rounds 4}} {
     foreach path $paths {
       set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
       set end_pin [get_property $path endpoint]
-      set end_cell [get_cells -quiet -of_objects $end_pin]
-      if {$start_cell eq "" || $end_cell eq ""} {
+      if {$start_cell eq ""} {
         continue
       }
       set launch [vt_clock_chain [sta::sta_to_db_inst $start_cell]]
-      set capture [vt_clock_chain [sta::sta_to_db_inst $end_cell]]
-      set common 0
-      while {$common < [llength $launch] && $common < [llength $capture]
-             && [lindex $launch $common] eq [lindex $capture $common]} {
-        incr common
+      set end_cell [get_cells -quiet -of_objects $end_pin]
+      if {$end_cell ne ""} {
+        set capture [vt_clock_chain [sta::sta_to_db_inst $end_cell]]
+        set common 0
+        while {$common < [llength $launch] && $common < [llength $capture]
+               && [lindex $launch $common] eq [lindex $capture $common]} {
+          incr common
+        }
+      } else {
+        # An output port: its budget counts from a reference register whose
+        # branch is not on the path, so only the leaf cell that drives the
+        # launching register is tried
+        set capture {}
+        set common [expr {max(0, [llength $launch] - 1)}]
       }
       set end_name [get_full_name $end_pin]
       foreach name [lrange $launch $common end] {
@@ -313,7 +321,14 @@ proc vt_repair_setup_skew {margin_ps hold_floor_ps {rounds 4}} {
       if {$flavour eq "" || $target eq ""} {
         continue
       }
-      set pins [get_pins [lsort -unique [dict get $endpoints $name]]]
+      set pins {}
+      foreach end_name [lsort -unique [dict get $endpoints $name]] {
+        set pin [get_pins -quiet $end_name]
+        if {$pin eq ""} {
+          set pin [get_ports $end_name]
+        }
+        lappend pins $pin
+      }
       set own_before [vt_endpoint_slack $pins]
       set setup_before [vt_worst_slack max]
       set hold_before {}
