@@ -9,10 +9,13 @@ set route_adjustment 0.25
 # routing to its routed top, the worst setup slack at SS fell by 43.4 ps
 # (+0.3 to -43.1 ps, the scan outputs' long wires to the south edge) and the
 # worst hold slack by 21.2 ps at SS and 17.0 ps at FF (runs/partition-closure.rst).
-# Hold keeps 10 ps above that shift, because hold inside a partition reads a
-# few picoseconds worse in flat timing than alone; the ECO stage on the
-# routed wires keeps those 10 ps (flow/tomah_fc/eco.tcl).
-set hold_margin_ps 32
+# Those routed figures took the port budgets' reference register as chosen
+# without parasitics (runs/partition-p13.rst), and sign-off of T12's ECO read
+# hold -2.2 ps at FF, so hold takes 5 ps above its 10 ps for flat timing: a
+# margin of 32 ps found 5,553 endpoints to repair and had not ended after
+# 25 minutes (run T14's first global routing). The ECO stage on the routed
+# wires keeps the 10 ps (flow/tomah_fc/eco.tcl).
+set hold_margin_ps 15
 
 # Repair setup 45 ps above the bound (above). Let hold repair add buffers
 # beyond the resizer's default share of the cells, because the spine's scan
