@@ -210,3 +210,28 @@ the new views at the top before P13 is routed. Its databases are not kept for si
 The top's tree stage now adds 4,281 cells (T12: 7,076). The new views put the partitions' registers at 447.8 ps, and
 the top's tree balances its spine to them (T12 balanced to 400.2 ps). Every setup miss after global routing is a
 scan output port fed from a partition's ``scan_out`` pin (worst ``scan_out[27]``, -21.5 ps).
+
+Sign-off on the swapped layout, and the port budgets' reference register
+-----------------------------------------------------------------------
+
+``signoff run signoff/fc_partition.toml -j 6`` on the swap stage of commit 9c42d6b passed every check but two::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row fc_partition:electrical:slew/*: remove the row
+    FAIL  slack        52 of 54 items passed
+            fail output_setup/func/SS: -0.006936 ns (at least 0), mbist_fail[10]$_SDFF_PP0_/QN to scan_out[4]; 1 of 135 endpoints miss
+            fail output_setup/bist/SS: -0.006936 ns (at least 0), mbist_fail[10]$_SDFF_PP0_/QN to scan_out[4]; 1 of 135 endpoints miss
+
+The slew row of ``signoff/pending`` is gone, since the layout has no slew miss. The flow's swap stage had read
++17.8 ps on the same path, with the same arrival (641.8 ps). The difference is the required time: the port budgets
+count from the register nearest the mean clock arrival, which the constraints choose as they are read
+(``at_mean_arrival``). Sign-off reads its extraction first and took ``u_queue/credit[0]`` (298.3 ps at SS); the swap
+stage read the constraints before its SPEF, on pin loads alone, and took ``g_bank[1].u_bank/set_bit[0]``, which
+arrives at 323.0 ps on the extracted wires, 24.7 ps later. The swap stage now reads the SPEF first (commit f9bd62e).
+Read so, a session with all three corners takes a register 4.1 ps later at SS than a session with SS alone, as
+sign-off has (required time at ``scan_out[4]`` 639.4 ps against 635.3 ps), because with several corners the choice
+is the register nearest the mean at every corner.
+
+The earlier stages (route, final, ECO) still read their constraints before the extraction, in the stage runner
+that every stage's stamp includes; their port figures carry the same offset. Changing the runner reruns every
+stage, so it waits for the next full run.
