@@ -98,7 +98,15 @@ $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl f
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
 $(TOP_DIR)/eco.hash: $(signoff_VIEWS)
-$(eval $(call flow_swap_stage,tomah_fc,$(TOP_SETUP) $(signoff_VIEWS),eco))
+# The swap stage starts from the final layout. The ECO stage routes every net
+# again (81 min on run T12), and it reads its constraints before its
+# extraction, so its port budgets count from a register chosen without
+# parasitics (runs/partition-p13.rst); the swap stage reads them as sign-off
+# does and changes no wire. Run T14's routed top read setup -10.4 ps at SS and
+# hold -2.0 ps at FF on the final stage's reading (runs/closing-runs.rst).
+# TOP_SWAP_FROM=eco puts the ECO stage back in the chain.
+TOP_SWAP_FROM ?= final
+$(eval $(call flow_swap_stage,tomah_fc,$(TOP_SETUP) $(signoff_VIEWS),$(TOP_SWAP_FROM)))
 $(TOP_DIR)/swap.hash: $(signoff_VIEWS)
 $(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).gds,fake.*|die_monitor,swap))
 

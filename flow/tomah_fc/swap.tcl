@@ -1,4 +1,5 @@
-# tomah_fc threshold-flavour swaps on the routed ECO layout
+# tomah_fc threshold-flavour swaps on the routed layout (final, or the ECO's:
+# TOP_SWAP_FROM in flow/top.mk)
 
 # Hold: -2.2 ps at FF on run T12's ECO layout at sign-off, a scan path
 # (lane0_data[163] to the transport's maint_valid_in SI, through one hold
@@ -8,6 +9,8 @@
 # below 30 ps of setup slack.
 vt_repair_hold 3 30
 
-# Setup and slew after the hold swaps
+# Setup and slew after the hold swaps, and setup by skew where every data
+# cell is SL already
 vt_repair_setup 2 10
+vt_repair_setup_skew 2 10
 vt_repair_slew
