@@ -54,3 +54,22 @@ reference register chosen without parasitics (runs/partition-p13.rst), so that s
 
 Setup repair could not reach its margin on 20 endpoints, the worst of them ``scan_out[4]``, and ended at +4.1 ps
 of real slack, against -21.5 ps on the trial T13.
+
+The top's detailed routing and final stage
+------------------------------------------
+
+Detailed routing took 1 h 19 min with 8 threads and ended with no marker. The stage reports read the extraction of
+the routed wires, with the port budgets' reference register chosen when the constraints were read, before any
+parasitics (runs/partition-p13.rst)::
+
+    route: 0 router violations
+    final: core 330.4 x 300.8 um, 89557 cells, 4835 sequential, SLVT 3.7%
+    final: ss setup WNS -10.4 ps, TNS -28 ps, hold WNS 14.4 ps
+    final: tt setup WNS 79.6 ps, TNS 0 ps, hold WNS 7.7 ps
+    final: ff setup WNS 130.5 ps, TNS 0 ps, hold WNS -2.0 ps
+
+Setup at SS fell by 14.5 ps from global routing (T12: 43.4 ps), and hold at FF by 15.3 ps. The ECO stage began on
+this layout and was stopped: with the top's ECO it would route every net again, and its repairs would read the
+port budgets against a reference register chosen without parasitics, as these figures do. The top's swap stage
+now starts from the final layout (``TOP_SWAP_FROM`` in ``flow/top.mk``, commit da77dce); it reads the extraction
+before the constraints and changes no wire.

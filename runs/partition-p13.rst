@@ -235,3 +235,36 @@ is the register nearest the mean at every corner.
 The earlier stages (route, final, ECO) still read their constraints before the extraction, in the stage runner
 that every stage's stamp includes; their port figures carry the same offset. Changing the runner reruns every
 stage, so it waits for the next full run.
+
+The partition is signed off
+---------------------------
+
+The swap stage ran again at commit f9bd62e, reading the SPEF before the constraints (4 threads)::
+
+    vt: skew round 1: 9 clock cells on paths under 5.0 ps, 8 tried, 8 kept, worst 6.4 ps
+    vt: hold round 3: 2 paths under 2.0 ps, 0 cells one flavour slower, worst 0.2 ps
+    swap: ss setup WNS 6.4 ps, TNS 0 ps, hold WNS 20.4 ps
+    swap: ff setup WNS 122.1 ps, TNS 0 ps, hold WNS 0.2 ps
+
+A session with SS alone loaded, as sign-off has, then read +10.9 ps at ``scan_out[4]`` (required time 635.3 ps
+against sign-off's 634.9 ps on the earlier layout). ``signoff run signoff/fc_partition.toml -j 5`` on the views of
+this layout passed every check but ``record`` (the recorded figures were P12's), and the same run with ``--record``
+(``-j 5``, 48 minutes) reads::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... cell_area_um2=6740.8 wire_length_um=3.4004e+05 power_mw=34.742 period_ns=0.909 setup_slack_ns=0.006423 hold_slack_ns=0.003341 timed_endpoints=54127 exceptions=2 excepted_endpoints=26
+    SIGNOFF PASS fc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first sign-off run, on the swap stage of commit 9c42d6b, had also failed ``clocks``: 41 of 904 port registers
+more than 45.45 ps from the mean at SS (the worst ``u_lane1/store[1][27]``, 46.9 ps early). The runs on the later
+swap stage pass it; the two layouts differ only in flavours of data cells (101 against 117 cells moved to SL in the
+first setup round, and four hold swaps), and why the lane registers' clock arrival moved was not read.
+
+.. image:: fc_partition-p13-swap.png
+   :width: 480
+
+The signed partition (M2 to M6 of ``swap.def``, drawn by ``flow/lib/picture.py`` through ``make
+build/fc_partition/swap.png``).
