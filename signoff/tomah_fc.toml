@@ -68,6 +68,13 @@ reason = "the slave takes an address phase on htrans[1] alone, since NONSEQ and 
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+reason = "the scan inputs are false paths in the functional and BIST modes (constraints/scan_inputs.sdc), whose query stops the read unless scan_en is held at 0 by case analysis and every scan input reaches only SI pins or a partition's scan inputs; inside a partition those reach only SI pins, which scan_en = 0 deselects, and the shift mode times them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["mbist_done", "u_spine.acknowledge_toggle", "u_spine.current_region", "u_spine.mbist_running", "u_spine.request_toggle", "u_spine.scan_active"]
 reason = "two-stage synchronizers: the toggles of the command handshake, and status flags that the register port reads, each a single bit that changes at most once in several cycles"

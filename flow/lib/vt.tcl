@@ -204,10 +204,13 @@ proc vt_repair_setup {margin_ps hold_floor_ps {rounds 8}} {
 
 # The clock cells that drive a register's clock pin, from the port down to
 # the register: each buffer's input, or a clock gate's CLK, is followed back
-# to its net's driver
+# to its net's driver. A hardened partition's clock pin is clk.
 proc vt_clock_chain {inst} {
   set chain {}
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {$iterm ne "NULL"} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {

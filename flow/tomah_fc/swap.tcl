@@ -10,7 +10,10 @@
 vt_repair_hold 3 30
 
 # Setup and slew after the hold swaps, and setup by skew where every data
-# cell is SL already
+# cell is SL already: on run T14's final layout scan_out[5] and scan_out[37]
+# missed by 2.6 and 1.4 ps at SS from the north partitions' scan outputs,
+# through two BUFx12f already SL; a trial with clk_partition_north at SL read
+# +5.9 ps there with hold unchanged at every corner
 vt_repair_setup 2 10
 vt_repair_setup_skew 2 10
 vt_repair_slew
