@@ -73,3 +73,69 @@ this layout and was stopped: with the top's ECO it would route every net again, 
 port budgets against a reference register chosen without parasitics, as these figures do. The top's swap stage
 now starts from the final layout (``TOP_SWAP_FROM`` in ``flow/top.mk``, commit da77dce); it reads the extraction
 before the constraints and changes no wire.
+
+The top's swap stage and sign-off
+---------------------------------
+
+The swap stage from the final layout (commit da77dce, 8 threads) read the extraction before the constraints and
+found setup at SS -2.6 ps instead of the final stage's -10.4 ps::
+
+    swap: routed: ss setup -2.6 ps (total -4.0 ps), hold 17.9 ps
+    swap: routed: ff setup 136.7 ps (total 0.0 ps), hold -2.0 ps
+    swap: routed: 1 pins over their slew limit
+    vt: hold round 1: 59 paths under 3.0 ps, 59 cells one flavour slower, worst 3.1 ps
+    vt: setup round 1: 0 cells on paths under 2.0 ps, 0 to SL, 0 kept for hold, worst -2.6 ps
+    swap: 1 pins over their slew limit after the swaps: clone_1__21467_/SE
+
+``signoff run signoff/tomah_fc.toml -j 12`` on that layout failed three checks::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst clone_1__21467_/SE 0.3323 ns (at most 0.32)
+    FAIL  slack        55 of 57 items passed
+            fail output_setup/func/SS: -0.002573 ns (at least 0), u_partition0/scan_out[5] to scan_out[5]; 2 of 333 endpoints miss
+    FAIL  crossings    9 of 11 items passed
+            fail unlisted/func: 52 crossings with no [[crossing]] entry: scan_in[51] (asynchronous) to u_partition3.scan_in[12] (clk)
+
+- Setup: both misses (``scan_out[5]`` and ``scan_out[37]``) leave a north partition's ``scan_out`` pin (571.7 ps from
+  its clock pin in the slow view) through two BUFx12f that are SL already. The launching branch here is the
+  partitions' own clock trunk, which the swap stage's clock chains did not follow, since they started only at a
+  ``CLK`` pin. A trial with the north pair's buffer ``clk_partition_north`` at SL read +5.9 ps on ``scan_out[5]``
+  with hold at every corner unchanged (FF 3.1 to 3.0 ps); ``clk_partitions_delay_buffer1`` at SL as well read
+  +5.5 ps, so it was left. The chains now also start at a partition's ``clk`` pin (commit 42cbde8).
+- Crossings: the scan inputs are false paths in the functional and BIST modes (``constraints/scan_inputs.sdc``), so
+  sign-off takes them as asynchronous; inside a partition they reach only SI pins, which ``scan_en = 0`` deselects.
+  ``signoff/tomah_fc.toml`` lists them under scheme ``other`` for those modes, with that reason; sign-off prints such
+  an entry as not verified.
+- Slew: ``clone_1__21467_/SE`` (an ``ICGx1`` made by repair's cloning) is the far end of a scan-enable net of 15
+  loads, driven by the repeater ``wire8494`` (BUFx16f, SL already). Flavour swaps cannot mend it; a buffer can, and
+  the ECO stage that adds one routes every net of the top again. It stays open in ``signoff/pending``.
+
+The partition's stage chain ran again with the changed ``flow/lib/vt.tcl`` (its ECO and swap stamps include it):
+its swap stage wrote a byte-identical database, DEF, netlist and swap list, so the signed partition and its views
+stayed as they were. The top's swap stage then read::
+
+    vt: skew round 1: 3 clock cells on paths under 2.0 ps, 3 tried, 2 kept, worst 6.9 ps
+    swap: ss setup WNS 6.9 ps, TNS 0 ps, hold WNS 17.9 ps
+    swap: tt setup WNS 90.2 ps, TNS 0 ps, hold WNS 10.4 ps
+    swap: ff setup WNS 139.4 ps, TNS 0 ps, hold WNS 3.3 ps
+    swap: 1 pins over their slew limit after the swaps: clone_1__21467_/SE
+
+Flat timing of P13 and T14
+--------------------------
+
+``make check-flat-timing`` (``scripts/flat_timing.tcl`` in OpenSTA, 2 threads) read both sign-off runs' netlists
+and parasitics, the four partitions flat under the top, in every mode at SS and FF::
+
+    PASS func SS: setup WNS 0.006 TNS 0.000, hold WNS 0.020 TNS 0.000 (ns)
+    PASS func FF: setup WNS 0.158 TNS 0.000, hold WNS 0.006 TNS 0.000 (ns)
+    PASS shift SS: setup WNS 0.495 TNS 0.000, hold WNS 0.027 TNS 0.000 (ns)
+    PASS shift FF: setup WNS 0.696 TNS 0.000, hold WNS 0.008 TNS 0.000 (ns)
+    PASS bist SS: setup WNS 0.006 TNS 0.000, hold WNS 0.020 TNS 0.000 (ns)
+    PASS bist FF: setup WNS 0.158 TNS 0.000, hold WNS 0.006 TNS 0.000 (ns)
+
+The worst setup path at SS is inside ``u_partition0`` (``g_bank[3].u_bank/data_from_history1`` to
+``result_data[62]``, +6.4 ps, as in the partition's own sign-off); the worst hold path at FF is inside it too
+(``u_compactor/u_prefix/hold_index[1]`` to ``g_frontier[1].u_frontier/word_valid[31]``, +6.0 ps). P12 and T12 had
+missed by 13.4 ps (setup) and 3.3 ps (hold) on crossing paths; with the top's tree now clocking spine and
+partitions within 11.1 ps of each other, no crossing path is the worst. The flat-timing row of ``signoff/pending``
+is gone. The full paths are in ``build/checks/flat_timing/MODE.CORNER.paths.txt`` after the same command.

@@ -7,53 +7,49 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Routed tomah_fc, run T12's swap stage](runs/tomah_fc-swap.png)
+![Routed tomah_fc, run T14's swap stage; the four partitions are drawn as their outlines](runs/tomah_fc-swap.png)
 
-**The design is not signed off.** The RTL changed after its freeze at commit 2332b0d, which removes 112 bank
-register bits of each partition that drive nothing, so the signed figures below, from runs P12 and T12, belong to
-the layouts of the earlier RTL. The partition's closing run P13 (`runs/partition-p13.rst`) carries that change, a
-20% slew margin before routing and scan chains stitched again by leaf clock net after the tree: its tree stage
-added 4,841 cells where P12's added 9,973, and it met hold at every corner and had no overflow at global routing,
-but it missed setup at SS by 46.8 ps there, on the banks' result adders, against 23.6 ps on P12. Detailed routing
-ended with no marker, hold met at every corner and setup at SS -27.9 ps on the flow's extraction. Its ECO stage
-found no slew miss and changed nothing, and its swap stage took setup to -7.0 ps at SS (TNS -22 ps) with hold and
-slew met in the flow; sign-off has not run on it. The top has run on P13 only as a trial to global
-routing (T13), on views of P13's global routes. Flat timing of P12 and T12 now
-misses setup by 13.4 ps at SS instead of 54 ps, since the scan inputs are proven false in the functional and BIST
-modes, and hold by 3.3 ps at FF, and the partition's timing views now bound flat timing on the paths that cross
-them (`runs/partition-views.rst`), so the top would read both misses too.
+**The partition is signed off; the top is not.** The closing partition run P13 (`runs/partition-p13.rst`) carries
+the RTL after its freeze (112 dead bank register bits removed), a 20% slew margin before routing and scan chains
+stitched again by leaf clock net after the tree. Its routed and swapped layout gives **SIGNOFF PASS** (`signoff run
+signoff/fc_partition.toml`, flow at commit f9bd62e, figures in `runs/signoff.csv`): setup +6.4 ps at SS, hold
++3.3 ps, no slew miss. The top's run T14 on P13's views (`runs/closing-runs.rst`) is routed with no marker and its
+swap stage meets setup (+6.9 ps at SS) and hold in the flow, and its sign-off passes every check but one slew pin:
+`clone_1__21467_/SE`, at the far end of a scan-enable net, reads 332.3 ps against 320 ps in every mode. Only a
+buffer mends it, and the ECO stage that adds one routes every net of the top again; that did not fit this pass, so
+the top's run is OPEN on that row of `signoff/pending`. Flat timing of both routed levels is in the section below.
+`make signoff` from a clean checkout has not run on these layouts.
 
 ## Targets and results
 
 Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The sign-off figures
-come from `signoff run` on P12's and T12's swap stages, whose flow ran at commit 1f73047, with the pending rows of
-commit 57c39c2 (`runs/vt-swap.rst`); the slack figures are in `runs/signoff.csv`. The full `make signoff` from a clean checkout last ran at commit 7bdd427,
-on the layouts before the swap stages (`runs/clean-signoff.rst`). The partition's flow ran with 8 threads, the top's
-with 6 and its ECO and swap stages with 8. Every timing figure rests on the typical-only
-register-file views, derated by 10%, and is an estimate.
+come from `signoff run` on the swap stages of P13 (flow at commit f9bd62e; SIGNOFF PASS, recorded in
+`runs/signoff.csv`) and T14 (flow at commit 42cbde8; OPEN on one slew pin, recorded as well), with the pending rows
+of commit ca65a7a. Both levels' flows ran with 8 threads, P13's ECO and swap stages with 4. Every timing figure rests
+on the typical-only register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps | +6.2 ps (-16.2 ps on the final layout, before the swaps) | sign-off on P12's swap stage |
-| core clock, setup at SS, top | 0 ps | +0.88 ps, scan outputs included | sign-off on T12's swap stage |
-| hold, every corner | 0 ps | +4.9 ps partition, +6.4 ps top (T12's ECO alone read -2.2 ps at FF) | sign-off on P12's and T12's swap stages |
-| data-pin slew | 320 ps | partition: 1 pin at SS (320.3 ps) and 4 at FF (320.2 ps) over; 29 and 10 before the swaps; top: none over | sign-off on P12's and T12's swap stages |
-| flat timing, both levels | 0 ps | functional and BIST modes: setup -13.4 ps at SS (top input `edge_update3_valid` into the spine; the scan inputs are proven false there), hold -3.3 ps at FF (top lane registers into the partitions' lane stores); shift mode met | `check-flat-timing` on P12's and T12's swap stages, with the scan-input exception (commit 581cb75) |
-| clock-pin slew at TT | 60 ps | 39.9 ps partition, 22.8 ps top (port-register skew 23.0 ps and 43.78 ps, limit 45.45) | sign-off on P12's and T12's swap stages |
-| static IR drop | 1% partition, 2% top | 0.299% partition, 1.437% top | sign-off on P12's and T12's swap stages |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P12's and T12's swap stages |
-| router markers | none | 0 at both levels | runs P12 (final), T12 (ECO); the swap stages keep every wire |
-| partition utilization | 54% | 53.5% on the routed P12 (61.1% on P10) | `make check-floorplan` on P12's final layout |
-| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T12's ECO layout |
-| SLVT share at each level | at most 28% | 8.1% partition, 4.6% top | `scripts/check_vt_share.py` on the swap stages' netlists of P12, T12 |
-| scan chain length | at most 700 flops | 631 (13 partition chains), 562 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P12 and T12 |
-| scan shift through every chain | every chain | 61 chains, 64 bits each, on the routed netlists | `make check-scan-shift` on the sign-off netlists of P12's and T12's swap stages |
-| RTL line and branch coverage | 90% | 99.1% and 99.2% (tomah_fc), 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P12's and T12's swap stages (1f73047) |
-| placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 228,755 on P12 and T12 (51,359 a partition, 23,319 top); about 204,500 on P13 to global routing and the T13 trial's tree (46,085 a partition, 20,183 top) | runs P12, T12, P13, T13 trial; the section Cell count below |
+| core clock, setup at SS, partition | 0 ps | +6.4 ps (-27.9 ps after routing, before the swaps) | sign-off on P13's swap stage |
+| core clock, setup at SS, top | 0 ps | +6.9 ps, scan outputs included | sign-off on T14's swap stage |
+| hold, every corner | 0 ps | +3.3 ps partition, +7.0 ps top | sign-off on P13's and T14's swap stages |
+| data-pin slew | 320 ps | partition: none over; top: 1 pin over in every mode (`clone_1__21467_/SE`, 332.3 ps at SS), open | sign-off on P13's and T14's swap stages |
+| flat timing, both levels | 0 ps | func, shift and BIST met at SS and FF: setup +6.4 ps, hold +6.0 ps, both inside a partition | `make check-flat-timing` on the sign-off runs of P13 and T14 |
+| clock-pin slew at TT | 60 ps | 33.1 ps partition, TOP_CLOCK_SLEW top (port-register skew 37.2 ps and TOP_PORT_SKEW, limit 45.45) | sign-off on P13's and T14's swap stages |
+| static IR drop | 1% partition, 2% top | 0.335% partition, TOP_IR top | sign-off on P13's and T14's swap stages |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and TOP_DRC (top) | sign-off on P13's and T14's swap stages |
+| router markers | none | 0 at both levels | runs P13 (route), T14 (route); the swap stages keep every wire |
+| partition utilization | 54% | 51.4% on the routed P13 | `make check-floorplan` on P13's swap stage |
+| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T14's swap stage |
+| SLVT share at each level | at most 28% | 9.3% partition, 5.3% top | `scripts/check_vt_share.py` on the swap stages' netlists of P13, T14 |
+| scan chain length | at most 700 flops | 626 (13 partition chains), 566 (spine clk chains) | `make check-floorplan` on P13 and T14 |
+| scan shift through every chain | every chain | SCAN_SHIFT | `make check-scan-shift` on the sign-off netlists of P13's and T14's swap stages |
+| RTL line and branch coverage | 90% | TOP_COVERAGE (tomah_fc), 100% and 100% (fc_partition) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | TOP_MUTANTS (tomah_fc), PART_MUTANTS (fc_partition) | sign-off mutants on P13's and T14's swap stages |
+| placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 206,089 after global routing (46,085 a partition, 21,749 top) | runs P13, T14; the section Cell count below |
 
 ## Cell count
 
@@ -63,8 +59,8 @@ below are the flow's stage reports, which leave out taps and fill.
 | level | synthesized | placed | after the tree | after global routing | plan |
 |---|---|---|---|---|---|
 | `fc_partition` (P13) | 38,655 | 40,329 | 45,711 | 46,085 | 27,000 |
-| `tomah_fc` (T13 trial, on P13's global-routing views) | 14,392 | 15,902 | 20,183 | not run | 17,000 |
-| cluster (four partitions and the top) | 169,012 | 177,218 | 203,027 | about 204,500 | 125,000 |
+| `tomah_fc` (T14, on P13's final views) | 14,392 | 15,885 | 21,248 | 21,749 | 17,000 |
+| cluster (four partitions and the top) | 169,012 | 177,201 | 204,092 | 206,089 | 125,000 |
 
 Two causes make up the difference. The partition maps to 38,655 cells before any physical step: 8,086 flops, each
 an `SDFHx1` scan flop, with their clock gates, and result adders mapped for delay over all three flavours, where the
@@ -73,7 +69,9 @@ estimate of 27,000 counted about 4,400 um2 of logic in fewer, larger cells. The 
 and dummy loads in P12) and hold buffers (3,644 in the trial of the reorder on P12's tree). Before the scan chains
 were stitched again by leaf clock net, hold repair added 8,024 to each partition and 6,169 to the top, so P12 and
 T12 held 228,755 cells (runs/hold-buffers.rst). The corrected plan is therefore about 46,000 cells a
-partition and 20,000 for the top, 204,000 in all. The 112 bank register bits that drove nothing are gone from
+partition and 22,000 for the top, 206,000 in all. The top's count after the tree rose from 20,183 on the trial T13
+to 21,248 on T14, whose views come from P13's routed layout rather than its global routes; the routed cells equal
+the global-routing counts, since detailed routing and the swaps add none. The 112 bank register bits that drove nothing are gone from
 P13 (355 cells a partition).
 
 ## Status
@@ -83,9 +81,13 @@ Closed:
   directed tests for the protocol models' counterexamples and the write-mask faults), which passes `signoff run --only
   lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
-- Synthesis, floorplan, power grid, placement, clock tree, global and detailed routing, ECO, threshold swaps, fill
-  and GDS of both levels (P12, T12), with no overflow and no router marker, and full sign-off runs on them
-  (commit 1f73047): the partition OPEN on slew alone, the top OPEN on its levels check alone.
+- The partition: run P13 from synthesis to GDS (no overflow, no router marker, no slew miss), and `signoff run
+  signoff/fc_partition.toml` on its swap stage gives SIGNOFF PASS (flow at commit f9bd62e, `runs/partition-p13.rst`).
+  Its last 7 ps of setup came from clock cells one flavour faster on the launching branch and slower on the
+  capturing one (`vt_repair_setup_skew` in `flow/lib/vt.tcl`), with wires unchanged.
+- The top: run T14 on P13's views from synthesis to GDS (no overflow, no router marker); sign-off passes setup,
+  hold, crossings, clocks, LVS, equivalence, IR and the rest, and is OPEN on one slew pin (below).
+- Flat timing of both routed levels (`make check-flat-timing` on the sign-off runs of P13 and T14): every mode passes at SS and FF, worst setup +6.4 ps (inside a partition, at SS) and worst hold +6.0 ps (inside a partition, at FF), `runs/closing-runs.rst`.
 - The scan inputs are false paths in the functional and BIST modes at both levels and in flat timing, behind a check
   in the SDC (`constraints/scan_inputs.sdc`) that stops the read unless `scan_en` is held at 0 and every scan input
   reaches only SI pins or a partition's scan inputs; `make check-scan-inputs-bad` shows it failing on three bad
@@ -101,27 +103,27 @@ Closed:
   whose stages all reran after the RTL change.
 
 Open:
-- Partition setup at SS: run P13 missed by 46.8 ps at global routing, 27.9 ps after detailed routing and 7.0 ps
-  after its swaps, on the banks' result adders, whose launching
-  select registers sit behind a 47 ps delay buffer of the tree. Moving one of their clock gates ahead of it, three
-  tree options and a tighter synthesis target did not mend it (`runs/partition-p13.rst`). P12's swap stage gained
-  22 ps on the same endpoints.
-- Run P13 is routed and swapped (0 markers, setup -7.0 ps at SS, hold and slew met in the flow,
-  `runs/partition-p13.rst`); its views and sign-off have not run, and the top has not run on it. The swap stage's
-  setup rounds read a worst slack of -806.1 ps over all corners against -7.0 ps at SS per corner, and stopped with
-  7 ps still missing. The top's trial T13 on P13's global-routing views missed setup by 82.1 ps
-  at SS after its tree, on the partitions' scan outputs at the top's ports.
-- Flat timing (P12, T12): setup -13.4 ps at SS on the top input `edge_update3_valid` into the spine, and hold
-  -3.3 ps at FF on the top's lane registers into the partitions' lane stores. The flat check's port budgets count
-  from a mean clock arrival that includes the partitions' registers, 38.7 ps later at SS than the spine's alone,
-  because the top's tree clocks the partitions late against the spine (`runs/partition-views.rst`).
+- The top's slew: `clone_1__21467_/SE`, the far end of a scan-enable net of 15 loads, reads 332.3 ps at SS (328.0
+  at FF) against 320 ps in every mode. Its driver, the repeater `wire8494`, is SL already, so only a buffer mends it,
+  and the ECO stage that adds one routes every net of the top again (81 min on run T12); it stays open in
+  `signoff/pending` and the top is not signed off (`runs/closing-runs.rst`).
+- The flow's stages before the swap stage (route, final, ECO) read their constraints before the extraction, so
+  their port budgets count from a reference register chosen without parasitics: P13's read 24.7 ps later at SS
+  than sign-off's. The swap stage reads the SPEF first; the stage runner, which every stage's stamp includes, waits
+  for the next full run. The top's swap stage now starts from the final layout, and its ECO stage
+  (`TOP_SWAP_FROM=eco`) has not run on T14.
+- P13's first sign-off failed its port-register skew (41 of 904 registers, worst 46.9 ps against 45.45 ps); the
+  layout after the swap stage's second run passes it (37.2 ps), and why the lane registers' arrival moved between
+  the two was not read.
 - The partition's views read hold on its outputs about 12 ps optimistic against flat timing, and carry no setup arc
   from `scan_en` (the flow's mode leaves it out), so the top's shift mode does not time `scan_en` into a partition.
 - The ECO stage's incremental route meets DRT-1231 on scan-enable pins that no change touched, with or without
   flavour swaps, and its first pass costs as much as a full route (`runs/eco-incremental.rst`).
-- The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization at global routing, under
-  the 54% that sized it, and a smaller outline waits for setup to close.
-- `make signoff` from a clean checkout has not run since the swap stages came in.
+- The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization, under the 54% that
+  sized it; a smaller outline would need another partition and top run.
+- `make signoff` from a clean checkout has not run on P13 and T14: the sign-off runs, the floorplan, SLVT, reset and
+  latency checks, flat timing and scan shift ran one by one on the build folder of these runs, and `make handoff`
+  has not run on them.
 - The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
   flag, the count tested as soon as the stop is raised, an idle flag without the bit-set buffers), because other
   waits cover them; BIST misses a write-mask bit of the upper half stuck at 1 (the `mbist_mask` run expects that
