@@ -139,3 +139,23 @@ The worst setup path at SS is inside ``u_partition0`` (``g_bank[3].u_bank/data_f
 missed by 13.4 ps (setup) and 3.3 ps (hold) on crossing paths; with the top's tree now clocking spine and
 partitions within 11.1 ps of each other, no crossing path is the worst. The flat-timing row of ``signoff/pending``
 is gone. The full paths are in ``build/checks/flat_timing/MODE.CORNER.paths.txt`` after the same command.
+
+The top's sign-off on T14
+-------------------------
+
+``signoff run signoff/tomah_fc.toml -j 14 --record`` on the swap stage of commit 42cbde8, with the partition views of
+P13's signed layout (44 min)::
+
+    OPEN  electrical   10 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst clone_1__21467_/SE 0.3323 ns (at most 0.32) [open: ...]
+    PASS  slack        57 of 57 items passed
+    PASS  crossings    12 of 12 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    figures: ... cell_area_um2=3371.3 wire_length_um=2.4291e+05 power_mw=144.87 period_ns=0.909 setup_slack_ns=0.006893 hold_slack_ns=0.006998 ...
+    SIGNOFF OPEN tomah_fc (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +6.9 ps at SS (func and BIST) and hold +7.0 ps (shift, FF). IR drop 1.433% (limit 2%), clock-pin slew at TT
+26.1 ps, port-register skew 42.1 ps (limit 45.45 ps). DRC ran on 211 of the die's 1,054 windows. The one open item is
+the slew pin above, listed in ``signoff/pending``.

@@ -38,17 +38,17 @@ on the typical-only register-file views, derated by 10%, and is an estimate.
 | hold, every corner | 0 ps | +3.3 ps partition, +7.0 ps top | sign-off on P13's and T14's swap stages |
 | data-pin slew | 320 ps | partition: none over; top: 1 pin over in every mode (`clone_1__21467_/SE`, 332.3 ps at SS), open | sign-off on P13's and T14's swap stages |
 | flat timing, both levels | 0 ps | func, shift and BIST met at SS and FF: setup +6.4 ps, hold +6.0 ps, both inside a partition | `make check-flat-timing` on the sign-off runs of P13 and T14 |
-| clock-pin slew at TT | 60 ps | 33.1 ps partition, TOP_CLOCK_SLEW top (port-register skew 37.2 ps and TOP_PORT_SKEW, limit 45.45) | sign-off on P13's and T14's swap stages |
-| static IR drop | 1% partition, 2% top | 0.335% partition, TOP_IR top | sign-off on P13's and T14's swap stages |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and TOP_DRC (top) | sign-off on P13's and T14's swap stages |
+| clock-pin slew at TT | 60 ps | 33.1 ps partition, 26.1 ps top (port-register skew 37.2 ps and 42.1 ps, limit 45.45) | sign-off on P13's and T14's swap stages |
+| static IR drop | 1% partition, 2% top | 0.335% partition, 1.433% top | sign-off on P13's and T14's swap stages |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P13's and T14's swap stages |
 | router markers | none | 0 at both levels | runs P13 (route), T14 (route); the swap stages keep every wire |
 | partition utilization | 54% | 51.4% on the routed P13 | `make check-floorplan` on P13's swap stage |
 | channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T14's swap stage |
 | SLVT share at each level | at most 28% | 9.3% partition, 5.3% top | `scripts/check_vt_share.py` on the swap stages' netlists of P13, T14 |
 | scan chain length | at most 700 flops | 626 (13 partition chains), 566 (spine clk chains) | `make check-floorplan` on P13 and T14 |
 | scan shift through every chain | every chain | SCAN_SHIFT | `make check-scan-shift` on the sign-off netlists of P13's and T14's swap stages |
-| RTL line and branch coverage | 90% | TOP_COVERAGE (tomah_fc), 100% and 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | TOP_MUTANTS (tomah_fc), PART_MUTANTS (fc_partition) | sign-off mutants on P13's and T14's swap stages |
+| RTL line and branch coverage | 90% | 99.23% and 99.52% (tomah_fc), 100% and 100% (fc_partition) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P13's and T14's swap stages |
 | placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 206,089 after global routing (46,085 a partition, 21,749 top) | runs P13, T14; the section Cell count below |
 
 ## Cell count
