@@ -45,8 +45,8 @@ on the typical-only register-file views, derated by 10%, and is an estimate.
 | partition utilization | 54% | 51.4% on the routed P13 | `make check-floorplan` on P13's swap stage |
 | channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T14's swap stage |
 | SLVT share at each level | at most 28% | 9.3% partition, 5.3% top | `scripts/check_vt_share.py` on the swap stages' netlists of P13, T14 |
-| scan chain length | at most 700 flops | 626 (13 partition chains), 566 (spine clk chains) | `make check-floorplan` on P13 and T14 |
-| scan shift through every chain | every chain | SCAN_SHIFT | `make check-scan-shift` on the sign-off netlists of P13's and T14's swap stages |
+| scan chain length | at most 700 flops | 626 (13 partition chains), 566 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P13 and T14 |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, 0 failed, on the routed netlists | `make check-scan-shift` on the sign-off netlists of P13's and T14's swap stages |
 | RTL line and branch coverage | 90% | 99.23% and 99.52% (tomah_fc), 100% and 100% (fc_partition) | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P13's and T14's swap stages |
 | placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 206,089 after global routing (46,085 a partition, 21,749 top) | runs P13, T14; the section Cell count below |
