@@ -98,9 +98,10 @@ Closed:
   hold buffers at both levels (`runs/hold-buffers.rst`).
 - `make handoff` writes each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
   every mode with a manifest, and `make handoff-bad` shows the manifest failing on a missing, empty or unlisted
-  file. It ran on P12's and T12's databases only.
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit fb16b99 in 44 min, on a build folder
-  whose stages all reran after the RTL change.
+  file. It last ran on P13's and T14's swap stages (manifest of 25 files, worktree at commit 5432f39), in the
+  build folder of those runs rather than after a clean `make signoff`.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit 02a26e5 in 15 min, in a fresh clone
+  whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
 - The top's slew: `clone_1__21467_/SE`, the far end of a scan-enable net of 15 loads, reads 332.3 ps at SS (328.0
@@ -122,8 +123,8 @@ Open:
 - The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization, under the 54% that
   sized it; a smaller outline would need another partition and top run.
 - `make signoff` from a clean checkout has not run on P13 and T14: the sign-off runs, the floorplan, SLVT, reset and
-  latency checks, flat timing and scan shift ran one by one on the build folder of these runs, and `make handoff`
-  has not run on them.
+  latency checks, flat timing, scan shift and `make handoff` ran one by one on the build folder of these runs.
+  `signoff run --release` and the v1.0 tag wait for the top's sign-off.
 - The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
   flag, the count tested as soon as the stop is raised, an idle flag without the bit-set buffers), because other
   waits cover them; BIST misses a write-mask bit of the upper half stuck at 1 (the `mbist_mask` run expects that
