@@ -61,7 +61,7 @@ tomah_fc-final: $(TOP_DIR)/final.odb
 tomah_fc-eco: $(TOP_DIR)/eco.odb
 tomah_fc-swap: $(TOP_DIR)/swap.odb
 tomah_fc-gds: $(TOP_DIR)/swap.gds
-tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/swap.png
+tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/swap.png $(TOP_DIR)/die.png
 
 $(TOP_DIR)/synth.hash: flow-force
 	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
@@ -98,14 +98,13 @@ $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl f
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
 $(TOP_DIR)/eco.hash: $(signoff_VIEWS)
-# The swap stage starts from the final layout. The ECO stage routes every net
-# again (81 min on run T12), and it reads its constraints before its
-# extraction, so its port budgets count from a register chosen without
-# parasitics (runs/partition-p13.rst); the swap stage reads them as sign-off
-# does and changes no wire. Run T14's routed top read setup -10.4 ps at SS and
-# hold -2.0 ps at FF on the final stage's reading (runs/closing-runs.rst).
-# TOP_SWAP_FROM=eco puts the ECO stage back in the chain.
-TOP_SWAP_FROM ?= final
+# The swap stage starts from the ECO layout, which adds one repeater on a
+# scan-enable net and routes only the nets that it touched (run T15). The ECO
+# reads its constraints before its extraction, so its port budgets count from
+# a register chosen without parasitics (runs/partition-p13.rst); the swap
+# stage reads them as sign-off does and changes no wire. TOP_SWAP_FROM=final
+# leaves the ECO stage out, as run T14 did.
+TOP_SWAP_FROM ?= eco
 $(eval $(call flow_swap_stage,tomah_fc,$(TOP_SETUP) $(signoff_VIEWS),$(TOP_SWAP_FROM)))
 $(TOP_DIR)/swap.hash: $(signoff_VIEWS)
 $(eval $(call flow_stream,tomah_fc,views/die_monitor.lef $(PARTITION_VIEW_DIR)/fc_partition.lef,$(PARTITION_DIR)/$(FLOW_SIGNED_STAGE).gds,fake.*|die_monitor,swap))
@@ -115,6 +114,10 @@ TOP_PICTURE_LEFS := $(FLOW_PLATFORM_LEFS) views/die_monitor.lef $(PARTITION_VIEW
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.py
 	@$(KLAYOUT) -zz -r flow/lib/picture.py -rd source=$(TOP_DIR)/$*.def -rd size=800 \
 	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$@ -rd layers="OUTLINE M5 M6 M4.PIN" 2>/dev/null
+
+# Draw the whole die from the merged GDS, partitions' contents included
+$(TOP_DIR)/die.png: $(TOP_DIR)/swap.gds flow/lib/picture_gds.py
+	@$(KLAYOUT) -zz -r flow/lib/picture_gds.py -rd source=$< -rd size=800 -rd png=$@ 2>/dev/null
 
 # Bump feed points for the top's sign-off configuration
 .PHONY: tomah_fc-bumps

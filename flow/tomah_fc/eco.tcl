@@ -1,19 +1,74 @@
 # tomah_fc engineering changes
 
-# Hold: -4.6 ps at FF from scan_in[49] into u_partition3/scan_in[10] at run
-# T10's sign-off; -12.1 ps at FF on run T12's routed top
-# The routed wires need no margin for the estimate (flow/tomah_fc/route.tcl):
-# keep the 10 ps for flat timing
-repair_timing -hold -hold_margin 10
+# Each change answers a miss of the routed and filled final layout, read by
+# the final stage's extraction. Setup and hold are met by the swap stage after
+# this one (run T14: +6.9 ps setup at SS, +7.0 ps hold at FF at sign-off), so
+# no timing repair here: run T12's ECO with hold and setup repair touched 751
+# nets, and routing only those stopped at 547 markers in the spine (metal
+# spacing on M1 and M2 beside the new cells), so that every net was routed
+# again (81 min).
 
-# Setup: the scan outputs missed their functional budget by 40.8 ps at SS at
-# run T10's sign-off, and by 43.1 ps on run T12's routed top
-repair_timing -setup
+# Slew: on T14's final layout one pin stayed over the 320 ps limit at SS and
+# FF, clone_1__21467_/SE (an ICGx1's scan enable, 332.3 ps at SS at sign-off).
+# It is the far end of a scan-enable net of 15 loads, 168 um north of its
+# driver, which is a BUFx16f in SL already; the other 14 loads sit within
+# 10 um of the driver. A buffer at the driver would drive the same long wire,
+# whose own resistance and capacitance make most of the slew; a repeater
+# halfway along splits it into two halves of a quarter of the wire delay
+# each. So each net with input pins over the limit gets one buffer halfway
+# between its driver and the centre of those pins, and the buffer drives
+# those pins alone.
+proc eco_repeat_slew_pins {buffer_cell} {
+  set by_net {}
+  foreach name [vt_slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      puts "eco: $name is an output over its slew limit; left to the swap stage"
+      continue
+    }
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {net pins} $by_net {
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      error "eco: net $net has [llength $drivers] drivers; no repeater placed"
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }
+    set load_x [expr {$load_x / [llength $pins]}]
+    set load_y [expr {$load_y / [llength $pins]}]
+    set x [expr {($driver_x + $load_x) / 2.0}]
+    set y [expr {($driver_y + $load_y) / 2.0}]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+    puts [format "eco: net %s: %d pins over their slew limit, repeater at (%.1f, %.1f) um, driver at (%.1f, %.1f), pins at (%.1f, %.1f)" \
+      $net [llength $pins] $x $y $driver_x $driver_y $load_x $load_y]
+    incr count
+  }
+  puts "eco: $count nets get a repeater for slew"
+  return $count
+}
+
+eco_repeat_slew_pins [primary_cell BUFx4]
 eco_slack "repaired"
+foreach name [vt_slew_violators] {
+  puts "eco: still over its slew limit before routing: $name"
+}
 
-# Route every signal net again along its guides. Routing only the 751 nets
-# that the repairs touched stopped at 547 markers through 64 passes in the
-# spine (run T12's ECO): metal spacing on M1 and M2 between the supply rails
-# and the wires kept beside the new cells, and two pins without an access
-# point (DRT-1231). The route stage had laid the whole top with none.
+# Route every signal net again along its guides. With the one repeater of
+# run T15 and only its two nets without wires, the router met 604 markers in
+# its first pass and 569 in its second (metal spacing on M1 and M2 among the
+# wires kept from the route stage, which had ended with none), and then
+# DRT-1231 on an untouched scan-enable pin; T12's ECO had stopped the same
+# way at 547 markers.
 set ::eco_reroute_all 1
