@@ -1,16 +1,19 @@
 tomah-fc design review
 ======================
 
-The plan of tomah-fc, the frontier-compaction and scatter cluster, was checked before design work by working
-concrete cases through it: area and pins against the floorplan, budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards. Rows DR1 to DR9 are the faults found in that review. Rows DR10 to
-DR16 are faults found later, by the protocol models, the reset derivation and the testbench, and recorded in the
-same form. Each row gives the failing case, its severity, the fix, and the bench run or check that covers it. Bench
-runs are named by their plusargs, as the signoff command runs them, so you can repeat each one alone.
+The plan of tomah-fc was reviewed before design work by working concrete cases through it. The cases covered area
+and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each fault found is a row below, with its failing case, its severity, the fix that the plan took and
+the test or run that covers it. DR1 to DR9 come from that review. DR10 to DR16 were found later, by the protocol
+models, the reset derivation and the testbench, and are kept in the same form.
+
+Bench runs are named by their plusargs, as the signoff command runs them, so you can repeat each one alone. The four
+directed tests run inside ``+test=directed`` and can also be run alone by name. Run records are cited by title and
+section. A row is marked as covered in full only where the named test or run was read and holds the failing case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 9 31 20
+   :widths: 34 8 26 32
 
    * - failing case
      - severity
@@ -22,99 +25,127 @@ runs are named by their plusargs, as the signoff command runs them, so you can r
      - high
      - The spine counts updates from acceptance to property write. A drain waits for a zero count and then for
        the partitions' idle flags, sampled one full flag round trip later.
-     - ``+test=drain``
+     - In full. ``+test=drain`` issues ``START``, ``FILL``, an indirect property access and an indirect bitmap
+       access at each offset from 4 cycles before to 9 cycles after the last accepted update, and checks each
+       result against the model.
    * - DR2. An indirect read of a frontier word during a scan takes the macro's read port through the maintenance
        mux, and the scanner's read in that cycle returns the maintenance word.
      - medium
      - An indirect access or fill that needs a frontier macro waits for the scan to end.
-     - ``+test=scan``, a bitmap read while every link is held off in mid-scan
+     - In full. ``+test=scan`` holds every queue link off in mid-scan and issues a bitmap read, which must not
+       complete before the scan ends. Its data and every scanned index are checked.
    * - DR3. A full frontier word holds 64 set bits but the compactor emits four a cycle, so a scan that reads one
        word a cycle loses most of a full frontier. A stalled queue link also lets the scanner overrun the queue.
      - high
      - The scanner holds a word for the larger of one cycle and a quarter of its set bits, and stops while the
        queue lacks room. A full scan takes at least 512 cycles.
-     - ``+test=scan``
+     - In full. ``+test=scan`` scans an empty, a sparse, a dense, a near-full and a full frontier, and holds every
+       link off in mid-scan of the full one. ``+test=random`` adds random queue back pressure.
    * - DR4. Two updates a cycle to banks 0 and 1 that both change a value need two masked writes to one frontier
        macro in one cycle. The partition falls to one update a cycle and the cluster to 4.
      - high
      - A bit-set buffer with a dirty mask for every word of the next region merges all requests and writes one
        dirty word back a cycle. Banks collide only when two updates reach one bank.
-     - ``+test=workload``, ``update_rate`` 8.00 on same-group traffic
+     - In full. ``+test=workload`` runs one bank group with every min lowering its value, then one bank group with
+       every add changing it, and fails when ``FIGURE update_rate`` is below 8.
    * - DR5. With the half select ahead of a 32-bit read data register, a march read of one half misses a stuck
        bit in the other.
      - low
      - All 64 bits are registered beside the macro, and the half select starts the compute stage.
-     - ``+test=mbist``, a stuck bit in each half of one bank word
+     - In full. ``+test=mbist`` sticks a bit of the high half and then one of the low half of one bank word, and
+       requires that bank's fail bit for each. ``mbist_mask`` in ``+test=directed`` does the same for write-mask
+       bits of both halves.
    * - DR6. An outline sized from synthesized cells and macros at 54% lands near 59% once scan, hold buffers, the
        clock tree and repair are placed, and a column of four banks has no margin in it.
      - high
      - The outline is sized from the placed cell area, and shared macro nets are buffered before they fan out.
-     - floorplan check on the placed partition. Run P5 gives 53.7% on a 117.5 x 143.1 um core, before hold
-       buffers and the clock tree.
+     - In part. ``make check-floorplan`` holds the placed partition to at most 54% utilization and the die's aspect
+       to between 0.9 and 1.1, in CI and on the signed stages of runs P13 and T14 (README, section Targets and
+       results). No check looks at
+       the buffering of shared macro nets. It is seen only in that the routed partition of run P13 has no
+       overflow and no router marker (record Partition run P13, section Detailed routing).
    * - DR7. Ungated, the 44 macros draw about 350 mW with the 2.0 mW that each counts for, over 4 W/mm2 on the
        partitions, and the top's drop exceeds its 2% share.
      - high
-     - Each macro's read and write clocks are gated on their enables, and the bumps sit at 35 um a rail.
-     - static IR check at both levels on the workload's activity
+     - Each macro's read and write clocks are gated on their enables, and the bumps are spaced for the top's share.
+     - In full, as estimates on the typical-only macro views. The signoff command's static IR check passes at both
+       levels on the workload's activity (record Partition run P13, section The partition is signed off, and
+       record Closing runs P13 and T14, section The top's sign-off on T14).
    * - DR8. The clock-gating pass leaves a synchronous reset behind a closed gate, so a lane credit counter keeps
        its power-up value and blocks the lane or overruns its FIFO. The RTL reset check passes because the RTL has
        no gates.
      - high
      - Only registers without reset are gated, and the four-state reset check also runs on the synthesized netlist.
-     - four-state reset check on the RTL and the synthesized netlists, the bench on the netlists
+     - In part. ``make check-reset-x`` runs the four-state reset check on the RTL and on both levels' synthesized
+       netlists, and ``make check-reset-x-bad`` shows it failing on a valid flop put behind a gate with its reset.
+       The signoff command runs the bench on the netlists. No gate-level simulation from random start states was
+       found in the project.
    * - DR9. Software writes ``MBIST_START`` after a failing run and polls at once. The ``hclk`` copy of done is
        still 1, so the new run reads as finished, and a core reset just after done is captured as a mix of held
        and cleared fail bits.
      - medium
      - The done and fail bits are ``hclk`` registers, cleared by ``MBIST_START`` and loaded only on a
        synchronized rising edge of the core's done while the core is out of reset.
-     - ``+test=mbist`` (a fault-free run after a failing one), ``+test=mbist_reset``
+     - In full. ``+test=mbist`` reads ``MBIST_STATUS`` and both fail registers straight after each ``MBIST_START``
+       and runs a fault-free run after a failing one. ``+test=mbist_reset`` runs back-to-back failing runs with a
+       core reset in each cycle from 3 before to 12 after the expected done, while AHB polls the results.
    * - DR10. A fill or bitmap access issued during a scan stops update acceptance at once. The edge tile then
        stops taking queue words, the scan stalls on a full queue, the command waits for the scan forever, and the
        AHB bus is held with ``ahb_hreadyout`` low.
      - high
      - ``START``, ``FILL`` and bitmap accesses wait for the scan to end with updates still accepted, and only then
        drain. Property accesses drain without waiting.
-     - ``+test=scan`` (``START`` in mid-scan with the tile answering every vertex), ``+test=random +seed=1`` and
-       ``+seed=2``, the credit and drain model
+     - In part. ``+test=scan`` issues ``START`` in mid-scan while the tile answers every vertex, and a bitmap read
+       with the links held off. ``start_back_to_back`` in ``+test=directed`` and ``+test=random`` issue ``START``
+       while the tile answers. No bench run issues ``FILL`` in mid-scan while the tile answers. The credit and
+       drain model (``make model``) checks ``START`` and a property access.
    * - DR11. An iteration start during a scan swaps the regions under the scanner and invalidates the part of the
        current frontier that it has not read.
      - high
      - ``START`` waits until no partition is scanning, and completes only after the partitions' scan flags have
        been seen.
-     - ``+test=scan``, the credit and drain model
+     - In full for the failing case. ``+test=scan`` issues ``START`` in mid-scan, and ``start_back_to_back`` in
+       ``+test=directed`` issues a second ``START`` pipelined behind the first or 0 to 7 ``hclk`` cycles after it.
+       Both scans are checked. The completion wait is shown to be needed only by the credit and drain model, since
+       the command handshake covers it in the RTL (specification, Known limitations).
    * - DR12. A drain of an idle cluster sees a zero count and idle partitions at once and completes before the
        stop has reached the edge ready flops. An update accepted in that window crosses the swap or the fill.
      - high
      - A drain first waits until the stop has reached every ready flop and the last possible acceptance has reached
        the in-flight count.
-     - ``+test=drain``, the credit and drain model (zero test one cycle early fails)
+     - In part. ``drain_stop`` in ``+test=directed`` takes single updates 1, 2 and 3 cycles before the ports close
+       on an idle cluster, and each result must hold them. The RTL without the wait still passes, because the idle
+       wait covers those updates (specification, Known limitations). The credit and drain model fails with the zero
+       test one cycle early.
    * - DR13. Two updates to the two halves of one word, when forwarding matches vertices, take the word from the
        array while the earlier one is being written. The result then depends on read-during-write data, and a memory
        model that returns the old word for it hides the fault.
      - high
      - Forwarding matches words and supplies both halves. The memory model returns unknown data for a read of the
        word written on the same edge.
-     - ``+test=random +seed=1``, ``+test=random +seed=2``, the bank pipeline model with forwarding by vertex as
-       its fault
+     - In full. ``+test=random +seed=1`` and ``+seed=2`` send updates to one vertex and to both halves of one word
+       at distances of 0 to 3 cycles. ``make -C model model-faults`` shows the bank model failing with forwarding
+       by vertex.
    * - DR14. A fabric reset alone clears the request toggle while the core still holds the old value, and the core
        takes the change as a new command and runs the last command again.
      - high
      - On reset a toggle holds its value until the other domain has blocked the handshake, and only then clears.
        The same holds for the core's acknowledge toggle.
-     - ``+test=reset_fabric +seed=4``, ``+test=reset_both +seed=5``
+     - In part. ``+test=reset_fabric +seed=4`` and ``+test=reset_both +seed=5`` check that each command runs once
+       or not at all. They place the reset in every ``hclk`` cycle of the first and last 10 of each command, but
+       only in every fourth cycle between.
    * - DR15. A core reset asserted while an edge port is valid. The port flops take the reset only two to three
        ``clk`` edges after ``rst_n`` falls, so an update or queue word transferred on those edges is taken by logic
        that is already in reset and lost.
      - medium
      - Edge ready and queue valid are masked by the core reset synchronizer's output, which is asserted together
        with ``rst_n``, so the ports close at once.
-     - ``+test=reset_core +seed=3``, ``+test=reset_both +seed=5``, which fail on any transfer after ``rst_n``
-       falls
+     - In full. Every bench run fails on a transfer while ``rst_n`` is low, and ``+test=reset_core +seed=3`` and
+       ``+test=reset_both +seed=5`` assert it at a random point of the cycle with updates offered.
    * - DR16. A master starts a transfer in the first cycle after ``hresetn`` rises. The slave is in reset for three
        more ``hclk`` edges with ``ahb_hreadyout`` at 1, so the transfer ends OKAY without effect.
      - medium
      - ``ahb_hreadyout`` is held low from the release of ``hresetn`` until the slave leaves reset, and ``hresetn``
        is released synchronously to ``hclk``.
-     - ``+test=reset_fabric +seed=4``, ``+test=reset_both +seed=5``, a register read in the first ``hclk`` cycle
-       after the release
+     - In full. ``+test=reset_fabric +seed=4`` reads a register in the first ``hclk`` cycle after the release, and
+       ``+test=reset_both +seed=5`` reads ``ID`` there.

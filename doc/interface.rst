@@ -4,16 +4,15 @@ tomah-fc interface
 tomah-fc takes vertex updates from the edge-processing tile on eight update ports, applies them to the
 properties of the 8,192 vertices that it owns, and streams each iteration's frontier back to the tile as dense
 queue words on four links, one for each partition. You control it through an AHB-Lite slave on the fabric
-clock. This document gives everything that you can see at the ports and registers of ``tomah_fc`` and of the
-hardened partition ``fc_partition``, including the outcome wherever two requests meet on one address or
-resource. The constants named here are in ``rtl/fc_pkg.sv``.
+clock. The hardened partition ``fc_partition`` is a hand-off level too, so its ports are given as well. The
+constants named here are in ``rtl/fc_pkg.sv``.
 
 Ports of tomah_fc
 -----------------
 
-Every edge port is registered at the north edge of the spine, and every output is driven from a flop. Two kinds of
-output also pass one gate of reset: ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` are masked by the core
-reset synchronizer's output, and ``ahb_hreadyout`` is held low by ``hresetn`` until the slave leaves reset.
+Every edge port is registered at the north edge of the spine, and every output is driven from a flop. Three
+outputs also pass one gate of reset. ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` are masked by the core
+reset synchronizer's output, and ``ahb_hreadyout`` is held low by ``hresetn`` until the slave leaves reset. Here
 ``{i}`` runs from 0 to 7 and ``{p}`` from 0 to 3.
 
 .. list-table::
@@ -139,12 +138,12 @@ reset synchronizer's output, and ``ahb_hreadyout`` is held low by ``hresetn`` un
      - in
      - 61
      - shift
-     - chain inputs, ``SCAN_CHAINS`` bits
+     - chain inputs, ``SCAN_CHAINS`` bits, unread in the RTL and connected when the chains are stitched
    * - ``scan_out``
      - out
      - 61
      - shift
-     - chain outputs
+     - chain outputs, tied to 0 in the RTL and driven by the chains once they are stitched
    * - ``mbist_mode``
      - in
      - 1
@@ -159,16 +158,19 @@ reset synchronizer's output, and ``ahb_hreadyout`` is held low by ``hresetn`` un
      - out
      - 1
      - ``clk``
-     - BIST run found a fault in some macro
+     - some macro has a fail bit set in the run in progress or the last run. It can rise before
+       ``mbist_done``, so read it once ``mbist_done`` is 1.
 
 Scan bits ``[13p+12:13p]`` belong to partition p, bits ``[59:52]`` to the spine's core-clock chains and bit 60 to
-its fabric-clock chain. The rules for the static pins are in the integration notes.
+its fabric-clock chain. The rules for the static pins are in the integration notes (section Test pins).
 
 Ports of fc_partition
 ---------------------
 
-The partition has no parameters. Every input except the static test pins, ``reset_in`` included, is registered at
-the pins before use, and every output comes from a flop, so the spine sees one register at each end of every wire.
+The partition has no parameters. Every input except ``scan_en``, ``test_mode`` and ``scan_in`` is registered at the
+pins before use, ``reset_in`` and ``mbist_mode`` included, and every output comes from a flop, so the spine sees one
+register at each end of every wire. ``scan_en`` drives the scan flops and clock gates directly. ``test_mode`` is
+not used inside the partition, which has no reset synchronizer of its own.
 A pulse or lane entry presented while ``reset_in`` is high, or in the first cycle after it falls, is dropped, and
 the partition takes transfers from the second cycle after ``reset_in`` falls. The spine leaves reset three cycles
 after the partitions' input registers, so it never sends earlier.
@@ -192,11 +194,12 @@ after the partitions' input registers, so it never sends earlier.
    * - ``scan_en``, ``test_mode``, ``mbist_mode``
      - in
      - 1 each
-     - test pins, passed from the top ports
+     - test pins, passed from the top ports. With ``mbist_mode`` at 1 every macro's alternate port belongs to the
+       BIST engine.
    * - ``scan_in``
      - in
      - 13
-     - chain inputs, ``PARTITION_SCAN_CHAINS`` bits
+     - chain inputs, ``PARTITION_SCAN_CHAINS`` bits, unread in the RTL and connected by the flow
    * - ``scan_out``
      - out
      - 13
@@ -236,7 +239,7 @@ after the partitions' input registers, so it never sends earlier.
    * - ``iteration_start``
      - in
      - 1
-     - pulse: swap the regions, invalidate the new next region, scan the new current region
+     - pulse that swaps the regions, invalidates the new next region and scans the new current region
    * - ``scan_busy``
      - out
      - 1
@@ -244,7 +247,7 @@ after the partitions' input registers, so it never sends earlier.
    * - ``maint_valid``
      - in
      - 1
-     - pulse: start a maintenance operation
+     - pulse that starts a maintenance operation
    * - ``maint_op``
      - in
      - 2
@@ -264,7 +267,7 @@ after the partitions' input registers, so it never sends earlier.
    * - ``maint_done``
      - out
      - 1
-     - pulse: operation complete
+     - pulse when the operation is complete
    * - ``maint_rdata``
      - out
      - 32
@@ -272,7 +275,7 @@ after the partitions' input registers, so it never sends earlier.
    * - ``mbist_command_valid``
      - in
      - 1
-     - pulse: run one march element, ignored unless ``mbist_mode`` is 1
+     - pulse to run one march element. It is ignored unless ``mbist_mode`` is 1, and while an element runs.
    * - ``mbist_command``
      - in
      - 8
@@ -280,7 +283,7 @@ after the partitions' input registers, so it never sends earlier.
    * - ``mbist_element_done``
      - out
      - 1
-     - pulse: the element has run on all 11 macros
+     - pulse when the element has run on all 11 macros
    * - ``mbist_fail``
      - out
      - 11
@@ -433,8 +436,8 @@ Registers are 32 bits wide, on ``hclk``, at the byte offsets below. Every other 
      - RO
      - fail bits of macros 32 to 43
 
-Bits that the field tables below do not list read as 0 and are ignored on write. Reset values apply after
-``hresetn``.
+Bits that the field tables below do not list read as 0 and are ignored on write, except in ``CONTROL``. Reset
+values apply after ``hresetn``.
 
 .. list-table:: CONTROL
    :header-rows: 1
@@ -453,15 +456,16 @@ Bits that the field tables below do not list read as 0 and are ignored on write.
      - ``MBIST_START``
      - clear the BIST results and start a run
 
-A write must set exactly one of these bits.
+A ``CONTROL`` write must hold exactly one of these bits and no other bit. Any other value gets ERROR and starts
+nothing.
 
 .. list-table:: STATUS
    :header-rows: 1
-   :widths: 10 20 12 58
+   :widths: 10 20 16 54
 
    * - bit
      - field
-     - reset
+     - after a core reset
      - meaning
    * - 0
      - ``current_region``
@@ -473,19 +477,19 @@ A write must set exactly one of these bits.
      - some partition is scanning
    * - 2
      - ``mbist_running``
-     - 0
+     - 0, then 1 while a run goes
      - a BIST run is in progress
    * - 3
      - ``core_reset``
-     - 1
+     - 1 until the release is seen
      - the core is in reset, or its reset has not yet been seen to end
    * - 4
      - ``mbist_mode``
-     - pin
+     - the pin
      - the ``mbist_mode`` pin
 
-Bits 0 to 3 come from the core through two-stage synchronizers, so they lag the core by up to three ``hclk``
-cycles.
+``STATUS`` holds no state of its own on ``hclk``, so ``hresetn`` does not change it. Every bit comes through a
+two-stage synchronizer, so the bits lag the core (and bit 4 the pin) by up to three ``hclk`` cycles.
 
 .. list-table:: FILL_VALUE, INDIRECT_ADDRESS, INDIRECT_DATA
    :header-rows: 1
@@ -506,30 +510,30 @@ cycles.
    * - ``INDIRECT_ADDRESS``
      - 12:0
      - 0
-     - property space: cluster vertex
+     - cluster vertex, in the property space
    * - ``INDIRECT_ADDRESS``
      - 12:11
      - 0
-     - bitmap space: partition
+     - partition, in the bitmap space
    * - ``INDIRECT_ADDRESS``
      - 6
      - 0
-     - bitmap space: region (0 or 1, physical, not current or next)
+     - region in the bitmap space (0 or 1, physical, not current or next)
    * - ``INDIRECT_ADDRESS``
      - 5
      - 0
-     - bitmap space: frontier macro, which is the bank group ``v[2]``
+     - frontier macro in the bitmap space, which is the bank group ``v[2]``
    * - ``INDIRECT_ADDRESS``
      - 4:1
      - 0
-     - bitmap space: word within the region, ``v[10:7]``
+     - word within the region in the bitmap space, ``v[10:7]``
    * - ``INDIRECT_ADDRESS``
      - 0
      - 0
-     - bitmap space: half, 0 for bits 31:0 of the 64-bit word
+     - half in the bitmap space, 0 for bits 31:0 of the 64-bit word
    * - ``INDIRECT_DATA``
      - 31:0
-     - 
+     - none
      - property value, or half of a bitmap word
 
 ``INDIRECT_ADDRESS`` keeps all of bits 12:0 as written. The bitmap space ignores bits 10:7. The frontier bit of
@@ -549,11 +553,11 @@ sets the other half of the word to 0.
    * - ``MBIST_STATUS``
      - 0
      - 0
-     - ``done``: a run has finished since the last ``MBIST_START``
+     - ``done``, set when a run has finished since the last ``MBIST_START``
    * - ``MBIST_STATUS``
      - 1
      - 0
-     - ``fail``: some fail bit is set
+     - ``fail``, set when some fail bit is set
    * - ``MBIST_FAIL0``
      - 31:0
      - 0
@@ -599,13 +603,14 @@ Responses are as follows:
    * - ``CONTROL`` write or ``INDIRECT_DATA`` access during which the core enters reset
      - ERROR, ends the wait
 
-ERROR is the two-cycle AHB-Lite response after the wait state: ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then
-``ahb_hresp`` 1 with ``ahb_hreadyout`` 1. ``ahb_hrdata`` is 0 for ERROR responses and has no meaning for writes. A command completes as follows:
+ERROR is the two-cycle AHB-Lite response after the wait state. In its first cycle ``ahb_hresp`` is 1 with
+``ahb_hreadyout`` at 0, and in its second both are 1. ``ahb_hrdata`` is 0 for ERROR responses and has no meaning
+for writes. A command completes as follows:
 
 * ``START`` completes after the scan wait, the drain, the swap, the invalidation of the new next region and the
   start of the new scan.
 * ``FILL`` completes after the scan wait, the drain and the 128-cycle fill.
-* ``MBIST_START`` completes once the run has started. Poll ``MBIST_STATUS`` for its end. During a run it
+* ``MBIST_START`` completes once the run has started, and you poll ``MBIST_STATUS`` for its end. During a run it
   restarts the march from its first element when the current element ends.
 * An ``INDIRECT_DATA`` access completes after the drain, any scan wait and the maintenance access. A read returns
   the word in its data phase.

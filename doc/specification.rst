@@ -6,23 +6,16 @@ such clusters, each beside an edge-processing tile. A cluster owns 8,192 vertice
 partitions of 2,048. In each iteration it scans its current frontier bitmap, streams the set vertices to the edge
 tile as a dense queue, and applies the updates that the tile returns to the vertex properties. Every update that
 changes a value sets the vertex's bit in the next frontier. The design is in ASAP7 at 1.1 GHz, with four hardened,
-mirrored partitions around a spine. It holds 44 register-file macros, with memory BIST and full scan. The plan
-estimated about 125,000 cells as placed, but each placed partition already holds about 40,000 (see Partition
-outline).
-
-You find the ports, word formats, registers and the outcome of every collision in the tomah-fc interface document.
-This document gives the structure, the floorplan, the power and timing plans, the verification and the known
-limitations.
-
-Function
---------
+mirrored partitions around a spine, 44 register-file macros, memory BIST and full scan. The plan estimated about
+125,000 cells as placed. The runs index gives the counts that the runs reached.
 
 Each partition reads its current frontier 64 bits per cycle. A compactor turns each word into up to four vertex
 indices per cycle and writes them to a dense queue, which streams to the edge tile over a 64-bit valid/ready link,
 one link for each partition. Updates (vertex, 32-bit value, op) return over eight 48-bit valid/ready ports. The
 spine's crossbar routes them by owner, two per cycle to each partition. In the partition a scatter unit steers them
 into eight property banks, and each bank runs a read-modify-write with unsigned min or add modulo 2^32. The cluster
-sustains 8 updates per cycle when banks don't collide.
+sustains 8 updates per cycle when banks don't collide. The ports, word formats and registers, and the outcome
+wherever two requests meet, are specified in the tomah-fc interface document.
 
 Levels and names
 ----------------
@@ -48,7 +41,7 @@ Levels and names
      - 17,000 own
 
 Partition p owns the cluster vertices with ``vertex[12:11]`` = p. The four partitions are one block, instantiated
-without parameter overrides, so every size that can change lives in the package (``rtl/fc_pkg.sv``). The modes are
+without parameter overrides, so every size that can change is set in the package (``rtl/fc_pkg.sv``). The modes are
 ``func``, ``shift`` and ``bist``, and the clocks are ``clk`` and ``hclk``.
 
 Clocks, resets and modes
@@ -86,20 +79,26 @@ Inside a partition the clock enters at its pin band, and one tree reaches the re
 synthesis and the gates in front of each macro's two clock pins. The macros have no tree of their own, so their
 clocks follow the registers that feed them.
 
-At the top the spine's tree and the partitions' trunk are built apart. The tree builder would otherwise put the
-four partitions on one tree with the spine's clock gates and balance the spine to their insertion delay, which
-left 131 ps between neighbouring spine flops. The partitions get a placed trunk from the clock pin: a buffer at the
-pin, a repeater north of the keep-out for the south pair and one buffer between the pins of each pair. Delay
-buffers then go ahead of whichever root is early, until the mean arrival at the spine's registers and the mean
-arrival at the partitions' registers (the clock pin's arrival plus the mean of the slow view's shortest and longest
-clock tree path) lie within 10 ps. The transport registers and the partitions' pin registers then share one arrival,
-so both directions of the partition boundary keep the budgets below.
+At the top the spine's tree and the partitions' trunk are built apart. Left to itself, the tree builder puts the
+four partitions on one tree with the spine's clock gates and balances the spine to their insertion delay, which
+left 131 ps between neighbouring spine flops. The partitions therefore get a placed trunk from the clock pin,
+with a buffer at the pin, a repeater north of the keep-out for the south pair and one buffer between the pins of
+each pair. Delay buffers then go one at a time ahead of whichever root is early, until the mean arrival at the
+spine's registers and the mean arrival at the partitions' registers (the clock pin's arrival plus the mean of the
+slow view's shortest and longest clock tree path) lie within 10 ps. Each buffer moves the gap by about 27 ps at SS,
+so the gap can alternate around that bound. A buffer that widens the gap is therefore taken out again, and the loop
+then ends at the narrower gap, which must lie within 15 ps. The transport registers and the partitions'
+pin registers then share one arrival, so both directions of the partition boundary keep the budgets below.
+
+Resets
+~~~~~~
 
 ``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each is asserted asynchronously and released through a
 two-flop synchronizer in its own domain (``fc_reset_sync``). Everything behind the synchronizers uses synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. The core reset reaches each partition through a
-registered reset pipeline, and the partition registers it again at its pin. The minimum length of each reset, and
-what a reset of one domain alone does, are in the interface document.
+registered reset pipeline, and the partition registers it again at its pin. The spine leaves reset after every
+partition, so it never sends to a partition that is still in reset. The minimum length of each reset, and what a
+reset of one domain alone does, are given in the interface document (section Resets).
 
 The core synchronizer's output is asserted together with ``rst_n``, without waiting for a clock edge, and it masks
 every edge ready and queue valid. The edge ports therefore close at once, and no edge transfer is taken while
@@ -111,6 +110,9 @@ asserted at any time.
 A toggle handshake must not replay a command when one side is reset. On reset, a side holds its toggle at its last
 value until the other domain has blocked the handshake, and only then clears it. The other side resynchronizes its
 reference while it is blocked, so the clearing edge is never taken as a new command.
+
+Modes
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +148,14 @@ The crossbar takes up to two updates a cycle for each partition from any of the 
 rotating priority. Each partition has two input lanes. Each lane has a credit count in the spine and a FIFO of
 ``LANE_FIFO_DEPTH`` (8) entries in the partition, which covers the credit round trip with the spare transport stages
 in place, so both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
-of ``BANK_QUEUE_DEPTH`` entries. This per-bank pending-update depth may lie between 2 and 8, and it is set to 2.
-A bank issues its queue head in every cycle without a stall, so the depth costs area but not throughput. Each entry
-is 41 flops in every bank (op, ``v[10:3]`` and value). The bank index ``v[2:0]`` is not stored, because the bank
-implies it. The placed partition held 45,062 cells at depth 4, about 5,000 more than at depth 2, and
-at depth 2 the workload run (``+test=workload``) still gives ``update_rate`` 8.00. Depth 2 is therefore the one
-nearest the plan's 27,000 cells. You change it only in the package.
+of ``BANK_QUEUE_DEPTH`` entries.
+
+``BANK_QUEUE_DEPTH`` is the per-bank pending-update depth. It may lie between 2 and 8, and it is set to 2. A bank
+issues its queue head in every cycle without a stall, so the depth costs area but not throughput. Each entry holds
+41 flops (op, ``v[10:3]`` and value). The bank index ``v[2:0]`` is not stored, because the bank implies it. Depth 2
+brings the placed partition nearest the plan's 27,000 cells, and the workload run (``+test=workload``) still
+sustains 8 updates a cycle at that depth. The record Partition placement and the pending-update depth compares
+run P1 at depth 4 with runs P2 and P3 at depth 2. You change the depth only in the package.
 
 A bank queue always takes one push, because its head leaves in the same cycle, and it takes a push from each lane
 when it holds fewer than ``BANK_QUEUE_DEPTH`` entries. Two pushes in one cycle enter lane 0 first, and that is the
@@ -192,31 +196,39 @@ order in which the bank applies them.
      - write latched by the bank, frontier bit queued
      - bank macro
 
-An update reaches its property write 8 cycles after acceptance, against the specification's limit of 10. The two
-spare cycles are kept for transport stages that placement may need. The read data register holds the whole 64-bit
-word beside the macro, so the macro access and its wire end at a register. The half select is the first step of
-the compute stage. The BIST comparator reads the same register, so BIST adds no load to the read path and tests both
-halves in one read.
+An update reaches its property write 8 cycles after acceptance, against the specification's limit of 10
+(``make check-latency`` measures it from every port to every bank). The two spare cycles are kept for transport
+stages that placement may need. The read data register holds the whole 64-bit word beside the macro, so the macro
+access and its wire end at a register. The half select is the first step of the compute stage. The BIST comparator
+reads the same register, so BIST adds no load to the read path and tests both halves in one read.
+
+Forwarding
+~~~~~~~~~~
 
 A bank word holds two vertices. The compute stage takes the old word, both halves, from the newest of three
-in-flight copies: the result register, which holds the update issued one cycle earlier, and two write-history
-registers, which hold the words written at the last two edges. Only when none of them matches the word address
-``v[10:4]`` does it use the read data register. The third copy is needed for correctness, not for speed. An update
-whose read is latched at edge e meets at that edge the write of the update issued three cycles before it, and the
-macro returns unknown data when one word is read and written on the same edge. The match is on the word and never on
-the vertex, because an update to the other half of a word being written would otherwise merge with that unknown data
-or with a stale half. A second update to a vertex therefore merges with the forwarded value in the next cycle without
-a stall, and a bank's property writes leave it in the order in which its queue took them. The write carries the
-merged word with a mask over the updated half.
+in-flight copies. These are the result register, which holds the update issued one cycle earlier, and two
+write-history registers, which hold the words written at the last two edges. Only when none of them matches the
+word address ``v[10:4]`` does it use the read data register. The third copy is needed for correctness, not for
+speed. An update whose read is latched at edge e meets at that edge the write of the update issued three cycles
+before it, and the macro returns unknown data when one word is read and written on the same edge. The match is on
+the word and never on the vertex, because an update to the other half of a word being written would otherwise merge
+with that unknown data or with a stale half. A second update to a vertex therefore merges with the forwarded value
+in the next cycle without a stall, and a bank's property writes leave it in the order in which its queue took them.
+The write carries the merged word with a mask over the updated half.
+
+Frontier bit-set buffer
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each frontier macro has a bit-set buffer with a 64-bit dirty mask for every word of the next region (16 words, 1,024
-flops). A changed update ORs its bit into its word's mask, so up to four banks set bits in one cycle and no bank
-waits for the buffer. Each cycle the buffer writes one dirty word to the macro by masked write, with the dirty bits as
-the mask, and clears only the bits that it wrote. A set that arrives in the write-back cycle for the same word
-stays dirty. The word to write back is picked round robin from a pointer that moves past the word just written, so no
-word starves while other banks keep setting bits. The next bitmap is the macro's next region together with the dirty
-masks. Banks therefore collide only when two updates reach one bank in the same cycle, and 8 updates a cycle are
-sustained whenever each cycle's two updates to a partition go to different banks.
+flops). A bank sends a changed update's word ``v[10:7]`` and position ``v[6:3]``, and the frontier takes ``v[1:0]``
+from the bank's port index, so every mask bit has exactly one requester. A changed update ORs its bit into its
+word's mask, so up to four banks set bits in one cycle and no bank waits for the buffer. Each cycle the buffer writes
+one dirty word to the macro by masked write, with the dirty bits as the mask, and clears only the bits that it
+wrote. A set that arrives in the write-back cycle for the same word stays dirty. The word to write back is picked
+round robin from a pointer that moves past the word just written, so no word starves while other banks keep
+setting bits. The next bitmap is the macro's next region together with the dirty masks. Banks therefore collide
+only when two updates reach one bank in the same cycle, and 8 updates a cycle are sustained whenever each cycle's
+two updates to a partition go to different banks.
 
 Regions 0 and 1 of each frontier macro swap between current and next at each iteration. A flop per word marks the
 word valid, so clearing a region takes one cycle. The first masked write to an invalid word writes the whole word
@@ -230,12 +242,14 @@ with a ``write_done`` pulse. Updates in the edge buffers, the crossbar and the t
 none of them can cross a region swap or a fill. A drain stops acceptance and then waits in three steps.
 
 1. It waits until the stop has reached every ready flop and the last acceptance that was still possible has reached
-   the count. With the stop register set at edge t, S register stages from it to the ready flops and C stages from
-   an acceptance to the count register, the last acceptance is at edge t+S+1 and is counted after edge t+S+1+C. The
-   zero test reads the count after edge t+S+2+C, one cycle later than the minimum. In the RTL S is 2 and C is 5.
+   the count. With the stop register set at edge t, S register stages from it to the ready flops and C edges from
+   an acceptance to the count register, the last acceptance is at edge t+S+1 and is counted after edge t+S+1+C.
+   In the RTL S is 2 and C is 4, and the zero test (``STOP_SETTLE`` of 10 cycles, then the zero flag and its
+   register beside the sequencer) reads the count after edge t+S+3+C, two cycles later than the minimum.
 2. It waits for the count to reach zero.
-3. It samples every partition's idle flag, first at least one flag round trip after the zero (the command's delay
-   to the partition, one cycle, and the flag's delay back), and then in every cycle until all four read idle.
+3. It samples every partition's idle flag, first at least one flag round trip after the zero (``IDLE_SETTLE``, 8
+   cycles, for the command's delay to the partition and the flag's delay back), and then in every cycle until all
+   four read idle.
 
 The idle flag covers the lane FIFOs, bank queues, bank pipelines, maintenance and the bit-set buffers. The buffers
 must be in it, because a group's dirty masks can need up to 16 more cycles after the count has reached zero. The
@@ -250,21 +264,23 @@ accepted, then drains, swaps the regions, invalidates the new next region, and r
 would discard the part of the current region that had not been read. Waiting before the drain, not after it, keeps
 the cluster from deadlock when the edge tile needs its updates accepted before it takes more queue words.
 
-``START`` completes 24 cycles after the spine sends the iteration start, which is longer than the round trip through
-a partition's ``scan_busy`` flag. A following ``START`` or frontier access therefore always sees the new scan. The
-wait must cover at least the command's delay to the partition and the flag's delay back, or a second ``START`` reads a
-stale flag and reaches a partition in mid-scan. Acceptance resumes when the command completes.
+``START`` completes ``START_SETTLE`` (24) cycles after the spine sends the iteration start, which is longer than the
+round trip through a partition's ``scan_busy`` flag. A following ``START`` or frontier access therefore always sees
+the new scan. The wait must cover at least the command's delay to the partition and the flag's delay back, or a
+second ``START`` reads a stale flag and reaches a partition in mid-scan. Acceptance resumes when the command
+completes.
 
 Each partition then reads its 32 current words, word w of frontier macro 0 before word w of macro 1, and word w
-before word w + 1. The compactor turns each word into up to four vertex indices a cycle in three stages: a prefix
-count of the set bits, the selection of up to four bits by rank, and the packing of leftovers into full queue
-words. The scanner holds a word for one cycle or for a quarter of its set bits, whichever is more, and stops while
-the queue lacks room for the words inside the compactor. A scan therefore takes from 32 cycles for an empty frontier
-to at least 512 cycles for a full one.
+before word w + 1. The compactor turns each word into up to four vertex indices a cycle in three stages. These are
+a prefix count of the set bits, the selection of up to four bits by rank, and the packing of leftovers into full
+queue words. The scanner holds a word for one cycle or for a quarter of its set bits, whichever is more, and stops
+while the queue lacks room for the words inside the compactor. A scan therefore takes from 32 cycles for an empty
+frontier to at least 512 cycles for a full one.
 
 The queue macro is a 64-word FIFO whose head is read ahead into an output register. Each partition's queue streams
 on its own link, with credits from an output buffer of ``QUEUE_BUFFER_DEPTH`` (8) words at the north edge that
-drives ``edge_queue{p}``. The spine writes the partition index into ``vertex[12:11]`` of every valid slot.
+drives ``edge_queue{p}``. The partition sends each slot's ``vertex[12:11]`` as 0, and the spine writes the partition
+index into them in every valid slot.
 
 Spine, control and test
 -----------------------
@@ -273,68 +289,85 @@ From north to south the spine holds the edge buffers, the crossbar, the transpor
 AHB-Lite slave and its register file, the maintenance sequencer, the MBIST controller, the reset synchronizers and
 the test ports.
 
+Maintenance
+~~~~~~~~~~~
+
 A fill, and an indirect access to a frontier macro, first waits for the scan to end with updates still accepted,
 then drains the cluster, uses the macros' maintenance port, and resumes when the partition reports the access done.
 An indirect frontier access during a scan would take the macro's read port from the scanner, which is why it waits.
 A property access drains without waiting for a scan, since the scanner never uses a bank. The scan may stall on a
 full queue during that drain, but the idle flag does not include the scanner, so the drain completes and the scan
-resumes afterwards. A fill writes ``FILL_VALUE`` into both halves of every bank word in 128 cycles and
-invalidates both frontier regions.
+resumes afterwards. A property access or a fill switches only the eight banks to their maintenance port, and a
+bitmap access only the two frontier macros, so the scanner and the queue keep their own ports. A fill writes
+``FILL_VALUE`` into both halves of every bank word in 128 cycles and invalidates both frontier regions.
 
 Memory BIST
 ~~~~~~~~~~~
 
-The MBIST controller broadcasts march elements over a pipelined command bus to one engine in each partition. The
-engine runs each element on its 11 macros in parallel and compares the registered read data. The march is March C-
-on a solid background and then on a checkerboard, whose final read element also writes the inverse by masked
-halves, and a last read of it. The 64-word macros skip addresses 64 to 127. The engine gives each read and each
-write its own cycle, so it never reads and writes one word in the same cycle. In the masked element the first write
-has the low-half mask and the second the high-half mask, and each carries the half that its mask excludes inverted.
-A low-half mask bit stuck at 1 then leaves a wrong bit for the last read.
+The MBIST controller broadcasts march elements over a pipelined command bus to one engine in each partition. With
+``mbist_mode`` at 1 every macro's alternate port is switched to the engine. The engine runs each element on its 11
+macros in parallel and compares the registered read data. The march is March C- on a solid background and then on a
+checkerboard, whose final read element also writes the inverse by masked halves, and a last read of it. The 64-word
+macros skip addresses 64 to 127. The engine gives each read and each write its own cycle, so it never reads and
+writes one word in the same cycle. In the masked element the first write has the low-half mask and the second the
+high-half mask, and each carries the half that its mask excludes inverted. A low-half mask bit stuck at 1 then
+leaves a wrong bit for the last read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 10 20 52 18
 
    * - elements
      - background
      - operations (0 is the background, 1 its inverse)
+     - cycles per address
    * - 1 to 6
      - solid
      - up w0 (also clears the fail bits), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0
+     - 1, 2, 2, 2, 2, 1
    * - 7 to 11
      - checkerboard
      - up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0)
+     - 1, 2, 2, 2, 2
    * - 12
      - checkerboard
      - up (r0, w1 in two masked writes, low half then high half)
+     - 3
    * - 13
      - checkerboard
      - up r1
+     - 1
 
-A full run takes 3,113 core cycles from the end of the core reset to ``mbist_done`` in the MBIST run
-(``+test=mbist``), against the specification's limit of 20,000. Each engine returns 11
-sticky fail bits and a done pulse for each element. The controller drives ``mbist_done`` and ``mbist_fail``. The
-done flag and the 44 fail bits that AHB reads are ``hclk`` registers, cleared by ``MBIST_START`` and loaded only on
-a synchronized rising edge of the core's done while ``hclk`` sees the core out of reset. A second run or a core
-reset can then never be read as a result. With ``mbist_mode`` at 1, a run starts when the core reset ends and at each
-``MBIST_START``, and the update ports hold ready low. An ``MBIST_START`` during a run restarts the march from its
-first element when the current element ends.
+Every element steps through 128 addresses, so the operations take 23 x 128 = 2,944 cycles. Each of the 13 elements
+adds the round trip of its command and its done pulse through the spine and partition registers, and the result
+settles for three cycles, so a run stays far below the specification's limit of 20,000 cycles. The MBIST run
+(``+test=mbist``) measures the whole run from the end of the core reset to ``mbist_done``.
+
+Each engine returns 11 sticky fail bits and a done pulse for each element. The controller drives ``mbist_done``, and
+``mbist_fail`` follows the OR of the sticky fail bits of the run in progress. The done flag and the 44 fail bits that
+AHB reads are ``hclk`` registers, cleared by ``MBIST_START`` and loaded only on a synchronized rising edge of the
+core's done while ``hclk`` sees the core out of reset. A second run or a core reset can then never be read as a
+result. With ``mbist_mode`` at 1, a run starts when the core reset ends and at each ``MBIST_START``, and the update
+ports hold ready low. An ``MBIST_START`` during a run restarts the march from its first element when the current
+element ends.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Scan is full. Synthesis maps flops to plain DFFs, and a project script swaps them to ``SDFHx1`` (QN only, so chains
-invert) and stitches them by location. Chains stay in one clock domain and hold at most 700 flops, so no lockup latch
-is needed. Each partition has 13 chains on its own ports, which pass straight to top ports, and the spine has 8
-core chains and one fabric chain, 61 in all. The counts come from the first synthesis with 10% headroom.
+Scan is full. Synthesis maps flops to plain DFFs, and the flow swaps them to ``SDFHx1`` (QN only, so chains invert)
+at the floorplan stage, stitches them by location at placement, and stitches them again by leaf clock net after the
+clock tree. The RTL declares the scan ports, leaves ``scan_in`` unread and ties ``scan_out`` to 0 in the spine and in
+each partition, and the flow connects them. Chains stay in one clock domain and hold at most 700 flops, so no lockup
+latch is needed. Each partition has ``PARTITION_SCAN_CHAINS`` (13) chains on its own ports, which pass straight to
+top ports, and the spine has 8 core chains and one fabric chain, 61 in all. The counts come from the first synthesis
+with 10% headroom.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 25 25
 
    * - chains
-     - flops
+     - flops at the first synthesis
      - with 10% headroom
      - chains of at most 700
    * - each partition
@@ -350,21 +383,24 @@ core chains and one fabric chain, 61 in all. The counts come from the first synt
      - 276
      - 1
 
-Reset synchronizer flops stay out of the chains, and ``test_mode`` bypasses them.
+Reset synchronizer flops stay out of the chains, and ``test_mode`` bypasses them. The chain lengths of the
+delivered layouts are given in the integration notes (section Scan).
 
 Clock gates are ``ICGx1`` cells inserted by the synthesis ``clockgate`` pass, with ``SE`` on ``scan_en``. The pass
 moves a flop's enable onto the gate and leaves its synchronous reset behind it, so it gates only registers without a
 reset. Control registers with a reset stay ungated, because a closed gate would keep them from ever seeing their
 reset. The four-state reset check runs on the synthesized netlist as well as on the RTL. Each macro's read and write
-clocks are gated on their enables inside its wrapper.
+clocks are gated on their enables inside its wrapper, by ``ICGx1`` cells with ``SE`` on ``scan_en``.
 
 Memories
 --------
 
 All 44 macros are the kit's 1R1W register files with both clock pins on ``clk``. Each is behind a wrapper that holds
-the mux for the BIST and maintenance port and the two clock gates. The project writes the behavioural models, because
-the kit's models have other ports. A model returns unknown data for a read of the word written on the same edge, and
-an unknown write address corrupts the whole array.
+the mux for the BIST and maintenance port and the two clock gates. The project writes the behavioural models,
+because the kit's models have other ports. A model returns unknown data for a read of the word written on the same
+edge, and an unknown write enable or address corrupts the whole array. For the testbench the models also carry a
+fault hook (``fc_fault_pkg``), which sticks one read-data bit at one address or one write-mask bit, in one model or
+in every model of a kind.
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +424,16 @@ an unknown write address corrupts the whole array.
      - 8.36 x 28.0
      - dense queue, 64 words of four indices
 
-Here ``v`` is ``vertex[10:0]``. After reset region 0 is current and region 1 next, and both are empty.
+Here ``v`` is ``vertex[10:0]``. After a core reset region 0 is current and region 1 next, and both are empty.
 
 Floorplan
 ---------
 
 The outline is near square with a vertical spine. Partitions stand two a side, and the right pair is mirrored about
 the vertical axis so that every pin band faces the spine. The south pair is mirrored about the horizontal axis so
-that every pin band also starts at the die's horizontal centre line, where the crossbar is. The sizes below come
-from the partition's placement run and the top's floorplan run, and they change when the outline is resized.
+that every pin band also starts at the die's horizontal centre line, where the crossbar is. The delivered outlines,
+pin positions and keep-out position are given in the integration notes (sections Outline and pins, and Die
+monitor).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -408,35 +445,25 @@ with 4.32 um above and below it, which gives 143.1 um on the row grid. The width
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 60 40
 
    * - item
      - plan estimate
-     - placement run P5, with scan flops
    * - standard cells
      - 27,000
-     - 40,423
    * - standard-cell area (um2)
-     - 5,368 placed, 4,400 synthesized
-     - 5,992
+     - 5,368 placed, from 4,400 synthesized and 22% growth
    * - hold buffers, about five at each of 1,578 macro inputs (um2)
      - 575
-     - not yet inserted
    * - macros, 8 x 280.9 + 3 x 234.1 from the LEF (um2)
      - 2,949
-     - 2,949
-   * - core (um)
+   * - core at 54% (um)
      - 115.3 x 143.1
-     - 117.5 x 143.1
-   * - utilization
-     - 54%
-     - 53.7%
 
-The placement figures come from run P5 (the build stage ``place`` of the partition flow). The partition holds about 40,400
-cells against the plan's 27,000, within the specification's limit of 54,000. The excess comes from the bank
-pipelines, which carry whole 64-bit words so that they can forward by word, and from the two bit-set buffers of 1,024
-flops each. An earlier outline, sized from an estimate of 8,020 um2 of placed cells, gave 41.3%, and the core was
-then sized from that placement. Hold buffers and the clock tree are not in P5 yet, so its 53.7% will grow.
+The partition maps to many more cells than the estimate, because the bank pipelines carry whole 64-bit words so
+that they can forward by word, and the two bit-set buffers hold 1,024 flops each. The outline was therefore sized
+again at RTL freeze from run P9, whose layout held the clock tree and hold repair. The partition's cell count stays
+within the specification's limit of 54,000.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -456,23 +483,23 @@ follows, from the west edge of the core.
      - contents
      - orientation
    * - 8.36
-     - column A: banks 0 to 3 from the south, 4.32 um above the core's south edge
+     - column A, banks 0 to 3 from the south, 4.32 um above the core's south edge
      - MY, pins east
    * - from the bank cells
-     - bank channel: pipelines of the eight banks, each read data register within 20 um of its macro
+     - bank channel, with the pipelines of the eight banks and each read data register within 20 um of its macro
      -
    * - 8.36
-     - column B: banks 4 to 7, beside banks 0 to 3
+     - column B, banks 4 to 7, beside banks 0 to 3
      - R0, pins west
    * - 8.36
-     - column C, back to back with column B: from the north the queue, frontier macro 1 and frontier macro 0
+     - column C, back to back with column B, with the queue, frontier macro 1 and frontier macro 0 from the north
      - MY, pins east
    * - the rest
      - lane FIFOs, scatter, bit-set buffers, scanner, compactor, maintenance, BIST engine and the port registers
      -
 
-Column C faces the logic at the pin band, and the scanner and compactor sit between it and the pins. The team may
-place the eleven macros by simulated annealing over sequence pairs instead of this hand layout. Miki, Hiroyasu and
+Column C faces the logic at the pin band, and the scanner and compactor sit between it and the pins. The eleven
+macros may be placed by simulated annealing over sequence pairs instead of this hand layout. Miki, Hiroyasu and
 Murakami, "Consideration of Appropriate Temperature for SA in Rectangle-Packing", give the sequence-pair
 representation in section 3.2 and compare temperature schedules in section 4.3. Any packing must keep the column
 rules above.
@@ -480,89 +507,59 @@ rules above.
 Die
 ~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
+The die is two partition widths and the spine across, and two partition heights and one plain channel up. The plan
+gives the spine about 60 um and the plain channel between the north and the south partition of each side about
+10 um, against the specification's limit of 12 um. The 30 x 30 um keep-out (``u_die_monitor``) is centred in the
+spine across, with its north edge level with the south partitions' north edge, just south of the centre line. It
+leaves a side channel of about 15 um on each side of it. The side channels belong to the spine, not to the plain
+channels between partitions. They hold the south partitions' transport registers and carry their buses, and the
+spine's control buses to the north partitions.
 
-   * - item
-     - size and place (um, die origin at the south-west corner)
-   * - die
-     - 299.3 x 300.8, from 119.7 + 59.9 + 119.7 across and 145.3 + 10.3 + 145.3 up (run T3)
-   * - spine
-     - 59.9 wide, between the partitions, the full height
-   * - plain channels
-     - 10.3 high, between the north and the south partition of each side, against the specification's limit of 12
-   * - keep-out (``u_die_monitor``)
-     - 30 x 30, centred in the spine across, with its north edge level with the south partitions' north edge,
-       which puts it 5.1 um south of the centre line, at x 134.6 to 164.6 and y 115.3 to 145.3
-   * - side channels of the spine
-     - 15.0 each, beside the keep-out
-   * - partition pins
-     - the whole spine-facing edge, starting at the centre line
-   * - edge ports and ``clk``
-     - north edge of the spine
-   * - AHB, scan, BIST, reset and fabric ports
-     - south edge of the spine
-
-The keep-out holds the die's thermal sensor and process monitor, which another team supplies. It is clear on M1 to
-M7. Its black-box view, which the project writes, has supply pins only and obstructions on M1 to M7 over the whole
-outline. The side channels belong to the spine, not to the plain channels between partitions. They hold the south
-partitions' transport registers and carry their buses, and the spine's control buses to the north partitions.
+The edge ports and ``clk`` leave through the north edge of the spine, and the AHB, scan, BIST, reset and fabric
+ports through its south edge. The keep-out holds the die's thermal sensor and process monitor, which another team
+supplies. It is clear on M1 to M7. Its black-box view, which the project writes, has supply pins only and
+obstructions on M1 to M7 over the whole outline.
 
 Pins and mirroring
 ~~~~~~~~~~~~~~~~~~
 
-A partition has 301 pins: 90 lane, 10 credit and write-done, 66 queue, 80 maintenance, 21 BIST, 26 scan,
-3 control, and 5 clock, reset and test pins. They lie on M4 on the partition's east edge, nine tracks (0.432 um)
-apart, in data-flow order from the south: lanes in, credits and write-done, control, clock and reset, maintenance,
-BIST, test and scan, then the queue. The lanes therefore sit next to the centre line and the crossbar, and the
-queue furthest from it.
+A partition's pins are 90 lane, 10 credit and write-done, 66 queue, 80 maintenance, 21 BIST, 26 scan, 3 control,
+and 5 clock, reset and test pins. They lie on M4 on the partition's east edge, nine tracks (0.432 um) apart, in
+data-flow order from the south. The order is lanes in, credits and write-done, control, clock and reset,
+maintenance, BIST, test and scan, then the queue. The lanes therefore sit next to the centre line and the crossbar,
+and the queue furthest from it.
 
-The north edge has no top-level channel above the partitions, so all 665 edge pins (400 update, 264 queue and
-``clk``) fall within the spine, 1 um in from each side. They alternate between M5 and M7, each on a track, about 11
-a micron. From west to east they are queue links 0 and 1, update ports 0 to 3, ``clk``, update ports 4 to 7 and
-queue links 2 and 3, so each queue link ends on its own partitions' side. The south edge holds the scan pins of the
-west partitions, the AHB-Lite port, ``hclk`` and ``hresetn``, the reset and test pins, the spine's scan pins and
-those of the east partitions, from west to east.
+The north edge has no top-level channel above the partitions, so the 400 update pins, the 264 queue pins and
+``clk`` all fall within the spine, alternating between M5 and M7. From west to east they are queue links 0 and 1,
+update ports 0 to 3, ``clk``, update ports 4 to 7 and queue links 2 and 3, so each queue link ends on its own
+partitions' side. The south edge holds the scan pins of the west partitions, the AHB-Lite port, ``hclk`` and
+``hresetn``, the reset and test pins, the spine's scan pins and those of the east partitions, from west to east.
 
 Mirroring the right pair about the vertical axis moves its pins to the west edge but keeps their order from south
 to north. Mirroring the south pair about the horizontal axis is what brings its lanes next to the centre line, and
 it reverses the order of the pins along the edge. The spine therefore sees the south partitions' pins in the
 opposite order to the north partitions'. Each partition's transport registers are placed against its own lane pins,
-so the reversal costs only the last few microns of wire. The south partitions' queue pins lie furthest from the north
-edge, up to about 280 um, so their queue words take a transport register at least every 150 um of the spine. The
-queue credits cover these stages.
+so the reversal costs only the last few microns of wire. The south partitions' queue pins lie furthest from the
+north edge, so their queue words must not cover more than 150 um of the spine between registers. The queue
+credits cover these stages.
 
 Power
 -----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - level
-     - grid
-     - pins and feeds
-   * - partition
-     - M1 and M2 rails, M5 and M6 straps at 5.4 um. The macros' M4 supply stripes are crossed by M5 straps at
-       2.16 um.
-     - ``VDD`` and ``VSS`` pins on M6
-   * - top
-     - spine with M1 and M2 rails and M5 and M6 straps, M7 straps at 10.8 um over everything, M8 and M9 mesh at
-       8.75 um
-     - M7 straps reach the partitions' M6 pins. The mesh is fed at the bumps.
+A partition has M1 and M2 rails, M5 and M6 straps at 5.4 um, and ``VDD`` and ``VSS`` pins on M6. The macros' M4
+supply stripes are crossed by M5 straps at 2.16 um. The top has M1 and M2 rails and M5 and M6 straps in the spine,
+M7 straps over everything that reach the partitions' M6 pins, and an M8 and M9 mesh fed at the bumps. The mesh is
+fed at bump positions given as ``power.sources``, not over every strap. The strap pitches of the top and the bump
+grid are given in the integration notes (section Power).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. A partition may drop
 1% (7 mV at the typical corner's 0.70 V) and the top 2% (14 mV). Each macro counts as 2.0 mW, which signoff adds to
-its Liberty view's 1.345 pJ for each edge of each clock pin. Ungated at 1.1 GHz the 44 macros would draw about
-260 mW from their clock pins and 88 mW on top, about 350 mW. That is over 4 W/mm2 on the partitions' area, which
-would put the top's drop well beyond its 2% share. The read and write clocks of
-every macro are therefore gated on access. On the workload a bank clocks each pin in about one cycle in four, so its
-clock pins draw about 1.5 mW instead of 5.9 mW. These power figures rest on the typical-only register-file views and
-are estimates.
-
-The mesh is fed at bumps given as ``power.sources``, not over every strap. The bumps sit about 35 um apart on each
-rail, which holds the top's share of the drop at this density.
+its Liberty view's 1.345 pJ for each edge of each clock pin. Ungated at 1.1 GHz each macro's two clock pins would
+draw 5.9 mW, so the 44 macros would draw about 260 mW and 88 mW on top, about 350 mW. That is over 4 W/mm2 on the
+partitions' area, which would put the top's drop well beyond its 2% share. The read and write clocks of every macro
+are therefore gated on access. On the workload a bank clocks each pin in about one cycle in four, so its clock pins
+draw about 1.5 mW instead of 5.9 mW. These power figures rest on the typical-only register-file views and are
+estimates. The bumps are spaced so that the top's share of the drop holds at this density.
 
 Timing budgets
 --------------
@@ -605,6 +602,13 @@ that view.
      - 60% of the period (545 ps) outside, 337 ps inside after uncertainty
    * - clock-domain crossings
      - one core period, ``-ignore_clock_latency``, no hold check
+   * - ``rst_n`` and ``hresetn`` outside shift mode
+     - one core period, ``-ignore_clock_latency``, no hold check, since they reach only the synchronizers' clears
+   * - ``hresetn`` to ``ahb_hreadyout``
+     - 1.5 ns pin to pin, so the master sees ``ahb_hreadyout`` fall within the ``hclk`` cycle of the release
+   * - ``scan_in`` in ``func`` and ``bist``
+     - false path, allowed only while ``scan_en`` is held at 0 and every scan input reaches SI pins alone, which
+       a check in ``constraints/scan_inputs.sdc`` enforces
 
 A partition's input and output delays are each 60% of the period, so the partition needs only registers within
 about 15 um of its pins, and the spine gets the rest of each cycle for its wire. Each level is first closed against
@@ -615,8 +619,9 @@ Verification
 
 The specification and a reference model come before the RTL. The self-checking top-level testbench is written from
 this specification by someone other than the RTL's author and checks every port against the model. It prints
-``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. You can repeat each
-run alone with its plusargs.
+``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench check of
+the signoff command runs the twelve plusarg sets below. You can repeat each run alone with its plusargs, and each of
+the four directed tests alone by its name (``+test=lane_fifo_full``).
 
 Bench runs
 ~~~~~~~~~~
@@ -628,62 +633,64 @@ Bench runs
    * - bench run
      - covers
    * - ``+test=workload``
-     - three phases of collision-free traffic, two updates per partition and cycle to different banks: same bank
-       group with every min lowering its value, same bank group with every add changing it, and any group with
-       random values. Measures ``update_rate`` (8.00, at least 8 required) and gives the activity for power.
-       Then eight bursts of 48 updates on two ports of each partition, each burst with two pairs that collide
-       on one bank, each taken in at most 25 cycles (``+test=lane_conflicts`` runs them alone).
+     - Three phases of collision-free traffic, two updates per partition and cycle to different banks. The first
+       keeps one bank group with every min lowering its value, the second one bank group with every add changing
+       it, and the third any group with random values. It measures ``update_rate`` (at least 8 required) and gives
+       the activity for power. Then come eight bursts of 48 updates on two ports of each partition, each burst with
+       two pairs that collide on one bank and each taken in at most 25 cycles (``+test=lane_conflicts`` runs them
+       alone).
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - updates to one vertex and to both halves of one word at distances of 0 to 3 cycles, from both lanes in one
-       cycle, then random traffic with gaps, queue back pressure, a tile that answers each queued vertex with an
-       update, and six iteration starts during traffic
+     - Updates to one vertex and to both halves of one word at distances of 0 to 3 cycles, from both lanes in one
+       cycle. Then random traffic with gaps, queue back pressure, a tile that answers each queued vertex with an
+       update, and six iteration starts during traffic.
    * - ``+test=scan``
-     - scans of an empty, a sparse and a full frontier, a property access in mid-scan, every link held off in
+     - Scans of an empty, a sparse and a full frontier, a property access in mid-scan, every link held off in
        mid-scan with a bitmap read that must wait for the scan, ``START`` in mid-scan while the tile answers
-       every vertex, and three near-full frontier words per partition whose bit ranks carry into the upper groups
+       every vertex, and three near-full frontier words per partition whose bit ranks carry into the upper groups.
    * - ``+test=access``
-     - the register file, writes to read-only registers, unmapped addresses and sizes, bad ``CONTROL`` writes,
+     - The register file, writes to read-only registers, unmapped addresses and sizes, bad ``CONTROL`` writes,
        pipelined transfers, fills, indirect property and bitmap access, the invalid-word rule, core accesses
-       while the core is in reset, and complementary halves of one word written one after the other in every bank
+       while the core is in reset, and complementary halves of one word written one after the other in every bank.
    * - ``+test=drain``
-     - ``START``, ``FILL``, an indirect property read and an indirect bitmap read issued at each offset from 4
-       cycles before to 9 cycles after the last accepted update
+     - ``START``, ``FILL``, an indirect property access and an indirect bitmap access issued at each offset from 4
+       cycles before to 9 cycles after the last accepted update.
    * - ``+test=reset_core +seed=3``
-     - a core reset of minimum length in each ``clk`` cycle of a property read, a fill, a ``START`` and a property
-       write, with and without traffic, and from random states. Checks that no port takes a transfer after
-       ``rst_n`` falls, and an access and offered updates in the first cycle after the reset ends.
+     - A core reset of minimum length in a property read, a fill, a ``START`` and a property write, with and
+       without traffic, in every ``clk`` cycle of the first and last 24 cycles of each command and in every fourth
+       cycle between, and six more from random states. It checks that no port takes a transfer after ``rst_n``
+       falls, and an access and offered updates in the first cycle after the reset ends.
    * - ``+test=reset_fabric +seed=4``
-     - a fabric reset of minimum length in each ``hclk`` cycle of the same four commands, with traffic during the
-       property accesses. Checks that each command runs once or not at all, that updates are accepted during the
-       reset, and a register read in the first ``hclk`` cycle after the release.
+     - A fabric reset of minimum length in the same four commands, in every ``hclk`` cycle of the first and last 10
+       cycles of each command and in every fourth cycle between, with traffic. It checks that each command runs
+       once or not at all, that updates are accepted during the reset, and a register read in the first ``hclk``
+       cycle after the release.
    * - ``+test=reset_both +seed=5``
-     - both resets at minimum length with a random skew, in each ``hclk`` cycle of the four commands and from random
-       states, with an access in the first cycle after each reset ends
+     - Both resets at minimum length with a random skew, at the same offsets as ``+test=reset_fabric`` and from
+       random states, with an access in the first cycle after each reset ends.
    * - ``+test=mbist``
-     - the run that starts at the end of the core reset, with updates offered and refused. Measures
-       ``bist_cycles`` (3,113). Then stuck bits in the low half of every bank, in both halves of one bank word,
-       and in every 64-word macro at an address only BIST uses, a fault-free run straight after a failing one,
-       and the return to functional mode
+     - The run that starts at the end of the core reset, with updates offered and refused. It measures
+       ``bist_cycles``. Then stuck bits in the low half of every bank, in both halves of one bank word, and in
+       every 64-word macro at an address only BIST uses, a fault-free run straight after a failing one, and the
+       return to functional mode.
    * - ``+test=mbist_reset``
-     - back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the
-       expected done while AHB polls the results
+     - Back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the expected
+       done while AHB polls the results.
    * - ``+test=directed``
-     - the four directed tests below in one run, in this order. Before each test after the first, both resets are
+     - The four directed tests below in one run, in this order. Before each test after the first, both resets are
        applied as at power-on, with ``mbist_mode`` set inside the core reset before ``mbist_mask``. Each test keeps
-       its own watchdog and checks, and the run fails as soon as one of them fails. You can also run each
-       test alone by its name (``+test=lane_fifo_full``).
+       its own watchdog and checks, and the run fails as soon as one of them fails.
 
-       * ``start_back_to_back``: two ``START`` writes with no other command between them, the second pipelined
-         behind the first or 0 to 7 ``hclk`` cycles after it, on sparse and dense frontiers and with the tile
-         answering. Both scans and the region in ``STATUS`` are checked.
-       * ``lane_fifo_full``: both lanes of every partition carry updates to one bank until the lane FIFOs are full,
-         on three banks, with a property read drained in mid-burst. The rate limit per partition is given with
-         the counterexamples below.
-       * ``drain_stop``: ``START``, ``FILL``, a property read and a bitmap read, issued into updates on every port
-         in every cycle and on an idle cluster with single updates taken 1, 2 and 3 cycles before the ports close.
+       * ``start_back_to_back`` issues two ``START`` writes with no other command between them, the second
+         pipelined behind the first or 0 to 7 ``hclk`` cycles after it, on sparse and dense frontiers and with the
+         tile answering. Both scans and the region in ``STATUS`` are checked.
+       * ``lane_fifo_full`` sends updates on both lanes of every partition to one bank until the lane FIFOs are
+         full, on three banks, with a property read drained in mid-burst. A partition may take at most one update
+         a cycle more than the 26 that its lane FIFOs, bank queue and two ports hold.
+       * ``drain_stop`` issues ``START``, ``FILL``, a property read and a bitmap read into updates on every port in
+         every cycle, and on an idle cluster with single updates taken 1, 2 and 3 cycles before the ports close.
          Each result must hold every update taken before the closure.
-       * ``mbist_mask``: a write-mask bit stuck at 0 and at 1 in each half of every bank and of every 64-word
-         macro, then two faults in one bank and in one 64-word macro that must name that macro alone, between
+       * ``mbist_mask`` sticks a write-mask bit at 0 and at 1 in each half of every bank and of every 64-word
+         macro, then puts two faults in one bank and in one 64-word macro that must name that macro alone, between
          fault-free runs. The upper-half bit stuck at 1 is printed as an expected fail (see Known limitations).
 
 Every run also checks that ``mbist_done`` and ``mbist_fail`` are 0 from the fourth ``clk`` edge of a core reset, for
@@ -731,8 +738,7 @@ The models fixed these rules, which the sections above state:
 * A set that arrives in the write-back cycle of its word stays dirty, and a masked write to an invalid word writes
   the whole word.
 * The zero test may read the count no earlier than after edge t+S+1+C. The model passes at exactly that minimum and
-  fails one cycle earlier, with a counted update still in the spine at the idle wait. The RTL keeps one cycle of
-  margin.
+  fails one cycle earlier, with a counted update still in the spine at the idle wait.
 * The idle flag includes the bit-set buffers, and it is sampled at least one flag round trip after the zero.
 * ``START``, ``FILL`` and bitmap accesses wait for the scan with acceptance on. Stopping acceptance first deadlocks
   when the tile takes a queue word only after its update is accepted.
@@ -742,76 +748,94 @@ The models fixed these rules, which the sections above state:
 
 .. list-table:: Counterexamples and the runs that repeat them
    :header-rows: 1
-   :widths: 55 45
+   :widths: 50 50
 
    * - broken variant and what the model found
      - bench run
-   * - forwarding from the array, forwarding over two updates, forwarding by vertex: a lost update or consumed
-       unknown data
+   * - Forwarding from the array, forwarding over two updates, forwarding by vertex. Each lost an update or
+       consumed unknown data.
      - ``+test=random +seed=1`` and ``+seed=2`` (distances 0 to 3, both halves of one word)
-   * - a set dropped in the write-back cycle of its word
+   * - A set dropped in the write-back cycle of its word.
      - ``+test=scan`` (full frontier, two banks of a group setting bits in one word)
-   * - a masked write merged into an invalid word
+   * - A masked write merged into an invalid word.
      - ``+test=access``
-   * - count tested as soon as the stop is raised, idle flag without the bit-set buffers
-     - ``+test=drain_stop``, and ``+test=drain`` after the traffic. ``START``, ``FILL``, a property read and a bitmap
-       read are issued into updates on every port in every cycle, and on an idle cluster with single updates taken
-       1, 2 and 3 cycles before the ports close. Each result must hold every update taken before the closure. Neither
-       RTL variant is caught (see Known limitations).
-   * - acceptance stopped before the scan wait: deadlock
+   * - Count tested as soon as the stop is raised, and an idle flag without the bit-set buffers.
+     - ``drain_stop`` in ``+test=directed``, and ``+test=drain``. Neither RTL variant is caught (see Known
+       limitations).
+   * - Acceptance stopped before the scan wait, which deadlocks.
      - ``+test=scan``, ``+test=random``
-   * - scan wait cleared on the first low flag
-     - ``+test=start_back_to_back``, with a second ``START`` pipelined behind the first and 0 to 7 ``hclk`` cycles
-       after it, on sparse and dense frontiers and with the tile answering, and ``+test=scan`` (``START`` in
-       mid-scan). The RTL variant is not caught (see Known limitations).
-   * - lane credit returned on entry
-     - ``+test=lane_fifo_full``. Both lanes of every partition carry updates to one bank until the lane FIFOs are full,
-       with a property read drained in mid-burst. A partition may take at most one update a cycle more than the 26
-       that its lane FIFOs, bank queue and two ports hold. The RTL variant fails at cycle 354, and in
-       ``+test=directed`` at cycle 8564. No other run catches it.
+   * - Scan wait cleared on the first low flag.
+     - ``start_back_to_back`` in ``+test=directed``, and ``+test=scan`` (``START`` in mid-scan). The RTL variant is
+       not caught (see Known limitations).
+   * - Lane credit returned on entry.
+     - ``lane_fifo_full`` in ``+test=directed``. The RTL variant fails it at cycle 354 alone and at cycle 8564 in
+       ``+test=directed``. No other run catches it.
 
 The models leave out the following. The bank model has one bank, three vertices and five updates, and every
 property starts at the largest value. The other banks of the group appear only as set requests into one frontier
 word. It does not model maintenance or BIST access to the bank. It takes two pushes only into an empty queue, where
 the RTL takes them into any queue that holds fewer than ``BANK_QUEUE_DEPTH`` entries, and it writes the whole merged
 word where the RTL masks the updated half. Neither difference changes the array contents or the sequences of issues
-that the pipeline can see. The drain
-model has one lane and one bank, a one-entry edge buffer, delays of two stages where the RTL has more, a bit-set
-buffer reduced to a count of dirty words, and the scan reduced to two queue words into a one-word queue. Neither
-model checks throughput, the AHB side, the clock crossings or the resets. A first bank model with every start value
-and all nine update kinds ran past 30 minutes and was cut down to the size above.
+that the pipeline can see. The drain model has one lane and one bank, a one-entry edge buffer, delays of two stages
+where the RTL has more, a bit-set buffer reduced to a count of dirty words, and the scan reduced to two queue words
+into a one-word queue. Neither model checks throughput, the AHB side, the clock crossings or the resets. A first
+bank model with every start value and all nine update kinds ran past 30 minutes and was cut down to the size above.
 
 Scripts and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Project scripts cover what the signoff command does not measure: a scan shift simulation through every chain, a
-four-state check that no control output is unknown after reset on the RTL and on the synthesized netlist, flat timing
-across both levels, the update latency, the SLVT share (at most 28% of cells at each level), utilization, channel
-widths, pin sides, macro orientation, keep-outs, routing layers and chain lengths. The signoff command covers the
-bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in every mode and corner,
-port budgets, the layout checks and static IR drop at each level.
+The signoff command covers the bench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings,
+timing in every mode and corner, port budgets, the layout checks and static IR drop at each level. Project scripts
+cover what it does not measure, each with a make target and a bad case that it must fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - target
+     - checks
+   * - ``make check-reset-x``
+     - no control output unknown after reset, in Icarus, on the RTL and on the synthesized netlists
+       (``check-reset-x-bad`` puts the north queue buffer's valid flop behind a clock gate)
+   * - ``make check-scan-shift``
+     - a shift through every chain of both levels' netlists (``check-scan-shift-bad``)
+   * - ``make check-flat-timing``
+     - flat timing across both levels with extracted parasitics, every mode at SS and FF (``check-flat-timing-bad``)
+   * - ``make check-latency``
+     - the update latency from every port to every bank (``check-latency-bad`` adds three transport stages)
+   * - ``make check-floorplan``
+     - utilization, die aspect, channel widths, keep-out, partition orientations, pin sides, macro orientation,
+       routing layers and chain lengths (``check-floorplan-bad``)
+   * - ``make check-vt``
+     - the SLVT share, at most 28% of cells at each level (``check-vt-bad``)
+
+The figures of these checks and of the sign-off runs are in the README (section Targets and results) and in the
+run records. The partition is signed off, and the top's sign-off is open. The integration notes (section Open items
+at hand-off) list what remains.
 
 Known limitations
 -----------------
 
 * The masked-write march element does not detect a write-mask bit of the upper half stuck at 1. The first masked
   write then also writes that bit with the value that the word already holds, and the second masked write sets it
-  right before the last read. ``+test=mbist_mask`` keeps this case for every bank and every 64-word macro and
-  reports it as an expected fail. The run fails once BIST finds it, so that this item is then removed. Write-mask
-  bits stuck at 0 in either half, and low-half bits stuck at 1, are detected and reported for their own macro.
+  right before the last read. ``mbist_mask`` keeps this case for every bank and every 64-word macro and reports it
+  as an expected fail. The run fails once BIST finds it, so that this item is then removed. Write-mask bits stuck
+  at 0 in either half, and low-half bits stuck at 1, are detected and reported for their own macro.
 * Each broken variant of the counterexample table was also made in a copy of the RTL and run against every bench
   run. Three of them are covered by other waits of the RTL, so no run can tell them from the design.
 
   * With ``STOP_SETTLE`` at 0, the count is read as soon as the stop is raised. The 8-cycle wait before the idle
     test and the partitions' idle flags then cover the updates still in the spine. The in-flight count was 0 at
-    every operation of ``+test=drain_stop``.
+    every operation of ``drain_stop``.
   * Without the bit-set buffers in the idle flag, the buffers still empty before the idle test. A buffer holds at
     most 16 dirty words and writes one a cycle, and the count reaches zero a few cycles after the last property
-    write. In ``+test=drain_stop`` up to 12 words were still dirty when the count reached zero, and the last of them
-    was written 2 cycles before the operation at the closest.
+    write. In ``drain_stop`` up to 12 words were still dirty when the count reached zero, and the last of them was
+    written 2 cycles before the operation at the closest.
   * With ``START_SETTLE`` at 0, ``START`` completes right after the iteration start. The next command reaches the
     sequencer at least 18 ``clk`` cycles after the completion, through the command handshake, while the scan flags
     return 6 cycles after the iteration start.
+* The reset runs place a reset in every cycle near the start and the end of each command, but only in every fourth
+  cycle in the middle of the longer ones (a fill and a ``START``).
 * With ``mbist_mode`` at 1, ``START``, ``FILL`` and ``INDIRECT_DATA`` accesses complete, but they have no defined
   effect on the memories or on a run in progress.
 * A transfer started on the AHB port before ``hresetn`` is released is not defined. The AHB masters are in reset
