@@ -35,8 +35,8 @@ module reset_x_bench;
 
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [54:0] scan_in = '0;
-  wire  [54:0] scan_out;
+  logic [60:0] scan_in = '0;
+  wire  [60:0] scan_out;
   logic        mbist_mode = 1'b0;
   wire         mbist_done;
   wire         mbist_fail;

@@ -21,6 +21,7 @@ HARMLESS = [
     "constant selects in always_* processes are not fully supported",
 ]
 MESSAGE = re.compile(r"^(?P<file>[^:\s]+):(?P<line>\d+): (?P<kind>error|sorry): (?P<text>.*)$")
+PORT_WIDTH = re.compile(r"warning: Port .* expects \d+ bit\(s\), given \d+")
 VT_SUFFIX = re.compile(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b")
 
 
@@ -118,6 +119,9 @@ def compile_bench(case, sources, extra, work, rtl_names):
                 continue
             failing.setdefault((ROOT / match.group("file")).resolve(), line)
         if code == 0 and not failing:
+            widths = [line for line in output.splitlines() if PORT_WIDTH.search(line)]
+            if widths:
+                raise CheckFailure(f"port width differs from the design's: {widths[0].strip()}")
             return
         if not failing:
             raise CheckFailure(f"iverilog failed, see {work / f'{case}_compile.log'}")
