@@ -42,3 +42,47 @@ What it shows
   no net changes, which is the aim of the slew margin before routing (runs/slew-margin.rst).
 
 Not done: the trial did not reach its end, so the markers after its last pass and its slack are unknown.
+
+The top's ECO on T14 (run T15)
+------------------------------
+
+Run T15's ECO stage (commit 8fb976a before its last change, 8 threads) added one repeater to T14's final layout and
+took the wires off only its two nets. The router's first pass ended with 604 markers and its second with 569, all
+metal spacing on M1 and M2, and the third stopped on an untouched pin::
+
+    eco: 2 nets to route again
+    [INFO DRT-0199]   Number of violations = 569.
+    Viol/Layer          M1     M2
+    Metal Spacing      221    348
+    [ERROR DRT-1231] Pin u_spine.crossbar_data\[297\]$_DFFE_PP_/SE does not have access point
+
+The run was stopped, and two probes then ran on T14's final layout in a scratch session, with no change at all:
+fillers removed, an incremental global route and one pass of the detailed router with its marker report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - threads
+     - markers after the first pass
+   * - final layout as saved
+     - 6
+     - 569 (221 on M1, 348 on M2)
+   * - the same, with the non-default rule taken off all 197 nets that carry one
+     - 4
+     - 0
+
+All 569 markers lie in the spine (x from 136.9 to 193.1 um). 474 are between a net and a supply rail, and 184 of
+the 228 nets that they name carry the tree's non-default rule ``CTS_NDR_0`` (double spacing); most of the others are
+their neighbours. The marked shapes are the tapered ends of the clock wires at their pins, which the router lays
+at default width and spacing in the session that routes them, but holds to the rule's spacing when it reads the
+saved wires back. Sign-off's routing check holds such nets to the LEF's spacing (its note reads "nets with a
+non-default rule were held to the LEF's spacing, not to that rule's"), and its DRC of the GDS passes on the
+windows that the deck draws.
+
+So the incremental route's markers come from rereading the routed database, not from the change, and DRT-1231 on
+an untouched pin followed them. Taking the rule off the nets that keep their wires, before the ECO's detailed
+route, should let the stage route only the changed nets. That change to the ECO stage has not been made: it would
+rerun the top's ECO, swap and sign-off after the closing sign-off, so T15's ECO routes every net again (58 min,
+0 markers), as ``flow/tomah_fc/eco.tcl`` says. Whether the fix also mends P12's DRT-1231 in the partition was not
+tried.
