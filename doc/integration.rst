@@ -8,9 +8,9 @@ north edge of the spine, and the AHB-Lite, scan, BIST, reset and fabric clock po
 place, power, clock, constrain and test the block. Port behaviour and registers are in the tomah-fc interface
 document, and the structure and budgets in the tomah-fc specification.
 
-The figures below come from the layouts of run P13 (partition) and run T14 (top), each at its swap stage, and from
-their sign-off runs, as listed in the runs index. The partition is signed off (SIGNOFF PASS); **the top is not**:
-its sign-off is OPEN on one slew pin. The section Open items at hand-off lists what remains.
+The figures below come from the layouts of run P13 (partition) and run T15 (top), each at its swap stage, and from
+their sign-off runs in one ``make signoff`` at commit cdb387a, as listed in the runs index. Both levels are signed
+off (SIGNOFF PASS). The section Open items at hand-off lists what remains.
 
 Outline and pins
 ----------------
@@ -138,10 +138,10 @@ top's sign-off configuration, in block coordinates. With fewer or further bumps 
    * - top, from the bumps
      - 2%
      - 1.433%
-     - sign-off on T14, swap stage
+     - sign-off on T15, swap stage
 
 The two levels add, so the block drops at most about 1.77% of its supply at the typical corner. The power behind
-these figures is the activity of the bench's sustained workload run (144.9 mW for the whole block at TT in T14's
+these figures is the activity of the bench's sustained workload run (144.9 mW for the whole block at TT in T15's
 sign-off), with each register file counted at 2.0 mW on top of its Liberty view. They rest on the register files'
 typical-only views and are estimates.
 
@@ -209,7 +209,7 @@ it is synchronized. Declare them asynchronous in your own constraints, and time 
 only as its own constraints do.
 
 The clock trees are built inside the block. The insertion delay below is the mean arrival of the clock at the
-registers, counted from the clock pin, as the sign-off run on T14's swap stage reports it. Every port budget counts
+registers, counted from the clock pin, as the sign-off run on T15's swap stage reports it. Every port budget counts
 from this mean arrival, so an edge tile whose own clock arrives as late has its whole budget for its launch and wire.
 
 .. list-table::
@@ -225,7 +225,7 @@ from this mean arrival, so an edge tile whose own clock arrives as late has its 
      - 365 ps
      - 271 ps
      - 218 ps
-     - port registers within 42.1 ps of the mean (limit 45.5 ps), 86 ps over all registers
+     - port registers within 41.4 ps of the mean (limit 45.5 ps), 86 ps over all registers
    * - ``hclk``
      - 160 ps
      - 116 ps
@@ -267,7 +267,7 @@ is the register nearest that mean at every corner.
      - 4.5 ns
      - 0 ps
 
-The limits stand in the top's sign-off configuration, and the sign-off run on T14's swap stage meets them in
+The limits stand in the top's sign-off configuration, and the sign-off run on T15's swap stage meets them in
 every mode and corner. Every edge and AHB input goes to a flop, with only buffers between pin and flop. Every edge
 and AHB output comes from a flop, with one exception each. ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` pass
 an AND gate with the core reset synchronizer's output, which is placed at the north edge for that reason.
@@ -358,14 +358,14 @@ Scan
      - spine
      - 251 flops
 
-The chain lengths come from ``make check-floorplan`` on P13 and T14, against the limit of 700. A load takes 626
+The chain lengths come from ``make check-floorplan`` on P13 and T15, against the limit of 700. A load takes 626
 shift cycles, 6.26 us at 100 MHz. The scan flops have only an inverted output, so a chain of an odd number of flops
 inverts its data from ``scan_in`` to ``scan_out``.
 
 Set ``test_mode`` to 1 while ``rst_n`` is asserted. Shift with ``scan_en`` at 1 and both clocks at 10 ns, and
 capture with ``scan_en`` at 0. With ``test_mode`` at 1 the resets act directly, so the pattern controls them.
 Reset synchronizer flops are in no chain. ``make check-scan-shift`` shifts 64 bits through each of the 61 chains
-on the routed netlists of both levels; on P13's and T14's swap stages all 61 chains pass. No pattern set is delivered.
+on the routed netlists of both levels; on P13's and T15's swap stages all 61 chains pass. No pattern set is delivered.
 
 Memory BIST
 -----------
@@ -452,7 +452,7 @@ optimistic. Two differences remain. Hold on the partition's outputs reads about 
 (45.9 ps against 34.1 ps flat), because the clock-to-output arcs come out about 5% slow, and the view carries no
 setup arc from ``scan_en``, which the flow's mode leaves out. Port budgets in flat timing also count from a mean
 clock arrival that includes the partitions' registers, 38.7 ps later at SS than the spine's alone on T12, which the
-hierarchical sign-off takes. That comparison has not been repeated on P13 and T14, whose top tree clocks the spine
+hierarchical sign-off takes. That comparison has not been repeated on P13 and T14 or T15, whose top tree clocks the spine
 and the partitions within 11.1 ps of each other at SS (runs/closing-runs.rst).
 
 For timing across both levels, read each level's netlist and SPEF flat rather than the partition's Liberty.
@@ -460,9 +460,8 @@ For timing across both levels, read each level's netlist and SPEF flat rather th
 Open items at hand-off
 ----------------------
 
-* The top's sign-off is OPEN on slew: ``clone_1__21467_/SE``, the far end of a scan-enable net, reads 332.3 ps at
-  SS and 328.0 ps at FF against the 320 ps limit in every mode. Only a buffer on that net mends it, which needs an
-  ECO stage that routes the top again. The partition's sign-off passes.
-* Flat timing of both levels on P13's and T14's swap stages meets setup and hold in every mode at SS and FF (worst
-  setup +6.4 ps and worst hold +6.0 ps, both inside a partition).
+* Both levels are signed off, and flat timing of both levels on P13's and T15's swap stages meets setup and hold in
+  every mode at SS and FF (worst setup +6.4 ps at SS and worst hold +5.9 ps at FF, both inside a partition).
+* Sign-off's DRC ran on a sample of windows (42 of 210 on the partition, 211 of 1,054 on the top). Run it on the
+  whole GDS of the chip.
 * The die monitor's contents, current and final views are not yet delivered.

@@ -159,3 +159,119 @@ P13's signed layout (44 min)::
 Setup is +6.9 ps at SS (func and BIST) and hold +7.0 ps (shift, FF). IR drop 1.433% (limit 2%), clock-pin slew at TT
 26.1 ps, port-register skew 42.1 ps (limit 45.45 ps). DRC ran on 211 of the die's 1,054 windows. The one open item is
 the slew pin above, listed in ``signoff/pending``.
+
+The top's ECO and swap (run T15)
+--------------------------------
+
+The one slew miss of T14, ``clone_1__21467_/SE``, is the scan enable of an ``ICGx1`` 168 um north of its driver, the
+repeater ``wire8494`` (BUFx16f, SL), whose 14 other loads sit within 10 um of it. The wire's own resistance and
+capacitance make most of that slew, so a buffer at the driver would drive the same wire. The top's ECO stage now adds
+one BUFx4 halfway between the driver and the pins over the limit, and those pins alone hang on it
+(``eco_repeat_slew_pins`` in ``flow/tomah_fc/eco.tcl``, commit 8fb976a)::
+
+    eco: net net8463: 1 pins over their slew limit, repeater at (164.4, 155.0) um, driver at (163.8, 70.9), pins at (165.1, 239.1)
+    eco: 2 nets to route again
+
+Routing only those two nets met 569 spacing markers among the kept wires and then DRT-1231 on an untouched pin, so
+the run was stopped (runs/eco-incremental.rst, which traces the markers to the tree's non-default rule). The stage
+then routed every net again along its guides, 58 min with 8 threads::
+
+    eco: every signal net is routed again: 22425 nets lose their wires
+    eco: 0 router violations
+    eco: ss setup WNS -13.8 ps, TNS -30 ps, hold WNS 13.9 ps
+    eco: ff setup WNS 133.9 ps, TNS 0 ps, hold WNS -2.7 ps
+
+The swap stage now starts from the ECO layout (``TOP_SWAP_FROM`` in ``flow/top.mk``) and reads the extraction before
+the constraints::
+
+    swap: routed: ss setup -10.0 ps (total -15.1 ps), hold 17.5 ps
+    swap: routed: ff setup 136.2 ps (total 0.0 ps), hold -2.7 ps
+    swap: routed: 0 pins over their slew limit
+    vt: hold round 1: 70 paths under 3.0 ps, 70 cells one flavour slower, worst 2.9 ps
+    vt: skew round 1: 3 clock cells on paths under 2.0 ps, 3 tried, 3 kept, worst 7.9 ps
+    swap: ss setup WNS 7.9 ps, TNS 0 ps, hold WNS 22.8 ps
+    swap: ff setup WNS 141.8 ps, TNS 0 ps, hold WNS 5.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, at sign-off
+     - T14 (swap from final)
+     - T15 (swap from ECO)
+   * - setup at SS
+     - +6.9 ps
+     - +7.9 ps
+   * - hold at FF
+     - +7.0 ps
+     - +7.0 ps
+   * - pins over the slew limit
+     - 1 (332.3 ps at SS)
+     - 0
+   * - port-register skew
+     - 42.1 ps
+     - 41.4 ps
+   * - static IR drop
+     - 1.433%
+     - 1.433%
+   * - placed cells
+     - 21,749
+     - 21,750
+
+``signoff run --only electrical`` on T15's swap stage passed every slew item and asked for the pending slew row to
+go, which commit cdb387a removed. T15's layout is ``runs/tomah_fc-die.png``, drawn from the merged GDS with the
+partitions' contents (M2 to M4).
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` ran in one call on a clean clone of commit cdb387a, with ``build/``
+linked to the kept build folder and ``FLOW_BUILD`` set to it. Every flow stage was reused by the content of its
+inputs: the partition at P13's swap stage and the top at T15's. The sign-off runs took 23 min (partition) and 30 min
+(top)::
+
+    SIGNOFF PASS fc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.006423 hold_slack_ns=0.003341 ...
+    PASS  drc          3 of 3 items passed, 1773 s
+            note: the deck ran on 211 of the die's 1054 windows; --seed draws others
+    figures: ... cell_area_um2=3371.4 wire_length_um=2.4293e+05 power_mw=144.88 period_ns=0.909 setup_slack_ns=0.007871 hold_slack_ns=0.006985 ...
+    SIGNOFF PASS tomah_fc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``. The own checks of the same call follow in the section below.
+
+The own checks of the same call::
+
+    PASS  partition:utilization  51.4% of 19040 um2 (at most 54%)
+    PASS  top:channels  west 10.248 um, east 10.248 um (at most 12.0)
+    PASS  top:scan_chains  9 chains, longest 566 flops (at most 700), 4741 scan flops
+    14 passed, 0 failed
+    PASS /var/cache/tomah-fc/build/fc_partition/swap.v: SLVT 4291 LVT 13051 RVT 28743 of 46085 cells, 9.3% SLVT (limit 28.0%)
+    PASS /var/cache/tomah-fc/build/tomah_fc/swap.v: SLVT 1143 LVT 7554 RVT 13053 of 21750 cells, 5.3% SLVT (limit 28.0%)
+    PASS netlist: every control output known from the first edge after reset
+    maximum latency 8 cycles, minimum 8, over 256 updates (limit 10)
+    61 passed, 0 failed
+    PASS func SS: setup WNS 0.006 TNS 0.000, hold WNS 0.020 TNS 0.000 (ns)
+    PASS func FF: setup WNS 0.158 TNS 0.000, hold WNS 0.006 TNS 0.000 (ns)
+    6 passed, 0 failed
+    signoff: every step passed
+
+The call took 1 h 27 min. Scan shift, flat timing and the BIST run are in runs/handoff-results.rst. The release runs
+follow in the README, section Release 1.0.
+
+Release runs
+------------
+
+``signoff run --release`` at both levels ran on a clean clone of commit 4127d3c, which adds the record of the clean
+``make signoff`` to cdb387a and changes nothing else that sign-off reads. The layouts are the same (the top with 8
+jobs in 58 min, the partition with 4 in 57 min)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tomah_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: a release trial as a new user would make it, from a clean clone with nothing under ``build/`` and only the
+README's commands. Both clean calls above reused the flow stages of the kept build folder by the content of their
+inputs, and a build from nothing takes longer than one working session on this machine (P13's detailed routing alone
+took 2 h 28 min). So the flow has not been shown to rebuild P13 and T15 in one pass from the committed files; their
+stages were built stage by stage with the commits that runs/index.rst names, and the stamps show that those
+stages' inputs equal the committed ones.

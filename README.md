@@ -7,49 +7,47 @@ edge-processing tile, and applies the tile's updates (unsigned min or add) to ei
 the next frontier for every update that changes a value. The design has 44 register-file macros, full scan and
 memory BIST.
 
-![Routed tomah_fc, run T14's swap stage; the four partitions are drawn as their outlines](runs/tomah_fc-swap.png)
+![The routed tomah_fc of run T15, drawn from its merged GDS with the partitions' contents (M2 to M4)](runs/tomah_fc-die.png)
 
-**The partition is signed off; the top is not.** The closing partition run P13 (`runs/partition-p13.rst`) carries
-the RTL after its freeze (112 dead bank register bits removed), a 20% slew margin before routing and scan chains
-stitched again by leaf clock net after the tree. Its routed and swapped layout gives **SIGNOFF PASS** (`signoff run
-signoff/fc_partition.toml`, flow at commit f9bd62e, figures in `runs/signoff.csv`): setup +6.4 ps at SS, hold
-+3.3 ps, no slew miss. The top's run T14 on P13's views (`runs/closing-runs.rst`) is routed with no marker and its
-swap stage meets setup (+6.9 ps at SS) and hold in the flow, and its sign-off passes every check but one slew pin:
-`clone_1__21467_/SE`, at the far end of a scan-enable net, reads 332.3 ps against 320 ps in every mode. Only a
-buffer mends it, and the ECO stage that adds one routes every net of the top again; that did not fit this pass, so
-the top's run is OPEN on that row of `signoff/pending`. Flat timing of both routed levels is in the section below.
-`make signoff` from a clean checkout has not run on these layouts.
+![One routed fc_partition of run P13, from its DEF (M2 to M6)](runs/fc_partition-p13-swap.png)
+
+**Both levels are signed off.** `make signoff THREADS=14 SIGNOFF_ARGS=--record`, run in one call on a clean clone
+of commit cdb387a, gave **SIGNOFF PASS** for `fc_partition` (run P13, `runs/partition-p13.rst`) and for `tomah_fc`
+(run T15, `runs/closing-runs.rst`), and every own check of that call passed: flat timing in every mode at SS and FF,
+scan shift through all 61 chains of the routed netlists, the four-state reset check, update latency, the
+floorplan, scan and layer check and the SLVT share. Every flow stage of that call was reused by the content of its
+inputs from the kept build folder; no run has yet built both levels from an empty one (section Status). The
+`signoff run --release` runs and the v1.0 tag are in the section Release 1.0.
 
 ## Targets and results
 
 Each figure names the run that made it, in `runs/index.rst`, or the check that measured it. The sign-off figures
-come from `signoff run` on the swap stages of P13 (flow at commit f9bd62e; SIGNOFF PASS, recorded in
-`runs/signoff.csv`) and T14 (flow at commit 42cbde8; OPEN on one slew pin, recorded as well), with the pending rows
-of commit ca65a7a. Both levels' flows ran with 8 threads, P13's ECO and swap stages with 4. Every timing figure rests
-on the typical-only register-file views, derated by 10%, and is an estimate.
+come from the clean `make signoff` at commit cdb387a, on the swap stages of P13 and T15, and are recorded in
+`runs/signoff.csv`. Both levels' flows ran with 8 threads. Every timing figure rests on the typical-only
+register-file views, derated by 10%, and is an estimate.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench run `+test=workload` |
 | complete BIST run | under 20,000 cycles | 3,113 | bench run `+test=mbist` |
 | north edge to property write, no contention | at most 10 cycles | 8 (every port, partition and bank) | `make check-latency` |
-| core clock, setup at SS, partition | 0 ps | +6.4 ps (-27.9 ps after routing, before the swaps) | sign-off on P13's swap stage |
-| core clock, setup at SS, top | 0 ps | +6.9 ps, scan outputs included | sign-off on T14's swap stage |
-| hold, every corner | 0 ps | +3.3 ps partition, +7.0 ps top | sign-off on P13's and T14's swap stages |
-| data-pin slew | 320 ps | partition: none over; top: 1 pin over in every mode (`clone_1__21467_/SE`, 332.3 ps at SS), open | sign-off on P13's and T14's swap stages |
-| flat timing, both levels | 0 ps | func, shift and BIST met at SS and FF: setup +6.4 ps, hold +6.0 ps, both inside a partition | `make check-flat-timing` on the sign-off runs of P13 and T14 |
-| clock-pin slew at TT | 60 ps | 33.1 ps partition, 26.1 ps top (port-register skew 37.2 ps and 42.1 ps, limit 45.45) | sign-off on P13's and T14's swap stages |
-| static IR drop | 1% partition, 2% top | 0.335% partition, 1.433% top | sign-off on P13's and T14's swap stages |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P13's and T14's swap stages |
-| router markers | none | 0 at both levels | runs P13 (route), T14 (route); the swap stages keep every wire |
-| partition utilization | 54% | 51.4% on the routed P13 | `make check-floorplan` on P13's swap stage |
-| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` on T14's swap stage |
-| SLVT share at each level | at most 28% | 9.3% partition, 5.3% top | `scripts/check_vt_share.py` on the swap stages' netlists of P13, T14 |
-| scan chain length | at most 700 flops | 626 (13 partition chains), 566 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` on P13 and T14 |
-| scan shift through every chain | every chain | 61 chains, 64 bits each, 0 failed, on the routed netlists | `make check-scan-shift` on the sign-off netlists of P13's and T14's swap stages |
+| core clock, setup at SS, partition | 0 ps | +6.4 ps | sign-off on P13's swap stage |
+| core clock, setup at SS, top | 0 ps | +7.9 ps, scan outputs included | sign-off on T15's swap stage |
+| hold, every corner | 0 ps | +3.3 ps partition, +7.0 ps top | sign-off on P13's and T15's swap stages |
+| data-pin slew | 320 ps | none over at either level | sign-off on P13's and T15's swap stages |
+| flat timing, both levels | 0 ps | func, shift and BIST met at SS and FF: setup +6.4 ps, hold +5.9 ps, both inside a partition | `make check-flat-timing` in the same call |
+| clock-pin slew at TT | 60 ps | 33.1 ps partition, 26.1 ps top (port-register skew 37.2 ps and 41.4 ps, limit 45.45) | sign-off on P13's and T15's swap stages |
+| static IR drop | 1% partition, 2% top | 0.335% partition, 1.433% top | sign-off on P13's and T15's swap stages |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels; DRC on the windows that the deck drew, 42 of 210 (partition) and 211 of 1,054 (top) | sign-off on P13's and T15's swap stages |
+| router markers | none | 0 at both levels | runs P13 (route), T15 (ECO, every net routed again); the swap stages keep every wire |
+| partition utilization | 54% | 51.4% on the routed P13 | `make check-floorplan` in the same call |
+| channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` in the same call |
+| SLVT share at each level | at most 28% | 9.3% partition, 5.3% top | `scripts/check_vt_share.py` in the same call |
+| scan chain length | at most 700 flops | 626 (13 partition chains), 566 (8 spine clk chains), 251 (hclk chain) | `make check-floorplan` in the same call |
+| scan shift through every chain | every chain | 61 chains, 64 bits each, 0 failed, on the routed netlists of P13 and T15 | `make check-scan-shift` in the same call |
 | RTL line and branch coverage | 90% | 99.23% and 99.52% (tomah_fc), 100% and 100% (fc_partition) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants on P13's and T14's swap stages |
-| placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 206,089 after global routing (46,085 a partition, 21,749 top) | runs P13, T14; the section Cell count below |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (tomah_fc), 29 of 30 and 20 of 20 (fc_partition) | sign-off mutants |
+| placed cells, cluster | about 125,000 (27,000 a partition, 17,000 the spine) | 206,090 (46,085 a partition, 21,750 top) | runs P13, T15; the section Cell count below |
 
 ## Cell count
 
@@ -71,68 +69,97 @@ were stitched again by leaf clock net, hold repair added 8,024 to each partition
 T12 held 228,755 cells (runs/hold-buffers.rst). The corrected plan is therefore about 46,000 cells a
 partition and 22,000 for the top, 206,000 in all. The top's count after the tree rose from 20,183 on the trial T13
 to 21,248 on T14, whose views come from P13's routed layout rather than its global routes; the routed cells equal
-the global-routing counts, since detailed routing and the swaps add none. The 112 bank register bits that drove nothing are gone from
+the global-routing counts, since detailed routing and the swaps add none. T15's ECO adds one repeater to T14's
+layout, so the signed top holds 21,750 cells and the cluster 206,090. The 112 bank register bits that drove nothing are gone from
 P13 (355 cells a partition).
 
 ## Status
 
 Closed:
 - RTL of both levels, the reference model and the self-checking bench (twelve runs, the last of which runs four
-  directed tests for the protocol models' counterexamples and the write-mask faults), which passes `signoff run --only
-  lock,design,bench,coverage,mutants` at both levels. Coverage and mutants run in CI.
+  directed tests for the protocol models' counterexamples and the write-mask faults). Coverage and mutants run in
+  CI and at sign-off.
 - Murphi models of the bank pipeline and of the credit flow and drain (`make model`, outside CI).
-- The partition: run P13 from synthesis to GDS (no overflow, no router marker, no slew miss), and `signoff run
-  signoff/fc_partition.toml` on its swap stage gives SIGNOFF PASS (flow at commit f9bd62e, `runs/partition-p13.rst`).
-  Its last 7 ps of setup came from clock cells one flavour faster on the launching branch and slower on the
-  capturing one (`vt_repair_setup_skew` in `flow/lib/vt.tcl`), with wires unchanged.
-- The top: run T14 on P13's views from synthesis to GDS (no overflow, no router marker); sign-off passes setup,
-  hold, crossings, clocks, LVS, equivalence, IR and the rest, and is OPEN on one slew pin (below).
-- Flat timing of both routed levels (`make check-flat-timing` on the sign-off runs of P13 and T14): every mode passes at SS and FF, worst setup +6.4 ps (inside a partition, at SS) and worst hold +6.0 ps (inside a partition, at FF), `runs/closing-runs.rst`.
+- The partition: run P13 from synthesis to GDS (no overflow, no router marker, no slew miss), signed off. Its last
+  7 ps of setup came from clock cells one flavour faster on the launching branch and slower on the capturing one
+  (`vt_repair_setup_skew` in `flow/lib/vt.tcl`), with wires unchanged (`runs/partition-p13.rst`).
+- The top: run T14 on P13's views from synthesis to its final layout, and run T15's ECO, which adds one repeater
+  halfway along the scan-enable net that T14 left over the slew limit and routes every net again with no marker;
+  its swap stage is signed off (`runs/closing-runs.rst`).
+- One `make signoff` from a clean clone (commit cdb387a) gives SIGNOFF PASS at both levels and passes every own
+  check, with the flow stages reused by content (`runs/closing-runs.rst`, section Sign-off from a clean checkout).
 - The scan inputs are false paths in the functional and BIST modes at both levels and in flat timing, behind a check
   in the SDC (`constraints/scan_inputs.sdc`) that stops the read unless `scan_en` is held at 0 and every scan input
   reaches only SI pins or a partition's scan inputs; `make check-scan-inputs-bad` shows it failing on three bad
   cases.
-- The partition's timing views carry its derates and tables over input slew, and bound flat timing on the paths
-  that cross a partition (`runs/partition-views.rst`).
+- The partition's timing views are written one corner a session, without a driving cell, and carry its derates and
+  tables over input slew (`runs/partition-views.rst`).
 - Scan chains are stitched again by leaf clock net after the tree (`flow/lib/scan_reorder.tcl`), which halves the
   hold buffers at both levels (`runs/hold-buffers.rst`).
 - `make handoff` writes each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
   every mode with a manifest, and `make handoff-bad` shows the manifest failing on a missing, empty or unlisted
-  file. It last ran on P13's and T14's swap stages (manifest of 25 files, worktree at commit 5432f39), in the
-  build folder of those runs rather than after a clean `make signoff`.
+  file. It ran on the signed layouts of P13 and T15 in the clean clone of commit cdb387a, after its `make signoff`
+  (25 files, 51 min); the manifest marks that clone dirty, because the sign-off record had just been written into
+  its `runs/signoff.csv`.
 - CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit 02a26e5 in 15 min, in a fresh clone
   whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
-- The top's slew: `clone_1__21467_/SE`, the far end of a scan-enable net of 15 loads, reads 332.3 ps at SS (328.0
-  at FF) against 320 ps in every mode. Its driver, the repeater `wire8494`, is SL already, so only a buffer mends it,
-  and the ECO stage that adds one routes every net of the top again (81 min on run T12); it stays open in
-  `signoff/pending` and the top is not signed off (`runs/closing-runs.rst`).
+- No run has built both levels from an empty build folder with the README's commands alone, as a new user would:
+  the clean `make signoff` reused every flow stage from the kept build folder, where P13 and T14 had been built
+  stage by stage with the flow of their commits (runs/index.rst). From nothing, the flow takes several hours on this
+  machine; P13's detailed routing alone took 2 h 28 min and T14's 1 h 19 min, with 8 threads.
+- Stage stamps hash each input's path along with its content, so a build folder named another way (a relative
+  `build` against an absolute `FLOW_BUILD`) reruns every stage.
 - The flow's stages before the swap stage (route, final, ECO) read their constraints before the extraction, so
   their port budgets count from a reference register chosen without parasitics: P13's read 24.7 ps later at SS
   than sign-off's. The swap stage reads the SPEF first; the stage runner, which every stage's stamp includes, waits
-  for the next full run. The top's swap stage now starts from the final layout, and its ECO stage
-  (`TOP_SWAP_FROM=eco`) has not run on T14.
+  for the next full run.
+- The ECO stage still routes every net of the top again (58 min on T15). Routing only the changed nets meets
+  spacing markers among the kept wires, which the router raises when it reads back clock wires routed under the
+  tree's non-default rule; a probe with that rule taken off read none (`runs/eco-incremental.rst`), but the stage
+  does not do so yet.
 - P13's first sign-off failed its port-register skew (41 of 904 registers, worst 46.9 ps against 45.45 ps); the
   layout after the swap stage's second run passes it (37.2 ps), and why the lane registers' arrival moved between
   the two was not read.
 - The partition's views read hold on its outputs about 12 ps optimistic against flat timing, and carry no setup arc
   from `scan_en` (the flow's mode leaves it out), so the top's shift mode does not time `scan_en` into a partition.
-- The ECO stage's incremental route meets DRT-1231 on scan-enable pins that no change touched, with or without
-  flavour swaps, and its first pass costs as much as a full route (`runs/eco-incremental.rst`).
+  Flat timing covers both.
 - The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization, under the 54% that
   sized it; a smaller outline would need another partition and top run.
-- `make signoff` from a clean checkout has not run on P13 and T14: the sign-off runs, the floorplan, SLVT, reset and
-  latency checks, flat timing, scan shift and `make handoff` ran one by one on the build folder of these runs.
-  `signoff run --release` and the v1.0 tag wait for the top's sign-off.
+- Sign-off's DRC draws a sample of windows (42 of 210 on the partition, 211 of 1,054 on the top), so the rest of
+  each die was not checked by the deck.
 - The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
   flag, the count tested as soon as the stop is raised, an idle flag without the bit-set buffers), because other
   waits cover them; BIST misses a write-mask bit of the upper half stuck at 1 (the `mbist_mask` run expects that
   miss). The four directed runs are one bench run, `+test=directed`; its watchdog can only lengthen a part's
-  deadline, not shorten it, and the bench exits 0 on a failure (sign-off judges its printed verdict). Surviving mutants: the top's #4, #20 and #105 and the partition's #15, each without an effect at the
-  ports.
+  deadline, not shorten it, and the bench exits 0 on a failure (sign-off judges its printed verdict). The reset runs
+  place a reset in every fourth cycle in the middle of a long command, not in each cycle. Surviving mutants: the
+  top's #4, #20 and #105 and the partition's #15, each without an effect at the ports.
 - The floorplan check reads routed wires by their centre lines only, so a via in the keep-out or above the layer
   limit passes.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It contains the RTL of both levels with the bench, reference model and
+protocol models, the constraints of every mode, the flow scripts that build each level from synthesis to GDS, the
+sign-off configurations and the project's own checks, and the documents. `make handoff` builds the integration views
+from the signed layouts; they are not committed.
+
+- Built and signed: `make signoff THREADS=14 SIGNOFF_ARGS=--record` at commit cdb387a, on the layouts of runs P13
+  (partition) and T15 (top), gave SIGNOFF PASS at both levels and passed every own check (section Targets and
+  results). The flow stages were reused from the kept build folder by the content of their inputs.
+- Release bars: `signoff run --release` at both levels, on a clean clone of commit 4127d3c (cdb387a with the new
+  record), gave SIGNOFF PASS with nothing open and every figure within the record: `fc_partition` 29 passed,
+  `tomah_fc` 30 passed (runs/closing-runs.rst, section Release runs).
+- Hand-off: `make handoff` in the clean clone of cdb387a wrote the 25 files of both levels and the monitor, each
+  with its checksum, into `build/handoff/manifest.csv`.
+- Later commits up to the tag change only records and documents: the RTL, constraints, flow, sign-off
+  configurations and checks of `v1.0` equal those of cdb387a.
+- Known limitations are the items under Open in the section Status. The ones that a user of the block meets are the
+  partition views' optimistic output hold and missing `scan_en` arc (time across both levels flat), sign-off's DRC on
+  a sample of windows, the undetected upper-half write-mask bit stuck at 1, and the estimates that rest on the
+  register files' typical-only views.
 
 ## RTL freeze
 
@@ -159,7 +186,9 @@ This pass ran on the earlier outline (119.664 x 145.26 um partition, 299.27 x 30
 
 You need the tools of this machine's kind: `signoff`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5.046,
 Icarus Verilog, KLayout, Python 3 and, for `make model`, the Debian package `rumur`. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`. Link `build/` to a folder with room before the first run.
+`$FLOW_HOME/platforms/asap7`. Link `build/` to a folder with room before the first run. A stage runs again only
+when the content of its inputs changes, but its stamp also holds the inputs' paths, so keep `FLOW_BUILD` the same
+from one call to the next.
 
 The test command, run on every landing by `.ci/run`:
 
@@ -169,7 +198,8 @@ It runs the bench, coverage and mutants at both levels, the partition flow throu
 top placement on the partition's views, `signoff run --early` on both levels and the project's own checks.
 
 Other targets: `make fc_partition-gds`, `make tomah_fc-gds` (each level's stages up to its GDS), `make model`,
-`make signoff`, `make handoff` (the integration views of both levels, with a manifest).
+`make signoff`, `make handoff` (the integration views of both levels, with a manifest), `make tomah_fc-pictures`
+(the layout pictures, the whole die among them).
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the integration notes
 in `doc/integration.rst` and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
