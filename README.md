@@ -101,7 +101,7 @@ Closed:
   file. It ran on the signed layouts of P13 and T15 in the clean clone of commit cdb387a, after its `make signoff`
   (25 files, 51 min); the manifest marks that clone dirty, because the sign-off record had just been written into
   its `runs/signoff.csv`.
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit 02a26e5 in 15 min, in a fresh clone
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit d013bb8 in 16 min, in a fresh clone
   whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
