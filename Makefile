@@ -90,6 +90,22 @@ check-floorplan-wires-bad:
 	  || { echo "check-floorplan-bad: top:routing_layers did not name the M8 wire"; exit 1; }
 	@echo "check-floorplan-bad: the check failed the routed wires on exactly $(words $(FLOORPLAN_WIRES_ITEMS)) items, as expected"
 
+# The same routed partition, 17.2% used, read as a routed layout must fail the utilization floor alone
+FLOORPLAN_FLOOR_LOG := $(FLOW_BUILD)/checks/floorplan_floor.txt
+
+.PHONY: check-floorplan-floor-bad
+check-floorplan-bad: check-floorplan-floor-bad
+check-floorplan-floor-bad:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@echo "check-floorplan-bad: $(FLOORPLAN_WIRES) read as routed layouts"
+	@if $(PYTHON) scripts/check_floorplan.py --partition $(FLOORPLAN_WIRES)/partition.def --top $(FLOORPLAN_WIRES)/top.def \
+	    --lef $(FLOORPLAN_WIRES)/fc_partition.lef --routed > $(FLOORPLAN_FLOOR_LOG); then \
+	  cat $(FLOORPLAN_FLOOR_LOG); echo "check-floorplan-bad: the check passed a routed partition under its floor"; exit 1; fi
+	@cat $(FLOORPLAN_FLOOR_LOG)
+	@grep -Eq '^FAIL  partition:utilization  17\.2% of [0-9]+ um2 \(routed, 53% to 54%\)$$' $(FLOORPLAN_FLOOR_LOG) \
+	  || { echo "check-floorplan-bad: partition:utilization did not fail under the routed floor"; exit 1; }
+	@echo "check-floorplan-bad: the routed floor failed the partition at 17.2%, as expected"
+
 ci-checks: check-vt check-vt-bad check-reset-x check-latency checks-bad check-latency-bad
 
 ci: check-lock
@@ -123,10 +139,12 @@ signoff-partition:
 
 signoff-top:
 	$(MAKE) tomah_fc-gds
+	$(MAKE) tomah_fc-bumps
 	signoff run signoff/tomah_fc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
 
 signoff-checks:
-	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb
+	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb \
+	  CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
 	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).v $(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).v
 	$(MAKE) check-reset-x check-latency
 	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \

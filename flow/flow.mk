@@ -18,8 +18,10 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-FLOW_LIB := flow/lib/setup.tcl flow/lib/openroad.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl
-FLOW_STAMP := sh flow/lib/stamp.sh
+FLOW_LIB := flow/lib/setup.tcl flow/lib/openroad.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+# Each stage's start, end, threads and commit, in LEVEL/stages.txt
+FLOW_RECORD := sh flow/lib/stage_record.sh
+FLOW_STAMP = FLOW_BUILD=$(FLOW_BUILD) FLOW_DRY_RUN=$(if $(findstring n,$(firstword -$(MAKEFLAGS))),1,0) sh flow/lib/stamp.sh
 flow_design = $(firstword $(wildcard designs/$(1).json) design.json)
 flow_rtl = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(call flow_design,$(1))"))["files"] if not f.startswith("rtl/models/")))')
 FLOW_TOOLS = $(eval FLOW_TOOLS := $$(shell $(YOSYS) -V; $(OPENROAD) -version 2>/dev/null | tail -1))$(FLOW_TOOLS)
@@ -33,18 +35,28 @@ flow-force:
 # Run one OpenROAD stage, keeping its log and printing its figures
 define flow_openroad
 	@echo "flow: $(1) $(2)"
-	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@$(FLOW_RECORD) begin $(FLOW_BUILD)/$(1) $(2)
 	@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/stage.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; rm -f $(FLOW_BUILD)/$(1)/$(2).hash; echo "flow: $(1) $(2) failed"; exit 1; }
+	$(if $(filter route final eco,$(2)),$(call flow_report,$(1),$(2)))
 	@grep -E '^($(2)|floorplan|stage|scan|check|groute|route):' $(FLOW_BUILD)/$(1)/logs/$(2).log
+	@$(FLOW_RECORD) end $(FLOW_BUILD)/$(1) $(2) $(FLOW_THREADS)
+endef
+
+# The report session of a stage on routed wires (flow/lib/report.tcl), which
+# reads the constraints after the stage's extraction and then names its files
+define flow_report
+@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/lib/report.tcl \
+	  >> $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) report failed"; exit 1; }
 endef
 
 # A stage after the clock tree. $(1) level, $(2) stage, $(3) previous stage,
 # $(4) the level's own inputs
 define flow_routing_stage
 $$(FLOW_BUILD)/$(1)/$(2).hash: $$(FLOW_BUILD)/$(1)/$(3).odb flow-force
-	@echo "$$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_LIB) flow/lib/$(2).tcl $(4)
+	+@echo "$$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_LIB) flow/lib/$(2).tcl $(4)
 $$(FLOW_BUILD)/$(1)/$(2).odb: $$(FLOW_BUILD)/$(1)/$(2).hash
 	$$(call flow_openroad,$(1),$(2))
 endef
@@ -54,15 +66,17 @@ endef
 # stage that it starts from
 define flow_swap_stage
 $$(FLOW_BUILD)/$(1)/swap.hash: $$(FLOW_BUILD)/$(1)/$(3).odb flow-force
-	@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_BUILD)/$(1)/$(3).spef $$(FLOW_LIB) \
+	+@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $$< $$(FLOW_BUILD)/$(1)/$(3).spef $$(FLOW_LIB) \
 	  flow/lib/swap.tcl flow/lib/vt.tcl flow/lib/final.tcl flow/$(1)/swap.tcl $(2)
 $$(FLOW_BUILD)/$(1)/swap.odb: $$(FLOW_BUILD)/$(1)/swap.hash
 	@echo "flow: $(1) swap from $(3)"
-	@mkdir -p $$(FLOW_BUILD)/$(1)/logs
+	@$$(FLOW_RECORD) begin $$(FLOW_BUILD)/$(1) swap
 	@FLOW_BUILD=$$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_SWAP_FROM=$(3) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/lib/swap.tcl \
 	  > $$(FLOW_BUILD)/$(1)/logs/swap.log 2>&1 \
 	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/swap.log; rm -f $$(FLOW_BUILD)/$(1)/swap.hash; echo "flow: $(1) swap failed"; exit 1; }
-	@grep -E '^(swap|vt|check):' $$(FLOW_BUILD)/$(1)/logs/swap.log
+	$$(call flow_report,$(1),swap)
+	@grep -E '^(swap|vt|check|stage):' $$(FLOW_BUILD)/$(1)/logs/swap.log
+	@$$(FLOW_RECORD) end $$(FLOW_BUILD)/$(1) swap $$(FLOW_THREADS)
 endef
 
 # Stream a layout. $(1) level, $(2) more LEF files, $(3) more GDS files, $(4)
@@ -75,15 +89,17 @@ FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 define flow_stream
 # The stream reruns when the content of its inputs changes, as a stage does.
 $$(FLOW_BUILD)/$(1)/$(5).gds.hash: $$(FLOW_BUILD)/$(1)/$(5).odb $(3) flow-force
-	@echo "$$(FLOW_VT) $(4)" | $$(FLOW_STAMP) $$@ $$(FLOW_BUILD)/$(1)/$(5).def flow/lib/stream.py $(2) $(3)
+	+@echo "$$(FLOW_VT) $(4)" | $$(FLOW_STAMP) $$@ $$(FLOW_BUILD)/$(1)/$(5).def flow/lib/stream.py $(2) $(3)
 $$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).gds.hash
 	@echo "flow: $(1) gds"
+	@$$(FLOW_RECORD) begin $$(FLOW_BUILD)/$(1) gds
 	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
 	  -rd source=$$(FLOW_BUILD)/$(1)/$(5).def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
 	  -rd out=$$(FLOW_BUILD)/$(1)/$(5).partial.gds -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) gds failed"; exit 1; }
 	@grep '^stream:' $$(FLOW_BUILD)/$(1)/logs/gds.log | grep -v merged
 	@mv $$(FLOW_BUILD)/$(1)/$(5).partial.gds $$@
+	@$$(FLOW_RECORD) end $$(FLOW_BUILD)/$(1) gds
 endef
 
 # Stages of one level. Each output has a stamp of its inputs' contents beside
@@ -111,29 +127,30 @@ $(1)-pictures: $$($(1)_DIR)/floorplan.png $$($(1)_DIR)/place.png $$($(1)_DIR)/$(
 # flow/lib/setup.tcl), so the stamp takes that list in its order, not the
 # whole file: a change of the bench's settings there reruns no layout.
 $$($(1)_DIR)/synth.hash: flow-force
-	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" "$$(call flow_rtl,$(1))" | $(FLOW_STAMP) $$@ \
+	+@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" "$(FLOW_SOURCES)" "$$(call flow_rtl,$(1))" | $(FLOW_STAMP) $$@ \
 	  $$(or $(FLOW_SOURCES),$$(call flow_rtl,$(1))) flow/lib/setup.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
 	@echo "flow: $(1) synth"
-	@mkdir -p $$($(1)_DIR)/logs
+	@$(FLOW_RECORD) begin $$($(1)_DIR) synth
 	@FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCK=$(1) FLOW_SOURCES="$(FLOW_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/synth.log; echo "flow: $(1) synth failed"; exit 1; }
 	@grep '^synth:' $$($(1)_DIR)/logs/synth.log
+	@$(FLOW_RECORD) end $$($(1)_DIR) synth
 
 $$($(1)_DIR)/floorplan.hash: $$($(1)_DIR)/synth.v flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
 	  $$< $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP)
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	$$(call flow_openroad,$(1),floorplan)
 
 $$($(1)_DIR)/place.hash: $$($(1)_DIR)/floorplan.odb flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
 	  $$< $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/place.tcl $$($(1)_SETUP)
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
 	$$(call flow_openroad,$(1),place)
 
 $$($(1)_DIR)/cts.hash: $$($(1)_DIR)/place.odb flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $$@ \
 	  $$< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_reorder.tcl flow/$(1)/place.tcl flow/$(1)/clock.tcl $$($(1)_SETUP)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 	$$(call flow_openroad,$(1),cts)
@@ -141,7 +158,7 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 $$(eval $$(call flow_routing_stage,$(1),groute,cts,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),route,groute,flow/$(1)/place.tcl flow/$(1)/route.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_routing_stage,$(1),final,route,$$($(1)_SETUP)))
-$$(eval $$(call flow_routing_stage,$(1),eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
+$$(eval $$(call flow_routing_stage,$(1),eco,final,$$($(1)_DIR)/final.spef flow/lib/final.tcl flow/lib/vt.tcl flow/$(1)/place.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $$($(1)_SETUP)))
 $$(eval $$(call flow_swap_stage,$(1),$$($(1)_SETUP),eco))
 $$(eval $$(call flow_stream,$(1),,,fake.*,$(FLOW_SIGNED_STAGE)))
 

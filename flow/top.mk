@@ -23,17 +23,18 @@ define partition_view_set
 $(1)_VIEWS := $(2)/fc_partition.lef $$(foreach view,slow typical fast,$(2)/fc_partition_$$(view).lib)
 
 $(2)/views.hash: $(3) flow-force
-	@echo "$(3) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $(3) \
+	+@echo "$(basename $(notdir $(3))) $$(FLOW_VT) $$(FLOW_TOOLS)" | $$(FLOW_STAMP) $$@ $(3) \
 	  $$(FLOW_LIB) flow/lib/views.tcl flow/fc_partition/setup.tcl constraints/fc_partition/flow.sdc \
 	  constraints/fc_partition/partition.sdc
 
 $$($(1)_VIEWS): $(2)/views.hash
 	@echo "flow: fc_partition $(1) view $$(call view_name,$$@) from $(3)"
-	@mkdir -p $$(PARTITION_DIR)/logs
+	@$$(FLOW_RECORD) begin $$(PARTITION_DIR) views_$(1)_$$(call view_name,$$@)
 	@VIEWS_BLOCK=fc_partition VIEWS_VIEW=$$(call view_name,$$@) VIEWS_DATABASE=$(3) VIEWS_DIR=$(2) FLOW_THREADS=$$(VIEW_THREADS) \
 	  $$(OPENROAD) -exit -no_init -threads $$(VIEW_THREADS) flow/lib/views.tcl > $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log 2>&1 \
 	  || { tail -20 $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log; echo "flow: fc_partition $(1) view failed"; exit 1; }
 	@grep '^views: .*\.l[ei][fb]$$$$' $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log
+	@$$(FLOW_RECORD) end $$(PARTITION_DIR) views_$(1)_$$(call view_name,$$@) $$(VIEW_THREADS)
 endef
 $(eval $(call partition_view_set,flow,$(PARTITION_DIR)/views_flow,$(PARTITION_FLOW_VIEW_SOURCE)))
 $(eval $(call partition_view_set,signoff,$(PARTITION_DIR)/views,$(PARTITION_VIEW_SOURCE)))
@@ -64,31 +65,32 @@ tomah_fc-gds: $(TOP_DIR)/swap.gds
 tomah_fc-pictures: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/swap.png $(TOP_DIR)/die.png
 
 $(TOP_DIR)/synth.hash: flow-force
-	@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	+@printf '%s\n' "$(FLOW_VT)" "$(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
 	  design.json $(call flow_rtl,tomah_fc) flow/lib/setup.tcl flow/tomah_fc/synth.tcl flow/tomah_fc/setup.tcl
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 	@echo "flow: tomah_fc synth"
-	@mkdir -p $(TOP_DIR)/logs
+	@$(FLOW_RECORD) begin $(TOP_DIR) synth
 	@$(YOSYS) -c flow/tomah_fc/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/synth.log; echo "flow: tomah_fc synth failed"; exit 1; }
 	@grep '^synth:' $(TOP_DIR)/logs/synth.log
+	@$(FLOW_RECORD) end $(TOP_DIR) synth
 
 # Floorplan and placement through the partition flow's stage runner
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(PARTITION_VIEWS) flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
 	  $< $(FLOW_LIB) flow/lib/floorplan.tcl flow/tomah_fc/floorplan.tcl $(TOP_SETUP)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	$(call flow_openroad,tomah_fc,floorplan)
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/floorplan.odb flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
 	  $< $(FLOW_LIB) flow/lib/place.tcl flow/tomah_fc/place.tcl $(TOP_SETUP)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
 	$(call flow_openroad,tomah_fc,place)
 
 # Clock tree, routing and the final layout
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/place.odb flow-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
+	+@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(FLOW_STAMP) $@ \
 	  $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_reorder.tcl flow/tomah_fc/place.tcl flow/tomah_fc/clock.tcl $(TOP_SETUP)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 	$(call flow_openroad,tomah_fc,cts)
@@ -96,7 +98,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 $(eval $(call flow_routing_stage,tomah_fc,groute,cts,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,route,groute,flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl $(TOP_SETUP)))
 $(eval $(call flow_routing_stage,tomah_fc,final,route,$(TOP_SETUP)))
-$(eval $(call flow_routing_stage,tomah_fc,eco,final,flow/lib/final.tcl flow/lib/vt.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
+$(eval $(call flow_routing_stage,tomah_fc,eco,final,$(TOP_DIR)/final.spef flow/lib/final.tcl flow/lib/vt.tcl flow/tomah_fc/place.tcl flow/tomah_fc/route.tcl flow/tomah_fc/eco.tcl $(TOP_SETUP) $(signoff_VIEWS)))
 $(TOP_DIR)/eco.hash: $(signoff_VIEWS)
 # The swap stage starts from the ECO layout, which adds one repeater on a
 # scan-enable net and routes only the nets that it touched (run T15). The ECO
@@ -119,11 +121,16 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.py
 $(TOP_DIR)/die.png: $(TOP_DIR)/swap.gds flow/lib/picture_gds.py
 	@$(KLAYOUT) -zz -r flow/lib/picture_gds.py -rd source=$< -rd size=800 -rd png=$@ 2>/dev/null
 
-# Bump feed points for the top's sign-off configuration
+# Bump feed points for the top's sign-off configuration, written from the
+# built die on every call and replaced only when their content changes
 .PHONY: tomah_fc-bumps
-tomah_fc-bumps: signoff/tomah_fc.bumps.toml
-signoff/tomah_fc.bumps.toml: $(FLOW_BUILD)/tomah_fc/floorplan.odb flow/tomah_fc/bump_sources.tcl
-	BUMP_DATABASE=$< BUMP_OUTPUT=$@ $(OPENROAD) -exit -no_init flow/tomah_fc/bump_sources.tcl | grep '^bumps:'
+tomah_fc-bumps: $(FLOW_BUILD)/tomah_fc/floorplan.odb
+	@BUMP_DATABASE=$< BUMP_OUTPUT=$(TOP_DIR)/bumps.toml $(OPENROAD) -exit -no_init flow/tomah_fc/bump_sources.tcl \
+	  > $(TOP_DIR)/logs/bumps.log 2>&1 || { tail -5 $(TOP_DIR)/logs/bumps.log; echo "bumps: failed"; exit 1; }
+	@grep '^bumps:' $(TOP_DIR)/logs/bumps.log
+	@cmp -s $(TOP_DIR)/bumps.toml signoff/tomah_fc.bumps.toml \
+	  && echo "bumps: signoff/tomah_fc.bumps.toml is current" \
+	  || { cp $(TOP_DIR)/bumps.toml signoff/tomah_fc.bumps.toml; echo "bumps: signoff/tomah_fc.bumps.toml written"; }
 
 # Floorplan and scan targets on the placed partition and the top
 CHECK_PARTITION_DB ?= $(FLOW_BUILD)/fc_partition/place.odb
@@ -133,8 +140,9 @@ FLOORPLAN_BAD_ITEMS := partition:utilization partition:macro_orientations partit
   top:partition_orientations top:channels top:partition_pins top:keepout top:port_sides top:port_pitch top:scan_chains
 
 .PHONY: check-floorplan check-floorplan-bad
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --partition $(CHECK_PARTITION_DB) --top $(CHECK_TOP_DB)
+	$(PYTHON) scripts/check_floorplan.py --partition $(CHECK_PARTITION_DB) --top $(CHECK_TOP_DB) $(CHECK_FLOORPLAN_ARGS)
 
 # The check must fail on a floorplan that breaks every rule, and name each broken rule
 check-floorplan-bad:

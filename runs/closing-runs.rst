@@ -269,9 +269,38 @@ jobs in 58 min, the partition with 4 in 57 min)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS fc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run: a release trial as a new user would make it, from a clean clone with nothing under ``build/`` and only the
-README's commands. Both clean calls above reused the flow stages of the kept build folder by the content of their
-inputs, and a build from nothing takes longer than one working session on this machine (P13's detailed routing alone
-took 2 h 28 min). So the flow has not been shown to rebuild P13 and T15 in one pass from the committed files; their
-stages were built stage by stage with the commits that runs/index.rst names, and the stamps show that those
-stages' inputs equal the committed ones.
+Build from an empty folder
+--------------------------
+
+Release 1.0 was then built as a new user would build it: a clean clone of commit 6c6e5e2 (whose RTL, flow,
+constraints and sign-off configuration equal cdb387a's), an empty build folder and ``make signoff THREADS=14``
+alone. Every stage of both levels ran, and the call ended::
+
+    SIGNOFF PASS fc_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tomah_fc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS  partition:utilization  51.4% of 19040 um2 (at most 54%)
+    PASS func SS: setup WNS 0.006 TNS 0.000, hold WNS 0.020 TNS 0.000 (ns)
+    PASS func FF: setup WNS 0.158 TNS 0.000, hold WNS 0.006 TNS 0.000 (ns)
+    signoff: every step passed
+    real	275m30.774s
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - partition, synthesis to GDS
+     - 1 h 37 min (detailed routing 58 min)
+   * - top, floorplan to GDS
+     - 1 h 29 min (the ECO's routing of every net 38 min)
+   * - sign-off runs, partition and top
+     - 18 min and 26 min
+   * - own checks
+     - 25 min
+   * - whole call
+     - 4 h 36 min
+
+Every figure of the README's targets table came out as in P13 and T15, which were built stage by stage with 8
+threads, so the flow rebuilds the signed layouts from the committed files, and a full rebuild fits in one working
+session. The lock check was not applicable in that clone, so the call did not compare the limits with their
+locked copy.

@@ -6,6 +6,7 @@ set flow_root [file normalize [file join [file dirname [info script]] ..]]
 
 # Specification's targets
 set max_utilization 54.0
+set min_routed_utilization 53.0
 set max_channel 12.0
 set max_chain 700
 set partition_top_layer M6
@@ -468,7 +469,16 @@ proc check_partition {} {
   }
   set utilization [expr {100.0 * $area / $core_area}]
   set standard [expr {$placed > 11}]
-  item utilization [expr {$utilization <= $::max_utilization && $standard}] [format "%.1f%% of %.0f um2 (at most %.0f%%)%s" $utilization $core_area $::max_utilization [expr {$standard ? "" : ", cells not placed"}]]
+  # Hold the routed partition to the floor as well, so that its outline is not larger than it needs to be
+  set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+  if {$routed} {
+    set passed [expr {$utilization <= $::max_utilization && $utilization >= $::min_routed_utilization && $standard}]
+    set bound [format "routed, %.0f%% to %.0f%%" $::min_routed_utilization $::max_utilization]
+  } else {
+    set passed [expr {$utilization <= $::max_utilization && $standard}]
+    set bound [format "at most %.0f%%" $::max_utilization]
+  }
+  item utilization $passed [format "%.1f%% of %.0f um2 (%s)%s" $utilization $core_area $bound [expr {$standard ? "" : ", cells not placed"}]]
 
   set wrong {}
   set macros 0

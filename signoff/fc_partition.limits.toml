@@ -35,4 +35,4 @@ uncertainty_ns = [0.008, 0.027]
 # Outline that 54% utilization gives with the clock tree and hold repair in
 [[goal]]
 figure = "die_area_um2"
-max = 19642
+max = 19000

@@ -1,10 +1,14 @@
 include = "signoff/fc_partition.limits.toml"
 design = "designs/fc_partition.json"
 
+# Layout stage to judge: the signed stage unless a run names another (-D stage=route)
+[vars]
+stage = "swap"
+
 [files]
 synth = "build/fc_partition/synth.v"
-odb = "build/fc_partition/swap.odb"
-gds = "build/fc_partition/swap.gds"
+odb = "build/fc_partition/$stage.odb"
+gds = "build/fc_partition/$stage.gds"
 
 # Modes
 [[mode]]

@@ -91,4 +91,4 @@ max = 19999
 # Outline of the four partitions at 54% utilization around the spine
 [[goal]]
 figure = "die_area_um2"
-max = 99370
+max = 96600

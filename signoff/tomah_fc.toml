@@ -2,10 +2,14 @@ include = ["signoff/tomah_fc.limits.toml", "signoff/tomah_fc.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# Layout stage to judge: the signed stage unless a run names another (-D stage=route)
+[vars]
+stage = "swap"
+
 [files]
 synth = "build/tomah_fc/synth.v"
-odb = "build/tomah_fc/swap.odb"
-gds = "build/tomah_fc/swap.gds"
+odb = "build/tomah_fc/$stage.odb"
+gds = "build/tomah_fc/$stage.gds"
 
 # Modes
 [[mode]]

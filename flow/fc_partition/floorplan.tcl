@@ -1,15 +1,19 @@
 # fc_partition floorplan
 
-# Outline and margins
-set target_utilization 0.54
-# Standard-cell area of the partition with its scan flops, taps, clock tree
-# and hold repair, as run P9 measured it on the routed partition. Utilization
-# is judged on the finished partition, so the outline is sized from this
-# figure and not from synthesis.
-set placed_cell_area 7324
+# Outline and margins. Utilization is judged on the routed partition, so the
+# outline is sized from the routed area of run P13 (release 1.0): 9,787 um2 of
+# cells, taps and macros. The core width aims at 53.5%, the middle of the band
+# from 53% to 54% that the routed partition must land in, which leaves about
+# 90 um2 either way for repair that differs from P13's (its global-route
+# repair alone added 44 um2). At 54% exactly, 27 um2 would have been left.
+set target_utilization 0.535
+set routed_area 9787
 set die_margin 1.08
 set column_margin 4.32
-set bank_channel_density 0.65
+# The bank pipeline channel keeps its release 1.0 width: it holds the bank
+# result adders, the partition's setup-critical paths, so it is not derived
+# from the smaller outline. Only the east region narrows.
+set bank_channel_width 40.608
 set macro_halo 1.08
 
 # Find the macros by master and instance name
@@ -41,12 +45,11 @@ set small_master [$queue getMaster]
 set small_width [ord::dbu_to_microns [$small_master getWidth]]
 set small_height [ord::dbu_to_microns [$small_master getHeight]]
 
-# Size the core from the placed cell area at the target utilization
+# Size the core from the routed area at the target utilization
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 set macro_area [instance_area is_macro]
-set core_area [expr {($placed_cell_area + $macro_area) / $target_utilization}]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -55,11 +58,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_height [snap_up [expr {4 * $bank_height + 2 * $column_margin}] $row_height]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+set core_width [snap_up [expr {$routed_area / $target_utilization / $core_height}] 0.432]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "floorplan: core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-  $core_width $core_height $placed_cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%.0f um2 routed at %.1f%%), die %.0f um2, %.0f um2 of macros" \
+  $core_width $core_height $routed_area [expr {100.0 * $routed_area / ($core_width * $core_height)}] \
+  [expr {$die_width * $die_height}] $macro_area]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -67,18 +71,7 @@ initialize_floorplan \
   -site asap7sc7p5t
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-# Size the bank pipeline channel from the banks' own cells, grown as the whole
-set synthesized_area [instance_area is_standard_cell]
-set bank_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[is_standard_cell $master] && [regexp {^(?:u_bank|g_bank\\?\[)\d} [$inst getName]]} {
-    set bank_area [expr {$bank_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-set growth [expr {$placed_cell_area / $synthesized_area}]
-set bank_channel_width [snap_up [expr {$bank_area * $growth / $bank_channel_density / (4 * $bank_height)}] 0.432]
-puts [format "floorplan: bank channel %.2f um for %.0f um2 of bank cells" $bank_channel_width $bank_area]
+puts [format "floorplan: bank channel %.3f um" $bank_channel_width]
 
 # Place the bank columns facing each other across the bank pipeline channel
 set core_x $die_margin
@@ -102,6 +95,8 @@ for {set index 0} {$index < 3} {incr index} {
   set y [expr {$top_y - $small_height - $index * $small_step}]
   place_macro -macro_name [[lindex $order $index] getName] -location [list $east_x $y] -orientation MY
 }
+puts [format "floorplan: east region %.3f um wide, from the frontier macros to the core's east edge" \
+  [expr {$die_margin + $core_width - $east_x - $small_width}]]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -110,10 +110,10 @@ proc eco_buffer_slew_pins {buffer_cell} {
   return $count
 }
 
-# Time the routed wires by the final stage's extraction. Extracting here
+# The routed wires are timed by the final stage's extraction, which the stage
+# runner reads before the constraints (flow/lib/stage.tcl). Extracting here
 # would take the router's patches off the wires that stay, and the detailed
 # router then met 676,171 markers a third of the way through its first pass.
-read_spef [file join $level_dir final.spef]
 eco_slack "routed"
 
 # Keep every net's pins and every cell's master, then take out the fill. A
@@ -184,6 +184,23 @@ if {$rerouted > 0} {
     }
     puts "eco: every signal net is routed again: $cleared_nets nets lose their wires"
   }
+
+  # Take the tree's non-default rule off the nets that keep their wires. Read
+  # back from the database, their tapered ends at the pins, which the router
+  # laid at the default width and spacing, are held to the rule's double
+  # spacing: on run T14's final layout, with no change at all, one pass of the
+  # router met 569 spacing markers on M1 and M2 in the spine, and none with
+  # the rule taken off (runs/eco-incremental.rst). Nets that lost their wires
+  # keep the rule and are routed under it.
+  set unruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+  puts "eco: $unruled nets that keep their wires lose the tree's non-default rule"
 
   # Route them, and count the markers that remain. The router can stop on a
   # pin of a net that no change touched, finding no access point for it beside

@@ -37,7 +37,7 @@ proc load_constraints {} {
 # extracted parasitics only through a SPEF: without it the routed partition
 # was timed with its pins' load alone, and read setup -0.6 ps in the flow
 # and -89.9 ps at sign-off (runs/first-signoff.rst).
-proc extract_routed {spef} {
+proc extract_routed {spef {read 1}} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     set cut [$tech findLayer $layer]
@@ -49,7 +49,9 @@ proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
   write_spef $spef
-  read_spef $spef
+  if {$read} {
+    read_spef $spef
+  }
 }
 
 # Load the database that the named stage wrote
@@ -60,9 +62,9 @@ proc load_stage {stage} {
 # Save the stage's database, DEF and Verilog netlist. The netlist leaves out
 # taps, fillers and other cells that have no function, since simulation and
 # timing have no model of them.
-proc save_stage {stage} {
-  write_db [file join $::level_dir $stage.odb]
-  write_def [file join $::level_dir $stage.def]
+proc save_stage {stage {suffix ""}} {
+  write_db [file join $::level_dir $stage$suffix.odb]
+  write_def [file join $::level_dir $stage$suffix.def]
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -71,7 +73,37 @@ proc save_stage {stage} {
       }
     }
   }
-  write_verilog -remove_cells $physical_only [file join $::level_dir $stage.v]
+  write_verilog -remove_cells $physical_only [file join $::level_dir $stage$suffix.v]
+}
+
+# Stages that extract their routed wires. Each one saves its database and
+# extraction under temporary names (STAGE.partial.*), and its report session
+# (flow/lib/report.tcl) reads both, reads the constraints after the
+# extraction, reports, and only then gives them their names, the database
+# last. A session stopped anywhere in the stage leaves the stage's database
+# older than its stamp, or absent, so that the stage runs again.
+set extracted_stages {route final eco swap}
+
+# Save a stage that extracts, under the temporary names
+proc save_extracted_stage {stage} {
+  set partial [file join $::level_dir $stage.partial]
+  save_stage $stage .partial
+  extract_routed $partial.spef 0
+}
+
+# Give a stage's temporary files their names, the database last, since make
+# judges the stage by it
+proc publish_stage {stage} {
+  foreach extension {def v spef odb} {
+    set partial [file join $::level_dir $stage.partial.$extension]
+    if {![file exists $partial]} {
+      error "publish: $partial is missing"
+    }
+  }
+  foreach extension {def v spef odb} {
+    file rename -force [file join $::level_dir $stage.partial.$extension] [file join $::level_dir $stage.$extension]
+  }
+  puts "stage: $stage published"
 }
 
 # Sum the area of the instances whose master passes a filter
@@ -134,6 +166,25 @@ proc report_stage {stage} {
       lappend lines [format "%s: %s setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $stage $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
         [worst_slack -corner $corner -min]]
+    }
+  }
+  # Worst slack of the paths from the inputs and to the outputs, as the port
+  # budgets set them, to set beside sign-off's
+  if {[llength [all_clocks]] > 0} {
+    foreach corner $::corners {
+      set figures {}
+      foreach {label from_to} [list in [list -from [all_inputs -no_clocks]] out [list -to [all_outputs]]] {
+        foreach delay {max min} {
+          set paths [find_timing_paths {*}$from_to -path_delay $delay -corner $corner -group_path_count 1]
+          if {[llength $paths] == 0} {
+            lappend figures "$label [dict get {max setup min hold} $delay] none"
+          } else {
+            lappend figures [format "%s %s %.1f" $label [dict get {max setup min hold} $delay] \
+              [get_property [lindex $paths 0] slack]]
+          }
+        }
+      }
+      lappend lines [format "%s: %s ports: %s ps" $stage $corner [join $figures ", "]]
     }
   }
   set handle [open [file join $report_dir $stage.txt] w]

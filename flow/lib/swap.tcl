@@ -77,9 +77,9 @@ puts "swap: [llength $missed] pins over their slew limit after the swaps: [lrang
 
 # Fill the rows again and check as the final stage does
 source [file join $flow_root flow lib final.tcl]
-save_stage $stage
-extract_routed [file join $level_dir $stage.spef]
-report_stage $stage
+# Save under temporary names with the extraction; the report session
+# (flow/lib/report.tcl) reads the constraints after it and names the files
+save_extracted_stage $stage
 if {[info exists ::stage_failure]} {
   puts $::stage_failure
   error $::stage_failure

@@ -65,10 +65,7 @@ foreach name [vt_slew_violators] {
   puts "eco: still over its slew limit before routing: $name"
 }
 
-# Route every signal net again along its guides. With the one repeater of
-# run T15 and only its two nets without wires, the router met 604 markers in
-# its first pass and 569 in its second (metal spacing on M1 and M2 among the
-# wires kept from the route stage, which had ended with none), and then
-# DRT-1231 on an untouched scan-enable pin; T12's ECO had stopped the same
-# way at 547 markers.
-set ::eco_reroute_all 1
+# Only the nets that the changes touched are routed again. Run T15's ECO
+# routed every net (::eco_reroute_all, 58 min), because rereading the routed
+# database held the clock wires to the tree's non-default rule; the stage now
+# takes that rule off the nets that keep their wires (flow/lib/eco.tcl).

@@ -16,8 +16,10 @@ of commit cdb387a, gave **SIGNOFF PASS** for `fc_partition` (run P13, `runs/part
 (run T15, `runs/closing-runs.rst`), and every own check of that call passed: flat timing in every mode at SS and FF,
 scan shift through all 61 chains of the routed netlists, the four-state reset check, update latency, the
 floorplan, scan and layer check and the SLVT share. Every flow stage of that call was reused by the content of its
-inputs from the kept build folder; no run has yet built both levels from an empty one (section Status). The
-`signoff run --release` runs and the v1.0 tag are in the section Release 1.0.
+inputs from the kept build folder. A later `make signoff THREADS=14` alone, in a clean clone of commit 6c6e5e2 with
+an empty build folder, built every stage of both levels and gave the same verdicts and figures in 4 h 36 min
+(`runs/closing-runs.rst`, section Build from an empty folder). The `signoff run --release` runs are in the section
+Release 1.0.
 
 ## Targets and results
 
@@ -105,10 +107,6 @@ Closed:
   whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
-- No run has built both levels from an empty build folder with the README's commands alone, as a new user would:
-  the clean `make signoff` reused every flow stage from the kept build folder, where P13 and T14 had been built
-  stage by stage with the flow of their commits (runs/index.rst). From nothing, the flow takes several hours on this
-  machine; P13's detailed routing alone took 2 h 28 min and T14's 1 h 19 min, with 8 threads.
 - Stage stamps hash each input's path along with its content, so a build folder named another way (a relative
   `build` against an absolute `FLOW_BUILD`) reruns every stage.
 - The flow's stages before the swap stage (route, final, ECO) read their constraints before the extraction, so
@@ -141,7 +139,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It contains the RTL of both levels with the bench, reference model and
+Release 1.0 is commit cdb387a, on which its layouts were built and signed; commits up to 6c6e5e2 add only its
+records and documents. It contains the RTL of both levels with the bench, reference model and
 protocol models, the constraints of every mode, the flow scripts that build each level from synthesis to GDS, the
 sign-off configurations and the project's own checks, and the documents. `make handoff` builds the integration views
 from the signed layouts; they are not committed.
@@ -154,8 +153,13 @@ from the signed layouts; they are not committed.
   `tomah_fc` 30 passed (runs/closing-runs.rst, section Release runs).
 - Hand-off: `make handoff` in the clean clone of cdb387a wrote the 25 files of both levels and the monitor, each
   with its checksum, into `build/handoff/manifest.csv`.
-- Later commits up to the tag change only records and documents: the RTL, constraints, flow, sign-off
-  configurations and checks of `v1.0` equal those of cdb387a.
+- Later commits up to 6c6e5e2 change only records and documents: the RTL, constraints, flow, sign-off
+  configurations and checks there equal those of cdb387a.
+- From an empty build folder: `make signoff THREADS=14` in a clean clone of 6c6e5e2 built both levels and signed
+  them off again with the same figures in 4 h 36 min.
+- To build release 1.0, since main moves on, check it out beside the project's locked limits and run the sign-off
+  from an empty build folder, for example `git worktree add ../tomah-fc-1.0 cdb387a`, then in that folder link
+  `build` to an empty folder with about 40 GB free and run `make signoff THREADS=14`.
 - Known limitations are the items under Open in the section Status. The ones that a user of the block meets are the
   partition views' optimistic output hold and missing `scan_en` arc (time across both levels flat), sign-off's DRC on
   a sample of windows, the undetected upper-half write-mask bit stuck at 1, and the estimates that rest on the
