@@ -120,6 +120,34 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200
   }
 }
 
+# Sum the global-route usage and capacity of each region's gcells, layer by
+# layer. Usage here counts the tracks that the power grid and the layer
+# adjustment hold as well as the wires, so it compares runs, not layers.
+set grid [$design_block getGCellGrid]
+set usage [dict create]
+if {[grt::have_routes] && $grid ne "NULL"} {
+  set origins_x [$grid getGridX]
+  set origins_y [$grid getGridY]
+  set die [$design_block getDieArea]
+  set centres {}
+  foreach low $origins_x next [concat [lrange $origins_x 1 end] [$die xMax]] {
+    lappend centres [region_of [expr {($low + $next) / 2}]]
+  }
+  foreach layer {M2 M3 M4 M5 M6} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    for {set y 0} {$y < [llength $origins_y]} {incr y} {
+      set x 0
+      foreach region $centres {
+        foreach {key value} [list used [$grid getUsage $tech_layer $x $y] capacity [$grid getCapacity $tech_layer $x $y]] {
+          set sum [expr {[dict exists $usage $region $layer $key] ? [dict get $usage $region $layer $key] : 0}]
+          dict set usage $region $layer $key [expr {$sum + int($value)}]
+        }
+        incr x
+      }
+    }
+  }
+}
+
 # Print the table
 foreach {name low high} $regions {
   set width [ord::dbu_to_microns [expr {$high - $low}]]
@@ -134,3 +162,11 @@ foreach {name low high} $regions {
 puts [format "regions: bank endpoints (g_bank*) setup SS worst %s ps, %d failing; ports worst %s ps" \
   [expr {$bank_worst eq "" ? "over 100" : [format %.1f $bank_worst]}] $bank_failing \
   [expr {[dict exists $worst ports] ? [format %.1f [dict get $worst ports]] : "over 100"}]]
+dict for {region layers} $usage {
+  set figures {}
+  dict for {layer counts} $layers {
+    set capacity [dict get $counts capacity]
+    lappend figures [format "%s %.1f%%" $layer [expr {$capacity > 0 ? 100.0 * [dict get $counts used] / $capacity : 0.0}]]
+  }
+  puts [format "regions: %-14s global-route usage %s" $region [join $figures ", "]]
+}

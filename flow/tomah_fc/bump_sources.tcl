@@ -63,7 +63,50 @@ proc rail_points {net_name first_x first_y} {
 # and west edges as the die allows.
 set half_pitch [expr {$bump_pitch / 2}]
 set columns [expr {int(floor(($die_width - $bump_pad - $half_pitch) / $bump_pitch + 1e-9)) + 1}]
-set first_x [expr {($die_width - $half_pitch - ($columns - 1) * $bump_pitch) / 2}]
+set centred_x [expr {($die_width - $half_pitch - ($columns - 1) * $bump_pitch) / 2}]
+
+# Count a rail's M9 straps wholly under the pad of each column, and return the fewest
+proc straps_under {net_name first_x columns} {
+  set fewest ""
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $column * $::bump_pitch}]
+    set count 0
+    foreach strap [rail_straps $net_name] {
+      lassign $strap xl yl xh yh
+      if {abs(($xl + $xh) / 2 - $x) + ($xh - $xl) / 2 <= $::bump_pad / 2} {
+        incr count
+      }
+    }
+    if {$fewest eq "" || $count < $fewest} {
+      set fewest $count
+    }
+  }
+  return $fewest
+}
+
+# Move the grids by the least amount that puts two straps of its own rail
+# under every pad. Centred exactly, each VSS pad of this die covered only one
+# strap, which halves its feed points.
+set first_x ""
+for {set step 0} {$step <= 400} {incr step} {
+  foreach shift [list [expr {$step * 0.01}] [expr {-$step * 0.01}]] {
+    set x [expr {$centred_x + $shift}]
+    if {$x < $bump_pad / 2 || $x + $half_pitch + ($columns - 1) * $bump_pitch > $die_width - $bump_pad / 2} {
+      continue
+    }
+    if {[straps_under VDD $x $columns] >= 2 && [straps_under VSS [expr {$x + $half_pitch}] $columns] >= 2} {
+      set first_x $x
+      break
+    }
+  }
+  if {$first_x ne ""} {
+    break
+  }
+}
+if {$first_x eq ""} {
+  error "bumps: no grid within 4 um of the centre puts two straps under every pad"
+}
+puts [format "bumps: grids %.3f um off the die's centre line" [expr {$first_x - $centred_x}]]
 puts [format "bumps: %d columns a rail from %.3f um, outer columns %.3f um from the west edge and %.3f um from the east edge" \
   $columns $first_x $first_x [expr {$die_width - $first_x - $half_pitch - ($columns - 1) * $bump_pitch}]]
 set vdd_points [rail_points VDD $first_x $half_pitch]

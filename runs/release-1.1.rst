@@ -1,0 +1,154 @@
+Release 1.1: the partition at 54%
+==================================
+
+Release 1.0's routed partition (run P13) used 51.4% of its 133.056 x 143.1 um core: 9,787 um2 of cells, taps and
+macros in 19,040 um2. Its outline had been sized from run P9, before the scan chains were stitched again by leaf
+clock net, which halved the hold buffers. Release 1.1 sizes the partition again from P13's routed area and carries
+the narrower partition to the top. The RTL, the bench, the constraints' budgets and every limit but the two outline
+goals are unchanged.
+
+Outline
+-------
+
+The core keeps its height of 143.1 um. Its width is the routed area at 53.5%, the middle of the band from 53% to 54%
+that the floorplan check holds the routed partition to, rounded up to the 0.432 um grid::
+
+    floorplan: core 127.872 x 143.100 um (9787 um2 routed at 53.5%), die 18888 um2, 2949 um2 of macros
+    floorplan: bank channel 40.608 um
+    floorplan: east region 62.184 um wide, from the frontier macros to the core's east edge
+
+This leaves about 90 um2 either way for repair that differs from P13's. The west bank column, the centre bank column
+and the frontier and queue column keep their places. The bank channel, which holds the bank result adders, is set to
+40.608 um rather than derived from the cell area. P13's floorplan had derived 40.176 um, so the channel is one grid
+step wider than in 1.0 and only the east region narrows, from 67.8 to 62.184 um between the frontier macros and the
+core edge.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - level
+     - release 1.0 die (um)
+     - release 1.1 die (um)
+     - area 1.0 (um2)
+     - area 1.1 (um2)
+     - goal (um2)
+   * - ``fc_partition``
+     - 135.216 x 145.26
+     - 130.032 x 145.26
+     - 19,641.5
+     - 18,888.5
+     - 19,000
+   * - ``tomah_fc``
+     - 330.372 x 300.78
+     - 320.004 x 300.78
+     - 99,369.3
+     - 96,250.8
+     - 96,600
+
+Partition placement and global routing against P13
+---------------------------------------------------
+
+Run P14 is the partition at the new outline, from synthesis, with 8 threads up to global routing and 10 for detailed
+routing (commits 0e1673e and 18eb7f2, which differ only in records and a reading script). Its figures are the
+stages' own reports and ``scripts/partition_regions.tcl`` on the saved databases, which gives each column's cell
+density, its worst setup slack at SS and its global-route usage. Usage there counts the tracks that the power grid
+and the layer adjustment hold as well as the wires, so it compares the two runs rather than the layers.
+
+.. list-table:: Stage reports
+   :header-rows: 1
+
+   * - figure
+     - P13 place
+     - P14 place
+     - P13 tree
+     - P14 tree
+     - P13 global route
+     - P14 global route
+   * - cells
+     - 40,329
+     - 40,154
+     - 45,711
+     - 45,658
+     - 46,085
+     - 45,907
+   * - cell area (um2)
+     - 6,071
+     - 6,058
+     - 6,697
+     - 6,691
+     - 6,741
+     - 6,718
+   * - utilization
+     - 47.8%
+     - 49.7%
+     - 51.1%
+     - 53.1%
+     - 51.4%
+     - 53.3%
+   * - setup SS, WNS / TNS (ps)
+     - +1.8 / 0
+     - +0.2 / 0
+     - -24.1 / -494
+     - -16.7 / -316
+     - -46.8 / -1,311
+     - -45.9 / -838
+   * - hold SS / FF (ps)
+     - +11.8 / -6.3
+     - +11.8 / -6.2
+     - +7.6 / -20.1
+     - +8.3 / -3.2
+     - +16.8 / +9.8
+     - +26.7 / +6.4
+   * - global-route overflow
+     -
+     -
+     -
+     -
+     - 0
+     - 0
+
+.. list-table:: Columns at global routing (setup at SS)
+   :header-rows: 1
+
+   * - column
+     - P13 width (um)
+     - P14 width (um)
+     - P13 density
+     - P14 density
+     - P13 worst setup (ps), failing
+     - P14 worst setup (ps), failing
+     - P13 usage M2 / M3 / M4
+     - P14 usage M2 / M3 / M4
+   * - bank channel
+     - 40.176
+     - 40.608
+     - 49.2%
+     - 50.4%
+     - -46.8, 59
+     - -21.9, 41
+     - 66.0 / 63.5 / 43.0%
+     - 68.4 / 68.2 / 44.8%
+   * - frontier and queue column
+     - 8.360
+     - 8.360
+     - 19.2%
+     - 18.2%
+     - -32.7, 14
+     - -45.9, 10
+     - 84.3 / 82.4 / 75.0%
+     - 84.2 / 85.3 / 75.0%
+   * - east region
+     - 67.800
+     - 62.184
+     - 38.6%
+     - 40.9%
+     - -35.2, 8
+     - -32.9, 8
+     - 62.4 / 52.3 / 41.7%
+     - 63.6 / 54.5 / 41.6%
+
+The bank endpoints (``g_bank*``) read -46.8 ps with 79 failing in P13 and -45.9 ps with 57 failing in P14; the worst
+of them lies in the frontier column in P14. The east region's density rose from 38.6 to 40.9% and its M2 and M3
+usage by about 1 and 2 points, with no overflow anywhere. At placement the bank channel read +1.8 ps in P13 and
++0.2 ps in P14, and the east region +6.1 and +5.5 ps. The narrower outline thus costs nothing that routing shows,
+and P14 went on to detailed routing.
