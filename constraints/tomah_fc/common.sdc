@@ -21,7 +21,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # mode pins
-# Hold scan_en at the mode's value, because it is static within each mode.
+# Hold scan_en at 0 in the functional and BIST modes, where it is static. The shift mode leaves it free (shift.sdc).
 # Hold test_mode and mbist_mode at the mode's value, because they change only while rst_n is asserted.
 # The flow's mode leaves all three free, so that repair buffers their nets and hold repair covers the shift paths.
 foreach {port value} [list scan_en $scan_enable test_mode $test_enable mbist_mode $mbist_enable] {

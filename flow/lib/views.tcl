@@ -46,6 +46,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Time scan_en for setup, against the flow mode's false path. It toggles
+# between shift and capture, and the top's shift mode times it into the
+# partition through this arc. test_mode and mbist_mode stay static.
+unset_path_exceptions -setup -from [get_ports scan_en]
+
 # Extract the routed wires, or estimate them before routing
 source [file join $platform_dir setRC.tcl]
 if {$stage in {route final eco swap}} {
@@ -71,15 +76,25 @@ set slew_points {0 40 160 320}
 set data_slew_limit [lindex $slew_points end]
 set clock_slew_limit [dict get {ss 50 tt 40 ff 35} $corner]
 
-# Write the model before any timing search. Written after report_checks,
-# the model's clock-to-output arcs came out about 6% slower, and the top
-# derated them again. write_timing_model leaves out the SDC's derates, and the
-# top derates these arcs as cells of its own.
+# Write the model before any timing search, once for each clock slew, the
+# corner's limit first. Written after report_checks, the model's
+# clock-to-output arcs came out about 6% slower, and the top derated them
+# again. write_timing_model leaves out the SDC's derates, and the top derates
+# these arcs as cells of its own.
 set_input_transition 0 $data_inputs
+set clock_slew_points [list 10 20 $clock_slew_limit]
+set models [dict create]
+foreach clock_slew [lreverse $clock_slew_points] {
+  set_input_transition $clock_slew $clock_port
+  set model [file join $view_dir ${block}_$view.$clock_slew.model]
+  write_timing_model -library_name ${block}_$view -cell_name $block $model
+  set handle [open $model]
+  dict set models $clock_slew [read $handle]
+  close $handle
+  file delete $model
+  puts "views: model written at clock slew $clock_slew ps"
+}
 set_input_transition $clock_slew_limit $clock_port
-set liberty [file join $view_dir ${block}_$view.lib]
-set model $liberty.model
-write_timing_model -library_name ${block}_$view -cell_name $block $model
 report_checks -path_delay min_max -group_path_count 1 -format end
 
 # Time the input constraints with the block's derates
@@ -122,6 +137,37 @@ foreach side {max min} type {setup hold} clock_slew [list 0 $clock_slew_limit] {
   }
 }
 
+# Measure how much sooner each output switches in the early analysis. The
+# model's clock-to-output arcs follow the late arrival, and the early one is
+# about 5% sooner, because the kit's pin capacitances have a lower range that
+# the early analysis takes. One arc would read hold at the outputs optimistic.
+unset_timing_derate
+set early_offsets [dict create]
+foreach clock_slew $clock_slew_points {
+  set_input_transition $clock_slew $clock_port
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach side {max min} {
+        set ends [find_timing_paths -${edge}_to $port -unconstrained -path_delay $side]
+        if {[llength $ends] == 0} {
+          break
+        }
+        if {[get_property [get_property [lindex $ends 0] startpoint] is_port]} {
+          error "views: $name is reached from an input, which the model has no arc for"
+        }
+        lappend arrivals [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+      }
+      if {[llength $arrivals] == 2} {
+        lassign $arrivals late early
+        dict set early_offsets $name $edge $clock_slew [expr {max(0.0, $late - $early)}]
+      }
+    }
+  }
+  puts "views: early clock-to-output arrivals measured at clock slew $clock_slew ps"
+}
+
 # Put the derated constraint tables and the slew limits into the model
 proc view_pin {text name} {
   set first [string first "\n    pin(\"$name\") \{\n" $text]
@@ -131,12 +177,14 @@ proc view_pin {text name} {
   set last [string first "\n    \}" $text [expr {$first + 1}]]
   return [list $first [expr {$last + 5}]]
 }
-set handle [open $model]
-set text [read $handle]
-close $handle
+set text [dict get $models $clock_slew_limit]
 set open_brace \u007b
 set close_brace \u007d
 set template "  lu_table_template(input_slew) $open_brace\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join $slew_points {, }]\");\n  $close_brace\n"
+if {![regexp {variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} $text whole load_index]} {
+  error "views: the model has no load template"
+}
+append template "  lu_table_template(clock_slew_load) $open_brace\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n    index_1(\"[join $clock_slew_points {, }]\");\n    index_2(\"$load_index\");\n  $close_brace\n"
 set at [string first "\n  type (" $text]
 if {$at < 0} {
   set at [string first "\n  cell (" $text]
@@ -174,7 +222,84 @@ dict for {name types} $constraints {
   set text [string replace $text $first $last $body]
 }
 
-# State the slew limits
+# Give each output a late and an early clock-to-output arc, each a table over
+# the clock slew and the load. The top takes the later arc for setup and the
+# earlier one for hold. The early arc carries an SDF condition that is always
+# true, because OpenSTA reads a second arc between the same pins, with the same
+# condition, as the first one again.
+proc arc_tables {text name} {
+  lassign [view_pin $text $name] first last
+  set body [string range $text $first $last]
+  set tables [dict create]
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    if {![regexp [format {%s\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $table] $body whole index values]} {
+      error "views: no $table table at $name"
+    }
+    dict set tables $table [list $index [split [string map {" " ""} $values] ,]]
+  }
+  return $tables
+}
+proc arc_group {clock_slews load_index rows {condition ""}} {
+  set group "\n      timing() \u007b\n        related_pin : \"clk\";\n        timing_type : rising_edge;"
+  if {$condition ne ""} {
+    append group "\n        sdf_cond : \"$condition\";"
+  }
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    set lines {}
+    foreach clock_slew $clock_slews {
+      lappend lines "\"[join [dict get $rows $table $clock_slew] {, }]\""
+    }
+    append group "\n        $table\(clock_slew_load\) \u007b\n          index_1(\"[join $clock_slews {, }]\");\n          index_2(\"$load_index\");"
+    append group "\n          values([join $lines ", \\\n                 "]);\n        \u007d"
+  }
+  return "$group\n      \u007d"
+}
+set output_arcs 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  lassign [view_pin $text $name] first last
+  set body [string range $text $first $last]
+  set groups [regexp -all {\n      timing\(\) \{} $body]
+  if {$groups == 0} {
+    continue
+  }
+  if {$groups != 1 || ![string match "*timing_type : rising_edge;*" $body]} {
+    error "views: $name has an arc other than one from the clock"
+  }
+  set late [dict create]
+  set early [dict create]
+  foreach clock_slew $clock_slew_points {
+    dict for {table entry} [arc_tables [dict get $models $clock_slew] $name] {
+      lassign $entry index values
+      if {[string map {" " ""} $index] ne [string map {" " ""} $load_index]} {
+        error "views: $table at $name is not indexed by the template's loads"
+      }
+      dict set late $table $clock_slew $values
+      if {[string match cell_* $table]} {
+        set edge [dict get {cell_rise rise cell_fall fall} $table]
+        if {![dict exists $early_offsets $name $edge $clock_slew]} {
+          error "views: no early arrival at $name ($edge)"
+        }
+        set offset [dict get $early_offsets $name $edge $clock_slew]
+        set shifted {}
+        foreach value $values {
+          lappend shifted [format %.5f [expr {$value - $offset}]]
+        }
+        set values $shifted
+      }
+      dict set early $table $clock_slew $values
+    }
+  }
+  set at [string first "\n      timing() \{" $body]
+  set body "[string range $body 0 [expr {$at - 1}]][arc_group $clock_slew_points $load_index $late][arc_group $clock_slew_points $load_index $early "1'b1"]\n    \}"
+  set text [string replace $text $first $last $body]
+  incr output_arcs
+}
+
+# State the slew limits and each input's capacitance range. The model gives
+# the late capacitance alone, and the early one of the clock net is 0.6 fF
+# less at FF, which made the top's clock driver 0.9 ps slow for hold out of
+# the partition.
 foreach port [concat [list $clock_port] $data_inputs] {
   set name [get_full_name $port]
   set limit [expr {$name eq "clk" ? $clock_slew_limit : $data_slew_limit}]
@@ -183,11 +308,23 @@ foreach port [concat [list $clock_port] $data_inputs] {
   if {![regsub {(direction : input;\n)} $body "\\1      max_transition : $limit;\n" body]} {
     error "views: no direction at pin $name"
   }
+  sta::with_output_to_variable report [list report_net -digits 4 $name]
+  if {![regexp {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $report whole early late]} {
+    error "views: no capacitance for the net of $name"
+  }
+  set late [expr {$late eq "" ? $early : [string range $late 1 end]}]
+  set range "($early, $late)"
+  set capacitance "      rise_capacitance : $late;\n      fall_capacitance : $late;\n      rise_capacitance_range $range;\n      fall_capacitance_range $range;\n"
+  if {![regsub {(\n      capacitance : [0-9.]+;\n)} $body "\\1$capacitance" body]} {
+    error "views: no capacitance at pin $name"
+  }
   set text [string replace $text $first $last $body]
 }
+
+set liberty [file join $view_dir ${block}_$view.lib]
 set handle [open $liberty w]
 puts -nonewline $handle $text
 close $handle
-file delete $model
 puts "views: $tables constraint tables over input slew, [llength $data_inputs] data inputs"
+puts "views: $output_arcs outputs with late and early arcs over clock slew and load"
 puts "views: $liberty"
