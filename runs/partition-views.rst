@@ -198,6 +198,8 @@ limit of 320 ps (483 ps at FF).
 Not checked
 -----------
 
+The first and third items below are answered for release 1.1 in the record Partition timing views for release 1.1.
+
 - The output hold in the last row is still 11.8 ps optimistic. The model's clock-to-output arcs are about 10 ps
   (5%) later than the block's own underated timing at the same load and clock slew, even when written first, which
   is pessimistic for output setup and optimistic for output hold. The cause was not found. No output hold path is

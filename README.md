@@ -107,24 +107,18 @@ Closed:
   whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
-- Stage stamps hash each input's path along with its content, so a build folder named another way (a relative
-  `build` against an absolute `FLOW_BUILD`) reruns every stage.
-- The flow's stages before the swap stage (route, final, ECO) read their constraints before the extraction, so
-  their port budgets count from a reference register chosen without parasitics: P13's read 24.7 ps later at SS
-  than sign-off's. The swap stage reads the SPEF first; the stage runner, which every stage's stamp includes, waits
-  for the next full run.
-- The ECO stage still routes every net of the top again (58 min on T15). Routing only the changed nets meets
-  spacing markers among the kept wires, which the router raises when it reads back clock wires routed under the
-  tree's non-default rule; a probe with that rule taken off read none (`runs/eco-incremental.rst`), but the stage
-  does not do so yet.
+- Release 1.1 is being built (section Release 1.1). The flow corrections that it carries are committed but have
+  run only in parts so far: stamps that name each input inside the checkout or the build folder, the route, final,
+  ECO and swap stages saving under temporary names and reporting after their own extraction, the ECO routing only
+  the nets that it changed, and partition views with early and late clock-to-output arcs and a `scan_en` setup
+  constraint, with `scan_en` left free in the top's shift mode. Release 1.0's figures above do not yet show them.
 - P13's first sign-off failed its port-register skew (41 of 904 registers, worst 46.9 ps against 45.45 ps); the
   layout after the swap stage's second run passes it (37.2 ps), and why the lane registers' arrival moved between
   the two was not read.
-- The partition's views read hold on its outputs about 12 ps optimistic against flat timing, and carry no setup arc
-  from `scan_en` (the flow's mode leaves it out), so the top's shift mode does not time `scan_en` into a partition.
-  Flat timing covers both.
-- The partition's outline stays at the freeze's 19,641.5 um2: P13 reads 51.4% utilization, under the 54% that
-  sized it; a smaller outline would need another partition and top run.
+- Release 1.0's partition views read hold on its outputs about 12 ps optimistic against flat timing, and no mode
+  timed `scan_en` into a partition. The views of release 1.1 read within 0.9 ps of flat timing there and carry the
+  arc (`runs/partition-views-1.1.rst`); small optimistic differences of up to 2.8 ps remain on hold from the scan
+  inputs and `scan_en` into a partition.
 - Sign-off's DRC draws a sample of windows (42 of 210 on the partition, 211 of 1,054 on the top), so the rest of
   each die was not checked by the deck.
 - The bench cannot show three of the models' counterexamples at the ports (a scan wait cleared on the first low
@@ -165,6 +159,18 @@ from the signed layouts; they are not committed.
   a sample of windows, the undetected upper-half write-mask bit stuck at 1, and the estimates that rest on the
   register files' typical-only views.
 
+## Release 1.1
+
+Release 1.1 sizes the partition again for 54% utilization from P13's routed area (9,787 um2), which gives a core
+of 127.872 x 143.1 um and a die of 130.032 x 145.26 um (18,888.5 um2), and a top of 320.004 x 300.78 um
+(96,250.8 um2), against the outline goals of 19,000 and 96,600 um2. The RTL, the bench, the constraints' budgets and
+every other limit are those of release 1.0. The routed partition must land between 53% and 54% utilization, which
+the floorplan check holds it to. The record is `runs/release-1.1.rst`.
+
+It is not yet signed off. Run P14, the partition at the new outline, matched P13 at placement and global routing
+(no overflow, setup at SS -45.9 ps against -46.8 ps before repair, 53.3% utilization). The release is to be built by
+one `make signoff` from an empty build folder at its commit.
+
 ## RTL freeze
 
 The RTL is frozen at commit d86f0df (its files are unchanged since commit 0269c00). From here on every RTL change
@@ -191,8 +197,10 @@ This pass ran on the earlier outline (119.664 x 145.26 um partition, 299.27 x 30
 You need the tools of this machine's kind: `signoff`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5.046,
 Icarus Verilog, KLayout, Python 3 and, for `make model`, the Debian package `rumur`. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. Link `build/` to a folder with room before the first run. A stage runs again only
-when the content of its inputs changes, but its stamp also holds the inputs' paths, so keep `FLOW_BUILD` the same
-from one call to the next.
+when the content of its inputs changes. Its stamp names each input by its path inside the checkout or the build
+folder, so a checkout or build folder under another name, or `FLOW_BUILD` given as an absolute path, reruns
+nothing, and `make -n` shows which stages would run. Each level's `stages.txt` in the build folder lists every
+stage that ran, with its times, threads and commit.
 
 The test command, run on every landing by `.ci/run`:
 
