@@ -5,7 +5,8 @@ The plan of tomah-fc was reviewed before design work by working concrete cases t
 and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each fault found is a row below, with its failing case, its severity, the fix that the plan took and
 the test or run that covers it. DR1 to DR9 come from that review. DR10 to DR16 were found later, by the protocol
-models, the reset derivation and the testbench, and are kept in the same form.
+models, the reset derivation and the testbench, and are kept in the same form. DR17 to DR21 come from a review of
+the plan for release 1.1, which sizes the partition again for 54% utilization.
 
 Bench runs are named by their plusargs, as the signoff command runs them, so you can repeat each one alone. The four
 directed tests run inside ``+test=directed`` and can also be run alone by name. Run records are cited by title and
@@ -149,3 +150,42 @@ section. A row is marked as covered in full only where the named test or run was
        is released synchronously to ``hclk``.
      - In full. ``+test=reset_fabric +seed=4`` reads a register in the first ``hclk`` cycle after the release, and
        ``+test=reset_both +seed=5`` reads ``ID`` there.
+   * - DR17. A core of 127.008 x 143.1 um holds 9,814 um2 at 54%, and P13 routed 9,787 um2, so a rebuild whose
+       repair adds 27 um2 more than P13's fails the floorplan check's maximum. A floor of 53% applied at placement
+       would fail every CI run, since the placed partition reads about 50%.
+     - high
+     - The core is 127.872 um wide, the routed area at 53.5%. The check keeps 54% as its maximum at every stage
+       and applies the floor of 53% to the routed layout only.
+     - In part. ``make check-floorplan-floor-bad`` shows the floor failing a routed partition at 17.2%, and the
+       check passes placed partitions at 49.7% (run P14). The routed figure of the closing run is still to come.
+   * - DR18. Sizing the bank channel from the smaller placed cell area would narrow it to about 38 um and raise its
+       density around the bank result adders, the partition's setup-critical paths.
+     - medium
+     - The bank channel is held at 40.608 um, and only the east region narrows, to 62.184 um.
+     - In full for placement and global routing. ``runs/release-1.1.rst`` (section Partition placement and global
+       routing against P13) gives each column's density, worst setup at SS and global-route usage in runs P13
+       and P14.
+   * - DR19. Bump grids anchored at the die's south-west corner lose a VSS column on the narrower die, and
+       sign-off would read release 1.0's bump file, one column of which lies past the new edge.
+     - high
+     - ``flow/tomah_fc/bump_sources.tcl`` centres both grids on the die and moves them by the least amount that
+       puts two whole straps of each rail under every pad. ``make signoff`` writes the sign-off bump file from
+       the built die.
+     - In part. On the new die the generator keeps 72 bumps a rail with 432 feed points each, and puts the die
+       corners at most 47.3 um from a bump. The top's IR-drop sign-off on the new bumps is still to come.
+   * - DR20. Stage stamps held the checkout's location where the build folder lies outside it, so a checkout
+       under another name would rerun every stage.
+     - medium
+     - ``flow/lib/stamp.sh`` names each input by its path inside the checkout or the build folder, the views'
+       stamps name their source stage, and the stamps run under ``make -n``.
+     - In part. A second checkout under another name, with a build folder under another name holding hard links
+       of run P14's files, ran no partition stage up to global routing under ``make -n``
+       (``runs/release-1.1.rst``). The same for ``make -n signoff`` on the whole build is still to come.
+   * - DR21. The route stage had no extraction to read before its constraints, and a session stopped during a
+       stage's extraction left a database that passed as done.
+     - medium
+     - The route, final, ECO and swap stages save their database and extraction under temporary names, report in
+       a session of their own that reads the constraints after the extraction, and only then give the files their
+       names. The ECO's stamp lists the final stage's extraction.
+     - Not yet. The record of the closing run is to show a stage stopped during extraction running again, and the
+       route stage's port slack against sign-off's.

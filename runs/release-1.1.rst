@@ -152,3 +152,19 @@ of them lies in the frontier column in P14. The east region's density rose from 
 usage by about 1 and 2 points, with no overflow anywhere. At placement the bank channel read +1.8 ps in P13 and
 +0.2 ps in P14, and the east region +6.1 and +5.5 ps. The narrower outline thus costs nothing that routing shows,
 and P14 went on to detailed routing.
+
+Stamps under another name
+-------------------------
+
+Each stamp now names an input by its path inside the checkout, or inside the build folder (``build/...``) for a
+built file, and the views' stamps name their source stage. The stamp recipes start with ``+``, so ``make -n`` runs
+them and shows which stages would run. A second checkout of commit 1e6ea8e under another name, whose ``build`` is a
+link to a folder under another name holding hard links of P14's files up to global routing, printed the stamp
+commands and no stage under ``make -n fc_partition-groute``, and no stamp changed::
+
+    git worktree add --detach /var/cache/tomah-fc/demo/checkout-other 1e6ea8e
+    cd /var/cache/tomah-fc/demo/checkout-other && ln -s ../build-other build
+    make -n fc_partition-groute        # stamp commands only, no "flow:" line
+
+The same build files under a third name (``b11ci``), read from the main checkout with an absolute ``FLOW_BUILD``,
+reran none of the partition's stages either, when the top was placed on views of P14's placement.
