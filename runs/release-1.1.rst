@@ -168,3 +168,75 @@ commands and no stage under ``make -n fc_partition-groute``, and no stamp change
 
 The same build files under a third name (``b11ci``), read from the main checkout with an absolute ``FLOW_BUILD``,
 reran none of the partition's stages either, when the top was placed on views of P14's placement.
+
+A stage stopped during its extraction
+-------------------------------------
+
+The final stage of P14 was started with ``make fc_partition-final`` and stopped (its process group ended) three
+seconds after the log showed the extraction starting::
+
+    extraction started: [INFO RCX-0431] Defined process_corner X with ext_model_index 0
+    -rw-r--r-- 1 root root       65 07:43:47 final.hash
+    -rw-r--r-- 1 root root 66213268 07:45:39 final.partial.def
+    -rw-r--r-- 1 root root 95143042 07:45:37 final.partial.odb
+    -rw-r--r-- 1 root root 10497582 07:45:39 final.partial.v
+
+The stage had written its database under the temporary name and no extraction yet, and ``final.odb`` did not
+exist, so ``make -n fc_partition-final`` listed the stage again (``flow: fc_partition final``). The next call ran
+the stage from the start and its report session then gave the files their names::
+
+    stage: final published
+    -rw-r--r-- 1 root root 95143042 07:47:41 final.odb
+    -rw-r--r-- 1 root root 86153107 07:48:10 final.spef
+
+The ECO stage's stamp lists ``final.spef``, which it reads before its constraints, and the swap stage's stamp
+lists the ECO's extraction.
+
+Port slack after the extraction
+-------------------------------
+
+The route stage's report session reads the constraints after the stage's extraction, so the port budgets count
+from the register that the extracted clock arrivals give. On P14's route stage the flow read, and sign-off's
+timing run on the same layout (``signoff run signoff/fc_partition.toml -D stage=route --only timing``), whose
+netlist and extraction ``scripts/port_slack.tcl`` read with the flow's and the functional mode's constraints (both
+give the same figures), read:
+
+.. list-table:: Worst port slack on P14's route stage (ps)
+   :header-rows: 1
+
+   * - corner
+     - reading
+     - in, setup
+     - in, hold
+     - out, setup
+     - out, hold
+   * - SS
+     - route stage
+     - 9.7
+     - 30.6
+     - 45.3
+     - 87.5
+   * - SS
+     - sign-off's netlist and extraction
+     - 7.9
+     - 29.0
+     - 47.0
+     - 89.0
+   * - FF
+     - route stage
+     - 163.7
+     - 6.9
+     - 155.5
+     - 40.6
+   * - FF
+     - sign-off's netlist and extraction
+     - 156.8
+     - 8.5
+     - 153.4
+     - 40.7
+
+The two agree within 2 ps at SS, where 1.0's route stage chose a reference register 24.7 ps later than
+sign-off's. The 7 ps at FF on input setup is far from a limit and was not traced. Sign-off's timing run on the route
+stage read setup -40.4 ps at SS (29 endpoints, -442 ps in all), which equals the stage's own report, and passed its
+clock checks, port-register skew included (34 ps at SS against 45.45 ps, 0 of 904 registers over), so P13's
+first port-skew miss did not recur there.
