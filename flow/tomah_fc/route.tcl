@@ -28,3 +28,55 @@ set repair_options {-max_buffer_percent 60 -setup_margin 45}
 # functional modes time each chain's last flop to its port, and they missed by
 # 40.8 ps at sign-off while the flow did not time them (runs/signoff-correlation.rst).
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Give each signal net that crosses the monitor's keep-out within its width a
+# repeater in the nearer side channel, before global routing. The router's
+# incremental maze searches only a few microns beyond a net's pins, so such a
+# net, once repair touches it, finds no way round the 30 um keep-out. On the
+# 320 um die, global routing stopped twice in repair_design on a scan hop from
+# the south of the spine to u_spine.crossbar_data[114] in the north, with
+# GRT-0183 (heap underflow during 3D maze routing), and routed with the
+# repeaters (run T16).
+if {$::stage eq "groute"} {
+  set design_block [ord::get_db_block]
+  set monitor ""
+  foreach inst [$design_block getInsts] {
+    if {[[$inst getMaster] getName] eq "die_monitor"} {
+      set monitor $inst
+    }
+  }
+  set keepout [$monitor getBBox]
+  set channel_gap [ord::microns_to_dbu 2.0]
+  set crossing {}
+  foreach net [$design_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$xs] >= [$keepout xMin] && [tcl::mathfunc::max {*}$xs] <= [$keepout xMax]
+        && [tcl::mathfunc::min {*}$ys] < [$keepout yMin] && [tcl::mathfunc::max {*}$ys] > [$keepout yMax]} {
+      set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set x [expr {$centre - [$keepout xMin] < [$keepout xMax] - $centre ? [$keepout xMin] - $channel_gap : [$keepout xMax] + $channel_gap}]
+      lappend crossing [list [$net getName] $x]
+    }
+  }
+  set y [ord::dbu_to_microns [expr {([$keepout yMin] + [$keepout yMax]) / 2}]]
+  set count 0
+  foreach entry $crossing {
+    lassign $entry name x
+    insert_buffer -buffer_cell [primary_cell BUFx4] -net $name -location [list [ord::dbu_to_microns $x] $y] \
+      -buffer_name keepout_repeater_$count -net_name keepout_repeater_net_$count
+    incr count
+  }
+  detailed_placement
+  puts "groute: $count nets across the monitor's keep-out get a repeater in a side channel"
+}
