@@ -240,3 +240,58 @@ sign-off's. The 7 ps at FF on input setup is far from a limit and was not traced
 stage read setup -40.4 ps at SS (29 endpoints, -442 ps in all), which equals the stage's own report, and passed its
 clock checks, port-register skew included (34 ps at SS against 45.45 ps, 0 of 904 registers over), so P13's
 first port-skew miss did not recur there.
+
+The top on the narrower partition (run T16)
+-------------------------------------------
+
+The top's die is two partition widths and the 59.94 um spine across, 320.004 x 300.78 um, and the floorplan
+check passed it at placement with every item, the channels at 10.248 um and 665 north pins over 57.94 um of
+spine. T16 places the top on views of P14's final layout.
+
+Its global routing stopped twice, on views of P14's global routing and then on those of its final layout, inside
+the first repair, with the router unable to route a net again::
+
+    [ERROR GRT-0183] Net _04688_: heap underflow during 3D maze routing.
+
+Both nets were the scan hop into ``u_spine.crossbar_data[114]`` (SI at x 154.7, y 224.1 um), from a flop south of
+the monitor's keep-out (x 163.1, y 75.9 um). Their pins lie within the keep-out's width (x 145.0 to 175.0 um) on
+both sides of it, so the net must leave its own bounding box by 10 um to pass the keep-out. The router's first,
+complete pass routed it, but its incremental maze, which repair calls for every net that it touches, searches
+only a few gcells (0.57 um each) beyond the pins and finds no way round. 27 nets of T16's tree stage have that
+shape, and 31 had it in T14, where repair touched none of them. Two trials on T16's tree stage in scratch sessions
+showed the cause:
+
+- Routing again after the stop (``global_route -start_incremental`` and ``-end_incremental``) left the net open,
+  and the next repair stopped with RSZ-0074 (a route that reaches 1 of 2 pins).
+- Repair on placement parasitics instead of the global routes passed repair but crashed the tool in timing repair.
+
+The fix gives each signal net that crosses the keep-out within its width a BUFx4 repeater in the nearer side
+channel, 2 um from the keep-out at its mid-height, before the first global route (``flow/tomah_fc/route.tcl``).
+Each half then reaches past the keep-out's edge. 23 nets received one, and global routing passed with no
+overflow:
+
+.. list-table:: Top at global routing (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - T14 (330.372 um die)
+     - T16 (320.004 um die)
+   * - cells
+     - 21,749
+     - 21,633
+   * - cell area (um2)
+     - 3,371
+     - 3,319
+   * - setup WNS (ps)
+     - +4.1
+     - +21.6
+   * - hold WNS at SS / FF (ps)
+     - +30.7 / +13.3
+     - +29.8 / +13.8
+   * - overflow
+     - 0
+     - 0
+
+T16's global routing above ran in a scratch checkout with the repeater step, 5 threads, and its database was
+carried into the build folder under the stamp of commit 96c7f3a, whose step differs from the scratch one only in
+its comment.
