@@ -295,3 +295,55 @@ overflow:
 T16's global routing above ran in a scratch checkout with the repeater step, 5 threads, and its database was
 carried into the build folder under the stamp of commit 96c7f3a, whose step differs from the scratch one only in
 its comment.
+
+P14's sign-off
+--------------
+
+P14's ECO stage found nothing to change (no port without a buffer, no pin over its slew limit) and routed
+nothing. Its swap stage took setup at SS from -40.4 to +7.3 ps by flavour swaps on the routed wires. Sign-off of
+the swap stage (``make signoff-partition THREADS=4``, commit c511c1a) passed every check but the record, whose
+outline and wire length are release 1.0's::
+
+    PASS  slack        54 of 54 items passed, 1566 s
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  record       13 of 16 items passed, 0 s
+            fail core_area_um2: 18298, recorded as 19040 (within 381)
+            fail die_area_um2: 18888, recorded as 19642 (within 393)
+            fail wire_length_um: 3.3288e+05, recorded as 3.4004e+05 (within 6.8e+03)
+    SIGNOFF FAIL fc_partition (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Partition at sign-off
+   :header-rows: 1
+
+   * - figure
+     - P13 (release 1.0)
+     - P14
+   * - die area (um2)
+     - 19,641.5
+     - 18,888.4
+   * - utilization
+     - 51.4%
+     - 53.3%
+   * - placed cells
+     - 46,085
+     - 45,907
+   * - setup at SS (ps)
+     - +6.4
+     - +7.3
+   * - hold at FF (ps)
+     - +3.3
+     - +3.6
+   * - port-register skew at SS (ps)
+     - 37.2
+     - 32.8
+   * - clock-pin slew at TT (ps)
+     - 33.1
+     - 32.9
+   * - static IR drop
+     - 0.335%
+     - 0.299%
+   * - wire length (um)
+     - 340,040
+     - 332,883
+
+The record is written anew by the closing ``make signoff SIGNOFF_ARGS=--record``.
