@@ -10,9 +10,10 @@ set target_utilization 0.535
 set routed_area 9787
 set die_margin 1.08
 set column_margin 4.32
-# The bank pipeline channel keeps its release 1.0 width: it holds the bank
-# result adders, the partition's setup-critical paths, so it is not derived
-# from the smaller outline. Only the east region narrows.
+# Hold the bank pipeline channel at 40.608 um rather than deriving it from the
+# cell area: it holds the bank result adders, the partition's setup-critical
+# paths, and the smaller outline would have narrowed it to about 38 um. Run
+# P13 had derived 40.176 um. Only the east region narrows.
 set bank_channel_width 40.608
 set macro_halo 1.08
 

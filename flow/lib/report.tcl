@@ -34,5 +34,12 @@ read_db [file join $level_dir $stage.partial.odb]
 read_spef [file join $level_dir $stage.partial.spef]
 set ::clock_tree_built 1
 load_constraints
+
+# Take the level's routing settings as the route and ECO stages do, since a
+# level may add timing exceptions of the flow there
+if {$stage in {route eco}} {
+  source [file join $flow_root flow $block place.tcl]
+  source [file join $flow_root flow $block route.tcl]
+}
 report_stage $stage
 publish_stage $stage
