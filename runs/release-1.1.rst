@@ -347,3 +347,50 @@ outline and wire length are release 1.0's::
      - 332,883
 
 The record is written anew by the closing ``make signoff SIGNOFF_ARGS=--record``.
+
+The ECO's incremental route
+---------------------------
+
+The ECO stage now takes the tree's non-default rule off every net that keeps its wires before its detailed route,
+as the probe in the record Incremental routing in the ECO stage suggested, and routes only the nets that its changes
+touched. On T16's final layout two pins were over the slew limit, and the stage put a repeater halfway along each of
+their nets::
+
+    eco: net net625: 1 pins over their slew limit, repeater at (182.8, 72.6) um, driver at (177.0, 0.9), pins at (188.6, 144.3)
+    eco: net _01398_: 1 pins over their slew limit, repeater at (187.4, 111.0) um, driver at (187.2, 162.9), pins at (187.5, 59.0)
+    eco: 4 nets to route again
+    eco: 197 nets that keep their wires lose the tree's non-default rule
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router violations
+
+.. list-table:: ECO routing of the top
+   :header-rows: 1
+
+   * - run
+     - change
+     - nets routed
+     - markers after the first pass
+     - markers at the end
+     - detailed routing
+   * - T15 (release 1.0)
+     - one repeater
+     - every net (the incremental route had stopped at 569 markers and DRT-1231)
+     - not recorded
+     - 0
+     - 58 min of the stage, 8 threads
+   * - release 1.0 from an empty folder
+     - one repeater
+     - every net
+     - not recorded
+     - 0
+     - 38 min, 14 threads
+   * - T16
+     - two repeaters
+     - 4
+     - 26
+     - 0
+     - 12 min 25 s, 10 threads
+
+The router's first pass still reads the whole die (6 min 10 s), so an ECO costs about 12 minutes however small.
+The whole stage, with its report session, took 19 minutes.
