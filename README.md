@@ -107,11 +107,14 @@ Closed:
   whose build folder kept the earlier CI stages where their inputs' content had not changed.
 
 Open:
-- Release 1.1 is being built (section Release 1.1). The flow corrections that it carries are committed but have
-  run only in parts so far: stamps that name each input inside the checkout or the build folder, the route, final,
-  ECO and swap stages saving under temporary names and reporting after their own extraction, the ECO routing only
-  the nets that it changed, and partition views with early and late clock-to-output arcs and a `scan_en` setup
-  constraint, with `scan_en` left free in the top's shift mode. Release 1.0's figures above do not yet show them.
+- Release 1.1 is not signed off (section Release 1.1). Its flow corrections ran on P14 and T16 stage by stage:
+  stamps that name each input inside the checkout or the build folder (a second checkout and build folder under
+  other names reran no partition stage), the route, final, ECO and swap stages saving under temporary names and
+  reporting after their own extraction (a final stage stopped during its extraction ran again; the route stage's
+  port slack came within 2 ps of sign-off's at SS), the ECO routing only the nets that it changed, and the partition
+  views with early and late clock-to-output arcs and a `scan_en` setup constraint, with `scan_en` left free in the
+  top's shift mode. The closing `make signoff` from an empty build folder, the release runs, the hand-off and the
+  integration notes at 1.1's figures are still to come.
 - P13's first sign-off failed its port-register skew (41 of 904 registers, worst 46.9 ps against 45.45 ps); the
   layout after the swap stage's second run passes it (37.2 ps), and why the lane registers' arrival moved between
   the two was not read.
@@ -167,9 +170,25 @@ of 127.872 x 143.1 um and a die of 130.032 x 145.26 um (18,888.5 um2), and a top
 every other limit are those of release 1.0. The routed partition must land between 53% and 54% utilization, which
 the floorplan check holds it to. The record is `runs/release-1.1.rst`.
 
-It is not yet signed off. Run P14, the partition at the new outline, matched P13 at placement and global routing
-(no overflow, setup at SS -45.9 ps against -46.8 ps before repair, 53.3% utilization). The release is to be built by
-one `make signoff` from an empty build folder at its commit.
+It is not yet signed off. Runs P14 and T16 built both levels at the new outline with the committed flow, stage by
+stage in one build folder:
+
+| figure | release 1.0 (P13, T15) | P14, T16 |
+|---|---|---|
+| partition die area | 19,641.5 um2 | 18,888.4 um2 |
+| partition utilization, routed | 51.4% | 53.3% |
+| top die area | 99,369.3 um2 | 96,250.8 um2 |
+| partition setup at SS, sign-off | +6.4 ps | +7.3 ps |
+| partition hold at FF, sign-off | +3.3 ps | +3.6 ps |
+| partition port-register skew, sign-off | 37.2 ps | 32.8 ps |
+| partition static IR drop, sign-off | 0.335% | 0.299% |
+| top ECO routing | every net, 58 min | 4 nets, 12 min 25 s |
+
+P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16 needed a repeater
+in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
+otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff` from an empty build
+folder at its commit, which has not yet run, followed by the release runs and the hand-off; the integration notes
+still give release 1.0's figures.
 
 ## RTL freeze
 
