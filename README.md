@@ -117,7 +117,7 @@ Open:
   integration notes at 1.1's figures are still to come.
 - P13's first sign-off failed its port-register skew (41 of 904 registers, worst 46.9 ps against 45.45 ps); the
   layout after the swap stage's second run passes it (37.2 ps), and why the lane registers' arrival moved between
-  the two was not read.
+  the two was not read. It did not recur on P14 (34.0 ps on the route stage, 32.8 ps at sign-off).
 - Release 1.0's partition views read hold on its outputs about 12 ps optimistic against flat timing, and no mode
   timed `scan_en` into a partition. The views of release 1.1 read within 0.9 ps of flat timing there and carry the
   arc (`runs/partition-views-1.1.rst`); small optimistic differences of up to 2.8 ps remain on hold from the scan
