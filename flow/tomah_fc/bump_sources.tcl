@@ -10,8 +10,11 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set bump_pitch 35.0
 set bump_pad 16.0
 
-# Collect each rail's M9 straps
+# Collect each rail's M9 straps, once
 proc rail_straps {net_name} {
+  if {[info exists ::straps($net_name)]} {
+    return $::straps($net_name)
+  }
   set straps {}
   foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
@@ -22,6 +25,7 @@ proc rail_straps {net_name} {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
+  set ::straps($net_name) $straps
   return $straps
 }
 
