@@ -84,6 +84,12 @@ from = ["mbist_done", "u_spine.acknowledge_toggle", "u_spine.current_region", "u
 reason = "two-stage synchronizers: the toggles of the command handshake, and status flags that the register port reads, each a single bit that changes at most once in several cycles"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["hresetn", "rst_n"]
+reason = "in the shift mode test_mode is 1, which bypasses both reset synchronizers, so hresetn and rst_n reach their domains' reset flops directly and the scan pattern controls them (tomah-fc integration notes, Scan); scan_en, free in this mode so that it is timed, no longer deselects these functional paths at the scan muxes"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_spine.u_reset.u_fabric_sync.u_first", "u_spine.u_reset.u_fabric_sync.u_second"]
