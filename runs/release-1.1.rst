@@ -394,3 +394,36 @@ their nets::
 
 The router's first pass still reads the whole die (6 min 10 s), so an ECO costs about 12 minutes however small.
 The whole stage, with its report session, took 19 minutes.
+
+T16's swap stage and sign-off
+-----------------------------
+
+T16's swap stage took setup at SS from -3.4 to +6.2 ps and hold at FF from -3.8 to +1.8 ps in the flow's own
+mode (46 cells one flavour slower for hold, 2 clock cells for skew), with every wire kept. Sign-off of the top on
+that layout, with P14's signed views (``signoff run signoff/tomah_fc.toml -j 8``, commit 0deb27e), read:
+
+.. list-table:: Top at sign-off, worst slack from the timing reports (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func
+     - +54.5
+     - +29.8
+     - +155.8
+     - +8.5
+   * - shift
+     - +5,199.6
+     - +50.5
+     - +5,302.7
+     - +16.6
+
+The shift mode now times ``scan_en`` into the spine and the partitions (its worst setup path starts at
+``scan_en``). Slack, clocks, electrical, exceptions, constraints, macros, parasitics, equivalence and LVS passed.
+The crossings check failed in the shift mode only, on 151 reset paths (``rst_n`` and ``hresetn`` to their domains'
+reset flops) that ``scan_en`` at 1 had deselected before. With ``test_mode`` at 1 the synchronizers are bypassed and
+the pattern controls both resets, so the configuration lists them under the scheme ``other`` for the shift mode,
+and ``--only crossings`` then passed (15 of 15 items).
