@@ -694,6 +694,39 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - not routed
      - 3,319
      - `Release 1.1 <release-1.1.rst>`_
+   * - T16
+     - tomah_fc
+     - route
+     - 21,633
+     - -3.4
+     - -3
+     - +29.6 (FF -3.7)
+     - 0
+     - 0
+     - 3,319
+     - `Release 1.1 <release-1.1.rst>`_
+   * - T16
+     - tomah_fc
+     - eco on the final layout (2 repeaters, 4 nets routed again)
+     - 88,550 with fill
+     - -3.4
+     - -3
+     - +29.6 (FF -3.8)
+     - 0
+     - 0
+     - 3,319 before fill
+     - `Release 1.1 <release-1.1.rst>`_
+   * - T16
+     - tomah_fc
+     - swap from eco (46 cells slower for hold, 2 clock cells for skew)
+     - 88,550 with fill
+     - +6.2
+     - 0
+     - +29.6 (FF +1.8)
+     - 0
+     - 0 (wires of the ECO layout)
+     - 3,319 before fill
+     - `Release 1.1 <release-1.1.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the

@@ -183,8 +183,12 @@ stage in one build folder:
 | partition port-register skew, sign-off | 37.2 ps | 32.8 ps |
 | partition static IR drop, sign-off | 0.335% | 0.299% |
 | top ECO routing | every net, 58 min | 4 nets, 12 min 25 s |
+| top setup at SS, func, sign-off | +7.9 ps | +54.5 ps |
+| top hold at FF, func, sign-off | +7.0 ps | +8.5 ps |
 
-P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16 needed a repeater
+P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16's sign-off passed
+slack, clocks, electrical and the other timing checks, and its crossings once the resets' shift-mode paths were
+listed; its layout, power and simulation checks had not ended when this was written. T16 needed a repeater
 in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
 otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff` from an empty build
 folder at its commit, which has not yet run, followed by the release runs and the hand-off; the integration notes
