@@ -190,9 +190,10 @@ P14's sign-off passed every check but the record, which still holds release 1.0'
 slack, clocks, electrical and the other timing checks, and its crossings once the resets' shift-mode paths were
 listed; its layout, power and simulation checks had not ended when this was written. T16 needed a repeater
 in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
-otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff` from an empty build
-folder at its commit, which has not yet run, followed by the release runs and the hand-off; the integration notes
-still give release 1.0's figures.
+otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff THREADS=14
+SIGNOFF_ARGS=--record` from an empty build folder at commit 34e90c0, which was started and had not finished when
+this was written, followed by the release runs and the hand-off; the integration notes still give release 1.0's
+figures.
 
 ## RTL freeze
 
