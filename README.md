@@ -103,8 +103,9 @@ Closed:
   file. It ran on the signed layouts of P13 and T15 in the clean clone of commit cdb387a, after its `make signoff`
   (25 files, 51 min); the manifest marks that clone dirty, because the sign-off record had just been written into
   its `runs/signoff.csv`.
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit d013bb8 in 16 min, in a fresh clone
-  whose build folder kept the earlier CI stages where their inputs' content had not changed.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit 96c7f3a in a fresh clone, beside the
+  release 1.1 runs (48 min at low priority). A run at commit ee27c5c, whose flow adds the report session's routing
+  settings, had not ended when this was written.
 
 Open:
 - Release 1.1 is not signed off (section Release 1.1). Its flow corrections ran on P14 and T16 stage by stage:
@@ -187,8 +188,9 @@ stage in one build folder:
 | top hold at FF, func, sign-off | +7.0 ps | +8.5 ps |
 
 P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16's sign-off passed
-slack, clocks, electrical and the other timing checks, and its crossings once the resets' shift-mode paths were
-listed; its layout, power and simulation checks had not ended when this was written. T16 needed a repeater
+slack, clocks, electrical and the other timing checks, routing, LVS, power and IR drop on the new bumps, and its
+crossings once the resets' shift-mode paths were listed; its DRC, gate simulation and mutants had not ended when
+this was written. T16 needed a repeater
 in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
 otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff THREADS=14
 SIGNOFF_ARGS=--record` from an empty build folder at commit 34e90c0, which was started and had not finished when
