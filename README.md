@@ -103,9 +103,9 @@ Closed:
   file. It ran on the signed layouts of P13 and T15 in the clean clone of commit cdb387a, after its `make signoff`
   (25 files, 51 min); the manifest marks that clone dirty, because the sign-off record had just been written into
   its `runs/signoff.csv`.
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit 96c7f3a in a fresh clone, beside the
-  release 1.1 runs (48 min at low priority). A run at commit ee27c5c, whose flow adds the report session's routing
-  settings, had not ended when this was written.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commits 96c7f3a and ee27c5c in fresh clones,
+  beside the release 1.1 runs (43 to 48 min at low priority). Later commits change sign-off's configuration, the
+  bump generator and records, none of which CI runs.
 
 Open:
 - Release 1.1 is not signed off (section Release 1.1). Its flow corrections ran on P14 and T16 stage by stage:
