@@ -104,8 +104,8 @@ Closed:
   (25 files, 51 min); the manifest marks that clone dirty, because the sign-off record had just been written into
   its `runs/signoff.csv`.
 - CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commits 96c7f3a and ee27c5c in fresh clones,
-  beside the release 1.1 runs (43 to 48 min at low priority). Later commits change sign-off's configuration, the
-  bump generator and records, none of which CI runs.
+  beside the release 1.1 runs (43 to 48 min at low priority). Later commits change the top's crossing list, the
+  bump generator and records; CI reads that configuration but runs neither the crossings check nor the generator.
 
 Open:
 - Release 1.1 is not signed off (section Release 1.1). Its flow corrections ran on P14 and T16 stage by stage:
