@@ -402,7 +402,7 @@ T16's swap stage took setup at SS from -3.4 to +6.2 ps and hold at FF from -3.8 
 mode (46 cells one flavour slower for hold, 2 clock cells for skew), with every wire kept. Sign-off of the top on
 that layout, with P14's signed views (``signoff run signoff/tomah_fc.toml -j 8``, commit 0deb27e), read:
 
-.. list-table:: Top at sign-off, worst slack from the timing reports (ps)
+.. list-table:: Top at sign-off, worst slack from the run's figures (ps)
    :header-rows: 1
 
    * - mode
@@ -411,18 +411,39 @@ that layout, with P14's signed views (``signoff run signoff/tomah_fc.toml -j 8``
      - setup FF
      - hold FF
    * - func
-     - +54.5
+     - +5.8
      - +29.8
-     - +155.8
+     - +148.5
+     - +8.5
+   * - bist
+     - +5.8
+     - +29.8
+     - +148.5
      - +8.5
    * - shift
-     - +5,199.6
-     - +50.5
-     - +5,302.7
-     - +16.6
+     - +478.1
+     - +28.7
+     - +695.4
+     - +3.1
 
-The shift mode now times ``scan_en`` into the spine and the partitions (its worst setup path starts at
-``scan_en``). Slack, clocks, electrical, exceptions, constraints, macros, parasitics, equivalence and LVS passed.
+The shift mode now times ``scan_en`` into the spine and the partitions (4,835 more endpoints than in 1.0). The
+port-register skew at SS reads 45.33 ps against 45.45 ps in the functional mode, from
+``u_spine.g_transport[0].u_transport.mbist_command_in[0]`` clocked 39.7 ps before the mean, with 0.12 ps to spare
+(41.35 ps in T15). The whole run::
+
+    PASS  drc          3 of 3 items passed, 3609 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fc_partition: build/signoff/fc_partition/report.json says FAIL
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       13 of 17 items passed, 0 s
+            fail core_area_um2: 96251, recorded as 99369 (within 1.99e+03)
+            fail die_area_um2: 96251, recorded as 99369 (within 1.99e+03)
+            fail excepted_endpoints: 1472, recorded as 962 (within 0.02)
+            fail timed_endpoints: 36388, recorded as 31553 (within 631)
+    SIGNOFF FAIL tomah_fc (not signed off): 27 passed; failed: crossings, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed, IR drop at 1.527% on the new bumps (1.433% in T15) and DRC among them. The levels check
+follows the partition's record miss, and the record holds 1.0's outline and endpoint counts.
 The crossings check failed in the shift mode only, on 151 reset paths (``rst_n`` and ``hresetn`` to their domains'
 reset flops) that ``scan_en`` at 1 had deselected before. With ``test_mode`` at 1 the synchronizers are bypassed and
 the pattern controls both resets, so the configuration lists them under the scheme ``other`` for the shift mode,

@@ -184,13 +184,15 @@ stage in one build folder:
 | partition port-register skew, sign-off | 37.2 ps | 32.8 ps |
 | partition static IR drop, sign-off | 0.335% | 0.299% |
 | top ECO routing | every net, 58 min | 4 nets, 12 min 25 s |
-| top setup at SS, func, sign-off | +7.9 ps | +54.5 ps |
-| top hold at FF, func, sign-off | +7.0 ps | +8.5 ps |
+| top setup at SS, sign-off | +7.9 ps | +5.8 ps |
+| top hold at FF, sign-off | +7.0 ps | +3.1 ps (shift), +8.5 ps (func) |
+| top port-register skew at SS (limit 45.45 ps) | 41.4 ps | 45.3 ps |
+| top static IR drop, sign-off | 1.433% | 1.527% |
 
-P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16's sign-off passed
-slack, clocks, electrical and the other timing checks, routing, LVS, power and IR drop on the new bumps, and its
-crossings once the resets' shift-mode paths were listed; its DRC, gate simulation and mutants had not ended when
-this was written. T16 needed a repeater
+P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16's sign-off passed every check
+but the same record and the levels check that follows the partition's, and its crossings once the resets'
+shift-mode paths were listed (a run of that check alone then passed). Its port-register skew has 0.12 ps to
+spare. T16 needed a repeater
 in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
 otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff THREADS=14
 SIGNOFF_ARGS=--record` from an empty build folder at commit 34e90c0, which was started and had not finished when
