@@ -156,8 +156,9 @@ section. A row is marked as covered in full only where the named test or run was
      - high
      - The core is 127.872 um wide, the routed area at 53.5%. The check keeps 54% as its maximum at every stage
        and applies the floor of 53% to the routed layout only.
-     - In part. ``make check-floorplan-floor-bad`` shows the floor failing a routed partition at 17.2%, and the
-       check passes placed partitions at 49.7% (run P14). The routed figure of the closing run is still to come.
+     - In full on run P14: the check passes its routed partition at 53.3% with the floor, and
+       ``make check-floorplan-floor-bad`` shows the floor failing a routed partition at 17.2%. The closing run
+       repeats it on the released layout.
    * - DR18. Sizing the bank channel from the smaller placed cell area would narrow it to about 38 um and raise its
        density around the bank result adders, the partition's setup-critical paths.
      - medium
@@ -171,8 +172,8 @@ section. A row is marked as covered in full only where the named test or run was
      - ``flow/tomah_fc/bump_sources.tcl`` centres both grids on the die and moves them by the least amount that
        puts two whole straps of each rail under every pad. ``make signoff`` writes the sign-off bump file from
        the built die.
-     - In part. On the new die the generator keeps 72 bumps a rail with 432 feed points each, and puts the die
-       corners at most 47.3 um from a bump. The top's IR-drop sign-off on the new bumps is still to come.
+     - In full on run T16: the generator keeps 72 bumps a rail with 432 feed points each, the die corners lie at
+       most 47.3 um from a bump, and the top's IR-drop sign-off on the file that it wrote passes at 1.527%.
    * - DR20. Stage stamps held the checkout's location where the build folder lies outside it, so a checkout
        under another name would rerun every stage.
      - medium
@@ -187,5 +188,6 @@ section. A row is marked as covered in full only where the named test or run was
      - The route, final, ECO and swap stages save their database and extraction under temporary names, report in
        a session of their own that reads the constraints after the extraction, and only then give the files their
        names. The ECO's stamp lists the final stage's extraction.
-     - Not yet. The record of the closing run is to show a stage stopped during extraction running again, and the
-       route stage's port slack against sign-off's.
+     - In full on run P14 (``runs/release-1.1.rst``): a final stage stopped during its extraction ran again on
+       the next call, and the route stage's port slack came within 2 ps at SS of that read on sign-off's netlist
+       and extraction of the same layout.
