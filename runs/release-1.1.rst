@@ -448,3 +448,30 @@ The crossings check failed in the shift mode only, on 151 reset paths (``rst_n``
 reset flops) that ``scan_en`` at 1 had deselected before. With ``test_mode`` at 1 the synchronizers are bypassed and
 the pattern controls both resets, so the configuration lists them under the scheme ``other`` for the shift mode,
 and ``--only crossings`` then passed (15 of 15 items).
+
+Own checks on P14 and T16
+-------------------------
+
+``make signoff-checks`` on the swap stages of P14 and T16 and their sign-off runs passed every step::
+
+    PASS  partition:utilization  53.3% of 18298 um2 (routed, 53% to 54%)
+    14 passed, 0 failed                  (floorplan, scan and layers)
+    PASS build/fc_partition/swap.v: SLVT 4074 LVT 12916 RVT 28917 of 45907 cells, 8.9% SLVT (limit 28.0%)
+    PASS build/tomah_fc/swap.v: SLVT 1118 LVT 7758 RVT 12759 of 21635 cells, 5.2% SLVT (limit 28.0%)
+    3 passed, 0 failed                   (four-state reset)
+    256 passed, 0 failed                 (update latency, 8 cycles)
+    61 passed, 0 failed                  (scan shift through every chain of the routed netlists)
+    PASS func SS: setup WNS 0.007 TNS 0.000, hold WNS 0.023 TNS 0.000 (ns)
+    PASS func FF: setup WNS 0.156 TNS 0.000, hold WNS 0.004 TNS 0.000 (ns)
+    PASS shift SS: setup WNS 0.478 TNS 0.000, hold WNS 0.023 TNS 0.000 (ns)
+    PASS shift FF: setup WNS 0.695 TNS 0.000, hold WNS 0.004 TNS 0.000 (ns)
+    6 passed, 0 failed                   (flat timing of both levels)
+
+Flat timing now times ``scan_en`` in the shift mode as the top's sign-off does.
+
+The closing build
+-----------------
+
+One ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` was started from an empty build folder at commit 34e90c0, in
+a clone beside the locked limits. Its stages' commits, times and threads are in each level's ``stages.txt``; the
+results are to be recorded here.

@@ -192,7 +192,8 @@ stage in one build folder:
 P14's sign-off passed every check but the record, which still holds release 1.0's outline. T16's sign-off passed every check
 but the same record and the levels check that follows the partition's, and its crossings once the resets'
 shift-mode paths were listed (a run of that check alone then passed). Its port-register skew has 0.12 ps to
-spare. T16 needed a repeater
+spare. Every own check passed on the two layouts, the routed utilization floor and flat timing in every mode at SS
+and FF among them. T16 needed a repeater
 in a side channel for each net that crosses the monitor's keep-out within its width, because global routing
 otherwise stopped with GRT-0183 on the narrower die. The release itself is one `make signoff THREADS=14
 SIGNOFF_ARGS=--record` from an empty build folder at commit 34e90c0, which was started and had not finished when
