@@ -473,5 +473,15 @@ The closing build
 -----------------
 
 One ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` was started from an empty build folder at commit 34e90c0, in
-a clone beside the locked limits. Its stages' commits, times and threads are in each level's ``stages.txt``; the
-results are to be recorded here.
+a clone beside the locked limits. Its stages' commits, times and threads are in each level's ``stages.txt``. Up to
+global routing the partition's stages reproduced P14's figures exactly (40,154 cells and +0.2 ps at placement,
+-16.7 ps after the tree, -45.9 ps and 45,907 cells at global routing) with 14 threads in place of 8::
+
+    synth      2026-12-26T10:46Z  2026-12-26T10:47Z     2 min   1 threads  commit 34e90c0 (clean)
+    floorplan  2026-12-26T10:47Z  2026-12-26T10:49Z     2 min  14 threads  commit 34e90c0 (clean)
+    place      2026-12-26T10:49Z  2026-12-26T11:02Z    13 min  14 threads  commit 34e90c0 (clean)
+    cts        2026-12-26T11:02Z  2026-12-26T11:10Z     8 min  14 threads  commit 34e90c0 (clean)
+    groute     2026-12-26T11:10Z  2026-12-26T11:31Z    21 min  14 threads  commit 34e90c0 (clean)
+
+Detailed routing followed, with the same marker counts as P14's after its first two passes (17,003 and 3,184). The
+rest of the build and its results are to be recorded here.
