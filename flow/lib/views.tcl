@@ -37,6 +37,22 @@ foreach command $left_out {
   rename $command views_$command
   proc $command {args} "puts \"views: $command left out\""
 }
+
+# Note each input's clock, which the input constraints below are timed from
+set input_clocks [dict create]
+proc set_input_delay {args} {
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  foreach item [lindex $args end] {
+    if {[catch {get_full_name $item} name]} {
+      foreach port [get_ports $item] {
+        dict set ::input_clocks [get_full_name $port] $clock
+      }
+    } else {
+      dict set ::input_clocks $name $clock
+    }
+  }
+  puts "views: set_input_delay left out"
+}
 read_sdc [file join $flow_root $flow_sdc]
 foreach command $left_out {
   rename $command {}
@@ -61,11 +77,19 @@ if {$stage in {route final eco swap}} {
 
 # Boundary slews. The input constraints are tables over the slew at the
 # pin, up to the kit's limit of 320 ps, which the view states as the pin's
-# max_transition. The clock port is taken at the most that the top delivers
-# at this corner (31 to 44 ps were measured at FF and SS) for hold and for the
-# clock-to-output arcs, and ideal for setup, and that limit is its
-# max_transition. The top's sign-off holds it to both.
-set clock_port [get_ports clk]
+# max_transition. Each clock port is taken at the most that the level above
+# delivers at this corner (31 to 44 ps were measured at the partition's clk
+# at FF and SS) for hold and for the clock-to-output arcs, and ideal for
+# setup, and that limit is its max_transition. The top's sign-off holds the
+# partition to both.
+set clock_ports {}
+set clock_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_names [get_full_name $source]
+    lappend clock_ports [get_ports [get_full_name $source]]
+  }
+}
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_property $port direction] eq "input"} {
@@ -85,7 +109,7 @@ set_input_transition 0 $data_inputs
 set clock_slew_points [list 10 20 $clock_slew_limit]
 set models [dict create]
 foreach clock_slew [lreverse $clock_slew_points] {
-  set_input_transition $clock_slew $clock_port
+  set_input_transition $clock_slew $clock_ports
   set model [file join $view_dir ${block}_$view.$clock_slew.model]
   write_timing_model -library_name ${block}_$view -cell_name $block $model
   set handle [open $model]
@@ -94,7 +118,7 @@ foreach clock_slew [lreverse $clock_slew_points] {
   file delete $model
   puts "views: model written at clock slew $clock_slew ps"
 }
-set_input_transition $clock_slew_limit $clock_port
+set_input_transition $clock_slew_limit $clock_ports
 report_checks -path_delay min_max -group_path_count 1 -format end
 
 # Time the input constraints with the block's derates
@@ -104,8 +128,15 @@ report_checks -path_delay min_max -group_path_count 1 -format end
 # constraint is the period less the worst slack and a hold constraint is the
 # negative worst slack.
 set_clock_uncertainty 0 [all_clocks]
-set_input_delay 0 -clock [get_clocks clk] $data_inputs
-set period [get_property [get_clocks clk] period]
+set default_clock [get_property [lindex [all_clocks] 0] name]
+set periods [dict create]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set clock [expr {[dict exists $input_clocks $name] ? [dict get $input_clocks $name] : $default_clock}]
+  set_input_delay 0 -clock [get_clocks $clock] $port
+  dict set launch_clocks $name $clock
+  dict set periods $name [get_property [get_clocks $clock] period]
+}
 proc worst_slack_from {port edge side} {
   set worst ""
   foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
@@ -121,14 +152,14 @@ proc worst_slack_from {port edge side} {
 }
 set constraints [dict create]
 foreach side {max min} type {setup hold} clock_slew [list 0 $clock_slew_limit] {
-  set_input_transition $clock_slew $clock_port
+  set_input_transition $clock_slew $clock_ports
   foreach slew $slew_points {
     set_input_transition $slew $data_inputs
     foreach port $data_inputs {
       foreach edge {rise fall} {
         set slack [worst_slack_from $port $edge $side]
         if {$slack ne ""} {
-          set value [expr {$type eq "setup" ? $period - $slack : -$slack}]
+          set value [expr {$type eq "setup" ? [dict get $periods [get_full_name $port]] - $slack : -$slack}]
           dict set constraints [get_full_name $port] $type $edge $slew $value
         }
       }
@@ -141,16 +172,21 @@ foreach side {max min} type {setup hold} clock_slew [list 0 $clock_slew_limit] {
 # model's clock-to-output arcs follow the late arrival, and the early one is
 # about 5% sooner, because the kit's pin capacitances have a lower range that
 # the early analysis takes. One arc would read hold at the outputs optimistic.
+# Only paths launched by a clock edge count. An input's path to an output,
+# such as the top's from hresetn to ahb_hreadyout, keeps the model's arc.
 unset_timing_derate
+foreach port $data_inputs {
+  unset_input_delay -clock [get_clocks [dict get $launch_clocks [get_full_name $port]]] $port
+}
 set early_offsets [dict create]
 foreach clock_slew $clock_slew_points {
-  set_input_transition $clock_slew $clock_port
+  set_input_transition $clock_slew $clock_ports
   foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       set arrivals {}
       foreach side {max min} {
-        set ends [find_timing_paths -${edge}_to $port -unconstrained -path_delay $side]
+        set ends [find_timing_paths -from [all_clocks] -${edge}_to $port -unconstrained -path_delay $side]
         if {[llength $ends] == 0} {
           break
         }
@@ -226,10 +262,30 @@ dict for {name types} $constraints {
 # the clock slew and the load. The top takes the later arc for setup and the
 # earlier one for hold. The early arc carries an SDF condition that is always
 # true, because OpenSTA reads a second arc between the same pins, with the same
-# condition, as the first one again.
+# condition, as the first one again. An arc from an input, such as the top's
+# from hresetn to ahb_hreadyout, stays as the model wrote it.
+proc clock_group {body name} {
+  set clock_groups {}
+  set at 0
+  while {[set first [string first "\n      timing() \{" $body $at]] >= 0} {
+    set last [expr {[string first "\n      \}" $body [expr {$first + 1}]] + 7}]
+    set group [string range $body $first $last]
+    if {[string match "*timing_type : rising_edge;*" $group]} {
+      lappend clock_groups [list $first $last]
+    } elseif {[string match "*timing_type : *" $group] && ![string match "*timing_type : combinational;*" $group]} {
+      error "views: $name has an arc other than one from a clock edge or an input"
+    }
+    set at $last
+  }
+  if {[llength $clock_groups] > 1} {
+    error "views: $name has more than one arc from a clock"
+  }
+  return [lindex $clock_groups 0]
+}
 proc arc_tables {text name} {
   lassign [view_pin $text $name] first last
   set body [string range $text $first $last]
+  set body [string range $body {*}[clock_group $body $name]]
   set tables [dict create]
   foreach table {cell_rise rise_transition cell_fall fall_transition} {
     if {![regexp [format {%s\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $table] $body whole index values]} {
@@ -239,8 +295,8 @@ proc arc_tables {text name} {
   }
   return $tables
 }
-proc arc_group {clock_slews load_index rows {condition ""}} {
-  set group "\n      timing() \u007b\n        related_pin : \"clk\";\n        timing_type : rising_edge;"
+proc arc_group {clock clock_slews load_index rows {condition ""}} {
+  set group "\n      timing() \u007b\n        related_pin : \"$clock\";\n        timing_type : rising_edge;"
   if {$condition ne ""} {
     append group "\n        sdf_cond : \"$condition\";"
   }
@@ -259,20 +315,27 @@ foreach port [all_outputs] {
   set name [get_full_name $port]
   lassign [view_pin $text $name] first last
   set body [string range $text $first $last]
-  set groups [regexp -all {\n      timing\(\) \{} $body]
-  if {$groups == 0} {
+  set group [clock_group $body $name]
+  if {$group eq ""} {
     continue
   }
-  if {$groups != 1 || ![string match "*timing_type : rising_edge;*" $body]} {
-    error "views: $name has an arc other than one from the clock"
+  lassign $group group_first group_last
+  if {![regexp {related_pin : "([^"]+)";} [string range $body $group_first $group_last] whole clock]} {
+    error "views: no related pin at $name"
   }
+
+  # Keep an output's own loads where the model gives it other ones than the template's
   set late [dict create]
   set early [dict create]
+  set output_index ""
   foreach clock_slew $clock_slew_points {
     dict for {table entry} [arc_tables [dict get $models $clock_slew] $name] {
       lassign $entry index values
-      if {[string map {" " ""} $index] ne [string map {" " ""} $load_index]} {
-        error "views: $table at $name is not indexed by the template's loads"
+      if {$output_index eq ""} {
+        set output_index $index
+      }
+      if {[string map {" " ""} $index] ne [string map {" " ""} $output_index]} {
+        error "views: $table at $name is not indexed by the loads of its other tables"
       }
       dict set late $table $clock_slew $values
       if {[string match cell_* $table]} {
@@ -290,8 +353,11 @@ foreach port [all_outputs] {
       dict set early $table $clock_slew $values
     }
   }
-  set at [string first "\n      timing() \{" $body]
-  set body "[string range $body 0 [expr {$at - 1}]][arc_group $clock_slew_points $load_index $late][arc_group $clock_slew_points $load_index $early "1'b1"]\n    \}"
+  if {[string map {" " ""} $output_index] eq [string map {" " ""} $load_index]} {
+    set output_index $load_index
+  }
+  set arcs "[arc_group $clock $clock_slew_points $output_index $late][arc_group $clock $clock_slew_points $output_index $early "1'b1"]"
+  set body [string replace $body $group_first $group_last $arcs]
   set text [string replace $text $first $last $body]
   incr output_arcs
 }
@@ -300,9 +366,9 @@ foreach port [all_outputs] {
 # the late capacitance alone, and the early one of the clock net is 0.6 fF
 # less at FF, which made the top's clock driver 0.9 ps slow for hold out of
 # the partition.
-foreach port [concat [list $clock_port] $data_inputs] {
+foreach port [concat $clock_ports $data_inputs] {
   set name [get_full_name $port]
-  set limit [expr {$name eq "clk" ? $clock_slew_limit : $data_slew_limit}]
+  set limit [expr {$name in $clock_names ? $clock_slew_limit : $data_slew_limit}]
   lassign [view_pin $text $name] first last
   set body [string range $text $first $last]
   if {![regsub {(direction : input;\n)} $body "\\1      max_transition : $limit;\n" body]} {
