@@ -469,6 +469,29 @@ Own checks on P14 and T16
 
 Flat timing now times ``scan_en`` in the shift mode as the top's sign-off does.
 
+The top's views for the hand-off
+--------------------------------
+
+``make handoff`` writes the top's Liberty views with the partition's script, ``flow/lib/views.tcl``. The 1.1 version
+of that script took ``clk`` as the only clock and stopped where an output is reached from an input. A typical view
+of T16's swap stage, written in a scratch folder with the script of commit 34e90c0, stopped there::
+
+    Error: views.tcl, 169 views: ahb_hreadyout is reached from an input, which the model has no arc for
+
+The top has two clocks, and ``hresetn`` reaches ``ahb_hreadyout`` through the AND gate that holds it low in reset,
+as ``rst_n`` reaches the edge ports' ready and valid outputs. The release build would therefore have failed at its
+hand-off. Commit 03dd2b6 times each input from the clock of its delay in the SDC, measures the early
+clock-to-output arrival only on paths launched by a clock edge, keeps each output's own clock and load index, and
+leaves an arc from an input as the model writes it, with its late delay only. Checked on the development layouts::
+
+    fc_partition fast view, P14's swap stage    byte-identical to the view of commit 34e90c0 (run twice)
+    tomah_fc typical view, T16's swap stage     views: 1984 constraint tables over input slew, 514 data inputs
+                                                views: 333 outputs with late and early arcs over clock slew and load
+
+The view reads without a warning in OpenSTA, ``ahb_*`` outputs and ``scan_out[60]`` name ``hclk``, and
+``ahb_hreadyout`` keeps its combinational arc from ``hresetn``. The slow and fast views of the top were not written
+before the release build.
+
 The closing build
 -----------------
 
