@@ -15,16 +15,16 @@ fc_partition,timed_endpoints,54127
 fc_partition,wire_length_um,332883
 tomah_fc,bench_bist_cycles,3113
 tomah_fc,bench_update_rate,8
-tomah_fc,cell_area_um2,3371.44
-tomah_fc,core_area_um2,99369.3
-tomah_fc,die_area_um2,99369.3
-tomah_fc,excepted_endpoints,962
+tomah_fc,cell_area_um2,3318.76
+tomah_fc,core_area_um2,96250.8
+tomah_fc,die_area_um2,96250.8
+tomah_fc,excepted_endpoints,1472
 tomah_fc,exceptions,11
-tomah_fc,hold_slack_ns,0.006985
+tomah_fc,hold_slack_ns,0.003128
 tomah_fc,max_delays_ns,12.409
 tomah_fc,period_ns,0.909
-tomah_fc,power_mw,144.876
-tomah_fc,setup_slack_ns,0.007871
+tomah_fc,power_mw,144.614
+tomah_fc,setup_slack_ns,0.005846
 tomah_fc,synth_cells,14392
-tomah_fc,timed_endpoints,31553
-tomah_fc,wire_length_um,242932
+tomah_fc,timed_endpoints,36388
+tomah_fc,wire_length_um,240584
