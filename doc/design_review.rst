@@ -157,31 +157,33 @@ section. A row is marked as covered in full only where the named test or run was
      - The core is 127.872 um wide, the routed area at 53.5%. The check keeps 54% as its maximum at every stage
        and applies the floor of 53% to the routed layout only.
      - In full on run P14: the check passes its routed partition at 53.3% with the floor, and
-       ``make check-floorplan-floor-bad`` shows the floor failing a routed partition at 17.2%. The closing run
-       repeats it on the released layout.
+       ``make check-floorplan-floor-bad`` shows the floor failing a routed partition at 17.2%. The release build's
+       ``make signoff`` passes it on the signed partition P15 at 53.3%.
    * - DR18. Sizing the bank channel from the smaller placed cell area would narrow it to about 38 um and raise its
        density around the bank result adders, the partition's setup-critical paths.
      - medium
      - The bank channel is held at 40.608 um, and only the east region narrows, to 62.184 um.
-     - In full for placement and global routing. ``runs/release-1.1.rst`` (section Partition placement and global
-       routing against P13) gives each column's density, worst setup at SS and global-route usage in runs P13
-       and P14.
+     - In full. ``runs/release-1.1.rst`` (section Partition placement and global routing against P13) gives each
+       column's density, worst setup at SS and global-route usage in runs P13 and P14, and the signed partition
+       P15, whose layout equals P14's, meets setup at SS by 7.3 ps at sign-off.
    * - DR19. Bump grids anchored at the die's south-west corner lose a VSS column on the narrower die, and
        sign-off would read release 1.0's bump file, one column of which lies past the new edge.
      - high
      - ``flow/tomah_fc/bump_sources.tcl`` centres both grids on the die and moves them by the least amount that
        puts two whole straps of each rail under every pad. ``make signoff`` writes the sign-off bump file from
        the built die.
-     - In full on run T16: the generator keeps 72 bumps a rail with 432 feed points each, the die corners lie at
-       most 47.3 um from a bump, and the top's IR-drop sign-off on the file that it wrote passes at 1.527%.
+     - In full on runs T16 and T17: the generator keeps 72 bumps a rail with 432 feed points each, the die corners
+       lie at most 47.3 um from a bump, and the top's IR-drop sign-off on the file that ``make signoff`` wrote
+       passes at 1.527% in the release build.
    * - DR20. Stage stamps held the checkout's location where the build folder lies outside it, so a checkout
        under another name would rerun every stage.
      - medium
      - ``flow/lib/stamp.sh`` names each input by its path inside the checkout or the build folder, the views'
        stamps name their source stage, and the stamps run under ``make -n``.
-     - In part. A second checkout under another name, with a build folder under another name holding hard links
-       of run P14's files, ran no partition stage up to global routing under ``make -n``
-       (``runs/release-1.1.rst``). The same for ``make -n signoff`` on the whole build is still to come.
+     - In full. A second checkout of commit 03dd2b6 under another name, with a build folder under another name
+       holding hard links of the release build's files, ran no stage of either level under ``make -n signoff``
+       (``runs/release-1.1.rst``, section Stamps of the whole build under another name). Earlier, the same held
+       for P14's partition stages up to global routing.
    * - DR21. The route stage had no extraction to read before its constraints, and a session stopped during a
        stage's extraction left a database that passed as done.
      - medium

@@ -1,19 +1,22 @@
 tomah-fc integration notes
 ==========================
 
-tomah-fc is delivered as one hard block, ``tomah_fc``, of 330.372 x 300.78 um. Inside it four copies of the hardened
+tomah-fc is delivered as one hard block, ``tomah_fc``, of 320.004 x 300.78 um. Inside it four copies of the hardened
 partition ``fc_partition`` stand two a side of a vertical spine 59.94 um wide. The edge-tile ports leave through the
 north edge of the spine, and the AHB-Lite, scan, BIST, reset and fabric clock ports through its south edge. A
 30 x 30 um keep-out in the spine holds the die's thermal sensor and process monitor. These notes tell you how to
 place, power, clock, constrain and test the block. Port behaviour and registers are in the tomah-fc interface
 document, and the structure and budgets in the tomah-fc specification.
 
-The figures below come from the layouts of run P13 (partition) and run T15 (top), each at its swap stage, and from
-their sign-off runs in one ``make signoff`` at commit cdb387a, as listed in the runs index. Both levels are signed
-off (SIGNOFF PASS). The section Open items at hand-off lists what remains.
+These notes describe release 1.1, whose partition and top are narrower than release 1.0's. Its figures come from
+the layouts of run P15 (partition) and run T17 (top), each at its swap stage, from their sign-off runs and from the
+project's own checks on them, all in one ``make signoff`` from an empty build folder at commit 03dd2b6, as listed in
+the runs index. Both levels are signed off (SIGNOFF PASS). The section Open items at hand-off lists what remains.
 
 Outline and pins
 ----------------
+
+The outlines and pin positions below are read from the swap-stage layouts of T17 and P15.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +27,12 @@ Outline and pins
      - signal pins
      - pin layers and sides
    * - ``tomah_fc``
-     - 330.372 x 300.78
+     - 320.004 x 300.78
      - 881
-     - M5 and M7. 665 on the north edge, 216 on the south edge, all within the spine (x 136.236 to 194.128)
+     - M5 and M7. 665 on the north edge, 216 on the south edge, all at x 131.052 to 188.944, within the spine
+       (x 130.032 to 189.972)
    * - ``fc_partition``
-     - 135.216 x 145.26
+     - 130.032 x 145.26
      - 301
      - M4, one band on the edge that faces the spine, 0.432 um apart
 
@@ -118,10 +122,36 @@ straps. The grid is as follows.
        spine's M5 and M6 grid
 
 Connect the block only through bumps on the M9 straps. The drop figures below assume 72 ``VDD`` and 72 ``VSS``
-bumps on a 35 um square grid, the ``VDD`` grid starting at 17.5 um from the south-west corner in x and y and the
-``VSS`` grid offset by half a pitch both ways. Each bump has a 16 um pad over the straps of its rail, fed at three
-points on each strap under it. ``make tomah_fc-bumps`` writes these feed points from the top's floorplan into the
-top's sign-off configuration, in block coordinates. With fewer or further bumps the figures do not hold.
+bumps, each rail on a square grid of 35 um, with the ``VSS`` grid offset from the ``VDD`` grid by half a pitch
+both ways. The grids are centred on the block's north-south centre line and then moved 1.05 um east, the least
+shift that places two whole straps of its own rail under every 16 um pad. The outer columns therefore stand
+12.302 um from the west edge (``VDD``) and 10.202 um from the east edge (``VSS``). The bump centres are as follows,
+in block coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 12 16
+
+   * - rail
+     - columns, x (um)
+     - rows, y (um)
+     - bumps
+     - feed points
+   * - ``VDD``
+     - 9, from 12.302 to 292.302
+     - 8, from 17.5 to 262.5
+     - 72
+     - 432
+   * - ``VSS``
+     - 9, from 29.802 to 309.802
+     - 8, from 35 to 280
+     - 72
+     - 432
+
+Each pad is fed at three points on each of the two straps under it, at the pad's centre height and 5.333 um above
+and below. ``make tomah_fc-bumps`` writes these feed points from the top's floorplan into the top's sign-off
+configuration (``signoff/tomah_fc.bumps.toml``), and the file in the checkout is the one written from T17's
+floorplan. With fewer or further bumps the figures do not hold.
 
 .. list-table::
    :header-rows: 1
@@ -133,25 +163,25 @@ top's sign-off configuration, in block coordinates. With fewer or further bumps 
      - run
    * - inside a partition
      - 1%
-     - 0.335%
-     - sign-off on P13, swap stage
+     - 0.299%
+     - sign-off on P15, swap stage
    * - top, from the bumps
      - 2%
-     - 1.433%
-     - sign-off on T15, swap stage
+     - 1.527%
+     - sign-off on T17, swap stage
 
-The two levels add, so the block drops at most about 1.77% of its supply at the typical corner. The power behind
-these figures is the activity of the bench's sustained workload run (144.9 mW for the whole block at TT in T15's
+The two levels add, so the block drops at most about 1.83% of its supply at the typical corner. The power behind
+these figures is the activity of the bench's sustained workload run (144.6 mW for the whole block at TT in T17's
 sign-off), with each register file counted at 2.0 mW on top of its Liberty view. They rest on the register files'
 typical-only views and are estimates.
 
 Die monitor
 -----------
 
-The keep-out holds the instance ``u_die_monitor`` of the black box ``die_monitor``, at x 150.186 to 180.186 um and
-y 115.26 to 145.26 um from the block's south-west corner. It is centred across the spine, and its north edge is level
-with the south partitions' north edge, 5.13 um south of the block's centre line. The block places no cell and no
-wire of M1 to M7 over it. The team that owns the die's thermal sensor and process monitor writes the contents of
+The keep-out holds the instance ``u_die_monitor`` of the black box ``die_monitor``, at x 145.002 to 175.002 um and y
+115.26 to 145.26 um from the block's south-west corner in T17. It is centred across the spine, and its north edge is
+level with the south partitions' north edge, 5.13 um south of the block's centre line. The block places no cell and
+no wire of M1 to M7 over it. The team that owns the die's thermal sensor and process monitor writes the contents of
 this macro. The views in the hand-off are the placeholders that tomah-fc wrote for it.
 
 .. list-table::
@@ -176,7 +206,7 @@ they need no connection of yours. The delivered macro must therefore keep these 
 * Its supply pins stay on M8, at the bar positions above, because the M9 straps reach them there.
 * It leaves M8 free elsewhere. One ``VDD`` strap of the block's M8 mesh crosses the macro at y 21.565 to
   23.165 um in macro coordinates, between its ``VDD`` bar at 17.95 um and its ``VSS`` bar at 25.45 um, and the
-  block's M9 straps cross the whole macro.
+  block's M9 straps cross the whole macro (four ``VDD`` and three ``VSS`` straps in T17).
 * Its current is not in the drop figures above, since the placeholder draws none. Give its current to the block
   owner before the drop is judged again.
 
@@ -209,7 +239,7 @@ it is synchronized. Declare them asynchronous in your own constraints, and time 
 only as its own constraints do.
 
 The clock trees are built inside the block. The insertion delay below is the mean arrival of the clock at the
-registers, counted from the clock pin, as the sign-off run on T15's swap stage reports it. Every port budget counts
+registers, counted from the clock pin, as the sign-off run on T17's swap stage reports it. Every port budget counts
 from this mean arrival, so an edge tile whose own clock arrives as late has its whole budget for its launch and wire.
 
 .. list-table::
@@ -222,17 +252,20 @@ from this mean arrival, so an edge tile whose own clock arrives as late has its 
      - FF
      - skew
    * - ``clk``
-     - 365 ps
-     - 271 ps
-     - 218 ps
-     - port registers within 41.4 ps of the mean (limit 45.5 ps), 86 ps over all registers
+     - 376 ps
+     - 280 ps
+     - 227 ps
+     - port registers within 45.3 ps of the mean at SS in ``func`` and ``bist`` (limit 45.45 ps), 97.5 ps over
+       all registers
    * - ``hclk``
-     - 160 ps
-     - 116 ps
+     - 158 ps
+     - 115 ps
      - 92 ps
-     - within the same port-register limit
+     - port registers within 5.2 ps of the mean (limit 125 ps)
 
-The clock-pin slew at TT is 26.1 ps (limit 60 ps) in the same run.
+The ``shift`` mode also times ``scan_en`` and the scan inputs, and 4,492 ``clk`` registers count as port registers
+there. They lie within 50.2 ps of the mean at SS, against that mode's limit of 500 ps. The clock-pin slew at TT is
+33.7 ps (limit 60 ps) in the same run.
 
 Port budgets
 ------------
@@ -267,13 +300,14 @@ is the register nearest that mean at every corner.
      - 4.5 ns
      - 0 ps
 
-The limits stand in the top's sign-off configuration, and the sign-off run on T15's swap stage meets them in
-every mode and corner. Every edge and AHB input goes to a flop, with only buffers between pin and flop. Every edge
-and AHB output comes from a flop, with one exception each. ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` pass
-an AND gate with the core reset synchronizer's output, which is placed at the north edge for that reason.
-``ahb_hreadyout`` passes an AND gate with ``hresetn``, so that path runs from pin to pin, bounded at 1.5 ns. Because
-``hresetn`` rises just after an ``hclk`` edge, your side must see ``ahb_hreadyout`` fall before the next ``hclk``
-edge.
+The limits stand in the top's sign-off configuration, and the sign-off run on T17's swap stage meets them in every
+mode and corner. The ``func`` and ``bist`` modes hold ``scan_en`` at 0. The ``shift`` mode times it as a ``clk``
+input with the 4.5 ns budget, into the spine's scan-enable pins and into each partition. Every edge and AHB input
+goes to a flop, with only buffers between pin and flop. Every edge and AHB output comes from a flop, with one
+exception each. ``edge_update{i}_ready`` and ``edge_queue{p}_valid`` pass an AND gate with the core reset
+synchronizer's output, which is placed at the north edge for that reason. ``ahb_hreadyout`` passes an AND gate with
+``hresetn``, so that path runs from pin to pin, bounded at 1.5 ns. Because ``hresetn`` rises just after an ``hclk``
+edge, your side must see ``ahb_hreadyout`` fall before the next ``hclk`` edge.
 
 Inside the block each partition is timed with 60% of the period (545 ps) outside its own pins in ``func`` and
 ``bist``, and 45% in ``shift``, with the same driver and load.
@@ -352,20 +386,21 @@ Scan
    * - 52 to 59
      - ``clk``
      - spine
-     - 566 flops
+     - 569 flops
    * - 60
      - ``hclk``
      - spine
      - 251 flops
 
-The chain lengths come from ``make check-floorplan`` on P13 and T15, against the limit of 700. A load takes 626
-shift cycles, 6.26 us at 100 MHz. The scan flops have only an inverted output, so a chain of an odd number of flops
-inverts its data from ``scan_in`` to ``scan_out``.
+The chain lengths come from ``make check-floorplan`` on the swap stages of P15 and T17, against the limit of 700. A
+load takes 626 shift cycles, 6.26 us at 100 MHz. The scan flops have only an inverted output, so a chain of an odd
+number of flops inverts its data from ``scan_in`` to ``scan_out``.
 
 Set ``test_mode`` to 1 while ``rst_n`` is asserted. Shift with ``scan_en`` at 1 and both clocks at 10 ns, and
 capture with ``scan_en`` at 0. With ``test_mode`` at 1 the resets act directly, so the pattern controls them.
 Reset synchronizer flops are in no chain. ``make check-scan-shift`` shifts 64 bits through each of the 61 chains
-on the routed netlists of both levels; on P13's and T15's swap stages all 61 chains pass. No pattern set is delivered.
+on the routed netlists of both levels, and on the swap stages of P15 and T17 all 61 chains pass. No pattern set is
+delivered.
 
 Memory BIST
 -----------
@@ -436,32 +471,101 @@ Liberty views
 ~~~~~~~~~~~~~
 
 Each Liberty view is written in an OpenROAD session of its own with only its corner loaded, from the level's
-signed database and a fresh extraction of it, with propagated clocks and the flow's mode of the constraints, which
-leaves ``scan_en``, ``test_mode`` and ``mbist_mode`` free. With several corners loaded the fast view took the slow
-corner's clock-to-output and hid hold misses at the top. The model is written before any timing report, with no
-driving cell, no port delays and the clock port at the most slew that the top delivers at the corner (50, 40 and
-35 ps at SS, TT and FF). Because the model writer drops the SDC's derates, each input's setup and hold constraint
-is then timed again with the block's 5% and 10% derates and written as a table over input slew (0 to 320 ps), and
-every data input carries a max_transition of 320 ps. The views rest on the register files' typical-only views with
-a 10% derate, so their macro arcs are estimates.
+signed database and a fresh extraction of it, with propagated clocks and the flow's mode of the constraints. With
+several corners loaded the fast view took the slow corner's clock-to-output and hid hold misses at the top. The
+flow's mode leaves ``scan_en``, ``test_mode`` and ``mbist_mode`` free and false for setup. The session takes that
+false path off ``scan_en``, so the view carries a setup and a hold constraint at ``scan_en``, and the top's
+``shift`` mode times ``scan_en`` into each partition through them. ``test_mode`` and ``mbist_mode`` keep their
+setup false path, because they change only while ``rst_n`` is asserted.
 
-The partition's views were compared with flat timing of both levels on P12's and T12's swap stages, on the worst
-paths that cross a partition's edge (runs/partition-views.rst). Setup at SS and hold at FF into and out of the
-partition read 0.8 to 7 ps more pessimistic through the views than flat, where the earlier views read 11 to 15 ps
-optimistic. Two differences remain. Hold on the partition's outputs reads about 12 ps optimistic through the views
-(45.9 ps against 34.1 ps flat), because the clock-to-output arcs come out about 5% slow, and the view carries no
-setup arc from ``scan_en``, which the flow's mode leaves out. Port budgets in flat timing also count from a mean
-clock arrival that includes the partitions' registers, 38.7 ps later at SS than the spine's alone on T12, which the
-hierarchical sign-off takes. That comparison has not been repeated on P13 and T14 or T15, whose top tree clocks the spine
-and the partitions within 11.1 ps of each other at SS (runs/closing-runs.rst).
+The timing model is written before any timing search, with no driving cell and no port delays, once at each of
+three clock slews: 10 ps, 20 ps and the most that the top delivers at the corner (50, 40 and 35 ps at SS, TT and
+FF), which is also each clock pin's max_transition (``clk`` and, at the top, ``hclk``). Each output that a
+register drives then gets two clock-to-output arcs from its clock, each a table over clock slew and load:
 
-For timing across both levels, read each level's netlist and SPEF flat rather than the partition's Liberty.
+* The late arc is the model's own, which follows the late arrival.
+* The early arc is the late one less the difference between the late and the early arrival at the output, measured
+  in the same session without derates at the constraints' 10 fF load. The early analysis takes the lower end of
+  the kit's pin capacitances, so the early arrival is about 5% sooner.
+
+A timer takes the late arc for setup and the early one for hold. The early arc carries ``sdf_cond : "1'b1"``,
+because OpenSTA otherwise reads a second arc between the same pins as the first one again. Only OpenSTA has read
+these arcs, and no SDF has been written from the views.
+
+Every input pin, ``clk`` among them, carries the early and late capacitance of its net as
+``rise_capacitance_range`` and ``fall_capacitance_range``. Because the model writer drops the constraints' derates,
+each input's setup and hold constraint is timed again with the block's 5% and 10% derates and written as a table
+over input slew (0 to 320 ps), from the clock that the input's delay names in the constraints, and every data
+input carries a max_transition of 320 ps. An arc from an input to an output, which only the top has, keeps the
+model's one delay (section Open items at hand-off). The views rest on the register files' typical-only views with a
+10% derate, so their macro arcs are estimates.
+
+The views of release 1.1 were compared with flat timing of both levels on the worst path through every partition
+pin, setup at SS and hold at FF, in the ``func`` and ``shift`` modes (runs/partition-views-1.1.rst). That comparison
+ran on release 1.0's layouts, P13 and T15, with 1.1's views written from P13, and has not been repeated on P15 and
+T17. Flat port budgets count from a mean clock arrival that includes the partitions' registers, 21.4 ps later at
+SS and 27.5 ps later at FF on T15 than the one that the hierarchical sign-off takes, so the flat slack at the top's
+ports was moved to the views' reference before the two were compared. A positive difference below means that the
+views read more slack than flat timing.
+
+.. list-table:: View slack less flat slack, release 1.1's views
+   :header-rows: 1
+   :widths: 56 24 20
+
+   * - paths through the partition pins
+     - difference (ps)
+     - pins compared
+   * - setup at SS, top register into the partition
+     - -9.1 to -6.9
+     - 596
+   * - setup at SS, partition to top register
+     - -2.8 to -1.0
+     - 440
+   * - setup at SS, top input port into the partition (scan inputs)
+     - -4.3 to +0.2
+     - 52
+   * - setup at SS, partition to top output port (scan outputs)
+     - -7.5 to -6.0
+     - 52
+   * - setup at SS, ``scan_en`` into the partition
+     - -3.1 to -2.1
+     - 4
+   * - hold at FF, top register into the partition
+     - -2.4 to -1.1
+     - 596
+   * - hold at FF, partition to top register
+     - -0.9 to +0.9
+     - 440
+   * - hold at FF, top input port into the partition (scan inputs)
+     - +1.1 to +2.8
+     - 52
+   * - hold at FF, partition to top output port (scan outputs)
+     - -3.9 to -3.0
+     - 52
+   * - hold at FF, ``scan_en`` into the partition
+     - +1.1 to +2.3
+     - 4
+
+Hold out of the partition, which release 1.0's views read up to 12.2 ps optimistic, now reads within 0.9 ps of
+flat timing. Hold into the partition from the scan inputs and from ``scan_en`` still reads optimistic (section Open
+items at hand-off). Where a few picoseconds of hold on the scan paths matter, time both levels flat, from each
+level's netlist and SPEF, rather than through the partition's Liberty.
 
 Open items at hand-off
 ----------------------
 
-* Both levels are signed off, and flat timing of both levels on P13's and T15's swap stages meets setup and hold in
-  every mode at SS and FF (worst setup +6.4 ps at SS and worst hold +5.9 ps at FF, both inside a partition).
-* Sign-off's DRC ran on a sample of windows (42 of 210 on the partition, 211 of 1,054 on the top). Run it on the
-  whole GDS of the chip.
+* Flat timing of both levels on the swap stages of P15 and T17 meets setup and hold in every mode at SS and FF
+  (worst setup +7 ps at SS and worst hold +4 ps at FF).
+* The top's port registers at SS lie within 45.33 ps of the mean clock arrival on T17, against the limit of
+  45.45 ps. The earliest is the spine's ``u_spine.g_transport[0].u_transport.mbist_command_in[0]``.
+* The partition's views read hold into the partition 1.1 to 2.8 ps optimistic from the scan inputs and 1.1 to
+  2.3 ps from ``scan_en`` at FF, against flat timing on release 1.0's layouts. The smallest of those slacks through
+  the views was +9.3 ps on T15 (``u_partition1/scan_in[2]``). The cause was not found. The candidates are the clock
+  and scan nets, which the views split at the partition pin, and scan input slews of up to about 490 ps, beyond the
+  tables' 320 ps.
+* The top's Liberty views give the arcs from ``hresetn`` to ``ahb_hreadyout`` and from ``rst_n`` to the edge ports'
+  ready and valid outputs with the model's one delay, without an early arc. Time hold on those paths from the
+  netlist and SPEF.
+* Sign-off's DRC ran on a sample of windows (42 of 210 on P15, 205 of 1,023 on T17). Run it on the whole GDS of
+  the chip.
 * The die monitor's contents, current and final views are not yet delivered.

@@ -727,6 +727,61 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0 (wires of the ECO layout)
      - 3,319 before fill
      - `Release 1.1 <release-1.1.rst>`_
+   * - P15
+     - fc_partition
+     - route (release build)
+     - 45,907
+     - -40.4
+     - -442
+     - +23.3 (FF +2.4)
+     - 0
+     - 0
+     - 6,718
+     - `Release 1.1 <release-1.1.rst>`_
+   * - P15
+     - fc_partition
+     - swap from eco (release build, signed)
+     - 45,907
+     - +7.3
+     - 0
+     - +22.7 (FF +2.4)
+     - 0
+     - 0 (wires of the ECO layout)
+     - 6,718
+     - `Release 1.1 <release-1.1.rst>`_
+   * - T17
+     - tomah_fc
+     - route (release build)
+     - 21,633
+     - -3.4
+     - -3
+     - +29.6 (FF -3.7)
+     - 0
+     - 0
+     - 3,319
+     - `Release 1.1 <release-1.1.rst>`_
+   * - T17
+     - tomah_fc
+     - eco on the final layout (release build; 2 repeaters, 4 nets routed again)
+     - 88,550 with fill
+     - -3.4
+     - -3
+     - +29.6 (FF -3.8)
+     - 0
+     - 0
+     - 3,319 before fill
+     - `Release 1.1 <release-1.1.rst>`_
+   * - T17
+     - tomah_fc
+     - swap from eco (release build, signed)
+     - 88,550 with fill
+     - +6.2
+     - 0
+     - +29.6 (FF +1.8)
+     - 0
+     - 0 (wires of the ECO layout)
+     - 3,319 before fill
+     - `Release 1.1 <release-1.1.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -739,4 +794,7 @@ the commit that followed, with resistance-aware layer assignment), on the 133.06
 of P12's global-routing database, with a die of 330.37 x 300.78 um; its databases are not kept. T12 is the top's full run on views of P12's final layout, at commit e09752e with 6 threads (its failed ECO stage at commit d1a6955 with 8, the ECO that routes every net again at commit 7bdd427 with 8). P12's ECO that routes every net again ran at commit 7bdd427 with 7 threads. P12's swap stage ran at commit 1f73047 with 8 threads, and T12's ECO and swap stages on its views at the same commit with 8. P13 ran with 8 threads in a clean checkout: synthesis to placement at commit 52bbd53, the tree and global routing at commit c9a60d3, detailed routing at commit 738cf9d, the final, ECO and swap stages at commit 5ef0710, and the ECO and swap stages again at commit 9c42d6b with 4 threads. T13 is a trial of the top at commit 6e8f0da with 4 threads, on views of P13's global-routing database; its databases are not kept. T14 is the top's full run on views of P13's final layout with 8 threads: synthesis to placement at commit 5309140, the tree at commit 5298e07, global routing, detailed routing and the final stage at commit 42c1477, the swap stage from the final layout at commit 42cbde8. The route and final rows read port budgets against a reference register chosen before the extraction (runs/closing-runs.rst). T15 is the top's ECO on T14's final layout with the flow of commit 8fb976a and its swap stage at commit 3710638, both with 8 threads; its ECO row reads port budgets the same way, and its swap stage is the top's signed layout. P14 is the partition at release 1.1's outline, from synthesis, with 8 threads to global routing and 10
 from detailed routing, at commits 0e1673e to 5d8913f (the partition stages' inputs unchanged between them); each level's
 ``stages.txt`` in the build folder gives every stage's commit, times and threads. T16 is the top on views of P14's
-final layout, with 10 threads; its global routing ran with 5 threads in a scratch checkout that held the repeater step of commit 96c7f3a.
+final layout, with 10 threads; its global routing ran with 5 threads in a scratch checkout that held the repeater step of commit 96c7f3a. P15 and T17 are the release build of release 1.1: one ``make
+signoff THREADS=14`` from an empty build folder, the partition's stages to detailed routing at commit 34e90c0 and
+every later stage at commit 03dd2b6 (which changes only the views script), all with 14 threads. Their layouts equal
+P14's and T16's byte for byte, so their other stages' rows are P14's and T16's.

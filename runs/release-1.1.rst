@@ -36,7 +36,7 @@ core edge.
      - 135.216 x 145.26
      - 130.032 x 145.26
      - 19,641.5
-     - 18,888.5
+     - 18,888.4
      - 19,000
    * - ``tomah_fc``
      - 330.372 x 300.78
@@ -496,15 +496,104 @@ The closing build
 -----------------
 
 One ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` was started from an empty build folder at commit 34e90c0, in
-a clone beside the locked limits. Its stages' commits, times and threads are in each level's ``stages.txt``. Up to
-global routing the partition's stages reproduced P14's figures exactly (40,154 cells and +0.2 ps at placement,
--16.7 ps after the tree, -45.9 ps and 45,907 cells at global routing) with 14 threads in place of 8::
+a clone beside the locked limits. The partition's detailed routing was stopped once by the end of a session, with
+no database published, and the same call in the same clone and build folder ran it again from the start. While
+it ran, the hand-off's views script was found to stop on the top (section The top's views for the hand-off), and
+the clone was moved to commit 03dd2b6, which changes only ``flow/lib/views.tcl``. No stage before the partition's
+views reads that file, so the partition's stages from synthesis to detailed routing stand at 34e90c0 and every
+later stage ran at 03dd2b6. These are the partition's runs P15 and the top's T17. Each level's ``stages.txt``::
 
     synth      2026-12-26T10:46Z  2026-12-26T10:47Z     2 min   1 threads  commit 34e90c0 (clean)
     floorplan  2026-12-26T10:47Z  2026-12-26T10:49Z     2 min  14 threads  commit 34e90c0 (clean)
     place      2026-12-26T10:49Z  2026-12-26T11:02Z    13 min  14 threads  commit 34e90c0 (clean)
     cts        2026-12-26T11:02Z  2026-12-26T11:10Z     8 min  14 threads  commit 34e90c0 (clean)
     groute     2026-12-26T11:10Z  2026-12-26T11:31Z    21 min  14 threads  commit 34e90c0 (clean)
+    route      2026-12-26T13:01Z  2026-12-26T14:19Z    78 min  14 threads  commit 34e90c0 (clean; 03dd2b6 clean at the end)
+    final      2026-12-26T14:19Z  2026-12-26T14:23Z     4 min  14 threads  commit 03dd2b6 (clean)
+    eco        2026-12-26T14:23Z  2026-12-26T14:28Z     5 min  14 threads  commit 03dd2b6 (clean)
+    swap       2026-12-26T14:28Z  2026-12-26T14:34Z     6 min  14 threads  commit 03dd2b6 (clean)
+    gds        2026-12-26T14:34Z  2026-12-26T14:34Z     0 min   1 threads  commit 03dd2b6 (clean)
+    views_signoff_lef 2026-12-26T14:34Z  2026-12-26T14:34Z     0 min   1 threads  commit 03dd2b6 (clean)
+    views_signoff_typical 2026-12-26T14:34Z  2026-12-26T14:43Z     9 min   1 threads  commit 03dd2b6 (clean)
+    views_signoff_fast 2026-12-26T14:34Z  2026-12-26T14:43Z     9 min   1 threads  commit 03dd2b6 (clean)
+    views_signoff_slow 2026-12-26T14:34Z  2026-12-26T14:43Z     9 min   1 threads  commit 03dd2b6 (clean)
+    views_flow_lef 2026-12-26T15:02Z  2026-12-26T15:02Z     0 min   1 threads  commit 03dd2b6 (clean)
+    views_flow_slow 2026-12-26T15:02Z  2026-12-26T15:11Z     9 min   1 threads  commit 03dd2b6 (clean)
+    views_flow_typical 2026-12-26T15:11Z  2026-12-26T15:21Z     9 min   1 threads  commit 03dd2b6 (clean)
+    views_flow_fast 2026-12-26T15:21Z  2026-12-26T15:30Z     9 min   1 threads  commit 03dd2b6 (clean)
 
-Detailed routing followed, with the same marker counts as P14's after its first two passes (17,003 and 3,184). The
-rest of the build and its results are to be recorded here.
+    synth      2026-12-26T15:02Z  2026-12-26T15:02Z     0 min   1 threads  commit 03dd2b6 (clean)
+    floorplan  2026-12-26T15:30Z  2026-12-26T15:33Z     3 min  14 threads  commit 03dd2b6 (clean)
+    place      2026-12-26T15:33Z  2026-12-26T15:39Z     6 min  14 threads  commit 03dd2b6 (clean)
+    cts        2026-12-26T15:39Z  2026-12-26T15:43Z     4 min  14 threads  commit 03dd2b6 (clean)
+    groute     2026-12-26T15:43Z  2026-12-26T15:50Z     7 min  14 threads  commit 03dd2b6 (clean)
+    route      2026-12-26T15:50Z  2026-12-26T16:43Z    53 min  14 threads  commit 03dd2b6 (clean)
+    final      2026-12-26T16:43Z  2026-12-26T16:47Z     4 min  14 threads  commit 03dd2b6 (clean)
+    eco        2026-12-26T16:47Z  2026-12-26T17:01Z    14 min  14 threads  commit 03dd2b6 (clean)
+    swap       2026-12-26T17:01Z  2026-12-26T17:06Z     5 min  14 threads  commit 03dd2b6 (clean)
+    gds        2026-12-26T17:06Z  2026-12-26T17:06Z     0 min   1 threads  commit 03dd2b6 (clean)
+
+The partition's DEF and netlist at its swap stage, its views and the top's DEF at its swap stage are byte for byte
+those of P14 and T16, which ran stage by stage with 8 to 10 threads, and so are every figure of the two sign-off
+reports. The stage reports at detailed routing read -40.4 ps (partition) and -3.4 ps (top) at SS, the swap stages
++7.3 ps and +6.2 ps. The top's ECO added the same two slew repeaters and routed the same 4 nets to 0 markers in
+14 min. The call's verdicts::
+
+    SIGNOFF PASS fc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomah_fc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  partition:utilization  53.3% of 18298 um2 (routed, 53% to 54%)
+    PASS  top:channels  west 10.248 um, east 10.248 um (at most 12.0)
+    PASS  top:scan_chains  9 chains, longest 569 flops (at most 700), 4741 scan flops
+    14 passed, 0 failed                  (floorplan, scan and layers)
+    2 passed, 0 failed                   (SLVT 8.9% and 5.2%)
+    3 passed, 0 failed                   (four-state reset)
+    256 passed, 0 failed                 (update latency, 8 cycles)
+    61 passed, 0 failed                  (scan shift through every chain of the routed netlists)
+    PASS func SS: setup WNS 0.007 TNS 0.000, hold WNS 0.023 TNS 0.000 (ns)
+    PASS func FF: setup WNS 0.156 TNS 0.000, hold WNS 0.004 TNS 0.000 (ns)
+    6 passed, 0 failed                   (flat timing of both levels)
+    signoff: every step passed
+    real	308m7.092s
+
+The ``real`` time covers this second call only, from the partition's detailed routing on. The stages before it ran
+in the first call (45 min), whose detailed routing was stopped after about 80 min.
+
+``record`` is not applicable in a ``--record`` run, which writes the figures to ``runs/signoff.csv`` instead of
+comparing them. The new record holds 1.1's outline (18,888.4 and 96,250.8 um2), setup and hold, wire length and the
+top's timed and excepted endpoints with ``scan_en`` free in the shift mode (36,388 and 1,472, against 31,553 and
+962 in 1.0).
+
+Release runs and hand-off
+-------------------------
+
+``signoff run --release`` ran on the release build's layouts in a clean clone beside the locked limits, with the
+build folder linked: at commit ebd2dcb (the partition's new record) for the partition with 4 jobs, beside the top's
+flow, and at commit df18006 (both new records) for the top with 8 jobs, beside the own checks and the hand-off.
+Both commits change only records and documents after 03dd2b6::
+
+    SIGNOFF PASS fc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    real	48m53.731s
+    SIGNOFF PASS tomah_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    real	46m49.254s
+
+``make -j 5 handoff THREADS=14`` then ran in the build's clone, clean at commit 03dd2b6, and took 17 min. It ran no
+flow stage, wrote the top's three Liberty views with the views script of 03dd2b6 and the constraints of both
+levels, and ended::
+
+    views: 1984 constraint tables over input slew, 514 data inputs
+    views: 333 outputs with late and early arcs over clock slew and load
+    handoff: manifest of 25 files in build/handoff/manifest.csv
+
+Every row of the manifest names commit 03dd2b6 and no local change. The top's views were read back by OpenSTA only
+in the scratch test of T16's typical view; no other tool has read them.
+
+Stamps of the whole build under another name
+--------------------------------------------
+
+After the release build, a second clone of commit 03dd2b6 under another name (``/work/fc-other``) was given a
+build folder under another name that holds hard links of every file of the release build's folder, and
+``make -n signoff THREADS=14 SIGNOFF_ARGS=--record`` ran there in 18 s. It printed the 52 stamp checks of both
+levels' stages and views and no stage command: no ``stage_record.sh begin``, no synthesis, no OpenROAD stage or
+view session and no GDS stream. What it would run is the two sign-off runs, the own checks and the bump generator,
+which runs on every call and rewrites the sign-off bump file only when the die has changed. Both folders were
+removed afterwards.
