@@ -113,8 +113,8 @@ Closed:
 - `make handoff` writes each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
   every mode with a manifest, and `make handoff-bad` shows the manifest failing on a missing, empty or unlisted
   file. It ran on release 1.1's signed layouts (section Release 1.1).
-- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commit ebd2dcb in a fresh clone (18 min, with
-  the CI build folder of earlier runs). Later commits change records and documents only.
+- CI (`.ci/run` with an empty HOME, which calls `make ci`) passed at commits ebd2dcb and 6c789e7 in fresh clones
+  (18 and 13 min, with the CI build folder of earlier runs). Later commits change records and documents only.
 
 Open:
 - The top's port registers at SS lie within 45.33 ps of the mean clock arrival, against the limit of 45.45 ps. The
