@@ -18,7 +18,7 @@ module fc_mbist_controller
   output logic [43:0]      fail_result
 );
 
-  localparam int ELEMENTS = 13;
+  localparam int ELEMENTS = 14;
   localparam int SETTLE = 3;
 
   localparam logic [7:0] DOWN = 8'(1) << MBIST_DESCENDING;
@@ -50,7 +50,10 @@ module fc_mbist_controller
 
   // List the march elements
   // March C- on a solid background, then on a checkerboard whose final read
-  // element also writes the inverse by masked halves, and a last read of it.
+  // element also writes the inverse by masked halves, low half first; a
+  // descending element reads it and writes the background back by masked
+  // halves, high half first, and a last element reads that. A write-mask bit
+  // stuck at 1 in either half then leaves a wrong bit for the next read.
   always_comb begin
     case (element)
       4'd0: element_command = CLEAR | W0;
@@ -65,7 +68,8 @@ module fc_mbist_controller
       4'd9: element_command = CHECKER | DOWN | R0 | W1;
       4'd10: element_command = CHECKER | DOWN | R1 | W0;
       4'd11: element_command = CHECKER | MASKED | R0 | W1;
-      default: element_command = CHECKER | R1;
+      4'd12: element_command = CHECKER | MASKED | DOWN | R1 | W0;
+      default: element_command = CHECKER | R0;
     endcase
   end
 

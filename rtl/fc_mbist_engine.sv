@@ -23,6 +23,7 @@ module fc_mbist_engine
 
   localparam logic [1:0] PHASE_READ = 2'd0;
   localparam logic [1:0] PHASE_WRITE = 2'd1;
+  // The second write of a masked element (the high half, or the low half when descending)
   localparam logic [1:0] PHASE_WRITE_UPPER = 2'd2;
 
   logic                            accept;
@@ -132,16 +133,32 @@ module fc_mbist_engine
   assign background = {32{odd_bit, even_bit}};
 
   // Write the masked-out half inverted so that a faulty mask bit shows
+  // An ascending masked element writes the low half first and the high half
+  // second; a descending one writes the high half first. A mask bit stuck at 1
+  // takes the data of the last write of its word, which carries the bit's own
+  // half inverted only when that half is written first, so each half's stuck
+  // bits need an element that writes that half first.
+
   always_comb begin
     next_data = background;
     next_mask = 64'hFFFF_FFFF_FFFF_FFFF;
     if (element[MBIST_MASKED] && phase == PHASE_WRITE) begin
-      next_data = {~background[63:32], background[31:0]};
-      next_mask = 64'h0000_0000_FFFF_FFFF;
+      if (element[MBIST_DESCENDING]) begin
+        next_data = {background[63:32], ~background[31:0]};
+        next_mask = 64'hFFFF_FFFF_0000_0000;
+      end else begin
+        next_data = {~background[63:32], background[31:0]};
+        next_mask = 64'h0000_0000_FFFF_FFFF;
+      end
     end
     if (phase == PHASE_WRITE_UPPER) begin
-      next_data = {background[63:32], ~background[31:0]};
-      next_mask = 64'hFFFF_FFFF_0000_0000;
+      if (element[MBIST_DESCENDING]) begin
+        next_data = {~background[63:32], background[31:0]};
+        next_mask = 64'h0000_0000_FFFF_FFFF;
+      end else begin
+        next_data = {background[63:32], ~background[31:0]};
+        next_mask = 64'hFFFF_FFFF_0000_0000;
+      end
     end
   end
 
