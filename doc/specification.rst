@@ -307,11 +307,15 @@ Memory BIST
 The MBIST controller broadcasts march elements over a pipelined command bus to one engine in each partition. With
 ``mbist_mode`` at 1 every macro's alternate port is switched to the engine. The engine runs each element on its 11
 macros in parallel and compares the registered read data. The march is March C- on a solid background and then on a
-checkerboard, whose final read element also writes the inverse by masked halves, and a last read of it. The 64-word
-macros skip addresses 64 to 127. The engine gives each read and each write its own cycle, so it never reads and
-writes one word in the same cycle. In the masked element the first write has the low-half mask and the second the
-high-half mask, and each carries the half that its mask excludes inverted. A low-half mask bit stuck at 1 then
-leaves a wrong bit for the last read.
+checkerboard, whose last two read elements also write the inverse and then the background back by masked halves,
+and a last read of it. The 64-word macros skip addresses 64 to 127. The engine gives each read and each write its
+own cycle, so it never reads and writes one word in the same cycle. A masked element writes each word twice, once
+under each half's mask, and each write carries the half that its mask excludes inverted. An ascending masked element
+writes the low half first and the high half second; a descending one writes the high half first and the low half
+second. A write-mask bit stuck at 1 takes the data of every write, so its bit ends with the second write's
+inverted half whenever its own half is written first: a low-half bit fails the read of element 13 and a high-half
+bit the read of element 14. A bit stuck at 0 keeps its old value and fails the first read after a write of the
+other value.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +339,14 @@ leaves a wrong bit for the last read.
      - 3
    * - 13
      - checkerboard
-     - up r1
+     - down (r1, w0 in two masked writes, high half then low half)
+     - 3
+   * - 14
+     - checkerboard
+     - up r0
      - 1
 
-Every element steps through 128 addresses, so the operations take 23 x 128 = 2,944 cycles. Each of the 13 elements
+Every element steps through 128 addresses, so the operations take 26 x 128 = 3,328 cycles. Each of the 14 elements
 adds the round trip of its command and its done pulse through the spine and partition registers, and the result
 settles for three cycles, so a run stays far below the specification's limit of 20,000 cycles. The MBIST run
 (``+test=mbist``) measures the whole run from the end of the core reset to ``mbist_done``.
@@ -619,9 +627,22 @@ Verification
 
 The specification and a reference model come before the RTL. The self-checking top-level testbench is written from
 this specification by someone other than the RTL's author and checks every port against the model. It prints
-``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench check of
-the signoff command runs the twelve plusarg sets below. You can repeat each run alone with its plusargs, and each of
-the four directed tests alone by its name (``+test=lane_fifo_full``).
+``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` and exit status 0. The first failed
+check prints ``BENCH FAIL`` with the test, the time and the ``clk`` cycle, and stops the simulation with ``$fatal``,
+so the exit status is 1. The bench check of the signoff command runs the twelve plusarg sets below. You can repeat
+each run alone with its plusargs, and each of the four directed tests alone by its name (``+test=lane_fifo_full``).
+
+Each test has a watchdog of 400 us of simulated time, or 900 us for ``mbist``, ``mbist_reset`` and ``mbist_mask``,
+counted from its start. A directed part sets its own deadline when it starts, and the watchdog wakes at the new
+deadline whether it lies earlier or later than the old one. ``+watchdog_part=NAME +watchdog_us=T`` gives the test or
+directed part NAME a deadline of T us instead, which the bad case of ``make ci-bench-status`` uses.
+
+The reset runs place a reset in every cycle near the start and the end of each command and in every fourth cycle
+between. ``+reset_sweep=full`` places it in every cycle of each command instead, which takes the three reset runs
+about 1.6 times as long. The twelve runs take about 28 s of the bench's 40 s in the signoff command's build, and
+about 34 s with the full sweep, which leaves too little margin on a shared machine. The full sweep therefore runs
+only in ``make bench-reset-sweep``, a step of ``make signoff``. The signoff command's bench check and CI run the
+normal sweep.
 
 Bench runs
 ~~~~~~~~~~
@@ -657,16 +678,19 @@ Bench runs
    * - ``+test=reset_core +seed=3``
      - A core reset of minimum length in a property read, a fill, a ``START`` and a property write, with and
        without traffic, in every ``clk`` cycle of the first and last 24 cycles of each command and in every fourth
-       cycle between, and six more from random states. It checks that no port takes a transfer after ``rst_n``
-       falls, and an access and offered updates in the first cycle after the reset ends.
+       cycle between (every ``clk`` cycle with ``+reset_sweep=full``), and six more from random states. It checks
+       that no port takes a transfer after ``rst_n`` falls, and an access and offered updates in the first cycle
+       after the reset ends. ``rst_n`` falls at a random point of a ``clk`` cycle, but never within 1 ps of a
+       rising edge, where the bench could not tell whether an update was taken before the fall.
    * - ``+test=reset_fabric +seed=4``
      - A fabric reset of minimum length in the same four commands, in every ``hclk`` cycle of the first and last 10
-       cycles of each command and in every fourth cycle between, with traffic. It checks that each command runs
-       once or not at all, that updates are accepted during the reset, and a register read in the first ``hclk``
-       cycle after the release.
+       cycles of each command and in every fourth cycle between (every ``hclk`` cycle with ``+reset_sweep=full``),
+       with traffic. It checks that each command runs once or not at all, that updates are accepted during the
+       reset, and a register read in the first ``hclk`` cycle after the release.
    * - ``+test=reset_both +seed=5``
-     - Both resets at minimum length with a random skew, at the same offsets as ``+test=reset_fabric`` and from
-       random states, with an access in the first cycle after each reset ends.
+     - Both resets at minimum length with a random skew, at the same offsets as ``+test=reset_fabric`` (every
+       ``hclk`` cycle with ``+reset_sweep=full``) and from random states, with an access in the first cycle after
+       each reset ends.
    * - ``+test=mbist``
      - The run that starts at the end of the core reset, with updates offered and refused. It measures
        ``bist_cycles``. Then stuck bits in the low half of every bank, in both halves of one bank word, and in
@@ -677,8 +701,8 @@ Bench runs
        done while AHB polls the results.
    * - ``+test=directed``
      - The four directed tests below in one run, in this order. Before each test after the first, both resets are
-       applied as at power-on, with ``mbist_mode`` set inside the core reset before ``mbist_mask``. Each test keeps
-       its own watchdog and checks, and the run fails as soon as one of them fails.
+       applied as at power-on. Each test keeps its own watchdog and checks, and the run fails as soon as one of
+       them fails.
 
        * ``start_back_to_back`` issues two ``START`` writes with no other command between them, the second
          pipelined behind the first or 0 to 7 ``hclk`` cycles after it, on sparse and dense frontiers and with the
@@ -689,9 +713,14 @@ Bench runs
        * ``drain_stop`` issues ``START``, ``FILL``, a property read and a bitmap read into updates on every port in
          every cycle, and on an idle cluster with single updates taken 1, 2 and 3 cycles before the ports close.
          Each result must hold every update taken before the closure.
-       * ``mbist_mask`` sticks a write-mask bit at 0 and at 1 in each half of every bank and of every 64-word
-         macro, then puts two faults in one bank and in one 64-word macro that must name that macro alone, between
-         fault-free runs. The upper-half bit stuck at 1 is printed as an expected fail (see Known limitations).
+       * ``mbist_mask`` starts in functional mode. It finds the macro that each bank and frontier model stands for
+         by property and bitmap reads that return the model's number, then sets ``mbist_mode`` inside a core
+         reset. Between fault-free runs it sticks a write-mask bit at 0 and at 1 in each half of every macro of
+         each kind at once, which must give exactly that kind's fail bits. Then each of the 44 macros gets a
+         stuck bit alone, taking the low and the high half, stuck at 0 and at 1, in turn, and one bank and one
+         frontier macro get two faults, one after the other. Each must give exactly that macro's fail bit. No
+         indirect access reaches a queue macro, so a queue model must give the queue bit of a partition that no
+         other queue model gave.
 
 Every run also checks that ``mbist_done`` and ``mbist_fail`` are 0 from the fourth ``clk`` edge of a core reset, for
 100 cycles after it ends, and whenever ``mbist_mode`` has stayed 0 since the last reset.
@@ -808,19 +837,20 @@ cover what it does not measure, each with a make target and a bad case that it m
        routing layers and chain lengths (``check-floorplan-bad``)
    * - ``make check-vt``
      - the SLVT share, at most 28% of cells at each level (``check-vt-bad``)
+   * - ``make ci-bench-status``
+     - the twelve bench runs of ``design.json`` on one Verilator build, each of which must exit with status 0 and
+       end with ``BENCH PASS`` (``ci-bench-status-bad`` cuts the first directed part's deadline to 2 us, and the
+       run must stop there with ``BENCH FAIL`` and a non-zero status)
+   * - ``make bench-reset-sweep``
+     - the three reset runs with ``+reset_sweep=full``, on the same build, in ``make signoff``
 
 The figures of these checks and of the sign-off runs are in the README (section Targets and results) and in the
-run records. The partition is signed off, and the top's sign-off is open. The integration notes (section Open items
+run records. The README gives the sign-off state of each release, and the integration notes (section Open items
 at hand-off) list what remains.
 
 Known limitations
 -----------------
 
-* The masked-write march element does not detect a write-mask bit of the upper half stuck at 1. The first masked
-  write then also writes that bit with the value that the word already holds, and the second masked write sets it
-  right before the last read. ``mbist_mask`` keeps this case for every bank and every 64-word macro and reports it
-  as an expected fail. The run fails once BIST finds it, so that this item is then removed. Write-mask bits stuck
-  at 0 in either half, and low-half bits stuck at 1, are detected and reported for their own macro.
 * Each broken variant of the counterexample table was also made in a copy of the RTL and run against every bench
   run. Three of them are covered by other waits of the RTL, so no run can tell them from the design.
 

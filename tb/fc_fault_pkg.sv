@@ -20,6 +20,12 @@ package fc_fault_pkg;
   int instances_128x64 = 0;
   int instances_64x64 = 0;
 
+  // While identify is set, every read returns the model's kind and number in both halves, so that the testbench
+  // can tell which macro a model stands for from a property or bitmap read.
+  bit identify = 1'b0;
+  localparam logic [19:0] IDENTIFY_128X64 = 20'h1d128;
+  localparam logic [19:0] IDENTIFY_64X64 = 20'h1d064;
+
   // number a 128x64 model
   function automatic int register_128x64();
     register_128x64 = instances_128x64;
@@ -60,12 +66,14 @@ package fc_fault_pkg;
 
   // read data of a 128x64 model
   function automatic logic [63:0] read_128x64(int instance_number, int address, logic [63:0] data);
-    read_128x64 = stuck(FAULT_128X64, instance_number, address, data);
+    read_128x64 = identify ? {2{IDENTIFY_128X64, 12'(instance_number)}}
+                           : stuck(FAULT_128X64, instance_number, address, data);
   endfunction
 
   // read data of a 64x64 model
   function automatic logic [63:0] read_64x64(int instance_number, int address, logic [63:0] data);
-    read_64x64 = stuck(FAULT_64X64, instance_number, address, data);
+    read_64x64 = identify ? {2{IDENTIFY_64X64, 12'(instance_number)}}
+                          : stuck(FAULT_64X64, instance_number, address, data);
   endfunction
 
 endpackage

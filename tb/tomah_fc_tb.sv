@@ -134,7 +134,9 @@ module tomah_fc_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH FAIL %s: %s (at %0t, clk cycle %0d)", test_name, text, $realtime, cycle);
-      $finish;
+
+      // Stop with $fatal, because $finish leaves the simulator's exit status at 0
+      $fatal(1, "bench failed");
     end
   endfunction
 
@@ -181,11 +183,17 @@ module tomah_fc_tb;
     end
   endtask
 
-  // Wait out the deadline, which a directed run moves on at each part. A new deadline must lie later than the old
-  // one, because the waiting process reads it again only when the old one has passed.
+  // Wait out the deadline, which a directed run moves at each part. A move wakes the wait, so a new deadline may lie
+  // earlier or later than the old one.
+  event watchdog_moved;
+
   task automatic run_watchdog();
     while ($realtime < watchdog_end_ns) begin
-      #(watchdog_end_ns - $realtime);
+      fork
+        #(watchdog_end_ns - $realtime);
+        @(watchdog_moved);
+      join_any
+      disable fork;
     end
     fail($sformatf("watchdog: %s did not finish within %0.1f us", test_name, watchdog_us));
   endtask
@@ -251,6 +259,7 @@ module tomah_fc_tb;
 
   // reset tracking
   int core_reset_edges;
+  real core_reset_fall_ns;
   bit core_reset_wipe;
   int fabric_reset_edges;
   longint core_release_time;
@@ -381,7 +390,8 @@ module tomah_fc_tb;
     end
     vertex = int'(word[44:32]);
     if (core_reset_edges >= reset_assert_edges) begin
-      fail($sformatf("edge_update%0d accepted an update at the %0d. clk edge after rst_n fell", port, core_reset_edges));
+      fail($sformatf("edge_update%0d accepted an update at the %0d. clk edge after rst_n fell at %0t", port,
+                     core_reset_edges, core_reset_fall_ns));
     end
     if (core_reset_edges > 0) begin
       return;
@@ -923,13 +933,26 @@ module tomah_fc_tb;
   // hold rst_n low for the minimum length in both clocks, asserted at a random point of a cycle
   task automatic core_reset(int extra_clk_cycles = 0);
     real length_ns;
+    real delay_ns;
+    int period_ps;
+    longint phase_ps;
     length_ns = reset_clk_cycles * period_ns;
     if (reset_hclk_cycles * hclk_period_ns > length_ns) begin
       length_ns = reset_hclk_cycles * hclk_period_ns;
     end
     length_ns += extra_clk_cycles * period_ns;
-    #(($urandom % 1000) * period_ns / 1000.0);
+    delay_ns = ($urandom % 1000) * period_ns / 1000.0;
+
+    // Move a fall that would land within 1 ps of a rising clk edge 3 ps later. At the edge itself the bench and the
+    // design can take the fall in either order, so an update taken there would be judged as taken in reset.
+    period_ps = int'(period_ns * 1000.0);
+    phase_ps = longint'(($realtime + delay_ns) * 1000.0) % period_ps;
+    if (phase_ps <= 1 || phase_ps >= period_ps - 1) begin
+      delay_ns += 0.003;
+    end
+    #(delay_ns);
     rst_n = 1'b0;
+    core_reset_fall_ns = $realtime;
     core_reset_wipe = 1'b1;
     #(length_ns);
     rst_n = 1'b1;
@@ -1864,9 +1887,12 @@ module tomah_fc_tb;
     done_cycle = sequence_done_cycle[0];
   endtask
 
-  // every cycle near both crossings of a command, every fourth cycle while the core works on it
+  // Every cycle near both crossings of a command and every fourth cycle while the core works on it, or every cycle
+  // of the command in the full sweep (+reset_sweep=full)
+  bit full_reset_sweep;
+
   function automatic int next_offset(int offset, int last, int window);
-    next_offset = (offset < window || offset >= last - window) ? offset + 1 : offset + 4;
+    next_offset = (full_reset_sweep || offset < window || offset >= last - window) ? offset + 1 : offset + 4;
   endfunction
 
   // wait for the data phase of the command started after the given count
@@ -1970,18 +1996,22 @@ module tomah_fc_tb;
 
   task automatic test_reset_core();
     int duration [4];
+    int trials;
     background_add_only = 1'b1;
     tile_feedback = 1'b1;
     excluded_vertex = 8191;
     fill(32'h0000_1000);
     measure_commands(duration);
 
-    // every clk cycle of a command's crossing, with the command cut by the reset
+    // clk cycles of a command, with the command cut by the reset
     for (int command = 0; command < 4; command++) begin
+      trials = 0;
       for (int offset = 0; offset <= duration[command] + 3; offset = next_offset(offset, duration[command] + 3, 24)) begin
         core_reset_trial(command, offset, offset % 2 == 0);
+        trials++;
       end
-      note($sformatf("core reset in every cycle of command %0d checked", command));
+      note($sformatf("core reset at %0d of %0d clk offsets of command %0d checked", trials, duration[command] + 4,
+                     command));
     end
 
     // resets from a random state: traffic, scans and commands in flight
@@ -2115,6 +2145,7 @@ module tomah_fc_tb;
   task automatic test_reset_fabric();
     int duration [4];
     int hclk_cycles;
+    int trials;
     fabric_trials = 0;
     excluded_vertex = 4097;
     tile_feedback = 1'b1;
@@ -2123,10 +2154,13 @@ module tomah_fc_tb;
     measure_commands(duration);
     for (int command = 0; command < 4; command++) begin
       hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 3;
+      trials = 0;
       for (int offset = 0; offset <= hclk_cycles; offset = next_offset(offset, hclk_cycles, 10)) begin
         fabric_reset_trial(command, offset);
+        trials++;
       end
-      note($sformatf("fabric reset in every hclk cycle of command %0d checked", command));
+      note($sformatf("fabric reset at %0d of %0d hclk offsets of command %0d checked", trials, hclk_cycles + 1,
+                     command));
     end
     for (int trial = 0; trial < 6; trial++) begin
       fabric_reset_trial($urandom % 4, $urandom % 60);
@@ -2190,6 +2224,7 @@ module tomah_fc_tb;
   task automatic test_reset_both();
     int duration [4];
     int hclk_cycles;
+    int trials;
     excluded_vertex = 2049;
     background_add_only = 1'b1;
     tile_feedback = 1'b1;
@@ -2197,9 +2232,13 @@ module tomah_fc_tb;
     measure_commands(duration);
     for (int command = 0; command < 4; command++) begin
       hclk_cycles = int'(duration[command] * period_ns / hclk_period_ns) + 2;
+      trials = 0;
       for (int offset = 0; offset <= hclk_cycles; offset = next_offset(offset, hclk_cycles, 10)) begin
         both_reset_trial(command, offset, 1'b0);
+        trials++;
       end
+      note($sformatf("both resets at %0d of %0d hclk offsets of command %0d checked", trials, hclk_cycles + 1,
+                     command));
     end
     for (int trial = 0; trial < 6; trial++) begin
       both_reset_trial($urandom % 4, $urandom % 80, 1'b1);
@@ -2943,6 +2982,74 @@ module tomah_fc_tb;
   // ---------------------------------------------------------------------------------------------
   // Write-mask faults
 
+  // Macro index of each model as the fail bits number it. Banks and frontier macros are found by reads, and -1
+  // marks a queue macro, which no indirect access reaches.
+  int macro_128x64 [32];
+  int macro_64x64 [12];
+  logic [43:0] queue_named;
+
+  // find each bank and frontier model's macro from a property or bitmap read that returns the model's number
+  task automatic identify_macros();
+    logic [31:0] value;
+    logic [31:0] address;
+    int number;
+    int queues;
+    for (int i = 0; i < 32; i++) begin
+      macro_128x64[i] = -2;
+    end
+    for (int i = 0; i < 12; i++) begin
+      macro_64x64[i] = -2;
+    end
+
+    // validate one word of each frontier macro, which would otherwise read as zero
+    for (int p = 0; p < 4; p++) begin
+      for (int f = 0; f < 2; f++) begin
+        bitmap_write(bitmap_address(p, 0, f, 0, 0), 32'd0);
+      end
+    end
+
+    // read one word of every bank and frontier macro
+    fc_fault_pkg::identify = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 8; b++) begin
+        set_indirect_address({19'd0, 2'(p), 8'd0, 3'(b)});
+        register_read(REG_INDIRECT_DATA, value);
+        number = int'(value[11:0]);
+        if (value[31:12] != fc_fault_pkg::IDENTIFY_128X64 || number >= 32 || macro_128x64[number] != -2) begin
+          fail($sformatf("property read of partition %0d bank %0d returned 0x%08h, not a new 128x64 model's number",
+                         p, b, value));
+        end
+        macro_128x64[number] = 11 * p + b;
+      end
+      for (int f = 0; f < 2; f++) begin
+        address = bitmap_address(p, 0, f, 0, 0);
+        set_indirect_address(address);
+        register_read(REG_INDIRECT_DATA, value);
+        number = int'(value[11:0]);
+        if (value[31:12] != fc_fault_pkg::IDENTIFY_64X64 || number >= 12 || macro_64x64[number] != -2) begin
+          fail($sformatf("bitmap read of partition %0d frontier %0d returned 0x%08h, not a new 64x64 model's number",
+                         p, f, value));
+        end
+        macro_64x64[number] = 11 * p + 8 + f;
+      end
+    end
+    fc_fault_pkg::identify = 1'b0;
+
+    // the four models left are the queues
+    queues = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (macro_64x64[i] == -2) begin
+        macro_64x64[i] = -1;
+        queues++;
+      end
+    end
+    if (queues != 4) begin
+      fail($sformatf("%0d 64x64 models left for the four queue macros", queues));
+    end
+    queue_named = '0;
+    note("32 bank and 8 frontier models mapped to their macros by indirect reads");
+  endtask
+
   // run the march with one write-mask bit stuck
   task automatic mask_fault_run(int kind, int instance_number, int bit_index, bit value, output logic [43:0] fails);
     int cycles;
@@ -2955,75 +3062,85 @@ module tomah_fc_tb;
   function automatic string mask_fault_name(int kind, int instance_number, int bit_index, bit value);
     string half;
     string place;
-    half = (bit_index < 32) ? "low" : "high";
-    if (instance_number < 0) begin
-      place = (kind == fc_fault_pkg::FAULT_MASK_128X64) ? "every bank" : "every 64-word macro";
+    half = "high";
+    if (bit_index < 32) begin
+      half = "low";
+    end
+    if (kind == fc_fault_pkg::FAULT_MASK_128X64) begin
+      place = (instance_number < 0) ? "every bank" : $sformatf("bank model %0d", instance_number);
     end else begin
-      place = $sformatf("%s model %0d", (kind == fc_fault_pkg::FAULT_MASK_128X64) ? "bank" : "64-word", instance_number);
+      place = (instance_number < 0) ? "every 64-word macro" : $sformatf("64-word model %0d", instance_number);
     end
     mask_fault_name = $sformatf("write-mask bit %0d (%s half) stuck at %0d in %s", bit_index, half, value, place);
   endfunction
 
-  // A high-half mask bit stuck at 1 is not detected, because the second masked write sets the bit right before the
-  // last read. The case is kept and printed as an expected fail, and the run fails once BIST finds it, so that the
-  // documented miss is removed with it.
+  // every macro of one kind at once: exactly the fail bits of that kind
   task automatic mask_fault_every(int kind, int bit_index, bit value);
     logic [43:0] fails;
     logic [43:0] expected;
-    bit listed_miss;
     string name;
     name = mask_fault_name(kind, -1, bit_index, value);
     expected = fc_reference_model::mbist_fail_mask(kind == fc_fault_pkg::FAULT_MASK_128X64 ? 1 : 2);
-    listed_miss = bit_index >= 32 && value;
     mask_fault_run(kind, -1, bit_index, value, fails);
-    if (listed_miss) begin
-      if (fails == '0) begin
-        $display("EXPECTED FAIL %s: %s is not detected (fail bits 0x%011h), a listed limitation of the masked-write march element",
-                 test_name, name, fails);
-      end else if (fails === expected) begin
-        fail($sformatf("%s is now detected (fail bits 0x%011h) but the specification lists it as missed", name, fails));
-      end else begin
-        fail($sformatf("%s: fail bits 0x%011h, expected none as listed or 0x%011h", name, fails, expected));
-      end
-    end else if (fails !== expected) begin
+    if (fails !== expected) begin
       fail($sformatf("%s: fail bits 0x%011h, expected 0x%011h", name, fails, expected));
-    end else begin
-      note($sformatf("%s found in every macro of its kind", name));
     end
+    note($sformatf("%s found in every macro of its kind", name));
   endtask
 
-  // one macro only: exactly one fail bit, of its kind, and the same bit for both faults of that macro
-  task automatic mask_fault_single(int kind, int instance_number, int bit_index [2], bit value [2]);
-    logic [43:0] fails [2];
-    int index;
-    for (int f = 0; f < 2; f++) begin
-      mask_fault_run(kind, instance_number, bit_index[f], value[f], fails[f]);
-      if ($countones(fails[f]) != 1) begin
-        fail($sformatf("%s: fail bits 0x%011h, expected exactly one macro", mask_fault_name(kind, instance_number,
-                       bit_index[f], value[f]), fails[f]));
-      end
-      index = 0;
-      while (!fails[f][index]) begin
-        index++;
-      end
-      if ((index % 11 < 8) != (kind == fc_fault_pkg::FAULT_MASK_128X64)) begin
-        fail($sformatf("%s: fail bit %0d names a macro of the other kind", mask_fault_name(kind, instance_number,
-                       bit_index[f], value[f]), index));
-      end
+  function automatic logic [43:0] queue_fail_bits();
+    queue_fail_bits = '0;
+    for (int p = 0; p < 4; p++) begin
+      queue_fail_bits[11 * p + 10] = 1'b1;
     end
-    if (fails[0] !== fails[1]) begin
-      fail($sformatf("two mask faults of %s model %0d gave fail bits 0x%011h and 0x%011h",
-                     kind == fc_fault_pkg::FAULT_MASK_128X64 ? "bank" : "64-word", instance_number, fails[0], fails[1]));
+  endfunction
+
+  // One model alone: exactly its own macro's fail bit. A queue model must name the queue of a partition that no
+  // other queue model has named, since no read tells which partition it sits in.
+  task automatic mask_fault_one(int kind, int instance_number, int bit_index, bit value);
+    logic [43:0] fails;
+    logic [43:0] expected;
+    logic [43:0] queue_bits;
+    int macro;
+    string name;
+    name = mask_fault_name(kind, instance_number, bit_index, value);
+    macro = (kind == fc_fault_pkg::FAULT_MASK_128X64) ? macro_128x64[instance_number] : macro_64x64[instance_number];
+    mask_fault_run(kind, instance_number, bit_index, value, fails);
+    if (macro >= 0) begin
+      expected = '0;
+      expected[macro] = 1'b1;
+      if (fails !== expected) begin
+        fail($sformatf("%s: fail bits 0x%011h, expected 0x%011h (macro %0d alone)", name, fails, expected, macro));
+      end
+      note($sformatf("%s named macro %0d alone", name, macro));
+    end else begin
+      queue_bits = queue_fail_bits();
+      if ($countones(fails) != 1 || (fails & queue_bits) == '0 || (fails & queue_named) != '0) begin
+        fail($sformatf("%s (a queue): fail bits 0x%011h, expected one queue bit other than 0x%011h", name, fails,
+                       queue_named));
+      end
+      queue_named |= fails;
+      note($sformatf("%s named queue macro %0d alone", name, $clog2(fails)));
     end
-    note($sformatf("%s and %s each named macro %0d alone", mask_fault_name(kind, instance_number, bit_index[0], value[0]),
-                   mask_fault_name(kind, instance_number, bit_index[1], value[1]), index));
   endtask
 
   task automatic test_mbist_mask();
     int cycles;
     logic [43:0] fails;
-    int bit_index [2];
-    bit value [2];
+    int bit_index;
+    int frontier;
+
+    // map the models in functional mode, then enter BIST mode through a core reset
+    check_fault_hook();
+    identify_macros();
+    fork
+      core_reset(20);
+      begin
+        wait (!rst_n);
+        wait_clk(4);
+        mbist_mode = 1'b1;
+      end
+    join
 
     // fault-free run at the end of the core reset
     wait_mbist_done(cycles);
@@ -3031,9 +3148,8 @@ module tomah_fc_tb;
     if (fails != '0) begin
       fail($sformatf("fault-free MBIST run reports fail bits 0x%011h", fails));
     end
-    check_fault_hook();
 
-    // both halves, stuck at 0 and at 1, in every macro of each kind
+    // both halves, stuck at 0 and at 1, in every macro of each kind at once
     mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 7, 1'b0);
     mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 21, 1'b1);
     mask_fault_every(fc_fault_pkg::FAULT_MASK_128X64, 52, 1'b0);
@@ -3043,15 +3159,28 @@ module tomah_fc_tb;
     mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 33, 1'b0);
     mask_fault_every(fc_fault_pkg::FAULT_MASK_64X64, 62, 1'b1);
 
-    // one bank and one 64-word macro, each with a low-half stuck-at-1 and a high-half stuck-at-0
-    bit_index[0] = 12;
-    value[0] = 1'b1;
-    bit_index[1] = 40;
-    value[1] = 1'b0;
-    mask_fault_single(fc_fault_pkg::FAULT_MASK_128X64, 19, bit_index, value);
-    bit_index[0] = 0;
-    bit_index[1] = 63;
-    mask_fault_single(fc_fault_pkg::FAULT_MASK_64X64, 7, bit_index, value);
+    // each macro alone, taking the low and high half, stuck at 0 and at 1, in turn
+    for (int i = 0; i < 32; i++) begin
+      bit_index = 32 * ((i / 2) % 2) + (5 * i + 3) % 32;
+      mask_fault_one(fc_fault_pkg::FAULT_MASK_128X64, i, bit_index, 1'(i));
+    end
+    for (int i = 0; i < 12; i++) begin
+      bit_index = 32 * ((i / 2) % 2) + (7 * i + 1) % 32;
+      mask_fault_one(fc_fault_pkg::FAULT_MASK_64X64, i, bit_index, 1'(i));
+    end
+    if (queue_named != queue_fail_bits()) begin
+      fail($sformatf("the queue models named fail bits 0x%011h, expected each queue once", queue_named));
+    end
+
+    // two faults in one bank and in one frontier macro, each a low-half stuck-at-1 and a high-half stuck-at-0
+    mask_fault_one(fc_fault_pkg::FAULT_MASK_128X64, 19, 12, 1'b1);
+    mask_fault_one(fc_fault_pkg::FAULT_MASK_128X64, 19, 40, 1'b0);
+    frontier = 0;
+    while (macro_64x64[frontier] != 11 * 2 + 8) begin
+      frontier++;
+    end
+    mask_fault_one(fc_fault_pkg::FAULT_MASK_64X64, frontier, 0, 1'b1);
+    mask_fault_one(fc_fault_pkg::FAULT_MASK_64X64, frontier, 63, 1'b0);
 
     // a clean run after the faults
     mbist_start(cycles);
@@ -3066,12 +3195,21 @@ module tomah_fc_tb;
 
   // runs that start in BIST mode
   function automatic bit bist_test(string name);
-    bist_test = name == "mbist" || name == "mbist_reset" || name == "mbist_mask";
+    bist_test = name == "mbist" || name == "mbist_reset";
   endfunction
 
+  // Give a test its deadline from now. +watchdog_part=NAME +watchdog_us=T sets T for that test or directed part
+  // alone, which can cut a deadline short.
   function automatic void set_watchdog(string name);
-    watchdog_us = bist_test(name) ? 900.0 : 400.0;
+    string part;
+    real budget_us;
+    watchdog_us = (bist_test(name) || name == "mbist_mask") ? 900.0 : 400.0;
+    if ($value$plusargs("watchdog_part=%s", part) && part == name && $value$plusargs("watchdog_us=%f", budget_us)) begin
+      watchdog_us = budget_us;
+      note($sformatf("deadline set to %0.1f us from now", watchdog_us));
+    end
     watchdog_end_ns = $realtime + watchdog_us * 1000.0;
+    -> watchdog_moved;
   endfunction
 
   // traffic and checker settings that every test starts from
@@ -3117,8 +3255,9 @@ module tomah_fc_tb;
     wait_core_ready();
   endtask
 
-  // The four directed tests in one run, which keeps the bench within its twelve runs. Each part after the first
-  // starts from both resets, with its own watchdog, and ends with the same drain and scan checks as its own run.
+  // The four directed tests in one run, which keeps the bench within its twelve runs. Each part has its own
+  // watchdog, each after the first starts from both resets, and each ends with the same drain and scan checks as
+  // its own run.
   task automatic test_directed();
     string parts [4];
     parts[0] = "start_back_to_back";
@@ -3127,8 +3266,8 @@ module tomah_fc_tb;
     parts[3] = "mbist_mask";
     for (int i = 0; i < 4; i++) begin
       test_name = {"directed/", parts[i]};
+      set_watchdog(parts[i]);
       if (i > 0) begin
-        set_watchdog(parts[i]);
         restart(bist_test(parts[i]));
       end
       note($sformatf("part %0d of 4, mbist_mode %b", i + 1, mbist_mode));
@@ -3185,6 +3324,13 @@ module tomah_fc_tb;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%s", text)) begin
       period_ns = text.atoreal();
+    end
+    full_reset_sweep = 1'b0;
+    if ($value$plusargs("reset_sweep=%s", text)) begin
+      full_reset_sweep = 1'b1;
+      if (text != "full") begin
+        fail($sformatf("+reset_sweep=%s: the only sweep to ask for is full", text));
+      end
     end
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 0);
