@@ -8,9 +8,12 @@ export FLOW_THREADS
 
 include flow/flow.mk
 include flow/top.mk
+include flow/start.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/latency.mk
 include scripts/handoff.mk
+include scripts/bench.mk
 
 SIGNOFF_CI := build/signoff-ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -28,8 +31,14 @@ help:
 check-lock:
 	signoff lock
 
-# Bench, coverage and mutants at both levels
-ci-function: ci-function-top ci-function-partition
+# Bench, coverage and mutants at both levels, and the top bench's exit status
+# on every run and on a planted failure
+ci-function: ci-function-top ci-function-partition ci-bench
+
+.PHONY: ci-bench
+ci-bench:
+	$(MAKE) ci-bench-status
+	$(MAKE) ci-bench-status-bad
 
 ci-function-top:
 	signoff run signoff/tomah_fc.toml --only $(FUNCTION_CHECKS) -j 5 --out $(SIGNOFF_CI)/tomah_fc
@@ -120,9 +129,10 @@ ci-flow-and-checks: ci-flow
 model:
 	$(MAKE) -C model model
 
-# Every level to GDS, the sign-off runs and the own checks on the final
-# layouts. Each step runs even when an earlier one failed, so that one call
-# records every miss, and the call fails if any step did.
+# Release 1.2 from release 1.1's layouts: the start layouts (flow/start.mk),
+# the ECO stages of each level (flow/eco.mk), the sign-off runs and the own
+# checks on the ECO layouts. Each step runs even when an earlier one failed,
+# so that one call records every miss, and the call fails if any step did.
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-checks
 # More options of both sign-off runs, such as --record
 SIGNOFF_ARGS ?=
@@ -133,20 +143,22 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-partition:
-	$(MAKE) fc_partition-gds
-	$(MAKE) -j 3 fc_partition-views
+	$(MAKE) start-1.1
+	$(MAKE) eco-partition
+	$(MAKE) -j 3 eco-partition-views
 	signoff run signoff/fc_partition.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fc_partition
 
 signoff-top:
-	$(MAKE) tomah_fc-gds
-	$(MAKE) tomah_fc-bumps
+	$(MAKE) start-1.1
+	$(MAKE) eco-top
+	$(MAKE) tomah_fc-bumps TOP_BUMP_DATABASE=$(START_TOP)/floorplan.odb
 	signoff run signoff/tomah_fc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
 
 signoff-checks:
-	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb \
-	  CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
-	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).v $(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).v
-	$(MAKE) check-reset-x check-latency
+	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).odb \
+	  CHECK_TOP_DB=$(ECO_TOP)/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
+	python3 scripts/check_vt_share.py $(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).v $(ECO_TOP)/$(FLOW_SIGNED_STAGE).v
+	$(MAKE) check-reset-x check-latency bench-reset-sweep
 	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \
 	  SCAN_PARTITION_NETLIST=build/signoff/fc_partition/layout/final.v
 	$(MAKE) check-flat-timing

@@ -79,7 +79,8 @@ $$(FLOW_BUILD)/$(1)/swap.odb: $$(FLOW_BUILD)/$(1)/swap.hash
 	@$$(FLOW_RECORD) end $$(FLOW_BUILD)/$(1) swap $$(FLOW_THREADS)
 endef
 
-# Stream a layout. $(1) level, $(2) more LEF files, $(3) more GDS files, $(4)
+# Stream a layout. $(1) level folder inside the build folder, named as the
+# top cell, $(2) more LEF files, $(3) more GDS files, $(4)
 # cells that may stay without layout, $(5) stage
 FLOW_TECH_FILE := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 FLOW_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -94,7 +95,7 @@ $$(FLOW_BUILD)/$(1)/$(5).gds: $$(FLOW_BUILD)/$(1)/$(5).gds.hash
 	@echo "flow: $(1) gds"
 	@$$(FLOW_RECORD) begin $$(FLOW_BUILD)/$(1) gds
 	@$$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$$(FLOW_TECH_FILE) -rd lefs="$$(FLOW_STREAM_LEFS) $(2)" \
-	  -rd source=$$(FLOW_BUILD)/$(1)/$(5).def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(1) \
+	  -rd source=$$(FLOW_BUILD)/$(1)/$(5).def -rd gds="$$(FLOW_CELL_GDS) $(3)" -rd top=$(notdir $(1)) \
 	  -rd out=$$(FLOW_BUILD)/$(1)/$(5).partial.gds -rd allow_empty='$(4)' > $$(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $$(FLOW_BUILD)/$(1)/logs/gds.log; echo "flow: $(1) gds failed"; exit 1; }
 	@grep '^stream:' $$(FLOW_BUILD)/$(1)/logs/gds.log | grep -v merged

@@ -18,7 +18,8 @@ VIEW_THREADS ?= 1
 view_name = $(patsubst fc_partition_%.lib,%,$(patsubst fc_partition.lef,lef,$(notdir $(1))))
 
 # Write each view in an OpenROAD session of its own, with one corner loaded.
-# $(1) set name, $(2) folder, $(3) source database
+# $(1) set name, $(2) folder, $(3) source database, $(4) the level folder
+# that keeps the logs and the stage record (the partition's by default)
 define partition_view_set
 $(1)_VIEWS := $(2)/fc_partition.lef $$(foreach view,slow typical fast,$(2)/fc_partition_$$(view).lib)
 
@@ -29,12 +30,12 @@ $(2)/views.hash: $(3) flow-force
 
 $$($(1)_VIEWS): $(2)/views.hash
 	@echo "flow: fc_partition $(1) view $$(call view_name,$$@) from $(3)"
-	@$$(FLOW_RECORD) begin $$(PARTITION_DIR) views_$(1)_$$(call view_name,$$@)
+	@$$(FLOW_RECORD) begin $(or $(4),$$(PARTITION_DIR)) views_$(1)_$$(call view_name,$$@)
 	@VIEWS_BLOCK=fc_partition VIEWS_VIEW=$$(call view_name,$$@) VIEWS_DATABASE=$(3) VIEWS_DIR=$(2) FLOW_THREADS=$$(VIEW_THREADS) \
-	  $$(OPENROAD) -exit -no_init -threads $$(VIEW_THREADS) flow/lib/views.tcl > $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log 2>&1 \
-	  || { tail -20 $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log; echo "flow: fc_partition $(1) view failed"; exit 1; }
-	@grep '^views: .*\.l[ei][fb]$$$$' $$(PARTITION_DIR)/logs/views_$(1)_$$(call view_name,$$@).log
-	@$$(FLOW_RECORD) end $$(PARTITION_DIR) views_$(1)_$$(call view_name,$$@) $$(VIEW_THREADS)
+	  $$(OPENROAD) -exit -no_init -threads $$(VIEW_THREADS) flow/lib/views.tcl > $(or $(4),$$(PARTITION_DIR))/logs/views_$(1)_$$(call view_name,$$@).log 2>&1 \
+	  || { tail -20 $(or $(4),$$(PARTITION_DIR))/logs/views_$(1)_$$(call view_name,$$@).log; echo "flow: fc_partition $(1) view failed"; exit 1; }
+	@grep '^views: .*\.l[ei][fb]$$$$' $(or $(4),$$(PARTITION_DIR))/logs/views_$(1)_$$(call view_name,$$@).log
+	@$$(FLOW_RECORD) end $(or $(4),$$(PARTITION_DIR)) views_$(1)_$$(call view_name,$$@) $$(VIEW_THREADS)
 endef
 $(eval $(call partition_view_set,flow,$(PARTITION_DIR)/views_flow,$(PARTITION_FLOW_VIEW_SOURCE)))
 $(eval $(call partition_view_set,signoff,$(PARTITION_DIR)/views,$(PARTITION_VIEW_SOURCE)))
@@ -123,8 +124,10 @@ $(TOP_DIR)/die.png: $(TOP_DIR)/swap.gds flow/lib/picture_gds.py
 
 # Bump feed points for the top's sign-off configuration, written from the
 # built die on every call and replaced only when their content changes
+TOP_BUMP_DATABASE ?= $(FLOW_BUILD)/tomah_fc/floorplan.odb
 .PHONY: tomah_fc-bumps
-tomah_fc-bumps: $(FLOW_BUILD)/tomah_fc/floorplan.odb
+tomah_fc-bumps: $(TOP_BUMP_DATABASE)
+	@mkdir -p $(TOP_DIR)/logs
 	@BUMP_DATABASE=$< BUMP_OUTPUT=$(TOP_DIR)/bumps.toml $(OPENROAD) -exit -no_init flow/tomah_fc/bump_sources.tcl \
 	  > $(TOP_DIR)/logs/bumps.log 2>&1 || { tail -5 $(TOP_DIR)/logs/bumps.log; echo "bumps: failed"; exit 1; }
 	@grep '^bumps:' $(TOP_DIR)/logs/bumps.log

@@ -2,14 +2,16 @@ include = ["signoff/tomah_fc.limits.toml", "signoff/tomah_fc.bumps.toml"]
 design = "design.json"
 patience = 3
 
-# Layout stage to judge: the signed stage unless a run names another (-D stage=route)
+# Layout to judge: release 1.2's ECO (build/eco) after its swap stage, unless a
+# run names another (-D build=build -D stage=route for main's own flow)
 [vars]
+build = "build/eco"
 stage = "swap"
 
 [files]
-synth = "build/tomah_fc/synth.v"
-odb = "build/tomah_fc/$stage.odb"
-gds = "build/tomah_fc/$stage.gds"
+synth = "$build/tomah_fc/synth.v"
+odb = "$build/tomah_fc/$stage.odb"
+gds = "$build/tomah_fc/$stage.gds"
 
 # Modes
 [[mode]]
@@ -36,9 +38,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # Hardened partition
 [[macro]]
 name = "fc_partition"
-lef = "build/fc_partition/views/fc_partition.lef"
-gds = "build/fc_partition/swap.gds"
-lib = { slow = "build/fc_partition/views/fc_partition_slow.lib", typical = "build/fc_partition/views/fc_partition_typical.lib", fast = "build/fc_partition/views/fc_partition_fast.lib" }
+lef = "$build/fc_partition/views/fc_partition.lef"
+gds = "$build/fc_partition/swap.gds"
+lib = { slow = "$build/fc_partition/views/fc_partition_slow.lib", typical = "$build/fc_partition/views/fc_partition_typical.lib", fast = "$build/fc_partition/views/fc_partition_fast.lib" }
 
 # Thermal sensor and process monitor
 [[macro]]

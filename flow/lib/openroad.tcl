@@ -82,7 +82,7 @@ proc save_stage {stage {suffix ""}} {
 # extraction, reports, and only then gives them their names, the database
 # last. A session stopped anywhere in the stage leaves the stage's database
 # older than its stamp, or absent, so that the stage runs again.
-set extracted_stages {route final eco swap}
+set extracted_stages {route final eco swap function}
 
 # Save a stage that extracts, under the temporary names
 proc save_extracted_stage {stage} {

@@ -12,9 +12,9 @@ source [file join $flow_root flow lib openroad.tcl]
 source [file join $flow_root flow lib checks.tcl]
 set block $::env(FLOW_BLOCK)
 set stage $::env(FLOW_STAGE)
-# The swap stage times the top's partitions by the views that its ECO stage
-# reads (flow/lib/swap.tcl)
-if {$stage eq "swap"} {
+# The swap and functional ECO stages time the top's partitions by the views
+# that its ECO stage reads (flow/lib/swap.tcl)
+if {$stage in {swap function}} {
   set ::env(FLOW_STAGE) eco
 }
 source [file join $flow_root flow $block setup.tcl]
