@@ -43,8 +43,7 @@ proc eco_net_pins {} {
 }
 
 # Take the wires off the nets whose pins changed or moved since
-# pins_before, route them, and count the router's markers. A stage that sets
-# ::eco_held_nets keeps those nets' wires out of the router's reach.
+# pins_before, route them, and count the router's markers
 proc eco_route_changed {pins_before report_dir log_file} {
   # Take the wires off the nets whose pins changed or moved
   set pins_after [eco_net_pins]
@@ -89,18 +88,10 @@ proc eco_route_changed {pins_before report_dir log_file} {
     # spacing: on run T14's final layout, with no change at all, one pass of the
     # router met 569 spacing markers on M1 and M2 in the spine, and none with
     # the rule taken off (runs/eco-incremental.rst). Nets that lost their wires
-    # keep the rule and are routed under it, and held nets keep it with their
-    # wires.
+    # keep the rule and are routed under it.
     set unruled 0
-    set held_names {}
-    if {[info exists ::eco_held_nets]} {
-      foreach net $::eco_held_nets {
-        dict set held_names [$net getName] 1
-      }
-    }
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"
-          || [dict exists $held_names [$net getName]]} {
+      if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
         continue
       }
       $net setNonDefaultRule NULL
@@ -113,10 +104,6 @@ proc eco_route_changed {pins_before report_dir log_file} {
     # the wires that stay (DRT-1231, run P12's first ECO): take the wires off
     # each such pin's net, which keeps its global-route guides, and route again.
     set cleared {}
-    set held {}
-    if {[info exists ::eco_held_nets]} {
-      set held [eco_hold_nets $::eco_held_nets]
-    }
     for {set attempt 1} {1} {incr attempt} {
       if {![catch {eco_detailed_route $report_dir} message]} {
         break
@@ -142,9 +129,6 @@ proc eco_route_changed {pins_before report_dir log_file} {
           error "eco: no net found on pin $pin"
         }
         set net [$iterm getNet]
-        if {[$net isSpecial]} {
-          error "eco: pin $pin of held or special net [$net getName] has no access point"
-        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
@@ -155,9 +139,6 @@ proc eco_route_changed {pins_before report_dir log_file} {
       if {$new == 0} {
         error "eco: $message, and the log names no new pin"
       }
-    }
-    if {[llength $held] > 0} {
-      eco_release_nets $held
     }
     set markers 0
     set handle [open [file join $report_dir eco_drc.rpt]]
@@ -204,72 +185,17 @@ proc eco_wire_shapes {net} {
   return [lsort -unique $shapes]
 }
 
-# Hold nets' routed wires during detailed routing. Each net is marked special,
-# which the router does not route, and loses its global-route guides, which
-# the router would read as a regular net's (DRT-0218). Its wire's shapes,
-# vias expanded into their boxes, become routing obstructions that the new
-# wires keep clear of. Special wires in their place met 226 end-of-line
-# markers on the held shapes themselves, whose rectangles the router checked
-# one by one. The net's own wire stays in the database untouched.
-proc eco_hold_nets {nets} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set held {}
-  set boxes 0
-  foreach net $nets {
-    if {[$net getWire] eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set shapes [eco_wire_shapes $net]
-    set obstructions {}
-    foreach shape $shapes {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind name x y
-        set via [$tech findVia $name]
-        if {$via eq "NULL"} {
-          set via [$block findVia $name]
-        }
-        if {$via eq "NULL"} {
-          error "eco: via $name of held net [$net getName] not found"
-        }
-        foreach box [$via getBoxes] {
-          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      } else {
-        lassign $shape layer x1 y1 x2 y2
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
-      }
-    }
-    incr boxes [llength $obstructions]
-    $net clearGuides
-    $net setSpecial
-    lappend held [list $net $obstructions [eco_wire_digest $shapes]]
-  }
-  puts "eco: [llength $held] nets held during detailed routing, $boxes obstructions"
-  return $held
-}
-
 proc eco_wire_digest {shapes} {
   return [::sha2::sha256 -hex [join $shapes "\n"]]
 }
 
-# Release held nets, and stop if the router changed any of their wires
-proc eco_release_nets {held} {
-  set changed 0
-  foreach entry $held {
-    lassign $entry net obstructions digest
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    $net clearSpecial
-    if {[eco_wire_digest [eco_wire_shapes $net]] ne $digest} {
-      puts "eco: held net [$net getName] changed its wires"
-      incr changed
+# Digest of every clock net's wire shapes, by net name
+proc eco_clock_digests {} {
+  set digests {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set digests [$net getName] [eco_wire_digest [eco_wire_shapes $net]]
     }
   }
-  puts "eco: [llength $held] held nets released, $changed with changed wires"
-  if {$changed > 0} {
-    error "eco: the router changed $changed held nets"
-  }
+  return $digests
 }

@@ -251,19 +251,22 @@ foreach name $added {
 }
 eco_slack "placed, new nets without wires"
 
-# A level that sets function_hold_clocks holds every clock net's wires while
-# the patch is routed (flow/lib/eco_route.tcl)
-if {[info exists function_hold_clocks] && $function_hold_clocks} {
-  set ::eco_held_nets {}
-  foreach net [$block_db getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      lappend ::eco_held_nets $net
-    }
-  }
-}
+# Keep every clock net's wire shapes, to name the nets whose wires the router
+# laid again. Holding them out of its reach failed: as special wires they met
+# 226 end-of-line markers on their own rectangles in the router's first pass,
+# and as obstructions the route ended clean but the router stopped on signal
+# 11 while it wrote back pin access points (runs/release-1.2-eco.rst).
+set clocks_before [eco_clock_digests]
 set start_time [clock seconds]
 set rerouted [eco_route_changed $pins_before $report_dir $log_file]
 puts "function: $rerouted nets routed in [expr {([clock seconds] - $start_time + 30) / 60}] min"
+set moved {}
+dict for {name digest} [eco_clock_digests] {
+  if {![dict exists $clocks_before $name] || [dict get $clocks_before $name] ne $digest} {
+    lappend moved $name
+  }
+}
+puts "function: [llength $moved] of [dict size $clocks_before] clock nets laid again: [lrange $moved 0 19]"
 
 # Fill the rows again and check as the final stage does
 source [file join $flow_root flow lib final.tcl]

@@ -7,11 +7,6 @@ set function_module tomah_fc
 set function_prefix ""
 set function_registers {u_spine.u_mbist.* u_spine.mbist_command_south*}
 
-# Hold every clock net's wires while the patch is routed. The router's repair
-# passes would otherwise tear up clock wires in their windows, and the port
-# registers' clock arrivals have 0.12 ps to spare in T17.
-set function_hold_clocks 1
-
 # Port-register skew: the clock arrival of each core register that meets a
 # port through logic in the functional mode, against the mean of every core
 # register, at each corner. Sign-off allows 5% of the period there, and T17
