@@ -6,7 +6,8 @@ and pins against the floorplan, budgets across boundaries and corners, the clock
 own hazards. Each fault found is a row below, with its failing case, its severity, the fix that the plan took and
 the test or run that covers it. DR1 to DR9 come from that review. DR10 to DR16 were found later, by the protocol
 models, the reset derivation and the testbench, and are kept in the same form. DR17 to DR21 come from a review of
-the plan for release 1.1, which sizes the partition again for 54% utilization.
+the plan for release 1.1, which sizes the partition again for 54% utilization, and DR22 to DR24 from a review of the
+plan for release 1.2, a functional ECO of the masked BIST element on release 1.1's layouts.
 
 Bench runs are named by their plusargs, as the signoff command runs them, so you can repeat each one alone. The four
 directed tests run inside ``+test=directed`` and can also be run alone by name. Run records are cited by title and
@@ -193,3 +194,30 @@ section. A row is marked as covered in full only where the named test or run was
      - In full on run P14 (``runs/release-1.1.rst``): a final stage stopped during its extraction ran again on
        the next call, and the route stage's port slack came within 2 ps at SS of that read on sign-off's netlist
        and extraction of the same layout.
+   * - DR22. With release 1.2's RTL on main, the synthesis stamps would rerun every stage of both levels and
+       implement them anew, so the frozen comparison would judge the ECO against a start that was never signed.
+     - high
+     - ``make start-1.1`` (``flow/start.mk``) builds release 1.1's layouts with release 1.1's own flow from commit
+       03dd2b6, in a work tree inside the build folder, at P15's and T17's 14 threads, and checks the DEF and
+       netlist of both levels against ``flow/start-1.1/layouts.sha256``. The ECO's synthesis, databases, views and
+       GDS lie in ``build/eco``, and ``make signoff`` runs the start, the ECO stages and sign-off in that order.
+     - In part. The partition's start in the release build folder matched P15's checksums; the top's start and
+       the frozen comparison at both levels on the closing build are open (``runs/release-1.2-eco.rst``). The
+       frozen comparison passed on trial run P16 against P15 with the eight removed gates listed.
+   * - DR23. The partition's incremental ECO route had not run since it failed on P12 with DRT-1231.
+     - medium
+     - The function stage routes only the nets whose pins changed, takes the wires off any net that the router
+       names in DRT-1231 and routes again, and counts the markers, nets routed and time.
+     - In part. Trial run P16 on P15 routed 33 nets with no DRT-1231 and no marker in 41 minutes at 4 threads,
+       and sign-off read setup +7.2 ps at SS and hold +3.6 ps at FF against P15's +7.3 and +3.6 ps. The closing
+       build's run is open.
+   * - DR24. A kept clock tree does not keep the top's port-register skew within its 0.12 ps margin, since the
+       router's repair passes can lay clock wires again and new wires couple to them.
+     - medium
+     - The top's function stage measures the port-register skew at every corner on its own extraction, from the
+       registers that meet a port in the functional mode, as sign-off does (45.33 ps at SS on T17 both ways),
+       and stops above 45.45 ps. Holding the clock wires out of the router's reach failed twice (special wires
+       met end-of-line markers of their own; obstructions routed clean but the router stopped while writing back
+       its pin access points), so the stage names the clock nets that the router laid again instead.
+     - In part. The measure matched sign-off's figure on T17. The trial and closing runs of the top's ECO are
+       open (``runs/release-1.2-eco.rst``).

@@ -12,6 +12,8 @@ These notes describe release 1.1, whose partition and top are narrower than rele
 the layouts of run P15 (partition) and run T17 (top), each at its swap stage, from their sign-off runs and from the
 project's own checks on them, all in one ``make signoff`` from an empty build folder at commit 03dd2b6, as listed in
 the runs index. Both levels are signed off (SIGNOFF PASS). The section Open items at hand-off lists what remains.
+Release 1.2 changes only the memory BIST march, by a functional ECO on these layouts, and the section Memory BIST
+already describes its march. Its layout figures replace release 1.1's once its build is signed off.
 
 Outline and pins
 ----------------
@@ -405,9 +407,9 @@ delivered.
 Memory BIST
 -----------
 
-One run tests all 44 register files, with the four partitions in parallel, in 3,113 core cycles from the end of
-the core reset (bench run ``+test=mbist``, against the limit of 20,000). The masked-write element does not detect
-a write-mask bit of the upper half stuck at 1, because the second masked write repairs the bit before it is read.
+One run tests all 44 register files, with the four partitions in parallel, in 3,509 core cycles from the end of
+the core reset (bench run ``+test=mbist`` in the signoff command's bench check, against the limit of 20,000). It
+detects a write-mask bit stuck at 0 or at 1 in either half of every macro and names that macro.
 
 1. Assert ``rst_n``, set ``mbist_mode`` to 1, and release ``rst_n``. A run starts when the core reset ends. The
    update ports hold ready low for as long as ``mbist_mode`` is 1.

@@ -1,18 +1,18 @@
 name,figure,value
-fc_partition,bench_bist_cycles,3113
+fc_partition,bench_bist_cycles,3509
 fc_partition,bench_update_rate,8
-fc_partition,cell_area_um2,6717.57
+fc_partition,cell_area_um2,6718.49
 fc_partition,core_area_um2,18298.5
 fc_partition,die_area_um2,18888.4
 fc_partition,excepted_endpoints,26
 fc_partition,exceptions,2
-fc_partition,hold_slack_ns,0.003596
+fc_partition,hold_slack_ns,0.003593
 fc_partition,period_ns,0.909
 fc_partition,power_mw,34.7196
-fc_partition,setup_slack_ns,0.00725
-fc_partition,synth_cells,38655
+fc_partition,setup_slack_ns,0.007245
+fc_partition,synth_cells,38660
 fc_partition,timed_endpoints,54127
-fc_partition,wire_length_um,332883
+fc_partition,wire_length_um,332946
 tomah_fc,bench_bist_cycles,3113
 tomah_fc,bench_update_rate,8
 tomah_fc,cell_area_um2,3318.76

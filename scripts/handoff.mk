@@ -1,6 +1,10 @@
 # Hand-off of both levels
 
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+# The signed layouts: release 1.2's ECO of both levels and the partition views
+# written from it (flow/eco.mk)
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_VIEWS ?= $(eco_VIEWS)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := fc_partition tomah_fc
 HANDOFF_MODES := func shift bist
@@ -36,12 +40,12 @@ endef
 
 # Signed databases, layouts, netlists and extractions of both levels
 $(foreach level,$(HANDOFF_LEVELS),$(foreach suffix,odb v spef,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).$(suffix),\
-  $(FLOW_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).$(suffix),$(FLOW_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).odb))))
+  $(HANDOFF_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).$(suffix),$(HANDOFF_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).odb))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,\
-  $(FLOW_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).gds,$(FLOW_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).gds)))
+  $(HANDOFF_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).gds,$(HANDOFF_BUILD)/$(level)/$(FLOW_SIGNED_STAGE).gds)))
 
 # Partition views, the ones that sign-off reads
-$(foreach view,$(signoff_VIEWS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/fc_partition/$(notdir $(view)),$(view),$(view))))
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/fc_partition/$(notdir $(view)),$(view),$(view))))
 
 # Black-box views of the die monitor
 $(foreach source,views/die_monitor.lef views/die_monitor.lib rtl/models/die_monitor.v,\
@@ -50,22 +54,22 @@ $(foreach source,views/die_monitor.lef views/die_monitor.lib rtl/models/die_moni
 # Top views, written as the partition's are: one OpenROAD session a view, from
 # the signed layout, without driving cells. Sessions rerun only when the
 # content of their inputs changes.
-HANDOFF_TOP_DATABASE := $(TOP_DIR)/$(FLOW_SIGNED_STAGE).odb
+HANDOFF_TOP_DATABASE := $(HANDOFF_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb
 HANDOFF_TOP_VIEW_DIR := $(HANDOFF_WORK)/tomah_fc_views
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_VIEW_DIR)/tomah_fc.lef \
   $(foreach view,slow typical fast,$(HANDOFF_TOP_VIEW_DIR)/tomah_fc_$(view).lib)
 handoff_view = $(patsubst tomah_fc_%.lib,%,$(patsubst tomah_fc.lef,lef,$(notdir $(1))))
 
-$(HANDOFF_TOP_VIEW_DIR)/views.hash: $(HANDOFF_TOP_DATABASE) $(signoff_VIEWS) handoff-force
+$(HANDOFF_TOP_VIEW_DIR)/views.hash: $(HANDOFF_TOP_DATABASE) $(HANDOFF_VIEWS) handoff-force
 	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(HANDOFF_STAMP) $@ $(HANDOFF_TOP_DATABASE) $(FLOW_LIB) flow/lib/views.tcl \
 	  flow/tomah_fc/setup.tcl constraints/tomah_fc/flow.sdc constraints/tomah_fc/common.sdc \
-	  views/die_monitor.lef views/die_monitor.lib $(signoff_VIEWS)
+	  views/die_monitor.lef views/die_monitor.lib $(HANDOFF_VIEWS)
 
 # The top's setup reads the sign-off views of the partition only at the ECO
 # stage, so each session runs as that stage.
 $(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP_VIEW_DIR)/views.hash
 	@echo "handoff: tomah_fc view $(call handoff_view,$@) from $(HANDOFF_TOP_DATABASE)"
-	@FLOW_BUILD=$(FLOW_BUILD) FLOW_STAGE=eco FLOW_THREADS=$(HANDOFF_THREADS) VIEWS_BLOCK=tomah_fc \
+	@FLOW_BUILD=$(HANDOFF_BUILD) FLOW_STAGE=eco FLOW_THREADS=$(HANDOFF_THREADS) VIEWS_BLOCK=tomah_fc \
 	  VIEWS_VIEW=$(call handoff_view,$@) VIEWS_DATABASE=$(HANDOFF_TOP_DATABASE) VIEWS_DIR=$(HANDOFF_TOP_VIEW_DIR) \
 	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/lib/views.tcl \
 	  > $(HANDOFF_WORK)/views_tomah_fc_$(call handoff_view,$@).log 2>&1 \
@@ -79,22 +83,22 @@ $(foreach view,$(HANDOFF_TOP_VIEWS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/to
 # loaded, so that each port budget names the register that sign-off takes
 # for the mean clock arrival. $(1) level, $(2) more inputs of the level
 define handoff_constraints
-$(HANDOFF_WORK)/$(1)_sdc.hash: $(FLOW_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb $(2) handoff-force
-	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(HANDOFF_STAMP) $$@ $(FLOW_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb \
-	  $(FLOW_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).spef $(FLOW_LIB) scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl \
+$(HANDOFF_WORK)/$(1)_sdc.hash: $(HANDOFF_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb $(2) handoff-force
+	@echo "$(FLOW_VT) $(FLOW_TOOLS)" | $(HANDOFF_STAMP) $$@ $(HANDOFF_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb \
+	  $(HANDOFF_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).spef $(FLOW_LIB) scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl \
 	  flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) $(2)
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_WORK)/$(1)_sdc.hash
 	@echo "handoff: $(1) constraints $$(patsubst $(1)_%.sdc,%,$$(@F))"
-	@FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_BLOCK=$(1) HANDOFF_MODE=$$(patsubst $(1)_%.sdc,%,$$(@F)) \
-	  HANDOFF_DATABASE=$(FLOW_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb HANDOFF_SPEF=$(FLOW_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).spef \
+	@FLOW_BUILD=$(HANDOFF_BUILD) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_BLOCK=$(1) HANDOFF_MODE=$$(patsubst $(1)_%.sdc,%,$$(@F)) \
+	  HANDOFF_DATABASE=$(HANDOFF_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).odb HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(FLOW_SIGNED_STAGE).spef \
 	  HANDOFF_SDC=$$@ $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$$(basename $$(@F)).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$$(basename $$(@F)).log; echo "handoff: $(1) constraints failed"; exit 1; }
 	@grep '^handoff: ' $(HANDOFF_WORK)/$$(basename $$(@F)).log
 endef
 $(eval $(call handoff_constraints,fc_partition,))
-$(eval $(call handoff_constraints,tomah_fc,views/die_monitor.lib $(signoff_VIEWS)))
+$(eval $(call handoff_constraints,tomah_fc,views/die_monitor.lib $(HANDOFF_VIEWS)))
 
 # Check every file and write the manifest
 handoff: $(HANDOFF_FILES)
