@@ -782,6 +782,28 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0 (wires of the ECO layout)
      - 3,319 before fill
      - `Release 1.1 <release-1.1.rst>`_
+   * - P16
+     - fc_partition
+     - function ECO of release 1.2 on P15 (trial; 17 cells added, 8 removed, 33 nets routed)
+     - 45,916
+     - +7.2
+     - 0
+     - +22.7 (FF +2.4)
+     - 0
+     - 0
+     - 6,718
+     - `Release 1.2 ECO <release-1.2-eco.rst>`_
+   * - P17
+     - fc_partition
+     - function ECO of release 1.2 on P15, then swap (release build, signed)
+     - 45,916
+     - +7.2
+     - 0
+     - +22.7 (FF +2.4)
+     - 0
+     - 0
+     - 6,718
+     - `Release 1.2 ECO <release-1.2-eco.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -797,4 +819,9 @@ from detailed routing, at commits 0e1673e to 5d8913f (the partition stages' inpu
 final layout, with 10 threads; its global routing ran with 5 threads in a scratch checkout that held the repeater step of commit 96c7f3a. P15 and T17 are the release build of release 1.1: one ``make
 signoff THREADS=14`` from an empty build folder, the partition's stages to detailed routing at commit 34e90c0 and
 every later stage at commit 03dd2b6 (which changes only the views script), all with 14 threads. Their layouts equal
-P14's and T16's byte for byte, so their other stages' rows are P14's and T16's.
+P14's and T16's byte for byte, so their other stages' rows are P14's and T16's. P16 is a trial of release 1.2's function stage on
+P15's layout, with 4 threads, from the working tree's flow before commit a8159ca, its databases kept in a scratch
+folder. P17 is release 1.2's partition in the release build folder: ``make start-1.1`` rebuilt P15 at 14 threads
+from commit 03dd2b6, and the ECO's synthesis ran at commit a8159ca and its function, swap, GDS and view stages at
+commit 79d6c9a, with 8 threads. The trials of the top's ECO (T18) were stopped by the machine's memory or a crash
+and are not rows (runs/release-1.2-eco.rst).
