@@ -15,9 +15,12 @@ odb = "$build/tomah_fc/$stage.odb"
 gds = "$build/tomah_fc/$stage.gds"
 
 # Release 1.1's layout after its swap stage (run T17), rebuilt by make
-# start-1.1 and checked against T17's checksums
+# start-1.1 and checked against T17's checksums. The comparison reads the
+# start's database, which holds the core of its floorplan, because read from
+# the DEF the core is the rows' bounding box, which the partitions' and the
+# monitor's cut rows make 0.54 um smaller at both ends.
 [frozen]
-start = "$start/tomah_fc/swap.def"
+start = "$start/tomah_fc/swap.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_12476_", "_12477_", "_12478_", "_12479_", "_12480_", "_12481_", "_13046_", "_13047_", "_13054_",
   "_13056_", "_13058_", "_13059_", "_13060_", "_13061_", "_13448_", "_13449_", "_13451_", "_13453_", "_13454_",
