@@ -136,27 +136,36 @@ Sign-off of each level compares the ECO layout with its start (ports, pins, pin 
 tree kept), proves it equivalent to the 1.2 RTL synthesized again, and runs every check of release 1.1 with the same
 limits and goals.
 
-.. list-table:: ECO per level
+.. list-table:: ECO per level, release build (runs P17 and T19)
    :header-rows: 1
 
    * - level
+     - registers patched
      - cells added
      - cells removed
      - cells resized
-     - nets rerouted
-     - time
+     - nets routed (sign-off's count of nets rerouted)
+     - function stage, 8 threads
    * - ``fc_partition``
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
+     - 6
+     - 17
+     - 8
+     - 0
+     - 33 (340)
+     - 31 min
    * - ``tomah_fc``
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
-     - to be filled from the closing build
+     - 10
+     - 39
+     - 33
+     - 0
+     - 87 (120)
+     - 21 min
+
+Sign-off counts more rerouted nets than the stages routed. In the partition the difference is about the 297 nets
+from which the stage takes the tree's non-default rule, as release 1.1's ECO stage does, and at the top about the
+neighbours that the router's repair passes laid again; the nets behind either count were not listed. By a digest
+of their wire shapes, one clock net of the partition (the leaf net beside ``write_mask[32]``) and none of the top's
+were laid again.
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

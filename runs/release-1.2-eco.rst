@@ -213,3 +213,37 @@ signoff/fc_partition.toml -j 8 --record`` on the ECO layout (34 minutes):
    * - cells added, removed, resized, moved; nets rerouted
      - 
      - 17, 8, 0, 0; 340
+
+Release build: top (run T19)
+----------------------------
+
+The top's ECO ran on T17's layout in the release build, with the views of P17, at 8 threads: synthesis and the
+function stage at commit 79d6c9a with the hand-off script changed in the working tree, the swap stage and the GDS
+at commit 0ccf783 (``build/eco/tomah_fc/stages.txt``). The function stage took 21 minutes:
+
+.. code-block:: text
+
+    function: start: port-register skew at ss 45.33 ps of 45.45 ps,
+      u_spine.g_transport[0].u_transport.mbist_command_in[0]$_DFFE_PP_, 1116 registers
+    patch: 10 of 4745 registers take new values: u_spine.mbist_command_south[0] u_spine.mbist_command_south[2]
+      u_spine.mbist_command_south[3] u_spine.mbist_command_south[6] u_spine.u_mbist.element[0]
+      u_spine.u_mbist.element[1] u_spine.u_mbist.settle_count[0] u_spine.u_mbist.settle_count[1]
+      u_spine.u_mbist.state[2] u_spine.u_mbist.state[3]
+    patch: 10 registers patched, 39 cells copied, 30 nets taken from the layout
+    function: u_spine.mbist_command_south[0]$_DFFE_PP_/D takes eco12_net_2 at hold6076/A, in place of _00000_
+    function: 7 buffers in front of the changed registers kept
+    function: 39 cells added, 33 removed
+    eco: 87 nets to route again
+    eco: 0 router violations
+    function: 87 nets routed in 16 min
+    function: 0 of 694 clock nets laid again:
+    function: routed: port-register skew at ss 42.24 ps of 45.45 ps,
+      u_spine.g_transport[0].u_transport.mbist_command_in[0]$_DFFE_PP_, 1116 registers
+
+The router's passes met 98, 9, 1 and 0 markers, and no clock net's wire shapes changed. Three of the command
+register's bits kept their hold buffers (``hold6076``, ``hold7588``, ``hold7639``) and four more buffers in front
+of the changed registers stayed. Three hold buffers deeper in the old cones (``hold4834``, ``hold6075``,
+``hold7638``) lost their loads and were removed with the 30 gates; the top's configuration lists all 33 under the
+frozen comparison's exceptions. The stage's own skew measure fell from 45.33 to 42.24 ps at SS on its new
+extraction, read with P17's views in both cases; sign-off's figure follows below. The swap stage changed no cell
+(``vt: 0 swaps``), with hold at FF +0.4 ps on the flow's constraints.
