@@ -158,7 +158,8 @@ signoff-checks:
 	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).odb \
 	  CHECK_TOP_DB=$(ECO_TOP)/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
 	python3 scripts/check_vt_share.py $(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).v $(ECO_TOP)/$(FLOW_SIGNED_STAGE).v
-	$(MAKE) check-reset-x check-latency bench-reset-sweep
+	$(MAKE) check-reset-x RESET_X_NETLISTS="--top-netlist $(ECO_TOP)/synth.v --partition-netlist $(ECO_PARTITION)/synth.v"
+	$(MAKE) check-latency bench-reset-sweep
 	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \
 	  SCAN_PARTITION_NETLIST=build/signoff/fc_partition/layout/final.v
 	$(MAKE) check-flat-timing

@@ -247,3 +247,34 @@ of the changed registers stayed. Three hold buffers deeper in the old cones (``h
 frozen comparison's exceptions. The stage's own skew measure fell from 45.33 to 42.24 ps at SS on its new
 extraction, read with P17's views in both cases; sign-off's figure follows below. The swap stage changed no cell
 (``vt: 0 swaps``), with hold at FF +0.4 ps on the flow's constraints.
+
+Sign-off of T19, and the top's patch corrected
+-----------------------------------------------
+
+The top's sign-off (``signoff run signoff/tomah_fc.toml -j 8 --record``) first read the frozen configuration
+against T17's DEF and failed the outline, since the DEF's core is the rows' bounding box (0.54 um short at both
+ends); against T17's database the frozen comparison passes (``--only frozen``: 39 cells added, 33 removed, none
+resized or moved, 120 nets rerouted). The full run failed equivalence and gate simulation:
+
+.. code-block:: text
+
+    FAIL  equiv        5 of 6 items passed, 1378 s
+            fail registers: 5 of 4745 registers' next states differ from the synthesised netlist:
+              u_spine.u_mbist.element[0], u_spine.u_mbist.element[1], u_spine.u_mbist.settle_count[0],
+              u_spine.u_mbist.settle_count[1], u_spine.u_mbist.state[3]
+    FAIL  gatesim      21 of 24 items passed, 1976 s
+            fail final/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL mbist: mbist_done not set
+              40,000 cycles after the core reset ended
+
+Its slack, clocks, electrical, IR, power, placement and routing checks passed. The patch had taken three nets from
+the layout because their values equalled those of the new cones on all 8,192 random patterns, but the controller's
+last transitions need all four partitions' done bits and the last element number at once, a case that random
+patterns reach about once in 65,000, so the nets were not equal there and the march never ended. The same
+comparison of T19's netlist against the new synthesis found no difference on random patterns, and the check at
+sign-off found five.
+
+``flow/lib/function_patch.py`` now takes a net from the layout only when it is proved equal over every value of
+its cone's inputs (at most 20 of them), and a named register whose random values agree is patched unless it is
+proved unchanged in the same way. On the start, the partition's patch comes out the same (no match rested on
+random values alone), and the top's grows to 12 registers and 44 cells, with the 3 nets copied instead of taken.
+The top's ECO has not run again with it.

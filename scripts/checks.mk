@@ -24,9 +24,11 @@ define expect_failure
 	@echo "$(1): failed as expected"
 endef
 
-# Four-state reset check on the RTL and the synthesized netlists
+# Four-state reset check on the RTL and the synthesized netlists, main's own
+# unless a call names others (make signoff names the ECO's)
+RESET_X_NETLISTS ?=
 check-reset-x:
-	$(PYTHON) scripts/reset_x_check.py
+	$(PYTHON) scripts/reset_x_check.py $(RESET_X_NETLISTS)
 
 # The valid flop of the north queue buffer behind a clock gate, with its reset behind the gate
 check-reset-x-bad:

@@ -23,6 +23,7 @@ import sys
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 FLOP_PREFIXES = ("DFF", "SDF", "ASYNC_DFF")
+EXACT_INPUTS = 20
 
 
 # Read the kit's cell functions and pin directions
@@ -47,6 +48,13 @@ def read_cells(library_dir):
                 pins[pin.group(1)] = (direction.group(1) if direction else "input", function)
             cells[base_cell(name)] = pins
     return cells
+
+
+# Input i of n over all 2**n combinations: bit j of the result is bit i of j
+def exhaustive_pattern(index, count):
+    half = 1 << index
+    unit = ((1 << half) - 1) << half
+    return unit * (((1 << (1 << count)) - 1) // ((1 << (2 * half)) - 1))
 
 
 def base_cell(master):
@@ -179,6 +187,75 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
+    # Boundary inputs of a net's cone, or None past the limit
+    def support(self, net, limit):
+        found = set()
+        seen = set()
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = self.logic_driver(current)
+            if source is None:
+                if current not in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                    found.add(self.boundary_key(current))
+                    if len(found) > limit:
+                        return None
+                continue
+            name, pin = source
+            master, pins = self.instances[name]
+            if base_cell(master).startswith(("TIEHI", "TIELO")):
+                continue
+            stack.extend(self.resolve(n) for p, n in pins.items() if p != pin
+                         and self.cells[base_cell(master)].get(p, ("input",))[0] == "input")
+        return found
+
+    # Values of a net for given boundary values, without the random ones
+    def evaluate(self, net, boundary, mask):
+        values = {}
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            source = self.logic_driver(current)
+            if source is None:
+                if current in ("1'b0", "1'h0"):
+                    values[current] = 0
+                elif current in ("1'b1", "1'h1"):
+                    values[current] = mask
+                else:
+                    values[current] = boundary[self.boundary_key(current)]
+                stack.pop()
+                continue
+            name, pin = source
+            master, pins = self.instances[name]
+            if base_cell(master).startswith(("TIEHI", "TIELO")):
+                values[current] = mask if base_cell(master).startswith("TIEHI") else 0
+                stack.pop()
+                continue
+            inputs = {p: self.resolve(n) for p, n in pins.items() if p != pin
+                      and self.cells[base_cell(master)].get(p, ("input",))[0] == "input"}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            key = (base_cell(master), pin)
+            if key not in self.functions:
+                self.functions[key] = python_expression(self.cells[base_cell(master)][pin][1])
+            values[current] = eval(self.functions[key], {}, {p: values[n] for p, n in inputs.items()}) & mask
+            stack.pop()
+        return values[self.resolve(net)]
+
+    def boundary_key(self, net):
+        source = self.driver.get(net)
+        if source is not None:
+            return f"reg:{self.register_name(source[0])}:{source[1]}"
+        return "net:" + net
+
     def boundary_value_of_register(self, name, pin):
         return random.Random(f"reg:{self.register_name(name)}:{pin}").getrandbits(PATTERNS)
 
@@ -187,13 +264,7 @@ class Netlist:
             return 0
         if net in ("1'b1", "1'h1"):
             return MASK
-        source = self.driver.get(net)
-        if source is not None:
-            name, pin = source
-            key = f"reg:{self.register_name(name)}:{pin}"
-        else:
-            key = "net:" + net
-        return random.Random(key).getrandbits(PATTERNS)
+        return random.Random(self.boundary_key(net)).getrandbits(PATTERNS)
 
     # Clock of a register: its root and the kinds of cell on the way
     def clock_path(self, net):
@@ -202,6 +273,8 @@ class Netlist:
         if source is None:
             return "net:" + net
         master, pins = self.instances[source[0]]
+        if base_cell(master).startswith("BUF"):
+            return self.clock_path(pins["A"])
         for clock_pin in ("CLK", "A"):
             if clock_pin in pins:
                 return f"{base_cell(master)}({self.clock_path(pins[clock_pin])})"
@@ -226,6 +299,22 @@ def main():
     layout_cells = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(\.", open(args.layout).read(), re.M))
     print(f"patch: {args.module}: {len(old.instances)} cells in the start's synthesis, "
           f"{len(new.instances)} in the new one, {PATTERNS} random patterns")
+
+    # Prove two nets equal over every value of their cones' inputs, when they
+    # have few enough. Random patterns alone took the controller's rare
+    # transitions (the last element, all partitions done) for equal nets.
+    def exactly_equal(new_net, old_net):
+        keys = new.support(new_net, EXACT_INPUTS)
+        if keys is None:
+            return False
+        old_keys = old.support(old_net, EXACT_INPUTS)
+        if old_keys is None or len(keys | old_keys) > EXACT_INPUTS:
+            return False
+        order = sorted(keys | old_keys)
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        boundary = {key: exhaustive_pattern(index, len(order)) for index, key in enumerate(order)}
+        return new.evaluate(new_net, boundary, mask) == old.evaluate(old_net, boundary, mask)
 
     # Match the registers of both syntheses by their RTL names
     old_flops = old.flops()
@@ -258,7 +347,11 @@ def main():
             next_value = (new.value(enable) & next_value) | (MASK & ~new.value(enable) & held)
             print(f"patch: register {register} sits behind clock gate {gate[0]} in the new synthesis; "
                   "its data input holds it while the gate is off")
+        in_scope = any(fnmatch.fnmatchcase(register, pattern) for pattern in args.registers)
         if old.value(old_pins["D"]) != next_value:
+            changed.append(register)
+        elif in_scope and (register in enables or not exactly_equal(new_pins["D"], old_pins["D"])):
+            print(f"patch: register {register} takes the same random values but is not proved unchanged; patched")
             changed.append(register)
     named = [r for r in changed if any(fnmatch.fnmatchcase(r, pattern) for pattern in args.registers)]
     print(f"patch: {len(changed)} of {len(new_flops)} registers take new values: {' '.join(changed)}")
@@ -281,18 +374,24 @@ def main():
             if cells[base_cell(master)].get(pin, ("input",))[0] == "output":
                 value = old.value(net)
                 if value not in (0, MASK):
-                    old_nets.setdefault(value, ("pin", layout_name(name), pin))
+                    old_nets.setdefault(value, []).append((net, ("pin", layout_name(name), pin)))
 
     # Copy each cone down to nets that the layout has
     patch_cells = []
     mapped = {}
+    unproved = set()
 
     def map_net(net):
         net = new.resolve(net)
         if net in mapped:
             return mapped[net]
         value = new.value(net)
-        reference = old_nets.get(value)
+        reference = None
+        for old_net, candidate in old_nets.get(value, []):
+            if exactly_equal(net, old_net):
+                reference = candidate
+                break
+            unproved.add(net)
         source = new.driver.get(net)
         if reference is None and new.logic_driver(net) is None:
             if source is not None and is_flop(new.instances[source[0]][0]):
@@ -362,7 +461,8 @@ def main():
             handle.write(f"  {{{{{name}}} {tcl(reference)}}}\n")
         handle.write("}\n")
     reused = sum(1 for reference in mapped.values() if reference[0] == "pin")
-    print(f"patch: {len(named)} registers patched, {len(patch_cells)} cells copied, {reused} nets taken from the layout")
+    print(f"patch: {len(named)} registers patched, {len(patch_cells)} cells copied, {reused} nets taken from the layout, "
+          f"{len(unproved)} nets that matched by random values alone copied")
     for name, master, inputs, output_pin, output, source in patch_cells:
         print(f"patch: cell {name} {master}, {source} of the new synthesis")
     for name, reference in registers:
