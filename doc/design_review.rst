@@ -201,16 +201,17 @@ section. A row is marked as covered in full only where the named test or run was
        03dd2b6, in a work tree inside the build folder, at P15's and T17's 14 threads, and checks the DEF and
        netlist of both levels against ``flow/start-1.1/layouts.sha256``. The ECO's synthesis, databases, views and
        GDS lie in ``build/eco``, and ``make signoff`` runs the start, the ECO stages and sign-off in that order.
-     - In part. The partition's start in the release build folder matched P15's checksums; the top's start and
-       the frozen comparison at both levels on the closing build are open (``runs/release-1.2-eco.rst``). The
-       frozen comparison passed on trial run P16 against P15 with the eight removed gates listed.
+     - In part. In the first release build folder the rebuilt start matched all four checksums of P15 and T17,
+       and the frozen comparison passed against both starts (P17 in its SIGNOFF PASS, T19 with ``--only frozen``)
+       with the removed gates listed (``runs/release-1.2-eco.rst``). The closing build at the release commit is
+       open.
    * - DR23. The partition's incremental ECO route had not run since it failed on P12 with DRT-1231.
      - medium
      - The function stage routes only the nets whose pins changed, takes the wires off any net that the router
        names in DRT-1231 and routes again, and counts the markers, nets routed and time.
-     - In part. Trial run P16 on P15 routed 33 nets with no DRT-1231 and no marker in 41 minutes at 4 threads,
-       and sign-off read setup +7.2 ps at SS and hold +3.6 ps at FF against P15's +7.3 and +3.6 ps. The closing
-       build's run is open.
+     - In part. Trial run P16 and release run P17 on P15 routed 33 nets with no DRT-1231 and no marker (41
+       minutes at 4 threads, 27 at 8), and P17's sign-off passed at setup +7.2 ps at SS and hold +3.6 ps at FF
+       against P15's +7.3 and +3.6 ps. The closing build at the release commit is open.
    * - DR24. A kept clock tree does not keep the top's port-register skew within its 0.12 ps margin, since the
        router's repair passes can lay clock wires again and new wires couple to them.
      - medium
@@ -219,5 +220,6 @@ section. A row is marked as covered in full only where the named test or run was
        and stops above 45.45 ps. Holding the clock wires out of the router's reach failed twice (special wires
        met end-of-line markers of their own; obstructions routed clean but the router stopped while writing back
        its pin access points), so the stage names the clock nets that the router laid again instead.
-     - In part. The measure matched sign-off's figure on T17. The trial and closing runs of the top's ECO are
-       open (``runs/release-1.2-eco.rst``).
+     - In part. The measure matched sign-off's figure on T17 (45.33 ps at SS) and read 42.24 ps on T19, whose
+       route laid no clock net again and whose clocks check passed at sign-off; T19 failed equivalence for
+       another cause, and the top's ECO with the corrected patch is open (``runs/release-1.2-eco.rst``).

@@ -136,7 +136,7 @@ Sign-off of each level compares the ECO layout with its start (ports, pins, pin 
 tree kept), proves it equivalent to the 1.2 RTL synthesized again, and runs every check of release 1.1 with the same
 limits and goals.
 
-.. list-table:: ECO per level, release build (runs P17 and T19)
+.. list-table:: ECO per level in the first release build folder (runs P17 and T19)
    :header-rows: 1
 
    * - level
@@ -161,6 +161,11 @@ limits and goals.
      - 87 (120)
      - 21 min
 
+T19 failed sign-off's equivalence on five controller registers, because its patch took three nets from the layout
+whose values agreed with the new cones on random patterns only. The patch script now proves every net that it
+takes, and the top's patch grows to 12 registers and 44 cells; the top's figures above are T19's, and the corrected
+ECO has not run.
+
 Sign-off counts more rerouted nets than the stages routed. In the partition the difference is about the 297 nets
 from which the stage takes the tree's non-default rule, as release 1.1's ECO stage does, and at the top about the
 neighbours that the router's repair passes laid again; the nets behind either count were not listed. By a digest
@@ -182,10 +187,10 @@ three modes. The records hold no sign-off figure of the partition's setup at FF 
      - release 1.2
    * - partition setup at SS / FF
      - +7.3 ps / not in the records
-     - to be filled from the closing build
+     - +7.2 ps / +153.8 ps (P17)
    * - partition hold at SS / FF
      - not in the records / +3.6 ps
-     - to be filled from the closing build
+     - +22.7 ps / +3.6 ps (P17)
    * - top setup at SS / FF
      - +5.8 ps / +148.5 ps
      - to be filled from the closing build
@@ -200,13 +205,13 @@ three modes. The records hold no sign-off figure of the partition's setup at FF 
      - to be filled from the closing build
    * - port-register skew at SS, partition / top (limit 45.45 ps)
      - 32.8 ps / 45.33 ps
-     - to be filled from the closing build
+     - 32.8 ps (P17) / to be filled from the closing build
    * - static IR drop, partition / top
      - 0.299% / 1.527%
-     - to be filled from the closing build
+     - 0.299% (P17) / to be filled from the closing build
    * - complete BIST run (``+test=mbist``)
      - 3,113 cycles
-     - to be filled from the closing build
+     - 3,509 cycles (P17's bench check)
    * - cells, partition / top / cluster
      - 45,907 / 21,635 / 205,263
      - to be filled from the closing build

@@ -804,6 +804,17 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - 6,718
      - `Release 1.2 ECO <release-1.2-eco.rst>`_
+   * - T19
+     - tomah_fc
+     - function ECO of release 1.2 on T17, then swap (release build; failed equivalence at sign-off)
+     - 21,641
+     - +6.2
+     - 0
+     - +28.2 (FF +0.4)
+     - 0
+     - 0
+     - not read
+     - `Release 1.2 ECO <release-1.2-eco.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -824,4 +835,6 @@ P15's layout, with 4 threads, from the working tree's flow before commit a8159ca
 folder. P17 is release 1.2's partition in the release build folder: ``make start-1.1`` rebuilt P15 at 14 threads
 from commit 03dd2b6, and the ECO's synthesis ran at commit a8159ca and its function, swap, GDS and view stages at
 commit 79d6c9a, with 8 threads. The trials of the top's ECO (T18) were stopped by the machine's memory or a crash
-and are not rows (runs/release-1.2-eco.rst).
+and are not rows. T19 is the top's ECO in the release build folder on T17 with P17's views, its synthesis and
+function stage at commit 79d6c9a and its swap stage at commit 0ccf783, with 8 threads; its patch took three nets
+on random evidence alone and failed equivalence (runs/release-1.2-eco.rst).

@@ -50,24 +50,29 @@ Closed:
 - Release 1.2's RTL, specification and bench. The bench passes at both levels with every write-mask fault detected
   and named for its macro, and coverage and mutants pass (record Release 1.2 bench). The BIST run takes 3,509
   cycles in the signoff command's bench check.
-- Release 1.2's ECO flow: `make start-1.1` rebuilds release 1.1's layouts from commit 03dd2b6 and checks them
-  against P15's and T17's checksums, and the function stages patch, place and route only the changed logic (record
-  Release 1.2 ECO). On P15 the patch added 17 cells and removed 8, the route met no marker, and sign-off passed the
-  frozen comparison and equivalence with setup +7.2 ps and hold +3.6 ps (trial run P16).
+- Release 1.2's ECO flow (record Release 1.2 ECO). In an empty build folder `make start-1.1` rebuilt release 1.1
+  and matched all four checksums of P15 and T17. The partition's ECO (run P17) added 17 cells, removed 8 and routed
+  33 nets with no marker, and its sign-off gives SIGNOFF PASS (29 checks, frozen comparison and equivalence among
+  them) at setup +7.2 ps and hold +3.6 ps.
 
 Open:
-- Release 1.2's closing build. Its partition start matched P15's checksums and its partition ECO (run P17) is
-  built; the top's start and ECO, sign-off at both levels, the own checks, the release runs and the hand-off have
-  not run yet.
+- Release 1.2 is not signed off. The top's first ECO in the release build (run T19: 39 cells added, 33 removed,
+  87 nets routed, no marker, frozen comparison passed) failed equivalence on five controller registers and gate
+  simulation, because the patch took three nets from the layout on random evidence alone. The patch script now
+  proves every net that it takes; the top's ECO, its sign-off, the own checks that read it, the closing
+  `make signoff` at the release commit, the release runs and the hand-off have not run with it.
 - The clock wires are not held during the ECO route as planned: both ways tried failed (record Release 1.2 ECO,
-  section Holding the clock wires). The stage names the clock nets laid again (one on P15) and stops the top above
-  45.45 ps of port-register skew, which its own measure reads as 45.33 ps on T17, as sign-off does.
+  section Holding the clock wires). The stage names the clock nets laid again and stops the top above 45.45 ps of
+  port-register skew; its own measure reads 45.33 ps on T17, as sign-off does, and read 42.24 ps after T19's ECO.
 - Two drawn mutants in the engine's write-data logic survive at the top (#5 and #107): one changes only the half
-  that a write's mask excludes before the second write rewrites it, the other only data that no write takes.
+  that a write's mask excludes before the second write rewrites it, the other only data in a cycle when no macro
+  writes.
 - Release 1.1's known limitations stand, but for the write-mask bit (release notes). Among them are the top's
-  port-register skew, 0.12 ps inside its limit, the partition views' hold, 1.1 to 2.8 ps optimistic, and DRC on a
-  sample of windows.
-- CI last passed at commit 6c789e7, before release 1.2's changes.
+  port-register skew, 0.12 ps inside its limit in T17, the partition views' hold, 1.1 to 2.8 ps optimistic, and
+  DRC on a sample of windows.
+- CI (`.ci/run` with an empty HOME) passed at commit 0ccf783 in a fresh clone, in 53 minutes on a machine busy
+  with the release build (its bench-status build alone took 6 minutes); the commits after it change the ECO flow,
+  the sign-off configurations and the documents.
 
 ## Releases
 
