@@ -278,3 +278,27 @@ its cone's inputs (at most 20 of them), and a named register whose random values
 proved unchanged in the same way. On the start, the partition's patch comes out the same (no match rested on
 random values alone), and the top's grows to 12 registers and 44 cells, with the 3 nets copied instead of taken.
 The top's ECO has not run again with it.
+
+Own checks on the first release build
+-------------------------------------
+
+These ran on P17 and T19's layouts and on the ECO's syntheses, outside ``make signoff``; T19's layout is to be
+replaced, so the top's figures will be read again on the closing build. Flat timing and the scan shift, which read
+both levels' sign-off runs, have not run.
+
+.. code-block:: text
+
+    PASS  partition:utilization  53.3% of 18298 um2 (routed, 53% to 54%)
+    PASS  top:scan_chains  9 chains, longest 569 flops (at most 700), 4741 scan flops
+    14 passed, 0 failed                                   (make check-floorplan, --routed)
+    PASS build/eco/fc_partition/swap.v: ... of 45916 cells, 8.9% SLVT (limit 28.0%)
+    PASS build/eco/tomah_fc/swap.v: ... of 21641 cells, 5.2% SLVT (limit 28.0%)
+    PASS netlist: every control output known from the first edge after reset
+    3 passed, 0 failed                                    (make check-reset-x on the ECO's syntheses)
+    maximum latency 8 cycles, minimum 8, over 256 updates (limit 10)
+    bench: pass test=reset_core,seed=3,reset_sweep=full exit 0     45077 ms  BENCH PASS
+    bench: pass test=reset_fabric,seed=4,reset_sweep=full exit 0     23075 ms  BENCH PASS
+    bench: pass test=reset_both,seed=5,reset_sweep=full exit 0     14524 ms  BENCH PASS
+
+The first ``make check-reset-x`` failed its two netlist cases, since it read main's own syntheses, which the release
+build does not make; it now takes its netlists from the call, and ``make signoff`` names the ECO's.
