@@ -8,8 +8,6 @@ export FLOW_THREADS
 
 include flow/flow.mk
 include flow/top.mk
-include flow/start.mk
-include flow/eco.mk
 include scripts/checks.mk
 include scripts/latency.mk
 include scripts/handoff.mk
@@ -129,37 +127,58 @@ ci-flow-and-checks: ci-flow
 model:
 	$(MAKE) -C model model
 
-# Release 1.2 from release 1.1's layouts: the start layouts (flow/start.mk),
-# the ECO stages of each level (flow/eco.mk), the sign-off runs and the own
-# checks on the ECO layouts. Each step runs even when an earlier one failed,
-# so that one call records every miss, and the call fails if any step did.
-SIGNOFF_STEPS := signoff-partition signoff-top signoff-checks
+# Every level to GDS, the sign-off runs and the own checks on the signed
+# layouts. The flow stages of both levels run first, at THREADS. The two
+# sign-off runs (SIGNOFF_JOBS jobs each) and the own checks that read only the
+# layouts and netlists then run side by side, and the checks that read the
+# sign-off runs' netlists and extractions last. Each step runs even when an
+# earlier one failed, so that one call records every miss in its log under
+# build/signoff/logs, and the call fails if any step did.
+SIGNOFF_LAYOUT_STEPS := signoff-layouts
+SIGNOFF_PARALLEL_STEPS := signoff-partition signoff-top signoff-checks
+SIGNOFF_LAST_STEPS := signoff-checks-runs
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_JOBS ?= 6
 # More options of both sign-off runs, such as --record
 SIGNOFF_ARGS ?=
-.PHONY: $(SIGNOFF_STEPS)
+.PHONY: $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARALLEL_STEPS) $(SIGNOFF_LAST_STEPS)
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	for step in $(SIGNOFF_LAYOUT_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	pids=""; for step in $(SIGNOFF_PARALLEL_STEPS); do \
+	  echo "signoff: $$step, log $(SIGNOFF_LOGS)/$$step.log"; \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 & pids="$$pids $$!:$$step"; done; \
+	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	  echo "== $${entry#*:}"; grep -E '^(SIGNOFF|signoff|floorplan|vt|reset|latency|bench|FAIL|PASS|make.*Error)' \
+	    $(SIGNOFF_LOGS)/$${entry#*:}.log | tail -40; done; \
+	for step in $(SIGNOFF_LAST_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
+# Both levels' layouts, the partition's views and the top's bump feed points
+signoff-layouts:
+	$(MAKE) fc_partition-gds
+	$(MAKE) -j 3 fc_partition-flow-views
+	$(MAKE) -j 3 fc_partition-views
+	$(MAKE) tomah_fc-gds
+	$(MAKE) tomah_fc-bumps
+
 signoff-partition:
-	$(MAKE) start-1.1
-	$(MAKE) eco-partition
-	$(MAKE) -j 3 eco-partition-views
-	signoff run signoff/fc_partition.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/fc_partition
+	signoff run signoff/fc_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fc_partition
 
 signoff-top:
-	$(MAKE) start-1.1
-	$(MAKE) eco-top
-	$(MAKE) tomah_fc-bumps TOP_BUMP_DATABASE=$(START_TOP)/floorplan.odb
-	signoff run signoff/tomah_fc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
+	signoff run signoff/tomah_fc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tomah_fc
 
+# Own checks on the signed layouts and netlists
 signoff-checks:
-	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).odb \
-	  CHECK_TOP_DB=$(ECO_TOP)/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
-	python3 scripts/check_vt_share.py $(ECO_PARTITION)/$(FLOW_SIGNED_STAGE).v $(ECO_TOP)/$(FLOW_SIGNED_STAGE).v
-	$(MAKE) check-reset-x RESET_X_NETLISTS="--top-netlist $(ECO_TOP)/synth.v --partition-netlist $(ECO_PARTITION)/synth.v"
-	$(MAKE) check-latency bench-reset-sweep
+	$(MAKE) check-floorplan CHECK_PARTITION_DB=$(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).odb \
+	  CHECK_TOP_DB=$(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).odb CHECK_FLOORPLAN_ARGS=--routed
+	python3 scripts/check_vt_share.py $(FLOW_BUILD)/fc_partition/$(FLOW_SIGNED_STAGE).v $(FLOW_BUILD)/tomah_fc/$(FLOW_SIGNED_STAGE).v
+	$(MAKE) check-reset-x check-latency bench-reset-sweep
+
+# Own checks on the sign-off runs' netlists and extractions
+signoff-checks-runs:
 	$(MAKE) check-scan-shift SCAN_TOP_NETLIST=build/signoff/tomah_fc/layout/final.v \
 	  SCAN_PARTITION_NETLIST=build/signoff/fc_partition/layout/final.v
 	$(MAKE) check-flat-timing

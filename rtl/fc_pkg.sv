@@ -13,9 +13,11 @@ package fc_pkg;
   // per-bank pending-update depth, 2 to 8
   localparam int BANK_QUEUE_DEPTH = 2;
 
-  // credit loops between spine and partition
+  // credit loops between spine and partition, each at least its round trip:
+  // 6 cycles from a lane send to the next send on its returned credit, and 9
+  // from a queue read to the next read on its returned credit
   localparam int LANE_FIFO_DEPTH = 8;
-  localparam int QUEUE_BUFFER_DEPTH = 8;
+  localparam int QUEUE_BUFFER_DEPTH = 9;
 
   // scan chains, set from the first synthesis with 10% headroom
   localparam int PARTITION_SCAN_CHAINS = 13;

@@ -17,14 +17,18 @@ module fc_spine_queue_output
 
   // One word sits in the output register, the rest of the credit here
   localparam int DEPTH = QUEUE_BUFFER_DEPTH - 1;
-  localparam logic [2:0] LAST_ENTRY = 3'(DEPTH - 1);
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
+  localparam logic [POINTER_WIDTH-1:0] POINTER_STEP = POINTER_WIDTH'(1);
+  localparam logic [COUNT_WIDTH-1:0] EMPTY = '0;
 
   logic [51:0] entry [DEPTH];
   logic [51:0] held;
   logic [51:0] next_word;
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [2:0]  count;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   count;
   logic        pop;
   logic        output_free;
   logic        from_buffer;
@@ -41,8 +45,8 @@ module fc_spine_queue_output
   // Decide where each word goes
   assign pop = edge_valid && edge_ready;
   assign output_free = !edge_valid || pop;
-  assign from_buffer = output_free && count != 3'd0;
-  assign bypass = output_free && count == 3'd0 && word_valid;
+  assign from_buffer = output_free && count != EMPTY;
+  assign bypass = output_free && count == EMPTY && word_valid;
   assign push = word_valid && !bypass;
 
   // Write every arriving word at the write pointer, kept or not
@@ -51,7 +55,7 @@ module fc_spine_queue_output
   // word never arrives while all entries and the output register are full.
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (word_valid && write_pointer == 3'(k)) begin
+      if (word_valid && write_pointer == POINTER_WIDTH'(k)) begin
         entry[k] <= word_data;
       end
     end
@@ -59,24 +63,24 @@ module fc_spine_queue_output
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= EMPTY;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == LAST_ENTRY) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + POINTER_STEP;
       end
       if (from_buffer) begin
-        read_pointer <= (read_pointer == LAST_ENTRY) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + POINTER_STEP;
       end
-      count <= count + 3'(push) - 3'(from_buffer);
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(from_buffer);
     end
   end
 
   // Load the output register
   // The source depends on the count alone, so edge_ready reaches only the
   // load enable.
-  assign next_word = (count != 3'd0) ? entry[read_pointer] : word_data;
+  assign next_word = (count != EMPTY) ? entry[read_pointer] : word_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,10 +1,9 @@
 # Hand-off of both levels
 
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
-# The signed layouts: release 1.2's ECO of both levels and the partition views
-# written from it (flow/eco.mk)
-HANDOFF_BUILD ?= $(ECO_BUILD)
-HANDOFF_VIEWS ?= $(eco_VIEWS)
+# The signed layouts of both levels and the partition views that sign-off reads
+HANDOFF_BUILD ?= $(FLOW_BUILD)
+HANDOFF_VIEWS ?= $(signoff_VIEWS)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := fc_partition tomah_fc
 HANDOFF_MODES := func shift bist

@@ -1,26 +1,14 @@
 include = "signoff/fc_partition.limits.toml"
 design = "designs/fc_partition.json"
 
-# Layout to judge: release 1.2's ECO (build/eco) after its swap stage, unless a
-# run names another (-D build=build -D stage=route for main's own flow)
+# Layout stage to judge: the signed stage unless a run names another (-D stage=route)
 [vars]
-build = "build/eco"
 stage = "swap"
-start = "build/start-1.1/src/build"
 
 [files]
-synth = "$build/fc_partition/synth.v"
-odb = "$build/fc_partition/$stage.odb"
-gds = "$build/fc_partition/$stage.gds"
-
-# Release 1.1's layout after its swap stage (run P15), rebuilt by make
-# start-1.1 and checked against P15's checksums
-[frozen]
-start = "$start/fc_partition/swap.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_mbist/_0966_", "u_mbist/_0969_", "u_mbist/_0970_", "u_mbist/_0971_", "u_mbist/_0975_", "u_mbist/_0976_",
-  "u_mbist/_0977_", "u_mbist/_1683_"]
-reason = "release 1.2's functional ECO of the BIST engine removes these eight gates of the write-data and write-mask registers' old next-state logic, which the new cones leave without loads"
+synth = "build/fc_partition/synth.v"
+odb = "build/fc_partition/$stage.odb"
+gds = "build/fc_partition/$stage.gds"
 
 # Modes
 [[mode]]
@@ -61,12 +49,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-# Thermal sensor and process monitor, in the top bench that tests the partition.
-# Its views serve the frozen comparison, which reads every macro named here.
+# Thermal sensor and process monitor, in the top bench that tests the partition
 [[macro]]
 name = "die_monitor"
-lef = "views/die_monitor.lef"
-lib = { slow = "views/die_monitor.lib", typical = "views/die_monitor.lib", fast = "views/die_monitor.lib" }
 model = ["rtl/models/die_monitor.v"]
 
 # Scan

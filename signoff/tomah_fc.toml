@@ -2,31 +2,14 @@ include = ["signoff/tomah_fc.limits.toml", "signoff/tomah_fc.bumps.toml"]
 design = "design.json"
 patience = 3
 
-# Layout to judge: release 1.2's ECO (build/eco) after its swap stage, unless a
-# run names another (-D build=build -D stage=route for main's own flow)
+# Layout stage to judge: the signed stage unless a run names another (-D stage=route)
 [vars]
-build = "build/eco"
 stage = "swap"
-start = "build/start-1.1/src/build"
 
 [files]
-synth = "$build/tomah_fc/synth.v"
-odb = "$build/tomah_fc/$stage.odb"
-gds = "$build/tomah_fc/$stage.gds"
-
-# Release 1.1's layout after its swap stage (run T17), rebuilt by make
-# start-1.1 and checked against T17's checksums. The comparison reads the
-# start's database, which holds the core of its floorplan, because read from
-# the DEF the core is the rows' bounding box, which the partitions' and the
-# monitor's cut rows make 0.54 um smaller at both ends.
-[frozen]
-start = "$start/tomah_fc/swap.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_12476_", "_12477_", "_12478_", "_12479_", "_12480_", "_12481_", "_13046_", "_13047_", "_13054_",
-  "_13056_", "_13058_", "_13059_", "_13060_", "_13061_", "_13448_", "_13449_", "_13451_", "_13453_", "_13454_",
-  "_13455_", "_13456_", "_13457_", "_20952_", "_20953_", "_20954_", "_20955_", "_21098_", "_21099_", "_21375_",
-  "_21376_", "hold4834", "hold6075", "hold7638"]
-reason = "release 1.2's functional ECO of the MBIST controller removes these 33 cells of the changed registers' old next-state logic, three hold buffers among them, which the new cones leave without loads"
+synth = "build/tomah_fc/synth.v"
+odb = "build/tomah_fc/$stage.odb"
+gds = "build/tomah_fc/$stage.gds"
 
 # Modes
 [[mode]]
@@ -53,9 +36,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # Hardened partition
 [[macro]]
 name = "fc_partition"
-lef = "$build/fc_partition/views/fc_partition.lef"
-gds = "$build/fc_partition/swap.gds"
-lib = { slow = "$build/fc_partition/views/fc_partition_slow.lib", typical = "$build/fc_partition/views/fc_partition_typical.lib", fast = "$build/fc_partition/views/fc_partition_fast.lib" }
+lef = "build/fc_partition/views/fc_partition.lef"
+gds = "build/fc_partition/swap.gds"
+lib = { slow = "build/fc_partition/views/fc_partition_slow.lib", typical = "build/fc_partition/views/fc_partition_typical.lib", fast = "build/fc_partition/views/fc_partition_fast.lib" }
 
 # Thermal sensor and process monitor
 [[macro]]
