@@ -146,8 +146,8 @@ Update path
 
 The crossbar takes up to two updates a cycle for each partition from any of the eight edge buffers, picked by
 rotating priority. Each partition has two input lanes. Each lane has a credit count in the spine and a FIFO of
-``LANE_FIFO_DEPTH`` (8) entries in the partition, which covers the credit round trip with the spare transport stages
-in place, so both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
+``LANE_FIFO_DEPTH`` (8) entries in the partition, which covers the credit round trip (section Pins and mirroring), so
+both lanes can run at full rate. The scatter unit moves each lane's head into one of eight bank queues
 of ``BANK_QUEUE_DEPTH`` entries.
 
 ``BANK_QUEUE_DEPTH`` is the per-bank pending-update depth. It may lie between 2 and 8, and it is set to 2. A bank
@@ -278,7 +278,7 @@ while the queue lacks room for the words inside the compactor. A scan therefore 
 frontier to at least 512 cycles for a full one.
 
 The queue macro is a 64-word FIFO whose head is read ahead into an output register. Each partition's queue streams
-on its own link, with credits from an output buffer of ``QUEUE_BUFFER_DEPTH`` (8) words at the north edge that
+on its own link, with credits from an output buffer of ``QUEUE_BUFFER_DEPTH`` (9) words at the north edge that
 drives ``edge_queue{p}``. The partition sends each slot's ``vertex[12:11]`` as 0, and the spine writes the partition
 index into them in every valid slot.
 
@@ -349,7 +349,7 @@ other value.
 Every element steps through 128 addresses, so the operations take 26 x 128 = 3,328 cycles. Each of the 14 elements
 adds the round trip of its command and its done pulse through the spine and partition registers, and the result
 settles for three cycles, so a run stays far below the specification's limit of 20,000 cycles. The MBIST run
-(``+test=mbist``) measures the whole run from the end of the core reset to ``mbist_done``.
+(``+test=mbist``) measures the whole run from the rise of ``rst_n`` to ``mbist_done``, 3,509 cycles.
 
 Each engine returns 11 sticky fail bits and a done pulse for each element. The controller drives ``mbist_done``, and
 ``mbist_fail`` follows the OR of the sticky fail bits of the run in progress. The done flag and the 44 fail bits that
@@ -548,8 +548,17 @@ to north. Mirroring the south pair about the horizontal axis is what brings its 
 it reverses the order of the pins along the edge. The spine therefore sees the south partitions' pins in the
 opposite order to the north partitions'. Each partition's transport registers are placed against its own lane pins,
 so the reversal costs only the last few microns of wire. The south partitions' queue pins lie furthest from the
-north edge, so their queue words must not cover more than 150 um of the spine between registers. The queue
-credits cover these stages.
+north edge, so their queue words must not cover more than 150 um of the spine between registers.
+
+Each credit count covers its whole loop, so both lanes and the queue link run at one word a cycle. A queue credit is
+held from the clock edge at which the queue macro is read. The word then passes the read-ahead register, the
+partition's output flop, the spine's transport register and the north buffer's output register, is taken by the
+edge tile, and its credit pulse passes the transport register, the partition's pin register and the count. The
+next read on that credit comes 9 edges after the first, which sets ``QUEUE_BUFFER_DEPTH`` to 9: one word in the
+north buffer's output register and 8 in its entries. A lane credit is held from the edge at which the crossbar's
+lane register loads. The update passes the transport register into the lane FIFO's head, leaves it, and its
+credit pulse passes the partition's credit flop and the transport register into the count. The next send on that
+credit comes 6 edges after the first, within the 8 of ``LANE_FIFO_DEPTH``.
 
 Power
 -----
@@ -630,7 +639,7 @@ this specification by someone other than the RTL's author and checks every port 
 ``FIGURE update_rate`` and ``FIGURE bist_cycles`` and ends with ``BENCH PASS`` and exit status 0. The first failed
 check prints ``BENCH FAIL`` with the test, the time and the ``clk`` cycle, and stops the simulation with ``$fatal``,
 so the exit status is 1. The bench check of the signoff command runs the twelve plusarg sets below. You can repeat
-each run alone with its plusargs, and each of the four directed tests alone by its name (``+test=lane_fifo_full``).
+each run alone with its plusargs, and each of the six directed tests alone by its name (``+test=lane_fifo_full``).
 
 Each test has a watchdog of 400 us of simulated time, or 900 us for ``mbist``, ``mbist_reset`` and ``mbist_mask``,
 counted from its start. A directed part sets its own deadline when it starts, and the watchdog wakes at the new
@@ -700,7 +709,7 @@ Bench runs
      - Back-to-back runs, each with a fault, and a core reset in each cycle from 3 before to 12 after the expected
        done while AHB polls the results.
    * - ``+test=directed``
-     - The four directed tests below in one run, in this order. Before each test after the first, both resets are
+     - The six directed tests below in one run, in this order. Before each test after the first, both resets are
        applied as at power-on. Each test keeps its own watchdog and checks, and the run fails as soon as one of
        them fails.
 
@@ -721,6 +730,13 @@ Bench runs
          frontier macro get two faults, one after the other. Each must give exactly that macro's fail bit. No
          indirect access reaches a queue macro, so a queue model must give the queue bit of a partition that no
          other queue model gave.
+       * ``queue_rate`` fills the cluster, adds 1 to every vertex at 8 updates a cycle, and 40 cycles later writes
+         ``START`` with every queue link's ready held at 1. Each link must carry its 512 words in bitmap order,
+         within 512 cycles from the first to the last.
+       * ``reset_release`` releases ``rst_n`` at seven points of the ``clk`` cycle and ``hresetn`` at seven points
+         of the ``hclk`` cycle. ``edge_update{i}_ready`` must rise on the 12th ``clk`` edge after ``rst_n`` rises.
+         ``ahb_hreadyout`` must be 0 until the third ``hclk`` edge after ``hresetn`` rises, and an ``ID`` read
+         presented in the first cycle must be sampled on the fourth with OKAY.
 
 Every run also checks that ``mbist_done`` and ``mbist_fail`` are 0 from the fourth ``clk`` edge of a core reset, for
 100 cycles after it ends, and whenever ``mbist_mode`` has stayed 0 since the last reset.

@@ -8,7 +8,10 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/bench
 BENCH_LOGS := $(BENCH_BUILD)/logs
 BENCH_DESIGN := design.json
 BENCH_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v rtl/models/die_monitor.v
-BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+BENCH_KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+BENCH_OWN_CELLS := $(wildcard tb/cells/*.sv)
+BENCH_OWN_CELL_NAMES := $(basename $(notdir $(BENCH_OWN_CELLS)))
+BENCH_CELLS := $(BENCH_BUILD)/cells/kit_sequential.v
 BENCH_JOBS := 2
 
 # Read the bench's files and the first clock's period from design.json
@@ -31,12 +34,28 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_DESIGN)
-	@[ -n "$(BENCH_CELLS)" ] || { echo "bench: no ASAP7 sequential cell models under $(FLOW_HOME)"; exit 1; }
+# Take the kit's sequential cells without those that tb/cells models. The kit's reset flop clocks from the delayed
+# nets of its timing checks, and Verilator lets the flop after it take its new value at the same edge, so each reset
+# synchronizer released early. Each own cell must replace exactly one kit module.
+$(BENCH_CELLS): $(BENCH_KIT_CELLS) $(BENCH_OWN_CELLS)
+	@[ -n "$(BENCH_KIT_CELLS)" ] || { echo "bench: no ASAP7 sequential cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@cat $(BENCH_KIT_CELLS) | awk -v names="$(BENCH_OWN_CELL_NAMES)" ' \
+	  BEGIN { count = split(names, list, " "); for (i = 1; i <= count; i++) { own[list[i]] = 1; removed[list[i]] = 0 } } \
+	  /^[ \t]*module[ \t]/ { name = $$2; sub(/[ \t(;].*/, "", name); if (name in own) { skip = 1; removed[name]++ } } \
+	  !skip { print } \
+	  skip && /^[ \t]*endmodule/ { skip = 0 } \
+	  END { for (name in own) if (removed[name] != 1) { print "bench: the kit defines " name " " removed[name] " times, expected once" > "/dev/stderr"; failed = 1 } \
+	        exit failed }' > $@.part
+	@mv $@.part $@
+	@echo "bench: kit sequential cells without $(BENCH_OWN_CELL_NAMES), own models from tb/cells"
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_OWN_CELLS) $(BENCH_CELLS) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_BUILD)/obj
 	@echo "bench: building $(BENCH_TOP) with Verilator ($(BENCH_JOBS) jobs)"
 	@$(VERILATOR) $(BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj --top-module $(BENCH_TOP) -o bench $(BENCH_SOURCES) \
-	  $(BENCH_CELLS) > $(BENCH_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_BUILD)/build.log; echo "bench: build failed"; exit 1; }
+	  $(BENCH_OWN_CELLS) $(BENCH_CELLS) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/build.log; echo "bench: build failed"; exit 1; }
 	@grep '^- Verilator: Walltime' $(BENCH_BUILD)/build.log | sed 's/^- Verilator: /bench: /'
 
 # Run each line of plusargs in the file $(1) and pass when every run exits with 0 and its last line is BENCH PASS.

@@ -231,6 +231,12 @@ module tomah_fc_tb;
   logic [63:0] queue_data_seen [4];
   longint queue_words_total;
 
+  // link rate on a full frontier
+  bit rate_watch_on;
+  int rate_words [4];
+  longint rate_first [4];
+  longint rate_last [4];
+
   // port closure around a drain
   int edge_accepts;
   bit stop_watch_on;
@@ -420,6 +426,36 @@ module tomah_fc_tb;
     end
   endfunction
 
+  // Expected word of a full frontier's scan, in bitmap order. Sorted position i holds vertex
+  // {i[10:7], i[5:2], i[6], i[1:0]}, and the last slot of word 511 ends the scan.
+  function automatic logic [63:0] full_scan_word(int partition, int index);
+    int position;
+    logic [10:0] vertex;
+    for (int s = 0; s < 4; s++) begin
+      position = 4 * index + s;
+      vertex = {position[10:7], position[5:2], position[6], position[1:0]};
+      full_scan_word[16 * s +: 16] = {1'b1, index == 511 && s == 3, 1'b0, partition[1:0], vertex};
+    end
+  endfunction
+
+  // check a word of the full scan and note its cycle
+  function automatic void take_rate_word(int partition, logic [63:0] data);
+    logic [63:0] expected;
+    if (rate_words[partition] >= 512) begin
+      fail($sformatf("edge_queue%0d carried a word after the 512 words of the full scan: %h", partition, data));
+    end
+    expected = full_scan_word(partition, rate_words[partition]);
+    if (data !== expected) begin
+      fail($sformatf("edge_queue%0d word %0d of the full scan: expected %h, seen %h", partition, rate_words[partition],
+                     expected, data));
+    end
+    if (rate_words[partition] == 0) begin
+      rate_first[partition] = cycle;
+    end
+    rate_last[partition] = cycle;
+    rate_words[partition]++;
+  endfunction
+
   // one queue word per link and edge
   function automatic void take_queue_word(int partition, logic [63:0] data);
     string text;
@@ -433,6 +469,9 @@ module tomah_fc_tb;
     text = link_checker[partition].take_word(data);
     if (text != "") begin
       fail(text);
+    end
+    if (rate_watch_on) begin
+      take_rate_word(partition, data);
     end
     if (tile_feedback) begin
       for (int s = 0; s < 4; s++) begin
@@ -3191,6 +3230,218 @@ module tomah_fc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Queue link rate on a full frontier
+
+  // With ready held at 1, each link must send one word a cycle while its partition has words queued. A credit count
+  // short of its loop shows here as an idle cycle every few words.
+  task automatic test_queue_rate();
+    longint first_accept;
+    longint last_accept;
+    longint span;
+    fill(32'h0000_0100);
+
+    // add 1 to every vertex, ports 2p and 2p + 1 taking vertices 2048p + 2n and 2048p + 2n + 1 in cycle n
+    for (int n = 0; n < 1024; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        push_update(2 * p, update_word(2048 * p + 2 * n, OP_ADD, 32'd1));
+        push_update(2 * p + 1, update_word(2048 * p + 2 * n + 1, OP_ADD, 32'd1));
+      end
+    end
+    wait_updates_taken();
+
+    // check that every update was taken at once
+    first_accept = vertex_accept_cycle[0];
+    last_accept = first_accept;
+    for (int v = 0; v < 8192; v++) begin
+      if (vertex_accept_cycle[v] < first_accept) begin
+        first_accept = vertex_accept_cycle[v];
+      end
+      if (vertex_accept_cycle[v] > last_accept) begin
+        last_accept = vertex_accept_cycle[v];
+      end
+    end
+    note($sformatf("8192 updates of the full frontier accepted in %0d cycles", last_accept - first_accept + 1));
+    if (first_accept < 0 || last_accept - first_accept + 1 != 1024) begin
+      fail($sformatf("the full frontier's updates took %0d cycles instead of 1024, so the link rate was not tested",
+                     last_accept - first_accept + 1));
+    end
+
+    // start 40 cycles after the last update, every ready held at 1
+    while (cycle < last_accept + 40) begin
+      @(negedge clk);
+    end
+    for (int p = 0; p < 4; p++) begin
+      rate_words[p] = 0;
+      rate_first[p] = -1;
+      rate_last[p] = -1;
+    end
+    rate_watch_on = 1'b1;
+    start_iteration();
+    wait_scans_checked();
+    rate_watch_on = 1'b0;
+
+    // report every link, then judge them
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("edge_queue%0d: %0d words in %0d cycles from the first to the last", p, rate_words[p],
+                     rate_last[p] - rate_first[p] + 1));
+    end
+    for (int p = 0; p < 4; p++) begin
+      span = rate_last[p] - rate_first[p] + 1;
+      if (rate_words[p] != 512) begin
+        fail($sformatf("edge_queue%0d carried %0d words of the full scan, expected 512", p, rate_words[p]));
+      end
+      if (span > 512) begin
+        fail($sformatf("edge_queue%0d carried 512 words in %0d cycles from the first to the last, expected 512 (one word a cycle)",
+                       p, span));
+      end
+    end
+    property_sample(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Release counts of both resets
+
+  // first wrong release count, reported once every trial has run
+  string release_error;
+
+  function automatic void release_mismatch(string text);
+    if (release_error == "") begin
+      release_error = text;
+    end
+  endfunction
+
+  // Release rst_n at an offset after a rising clk edge and count the clk edges to the one that raises every update
+  // ready. Ready must stay low after the edges before it.
+  task automatic core_release_trial(real offset_ns);
+    int edges;
+    int ready_edge;
+
+    // hold rst_n low for the minimum length from a falling edge
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_fall_ns = $realtime;
+    core_reset_wipe = 1'b1;
+    #(reset_clk_cycles * period_ns);
+    if (reset_hclk_cycles * hclk_period_ns > reset_clk_cycles * period_ns) begin
+      #(reset_hclk_cycles * hclk_period_ns - reset_clk_cycles * period_ns);
+    end
+
+    // release at the offset
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    core_release_time = cycle;
+    for (int p = 0; p < 4; p++) begin
+      link_checker[p].clear();
+    end
+
+    // count rising edges, sampling ready at each falling edge
+    edges = 0;
+    ready_edge = 0;
+    while (ready_edge == 0 && edges < 30) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      if (update_ready === 8'hff) begin
+        ready_edge = edges;
+      end else if (update_ready !== 8'h00) begin
+        fail($sformatf("edge update ready %b after clk edge %0d from the release of rst_n, expected all 0 or all 1",
+                       update_ready, edges));
+      end
+    end
+    if (ready_edge != 12) begin
+      release_mismatch($sformatf("edge_update ready rose on clk edge %0d after rst_n rose %0.3f ns after a rising edge, expected edge 12",
+                                 ready_edge, offset_ns));
+    end
+    note($sformatf("rst_n released %0.3f ns after a rising clk edge: ready rose on clk edge %0d", offset_ns, ready_edge));
+    wait_core_ready();
+  endtask
+
+  // Release hresetn at an offset after a rising hclk edge with an ID read presented in the first cycle. hreadyout
+  // must be 0 from the release to the third edge and 1 after it, and the read must be sampled on the fourth edge.
+  task automatic fabric_release_trial(real offset_ns);
+    int edges;
+    int ready_edge;
+    int sample_edge;
+    int response;
+    logic [31:0] value;
+
+    // hold hresetn low for the minimum length from a falling edge
+    @(negedge hclk);
+    hresetn = 1'b0;
+    model.reset_fabric();
+    #(reset_hclk_cycles * hclk_period_ns);
+    if (reset_clk_cycles * period_ns > reset_hclk_cycles * hclk_period_ns) begin
+      #(reset_clk_cycles * period_ns - reset_hclk_cycles * hclk_period_ns);
+    end
+
+    // release at the offset
+    @(posedge hclk);
+    #(offset_ns);
+    hresetn = 1'b1;
+    fabric_release_time = hcycle;
+    edges = 0;
+    ready_edge = 0;
+    sample_edge = 0;
+    fork
+      ahb_access(1'b0, REG_ID, 32'd0, value, response, 3'd2, 1'b1);
+      begin
+
+        // read hreadyout just after the release, then after each edge, and note the edge that takes the address
+        #0.001;
+        if (ahb_hreadyout !== 1'b0) begin
+          release_mismatch($sformatf("ahb_hreadyout %b at once after hresetn rose %0.3f ns after a rising edge, expected 0",
+                                     ahb_hreadyout, offset_ns));
+        end
+        while (sample_edge == 0 && edges < 12) begin
+          @(posedge hclk);
+          edges++;
+          if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout === 1'b1) begin
+            sample_edge = edges;
+          end
+          #0.001;
+          if (ready_edge == 0 && ahb_hreadyout === 1'b1) begin
+            ready_edge = edges;
+          end
+        end
+      end
+    join
+    if (ready_edge != 3) begin
+      release_mismatch($sformatf("ahb_hreadyout rose on hclk edge %0d after hresetn rose %0.3f ns after a rising edge, expected edge 3",
+                                 ready_edge, offset_ns));
+    end
+    if (sample_edge != 4) begin
+      release_mismatch($sformatf("ID read presented in the first cycle after hresetn rose %0.3f ns after a rising edge was sampled on hclk edge %0d, expected edge 4",
+                                 offset_ns, sample_edge));
+    end
+    if (response != RESPONSE_OKAY || value !== CLUSTER_ID) begin
+      fail($sformatf("ID read in the first cycle after the fabric reset: %s, 0x%08h", response_name(response), value));
+    end
+    note($sformatf("hresetn released %0.3f ns after a rising hclk edge: hreadyout rose on edge %0d, read sampled on edge %0d",
+                   offset_ns, ready_edge, sample_edge));
+  endtask
+
+  task automatic test_reset_release();
+    if (mbist_mode) begin
+      fail("reset release counts need mbist_mode 0");
+    end
+    release_error = "";
+
+    // each reset alone, released at seven points of its clock's cycle
+    for (int k = 0; k < 7; k++) begin
+      core_release_trial((0.05 + 0.15 * k) * period_ns);
+    end
+    for (int k = 0; k < 7; k++) begin
+      fabric_release_trial((0.04 + 0.15 * k) * hclk_period_ns);
+    end
+    if (release_error != "") begin
+      fail(release_error);
+    end
+    start_iteration();
+    wait_scans_checked();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Directed runs in sequence
 
   // runs that start in BIST mode
@@ -3232,6 +3483,7 @@ module tomah_fc_tb;
     stream_on = 1'b0;
     stream_running = 1'b0;
     stop_target = -1;
+    rate_watch_on = 1'b0;
     for (int v = 0; v < 8192; v++) begin
       vertex_accept_cycle[v] = -1;
     end
@@ -3255,27 +3507,30 @@ module tomah_fc_tb;
     wait_core_ready();
   endtask
 
-  // The four directed tests in one run, which keeps the bench within its twelve runs. Each part has its own
-  // watchdog, each after the first starts from both resets, and each ends with the same drain and scan checks as
-  // its own run.
+  // The directed tests in one run, which keeps the bench within its twelve runs. Each part has its own watchdog,
+  // each after the first starts from both resets, and each ends with the same drain and scan checks as its own run.
   task automatic test_directed();
-    string parts [4];
+    string parts [6];
     parts[0] = "start_back_to_back";
     parts[1] = "lane_fifo_full";
     parts[2] = "drain_stop";
     parts[3] = "mbist_mask";
-    for (int i = 0; i < 4; i++) begin
+    parts[4] = "queue_rate";
+    parts[5] = "reset_release";
+    for (int i = 0; i < 6; i++) begin
       test_name = {"directed/", parts[i]};
       set_watchdog(parts[i]);
       if (i > 0) begin
         restart(bist_test(parts[i]));
       end
-      note($sformatf("part %0d of 4, mbist_mode %b", i + 1, mbist_mode));
+      note($sformatf("part %0d of 6, mbist_mode %b", i + 1, mbist_mode));
       case (i)
         0: test_start_back_to_back();
         1: test_lane_fifo_full();
         2: test_drain_stop();
-        default: test_mbist_mask();
+        3: test_mbist_mask();
+        4: test_queue_rate();
+        default: test_reset_release();
       endcase
       wait_updates_taken();
       wait_scans_checked();
@@ -3301,6 +3556,8 @@ module tomah_fc_tb;
       "lane_fifo_full": test_lane_fifo_full();
       "drain_stop": test_drain_stop();
       "mbist_mask": test_mbist_mask();
+      "queue_rate": test_queue_rate();
+      "reset_release": test_reset_release();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", name));
     endcase
