@@ -201,17 +201,19 @@ section. A row is marked as covered in full only where the named test or run was
        03dd2b6, in a work tree inside the build folder, at P15's and T17's 14 threads, and checks the DEF and
        netlist of both levels against ``flow/start-1.1/layouts.sha256``. The ECO's synthesis, databases, views and
        GDS lie in ``build/eco``, and ``make signoff`` runs the start, the ECO stages and sign-off in that order.
-     - In part. In the first release build folder the rebuilt start matched all four checksums of P15 and T17,
-       and the frozen comparison passed against both starts (P17 in its SIGNOFF PASS, T19 with ``--only frozen``)
-       with the removed gates listed (``runs/release-1.2-eco.rst``). The closing build at the release commit is
-       open.
+     - In full for the ECO build (commit 416a16b): in its build folder the rebuilt start matched all four
+       checksums of P15 and T17, and the frozen comparison passed against both starts (P17 in its SIGNOFF PASS,
+       T19 with ``--only frozen``) with the removed gates listed (``runs/release-1.2-eco.rst``). Release 1.2 no
+       longer takes this path: the queue credits change both levels' RTL again, so both are implemented anew and
+       ``make signoff`` builds no start.
    * - DR23. The partition's incremental ECO route had not run since it failed on P12 with DRT-1231.
      - medium
      - The function stage routes only the nets whose pins changed, takes the wires off any net that the router
        names in DRT-1231 and routes again, and counts the markers, nets routed and time.
-     - In part. Trial run P16 and release run P17 on P15 routed 33 nets with no DRT-1231 and no marker (41
-       minutes at 4 threads, 27 at 8), and P17's sign-off passed at setup +7.2 ps at SS and hold +3.6 ps at FF
-       against P15's +7.3 and +3.6 ps. The closing build at the release commit is open.
+     - In full for the partition's ECO (commit 416a16b). Trial run P16 and run P17 on P15 routed 33 nets with no
+       DRT-1231 and no marker (41 minutes at 4 threads, 27 at 8), and P17's sign-off passed at setup +7.2 ps at SS
+       and hold +3.6 ps at FF against P15's +7.3 and +3.6 ps. Release 1.2's layouts are implemented anew and use
+       no ECO route.
    * - DR24. A kept clock tree does not keep the top's port-register skew within its 0.12 ps margin, since the
        router's repair passes can lay clock wires again and new wires couple to them.
      - medium
@@ -221,5 +223,7 @@ section. A row is marked as covered in full only where the named test or run was
        met end-of-line markers of their own; obstructions routed clean but the router stopped while writing back
        its pin access points), so the stage names the clock nets that the router laid again instead.
      - In part. The measure matched sign-off's figure on T17 (45.33 ps at SS) and read 42.24 ps on T19, whose
-       route laid no clock net again and whose clocks check passed at sign-off; T19 failed equivalence for
-       another cause, and the top's ECO with the corrected patch is open (``runs/release-1.2-eco.rst``).
+       route laid no clock net again and whose clocks check passed at sign-off. T19 failed equivalence for
+       another cause, and the top's ECO with the corrected patch never ran, because release 1.2 is implemented
+       anew (``runs/release-1.2-eco.rst``). Release 1.2's top has a tree of its own, judged by sign-off's clocks
+       check.

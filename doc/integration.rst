@@ -319,8 +319,9 @@ Resets
 
 ``rst_n`` resets the core and ``hresetn`` the fabric side. Both are active low, may be asserted at any time without
 a clock, and are released through a synchronizer inside the block. You may reset either domain alone. The
-interface document (section Resets) gives what each does and the minimum length, which is 15 ns for each reset,
-17 ``clk`` or 6 ``hclk`` cycles, alone or together, with both clocks running.
+interface document (section Resets) gives what each does and the minimum length. Each reset must stay low for the
+longer of 17 ``clk`` cycles and 6 ``hclk`` cycles (15.5 ns at the rated clocks), alone or together, with both clocks
+running.
 
 * Release ``hresetn`` synchronously to ``hclk``, as AHB-Lite requires. ``rst_n`` may be released at any time.
 * The edge ports close as soon as ``rst_n`` falls, without a clock edge, and take no transfer while it is low.
@@ -407,8 +408,8 @@ delivered.
 Memory BIST
 -----------
 
-One run tests all 44 register files, with the four partitions in parallel, in 3,509 core cycles from the end of
-the core reset (bench run ``+test=mbist`` in the signoff command's bench check, against the limit of 20,000). It
+One run tests all 44 register files, with the four partitions in parallel, in 3,509 core cycles from the rise of
+``rst_n`` (bench run ``+test=mbist`` in the signoff command's bench check, against the limit of 20,000). It
 detects a write-mask bit stuck at 0 or at 1 in either half of every macro and names that macro.
 
 1. Assert ``rst_n``, set ``mbist_mode`` to 1, and release ``rst_n``. A run starts when the core reset ends. The

@@ -291,7 +291,7 @@ after the partitions' input registers, so it never sends earlier.
 
 The spine sends an update on a lane only while it holds a credit for that lane. It starts with
 ``LANE_FIFO_DEPTH`` (8) credits per lane and gets one back with each ``lane_credit`` pulse. The partition sends a
-queue word only while it holds a credit, starting with ``QUEUE_BUFFER_DEPTH`` (8), and gets one back with each
+queue word only while it holds a credit, starting with ``QUEUE_BUFFER_DEPTH`` (9), and gets one back with each
 ``queue_credit`` pulse. The spine drives ``maint_valid`` only while the cluster is drained, and
 ``iteration_start`` only while the cluster is drained and ``scan_busy`` is 0.
 
@@ -382,8 +382,9 @@ valid in any cycle. An accepted update reaches its property write 8 cycles after
 contention, against the specification's limit of 10.
 
 The cluster raises ``edge_queue{p}_valid`` with a word and holds both until a rising edge of ``clk`` at which
-``edge_queue{p}_ready`` is 1. The edge tile may hold ready low for as long as it needs. The scan of that partition
-then stops once its queue is full, and is resumed without loss.
+``edge_queue{p}_ready`` is 1. While ready is 1, a link sends one word a cycle as long as its partition has words
+queued. The edge tile may hold ready low for as long as it needs. The scan of that partition then stops once its
+queue is full, and is resumed without loss.
 
 Register map
 ------------
@@ -601,7 +602,7 @@ Responses are as follows:
    * - ``CONTROL`` write or ``INDIRECT_DATA`` access while the core is in reset (``STATUS.core_reset`` = 1)
      - ERROR
    * - ``CONTROL`` write or ``INDIRECT_DATA`` access during which the core enters reset
-     - ERROR, ends the wait
+     - ERROR, ends the wait within 2 ``clk`` and 5 ``hclk`` cycles after ``rst_n`` falls
 
 ERROR is the two-cycle AHB-Lite response after the wait state. In its first cycle ``ahb_hresp`` is 1 with
 ``ahb_hreadyout`` at 0, and in its second both are 1. ``ahb_hrdata`` is 0 for ERROR responses and has no meaning
@@ -663,7 +664,8 @@ reads. Maintenance and BIST run only on a drained cluster, and the BIST engine n
 cycle.
 
 On AHB, an ``INDIRECT_DATA`` write ends only after the macro has been written, so any later read of that word,
-indirect or functional, sees the new value. A property write changes only its half of the bank word.
+indirect or functional, sees the new value. A property write changes only its half of the bank word. A property
+write through ``INDIRECT_DATA`` sets no frontier bit.
 
 Register accesses during traffic and scans
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,7 +715,8 @@ bus with ``ahb_hreadyout`` low until it does.
 Resets
 ~~~~~~
 
-Hold each reset low for at least 15 ns with both clocks running, alone or together. Either reset may be asserted
+Hold each reset low for the longer of 17 ``clk`` cycles and 6 ``hclk`` cycles with both clocks running, alone or
+together. At the rated clocks that is 15.5 ns. Either reset may be asserted
 at any time. ``rst_n`` may also be released at any time, but ``hresetn`` must be released synchronously to ``hclk``,
 as AHB-Lite requires.
 
@@ -722,17 +725,17 @@ as AHB-Lite requires.
    :widths: 22 26 26 26
 
    * - reset
-     - time low
      - ``clk`` cycles
      - ``hclk`` cycles
+     - at the rated clocks
    * - ``rst_n``
-     - 15 ns
      - 17
      - 6
+     - 15.5 ns
    * - ``hresetn``
-     - 15 ns
      - 17
      - 6
+     - 15.5 ns
 
 A core reset must last 8 ``clk`` edges (7.3 ns) for the synchronizer, the reset pipeline, the partitions' input
 registers and the fabric's view of the handshake, so that the core never replays the last command and the fabric
@@ -798,4 +801,5 @@ runs to its end.
    * - BIST
      - the run stops, ``mbist_done`` and ``mbist_fail`` go low. With ``mbist_mode`` 1 a new run starts when the
        reset ends. The ``hclk`` results keep their values.
-     - the core's run goes on. The ``hclk`` results are cleared, and load when the run ends.
+     - the core's run goes on. The ``hclk`` results are cleared, and load when the run ends, or as the slave leaves
+       reset if the run has already ended.

@@ -23,8 +23,8 @@ and documents.
      - signed off
    * - 1.2
      - not yet released
-     - none yet
-     - BIST march fix by a functional ECO on release 1.1's layouts
+     - P18, T20
+     - BIST march and queue credits, implemented anew
 
 Building a release
 ------------------
@@ -48,31 +48,22 @@ For release 1.0 you use commit cdb387a in the same way. The build folder needs a
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is built by ``make signoff`` at its own commit, from an empty build folder. The call first rebuilds
-release 1.1's layouts and then changes them, in this order:
+Release 1.2 is built as release 1.1 is, by ``make signoff`` at its own commit from an empty build folder::
 
-#. A work tree of commit 03dd2b6 is made in ``build/start-1.1/src``. The call stops if the checkout does not hold
-   that commit, so a shallow clone needs ``git fetch --unshallow`` first.
-#. Release 1.1's own flow, in that work tree, builds the partition through its swap stage and views and then the top
-   through its swap stage, in ``build/start-1.1/src/build``. It always runs with 14 threads, because detailed
-   routing repeats its result exactly only at a fixed thread count.
-#. The DEF and netlist of the partition and of the top are compared with the checksums of runs P15 and T17, and
-   the call stops if one differs. You can run these first three steps alone with ``make start-1.1``.
-#. The ECO stages of both levels run on those layouts in ``build/eco``, the partition first, at 8 threads
-   whatever ``THREADS`` names.
-#. Sign-off and the own checks run on the ECO layouts, with the full reset sweep of the bench
-   (``make bench-reset-sweep``) among the checks.
+    make signoff THREADS=12
 
-The stamps of both flows keep finished stages from one call to the next. Rebuilding release 1.1's layouts took
-about 3 h 40 min in release 1.2's build folder (2 h 40 min of it for the partition); the time of the whole build is
-not known yet.
+The call runs the flow of both levels with 12 threads, writes the partition's flow views and sign-off views three
+at a time, and then runs the two sign-off runs and the own checks of the layouts side by side. The checks that
+read the sign-off runs' netlists and extractions come last. Each step's log is in ``build/signoff/logs``. The build
+takes TIME_TO_FILL.
+
 
 Release 1.2
 -----------
 
-Release 1.2 corrects the memory BIST march and carries the fix into release 1.1's signed layouts by a functional ECO
-at both levels, without a new implementation. It is not yet released. Its build has not run, so the cells marked
-"to be filled from the closing build" have no figures yet.
+Release 1.2 corrects the memory BIST march and sizes the queue link's credits to their loop. Both change the RTL of
+both levels, so release 1.2 is implemented anew from synthesis, with release 1.1's flow, floorplans, constraints,
+limits and goals. It is not yet released.
 
 The fault and its fix
 ~~~~~~~~~~~~~~~~~~~~~
@@ -111,66 +102,42 @@ The operations of the march take 26 x 128 = 3,328 cycles, against 23 x 128 = 2,9
 ``mbist_mask`` requires that every write-mask bit stuck at 0 or at 1, in either half and in both macro kinds, is
 detected and names its own macro.
 
-Layout ECO
-~~~~~~~~~~
+The queue link's rate
+~~~~~~~~~~~~~~~~~~~~~
 
-The start of each level is its release 1.1 layout after the swap stage, rebuilt as described in Building a release.
-It cannot come from main's flow, which would synthesize the release 1.2 RTL and implement it anew. The ECO's
-synthesis of the 1.2 RTL, its databases and its views have their own paths, so no stage of release 1.1 runs again.
+A credit of the queue link is held from the edge at which the partition reads its queue macro until the count in the
+partition sees it again, and that loop is 9 cycles long. Release 1.1 gave 8 credits, so a link whose ready is held
+at 1 sent 8 words in every 9 cycles, and a full frontier's 512 words took 575 cycles instead of 512 (3.56 vertices a
+cycle instead of 4). Release 1.2 sets ``QUEUE_BUFFER_DEPTH`` to 9. The partition starts with 9 credits, and each
+north buffer holds 8 words beside its output register. The specification, section Pins and mirroring, derives both
+credit loops. The lanes' loop is 6 cycles, within their 8 credits, and is unchanged.
 
-The partition goes first. No tool computes the functional patch. The 1.2 RTL is synthesized by the same script
-as the start, and ``flow/lib/function_patch.py`` drives both syntheses with the same random values at every
-register output, port and macro output, so that a register whose data input takes other values has changed. The
-patch copies those registers' new fan-in cones cell by cell into the start database, down to nets whose values the
-start already has, which it takes from the layout by their driving pins, so only new logic adds cells. The gates
-that the change leaves without a load are removed and listed under the frozen comparison's exceptions. Each new
-cell is placed beside its fan-in with every start cell locked, the rows are filled again, and only the changed nets
-are routed. A swap stage that moves cells between flavours only, the views and the GDS follow.
-
-The top gets the same treatment for the controller, on T17 with the partition's ECO views and GDS. The plan held
-the wires of every clock net during the route, but the router served neither way of holding them, so the stage
-routes with the clock wires free and names the clock nets whose wires it laid again. It measures the port-register
-skew on its own extraction as sign-off does and stops above the limit of 45.45 ps.
-
-Sign-off of each level compares the ECO layout with its start (ports, pins, pin order, outline, placement and clock
-tree kept), proves it equivalent to the 1.2 RTL synthesized again, and runs every check of release 1.1 with the same
-limits and goals.
-
-.. list-table:: ECO per level in the first release build folder (runs P17 and T19)
+.. list-table::
    :header-rows: 1
 
    * - level
-     - registers patched
-     - cells added
-     - cells removed
-     - cells resized
-     - nets routed (sign-off's count of nets rerouted)
-     - function stage, 8 threads
+     - unit
+     - change
    * - ``fc_partition``
-     - 6
-     - 17
-     - 8
-     - 0
-     - 33 (340)
-     - 31 min
+     - queue
+     - The link credit count starts at 9 instead of 8. Its width is unchanged.
    * - ``tomah_fc``
-     - 10
-     - 39
-     - 33
-     - 0
-     - 87 (120)
-     - 21 min
+     - north queue buffers, in the spine
+     - Each of the four buffers holds 8 entries instead of 7, and its entry count is 4 bits wide instead of 3.
 
-T19 failed sign-off's equivalence on five controller registers, because its patch took three nets from the layout
-whose values agreed with the new cones on random patterns only. The patch script now proves every net that it
-takes, and the top's patch grows to 12 registers and 44 cells; the top's figures above are T19's, and the corrected
-ECO has not run.
+The bench's ``queue_rate`` part requires each link's 512 words of a full frontier within 512 cycles from the first
+to the last.
 
-Sign-off counts more rerouted nets than the stages routed. In the partition the difference is about the 297 nets
-from which the stage takes the tree's non-default rule, as release 1.1's ECO stage does, and at the top about the
-neighbours that the router's repair passes laid again; the nets behind either count were not listed. By a digest
-of their wire shapes, one clock net of the partition (the leaf net beside ``write_mask[32]``) and none of the top's
-were laid again.
+Layout
+~~~~~~
+
+Both levels run release 1.1's flow from synthesis. The partition's outline, macro places and pin band, and the top's
+floorplan, bumps and clock tree settings are release 1.1's. A functional ECO of release 1.1's layouts carried the
+BIST change alone and was signed off at the partition (run P17), but the queue credits change both levels again,
+and a new implementation lays the design out once. The ECO's make files and scripts stay in the tree outside the
+build (``flow/start.mk``, ``flow/eco.mk``, ``flow/lib/function_eco.tcl`` and ``flow/lib/function_patch.py``), and
+run at commit 416a16b. Their record is Release 1.2 ECO.
+
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,10 +154,10 @@ three modes. The records hold no sign-off figure of the partition's setup at FF 
      - release 1.2
    * - partition setup at SS / FF
      - +7.3 ps / not in the records
-     - +7.2 ps / +153.8 ps (P17)
+     - to be filled from the closing build
    * - partition hold at SS / FF
      - not in the records / +3.6 ps
-     - +22.7 ps / +3.6 ps (P17)
+     - to be filled from the closing build
    * - top setup at SS / FF
      - +5.8 ps / +148.5 ps
      - to be filled from the closing build
@@ -205,13 +172,13 @@ three modes. The records hold no sign-off figure of the partition's setup at FF 
      - to be filled from the closing build
    * - port-register skew at SS, partition / top (limit 45.45 ps)
      - 32.8 ps / 45.33 ps
-     - 32.8 ps (P17) / to be filled from the closing build
+     - to be filled from the closing build
    * - static IR drop, partition / top
      - 0.299% / 1.527%
-     - 0.299% (P17) / to be filled from the closing build
+     - to be filled from the closing build
    * - complete BIST run (``+test=mbist``)
      - 3,113 cycles
-     - 3,509 cycles (P17's bench check)
+     - to be filled from the closing build
    * - cells, partition / top / cluster
      - 45,907 / 21,635 / 205,263
      - to be filled from the closing build
@@ -219,8 +186,8 @@ three modes. The records hold no sign-off figure of the partition's setup at FF 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Every known limitation of release 1.1 carries over but the undetected write-mask bit of the upper half stuck at 1.
-The figures below are release 1.1's.
+Every known limitation of release 1.1 carries over but the undetected write-mask bit of the upper half stuck at 1
+and the queue link's rate. The figures below are release 1.1's.
 
 * Every timing figure rests on the register files' typical-only views, derated by 10%, and is an estimate.
 * The top's port registers at SS lie within 45.33 ps of the mean clock arrival, against the limit of 45.45 ps. The
@@ -241,14 +208,10 @@ The figures below are release 1.1's.
   the half that the descending element's first write masks out, which the second write rewrites, and #107 only
   data in a cycle when no macro writes. Outside the change, two top mutants (``done_expected`` in
   ``fc_spine_sequencer``, ``data_valid`` in ``fc_bank``) and the partition's clock-gate scan enable survive.
-* The ECO route does not hold the clock wires, which neither special wires nor routing obstructions could do with
-  this router. The stage names the clock nets that it laid again, and the top's stage stops above 45.45 ps of
-  port-register skew.
 * The floorplan check reads routed wires by their centre lines only, so a via in the keep-out or above the layer
   limit passes.
 * The top's global routing stops with GRT-0183 where a net's pins lie within the width of the monitor's keep-out.
   The flow places a repeater in a side channel for each such net (23 on T17).
-* ``make signoff`` writes the partition's three flow views one after another (27 min in release 1.1's build).
 
 Release 1.1
 -----------

@@ -9,8 +9,9 @@ edge-processing tile and applies the tile's updates (unsigned min or add) to eig
 ![The routed tomah_fc of release 1.1 (run T17), drawn from its merged GDS](runs/tomah_fc-t17-die.png)
 
 Release 1.1 is signed off at both levels. The main branch carries release 1.2, which corrects the BIST march so
-that a write-mask bit stuck at 1 in the upper half is detected, and carries the fix into release 1.1's signed
-layouts by a functional ECO at both levels. Release 1.2 is not signed off yet.
+that a write-mask bit stuck at 1 in the upper half is detected, and sizes the queue link's credits to their loop so
+that each link carries one word a cycle. Both change the RTL of both levels, so release 1.2 is implemented anew from
+synthesis. Release 1.2 is not signed off yet.
 
 ## Targets and results
 
@@ -47,32 +48,19 @@ typical-only views, derated by 10%, and is an estimate.
 Closed:
 - Release 1.1, built from an empty folder, with SIGNOFF PASS at both levels, every own check passed, the release
   runs passed and the hand-off written.
-- Release 1.2's RTL, specification and bench. The bench passes at both levels with every write-mask fault detected
-  and named for its macro, and coverage and mutants pass (record Release 1.2 bench). The BIST run takes 3,509
-  cycles in the signoff command's bench check.
-- Release 1.2's ECO flow (record Release 1.2 ECO). In an empty build folder `make start-1.1` rebuilt release 1.1
-  and matched all four checksums of P15 and T17. The partition's ECO (run P17) added 17 cells, removed 8 and routed
-  33 nets with no marker, and its sign-off gives SIGNOFF PASS (29 checks, frozen comparison and equivalence among
-  them) at setup +7.2 ps and hold +3.6 ps.
+- Release 1.2's RTL, specification and bench: the BIST march (record Release 1.2 bench) and the queue credits
+  (`QUEUE_BUFFER_DEPTH` 9, specification section Pins and mirroring).
 
 Open:
-- Release 1.2 is not signed off. The top's first ECO in the release build (run T19: 39 cells added, 33 removed,
-  87 nets routed, no marker, frozen comparison passed) failed equivalence on five controller registers and gate
-  simulation, because the patch took three nets from the layout on random evidence alone. The patch script now
-  proves every net that it takes; the top's ECO, its sign-off, the own checks that read it, the closing
-  `make signoff` at the release commit, the release runs and the hand-off have not run with it.
-- The clock wires are not held during the ECO route as planned: both ways tried failed (record Release 1.2 ECO,
-  section Holding the clock wires). The stage names the clock nets laid again and stops the top above 45.45 ps of
-  port-register skew; its own measure reads 45.33 ps on T17, as sign-off does, and read 42.24 ps after T19's ECO.
+- Release 1.2's layouts of both levels, their sign-off, the own checks, the release runs and the hand-off.
 - Two drawn mutants in the engine's write-data logic survive at the top (#5 and #107): one changes only the half
   that a write's mask excludes before the second write rewrites it, the other only data in a cycle when no macro
   writes.
-- Release 1.1's known limitations stand, but for the write-mask bit (release notes). Among them are the top's
-  port-register skew, 0.12 ps inside its limit in T17, the partition views' hold, 1.1 to 2.8 ps optimistic, and
-  DRC on a sample of windows.
-- CI (`.ci/run` with an empty HOME) passed at commit 0ccf783 in a fresh clone, in 53 minutes on a machine busy
-  with the release build (its bench-status build alone took 6 minutes); the commits after it change the ECO flow,
-  the sign-off configurations and the documents.
+- Release 1.1's known limitations stand, but for the write-mask bit and the queue link's rate (release notes).
+
+The functional ECO that was to carry release 1.2's BIST change into release 1.1's layouts (`flow/start.mk`,
+`flow/eco.mk` and `flow/lib/function_*`) is no longer part of the build. Its make files run at commit 416a16b, and
+its record is Release 1.2 ECO in `runs/`.
 
 ## Releases
 
@@ -86,9 +74,7 @@ To build release 1.0 or 1.1, check out its commit beside the project's locked li
 `git worktree add ../tomah-fc-1.1 03dd2b6`), link `build` to an empty folder with about 40 GB free and run
 `make signoff THREADS=14`.
 
-Release 1.2 is built by `make signoff` at its commit from an empty build folder. The call first rebuilds release
-1.1's layouts in `build/start-1.1` from commit 03dd2b6, so the checkout must hold that commit, and then runs the
-ECO stages and sign-off. The [release notes](doc/release_notes.rst) give each release's figures and build.
+Release 1.2 is built by `make signoff` at its commit from an empty build folder. The [release notes](doc/release_notes.rst) give each release's figures and build.
 
 ## Using it
 
