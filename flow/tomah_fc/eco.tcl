@@ -60,6 +60,59 @@ proc eco_repeat_slew_pins {buffer_cell} {
 }
 
 eco_repeat_slew_pins [primary_cell BUFx4]
+
+# Hold: run T20's swap stage left hold at -5.9 ps at FF on paths whose cells
+# were all R already, and sign-off missed hold in the shift mode by 2.0 ps at
+# FF from scan_in[51] into u_partition3/scan_in[12] (a port, two buffers and
+# the partition's pin). A swap cannot slow such a path, so each endpoint under
+# the margin gets a slow buffer at its own pin, and one more in each later
+# round while it stays under (a trial's first round took the worst endpoint
+# from -8.6 to -3.1 ps at FF). An endpoint keeps its path
+# unless its setup slack stays above the floor, except on paths from a scan
+# input port: the functional and BIST modes do not time those (scan_inputs.sdc)
+# and the shift mode times them at 10 ns, while this stage's flow mode times
+# them at the functional period.
+proc eco_delay_hold_pins {buffer_cell margin_ps setup_floor_ps round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin_ps] {
+    set pin [get_property $path endpoint]
+    set start [get_full_name [get_property $path startpoint]]
+    dict set endpoints [get_full_name $pin] [list [get_property $path slack] $start]
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {name entry} $endpoints {
+    lassign $entry slack start
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: hold endpoint $name is a port; left"
+      continue
+    }
+    set setup [vt_endpoint_slack $pin]
+    if {![string match scan_in* $start] && $setup < $setup_floor_ps} {
+      puts [format "eco: hold endpoint %s at %.1f ps left, setup slack %.1f ps" $name $slack $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_hold_buffer_${round}_$count -net_name eco_hold_net_${round}_$count
+    puts [format "eco: round %d: hold endpoint %s at %.1f ps from %s, setup slack %.1f ps: buffer at (%.1f, %.1f)" \
+      $round $name $slack $start $setup $x $y]
+    incr count
+  }
+  puts "eco: round $round: $count hold endpoints get a buffer"
+  return $count
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_delay_hold_pins BUFx2_ASAP7_75t_R 3 30 $round] == 0} {
+    break
+  }
+}
 eco_slack "repaired"
 foreach name [vt_slew_violators] {
   puts "eco: still over its slew limit before routing: $name"
