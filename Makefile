@@ -128,23 +128,25 @@ model:
 	$(MAKE) -C model model
 
 # Every level to GDS, the sign-off runs and the own checks on the signed
-# layouts. The flow stages of both levels run first, at THREADS. The two
-# sign-off runs (SIGNOFF_JOBS jobs each) and the own checks that read only the
-# layouts and netlists then run side by side, and the checks that read the
-# sign-off runs' netlists and extractions last. Each step runs even when an
-# earlier one failed, so that one call records every miss in its log under
+# layouts. The flow stages of both levels run first, at THREADS. The
+# partition's sign-off run comes next, since the top's run judges the
+# partition's GDS only by a passed run of its own (check levels). The top's
+# run then goes side by side with the own checks that read only the layouts
+# and netlists, and the checks that read the sign-off runs' netlists and
+# extractions come last. Each step runs even when an earlier one failed, so
+# that one call records every miss, the side-by-side steps in their logs under
 # build/signoff/logs, and the call fails if any step did.
-SIGNOFF_LAYOUT_STEPS := signoff-layouts
-SIGNOFF_PARALLEL_STEPS := signoff-partition signoff-top signoff-checks
+SIGNOFF_FIRST_STEPS := signoff-layouts signoff-partition
+SIGNOFF_PARALLEL_STEPS := signoff-top signoff-checks
 SIGNOFF_LAST_STEPS := signoff-checks-runs
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= $(THREADS)
 # More options of both sign-off runs, such as --record
 SIGNOFF_ARGS ?=
-.PHONY: $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARALLEL_STEPS) $(SIGNOFF_LAST_STEPS)
+.PHONY: $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_PARALLEL_STEPS) $(SIGNOFF_LAST_STEPS)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
-	for step in $(SIGNOFF_LAYOUT_STEPS); do \
+	for step in $(SIGNOFF_FIRST_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	pids=""; for step in $(SIGNOFF_PARALLEL_STEPS); do \
 	  echo "signoff: $$step, log $(SIGNOFF_LOGS)/$$step.log"; \
