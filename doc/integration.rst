@@ -8,17 +8,14 @@ north edge of the spine, and the AHB-Lite, scan, BIST, reset and fabric clock po
 place, power, clock, constrain and test the block. Port behaviour and registers are in the tomah-fc interface
 document, and the structure and budgets in the tomah-fc specification.
 
-These notes describe release 1.1, whose partition and top are narrower than release 1.0's. Its figures come from
-the layouts of run P15 (partition) and run T17 (top), each at its swap stage, from their sign-off runs and from the
-project's own checks on them, all in one ``make signoff`` from an empty build folder at commit 03dd2b6, as listed in
-the runs index. Both levels are signed off (SIGNOFF PASS). The section Open items at hand-off lists what remains.
-Release 1.2 changes only the memory BIST march, by a functional ECO on these layouts, and the section Memory BIST
-already describes its march. Its layout figures replace release 1.1's once its build is signed off.
+These notes describe release 1.2. Its figures come from the layouts of run P18 (partition) and run T20 (top), each
+at its swap stage, from their sign-off runs and from the project's own checks on them, as listed in the runs index.
+The section Open items at hand-off lists what remains.
 
 Outline and pins
 ----------------
 
-The outlines and pin positions below are read from the swap-stage layouts of T17 and P15.
+The outlines and pin positions below are read from the swap-stage layouts of T20 and P18.
 
 .. list-table::
    :header-rows: 1
@@ -166,14 +163,14 @@ floorplan. With fewer or further bumps the figures do not hold.
    * - inside a partition
      - 1%
      - 0.299%
-     - sign-off on P15, swap stage
+     - sign-off on P18, swap stage
    * - top, from the bumps
      - 2%
-     - 1.527%
-     - sign-off on T17, swap stage
+     - 1.531%
+     - sign-off on T20, swap stage
 
 The two levels add, so the block drops at most about 1.83% of its supply at the typical corner. The power behind
-these figures is the activity of the bench's sustained workload run (144.6 mW for the whole block at TT in T17's
+these figures is the activity of the bench's sustained workload run (145 mW for the whole block at TT in T20's
 sign-off), with each register file counted at 2.0 mW on top of its Liberty view. They rest on the register files'
 typical-only views and are estimates.
 
@@ -241,7 +238,7 @@ it is synchronized. Declare them asynchronous in your own constraints, and time 
 only as its own constraints do.
 
 The clock trees are built inside the block. The insertion delay below is the mean arrival of the clock at the
-registers, counted from the clock pin, as the sign-off run on T17's swap stage reports it. Every port budget counts
+registers, counted from the clock pin, as the sign-off run on T20's swap stage reports it. Every port budget counts
 from this mean arrival, so an edge tile whose own clock arrives as late has its whole budget for its launch and wire.
 
 .. list-table::
@@ -254,20 +251,20 @@ from this mean arrival, so an edge tile whose own clock arrives as late has its 
      - FF
      - skew
    * - ``clk``
-     - 376 ps
-     - 280 ps
-     - 227 ps
-     - port registers within 45.3 ps of the mean at SS in ``func`` and ``bist`` (limit 45.45 ps), 97.5 ps over
+     - 355 ps
+     - 261 ps
+     - 208 ps
+     - port registers within 36.2 ps of the mean at SS in ``func`` and ``bist`` (limit 45.45 ps), 86.7 ps over
        all registers
    * - ``hclk``
-     - 158 ps
+     - 159 ps
      - 115 ps
      - 92 ps
-     - port registers within 5.2 ps of the mean (limit 125 ps)
+     - port registers within 4.0 ps of the mean (limit 125 ps)
 
-The ``shift`` mode also times ``scan_en`` and the scan inputs, and 4,492 ``clk`` registers count as port registers
-there. They lie within 50.2 ps of the mean at SS, against that mode's limit of 500 ps. The clock-pin slew at TT is
-33.7 ps (limit 60 ps) in the same run.
+The ``shift`` mode also times ``scan_en`` and the scan inputs, and 4,704 ``clk`` registers count as port registers
+there. They lie within 43.7 ps of the mean at SS, against that mode's limit of 500 ps. The clock-pin slew at TT is
+22.8 ps (limit 60 ps) in the same run.
 
 Port budgets
 ------------
@@ -302,7 +299,7 @@ is the register nearest that mean at every corner.
      - 4.5 ns
      - 0 ps
 
-The limits stand in the top's sign-off configuration, and the sign-off run on T17's swap stage meets them in every
+The limits stand in the top's sign-off configuration, and the sign-off run on T20's swap stage meets them in every
 mode and corner. The ``func`` and ``bist`` modes hold ``scan_en`` at 0. The ``shift`` mode times it as a ``clk``
 input with the 4.5 ns budget, into the spine's scan-enable pins and into each partition. Every edge and AHB input
 goes to a flop, with only buffers between pin and flop. Every edge and AHB output comes from a flop, with one
@@ -373,7 +370,7 @@ Scan
    * - 0 to 12
      - ``clk``
      - ``u_partition0``
-     - 626 flops (each partition)
+     - 630 flops (each partition)
    * - 13 to 25
      - ``clk``
      - ``u_partition1``
@@ -389,20 +386,20 @@ Scan
    * - 52 to 59
      - ``clk``
      - spine
-     - 569 flops
+     - 594 flops
    * - 60
      - ``hclk``
      - spine
      - 251 flops
 
-The chain lengths come from ``make check-floorplan`` on the swap stages of P15 and T17, against the limit of 700. A
-load takes 626 shift cycles, 6.26 us at 100 MHz. The scan flops have only an inverted output, so a chain of an odd
+The chain lengths come from ``make check-floorplan`` on the swap stages of P18 and T20, against the limit of 700. A
+load takes 630 shift cycles, 6.30 us at 100 MHz. The scan flops have only an inverted output, so a chain of an odd
 number of flops inverts its data from ``scan_in`` to ``scan_out``.
 
 Set ``test_mode`` to 1 while ``rst_n`` is asserted. Shift with ``scan_en`` at 1 and both clocks at 10 ns, and
 capture with ``scan_en`` at 0. With ``test_mode`` at 1 the resets act directly, so the pattern controls them.
 Reset synchronizer flops are in no chain. ``make check-scan-shift`` shifts 64 bits through each of the 61 chains
-on the routed netlists of both levels, and on the swap stages of P15 and T17 all 61 chains pass. No pattern set is
+on the routed netlists of both levels, and on the swap stages of P18 and T20 all 61 chains pass. No pattern set is
 delivered.
 
 Memory BIST
@@ -557,10 +554,8 @@ level's netlist and SPEF, rather than through the partition's Liberty.
 Open items at hand-off
 ----------------------
 
-* Flat timing of both levels on the swap stages of P15 and T17 meets setup and hold in every mode at SS and FF
-  (worst setup +7 ps at SS and worst hold +4 ps at FF).
-* The top's port registers at SS lie within 45.33 ps of the mean clock arrival on T17, against the limit of
-  45.45 ps. The earliest is the spine's ``u_spine.g_transport[0].u_transport.mbist_command_in[0]``.
+* Flat timing of both levels on the swap stages of P18 and T20 meets setup and hold in every mode at SS and FF
+  (worst setup +8 ps at SS and worst hold +5 ps at FF).
 * The partition's views read hold into the partition 1.1 to 2.8 ps optimistic from the scan inputs and 1.1 to
   2.3 ps from ``scan_en`` at FF, against flat timing on release 1.0's layouts. The smallest of those slacks through
   the views was +9.3 ps on T15 (``u_partition1/scan_in[2]``). The cause was not found. The candidates are the clock
@@ -569,6 +564,6 @@ Open items at hand-off
 * The top's Liberty views give the arcs from ``hresetn`` to ``ahb_hreadyout`` and from ``rst_n`` to the edge ports'
   ready and valid outputs with the model's one delay, without an early arc. Time hold on those paths from the
   netlist and SPEF.
-* Sign-off's DRC ran on a sample of windows (42 of 210 on P15, 205 of 1,023 on T17). Run it on the whole GDS of
+* Sign-off's DRC ran on a sample of windows (42 of 210 on P18, 205 of 1,023 on T20). Run it on the whole GDS of
   the chip.
 * The die monitor's contents, current and final views are not yet delivered.

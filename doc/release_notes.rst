@@ -54,8 +54,10 @@ Release 1.2 is built as release 1.1 is, by ``make signoff`` at its own commit fr
 
 The call runs the flow of both levels with 12 threads, writes the partition's flow views and sign-off views three
 at a time, and then runs the two sign-off runs and the own checks of the layouts side by side. The checks that
-read the sign-off runs' netlists and extractions come last. Each step's log is in ``build/signoff/logs``. The build
-takes TIME_TO_FILL.
+read the sign-off runs' netlists and extractions come last. The top's sign-off run follows the partition's, because
+it accepts the partition's GDS only once a run of the partition's own has passed it. The flow stages of both levels
+took 2 h 47 min with 12 threads in release 1.2's build folder, and the sign-off runs and checks about an hour
+more.
 
 
 Release 1.2
@@ -139,68 +141,89 @@ build (``flow/start.mk``, ``flow/eco.mk``, ``flow/lib/function_eco.tcl`` and ``f
 run at commit 416a16b. Their record is Release 1.2 ECO.
 
 
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The flow stages ran in an empty build folder from commit 0c3de2c, with 12 threads (runs P18 and T20, record
+Release 1.2: both levels implemented anew). The first sign-off of the top missed hold in the shift mode by 2.0 ps
+at FF, on a path from a scan input port into a partition's scan input, which the swap stage cannot slow. Commit
+b68c9fb gives the top's ECO stage slow buffers at such endpoints, and its ECO, swap and GDS stages ran again. The
+``make signoff`` call at that commit passed the partition, and failed the top's check levels alone, because the two
+sign-off runs started together. Commit 57ac11b runs them in order, and ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` at that commit reused every flow stage by the content of its inputs and ended::
+
+    SIGNOFF PASS fc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tomah_fc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks of the layouts passed in the same call: the floorplan, scan and layer check (14 of 14, routed
+utilization 53.6%), the SLVT share (9.3% and 4.3%), the four-state reset check, the update latency (8 cycles) and
+the full reset sweep. Flat timing in every mode at SS and FF (worst setup +8 ps at SS, worst hold +5
+ps at FF) and the scan shift through all 61 chains passed on copies of the sign-off runs' netlists and extractions
+from the call at commit b68c9fb, which equal this call's but for the extraction's date line.
+
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's figures are from the sign-off of P15 and T17 and from the own checks of the same build. T17's
-sign-off figures equal those of T16, whose layout it repeats byte for byte, and the top's slack is the worst of its
-three modes. The records hold no sign-off figure of the partition's setup at FF or hold at SS.
+Release 1.1's figures are from the sign-off of P15 and T17 and from the own checks of the same build, release 1.2's
+from the sign-off of P18 and T20 and the own checks of the call at commit 57ac11b. T17's sign-off figures equal
+those of T16, whose layout it repeats byte for byte. Each slack is the worst of the level's three modes, outputs
+included. The records hold no sign-off figure of release 1.1's partition setup at FF or hold at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 (P15, T17)
-     - release 1.2
+     - release 1.2 (P18, T20)
    * - partition setup at SS / FF
      - +7.3 ps / not in the records
-     - to be filled from the closing build
+     - +7.5 ps / +152.2 ps
    * - partition hold at SS / FF
      - not in the records / +3.6 ps
-     - to be filled from the closing build
+     - +20.6 ps / +4.9 ps
    * - top setup at SS / FF
      - +5.8 ps / +148.5 ps
-     - to be filled from the closing build
+     - +16.7 ps / +145.6 ps
    * - top hold at SS / FF
      - +28.7 ps / +3.1 ps (shift mode; +29.8 ps and +8.5 ps in func)
-     - to be filled from the closing build
+     - +32.2 ps / +6.6 ps (every mode)
    * - flat timing, func, setup at SS / FF
      - +7 ps / +156 ps
-     - to be filled from the closing build
+     - +8 ps / +146 ps
    * - flat timing, func, hold at SS / FF
      - +23 ps / +4 ps
-     - to be filled from the closing build
+     - +21 ps / +5 ps
    * - port-register skew at SS, partition / top (limit 45.45 ps)
      - 32.8 ps / 45.33 ps
-     - to be filled from the closing build
+     - 34.1 ps / 36.2 ps
    * - static IR drop, partition / top
      - 0.299% / 1.527%
-     - to be filled from the closing build
+     - 0.299% / 1.531%
    * - complete BIST run (``+test=mbist``)
      - 3,113 cycles
-     - to be filled from the closing build
+     - 3,509 cycles
    * - cells, partition / top / cluster
      - 45,907 / 21,635 / 205,263
-     - to be filled from the closing build
+     - 46,437 / 21,273 / 207,021
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 Every known limitation of release 1.1 carries over but the undetected write-mask bit of the upper half stuck at 1
-and the queue link's rate. The figures below are release 1.1's.
+and the queue link's rate. The figures below are release 1.2's where a run of release 1.2 gives them, and release
+1.1's otherwise.
 
 * Every timing figure rests on the register files' typical-only views, derated by 10%, and is an estimate.
-* The top's port registers at SS lie within 45.33 ps of the mean clock arrival, against the limit of 45.45 ps. The
-  earliest is ``u_spine.g_transport[0].u_transport.mbist_command_in[0]``, 39.7 ps early. You must judge any change
-  to the top's tree or to the partition's clock latency against that margin.
+* The top's port registers at SS lie within 36.2 ps of the mean clock arrival in T20, against the limit of
+  45.45 ps (45.33 ps in T17). The earliest is ``u_spine.g_edge[1].u_edge.entry_word[0][25]``.
 * P13's first sign-off failed its port-register skew, and why the lane registers' arrival moved before the next run
   was not read. It did not recur on P14 and P15.
 * The partition's views read hold into the partition 1.1 to 2.8 ps optimistic against flat timing from the scan
   inputs and from ``scan_en``, and the cause was not found. Time across both levels flat.
 * The top's views keep the model's single delay on the arcs from an input to an output (``hresetn`` to
   ``ahb_hreadyout``, ``rst_n`` to the edge ports' ready and valid outputs), with no early arc.
-* Sign-off's DRC draws a sample of windows (42 of 210 on the partition, 205 of 1,023 on the top), so the rest of
-  each die is not checked by the deck.
+* Sign-off's DRC draws a sample of windows (42 of 210 on the partition, 205 of 1,023 on the top, in P18 and T20),
+  so the rest of each die is not checked by the deck.
 * The bench cannot show three of the protocol models' counterexamples at the ports, because other waits cover them.
   The reset runs of the signoff command's bench check place a reset in every fourth cycle in the middle of a long
   command; the full sweep, with one in every cycle, runs in ``make signoff`` only, since it would take about 34 s of
@@ -211,7 +234,11 @@ and the queue link's rate. The figures below are release 1.1's.
 * The floorplan check reads routed wires by their centre lines only, so a via in the keep-out or above the layer
   limit passes.
 * The top's global routing stops with GRT-0183 where a net's pins lie within the width of the monitor's keep-out.
-  The flow places a repeater in a side channel for each such net (23 on T17).
+  The flow places a repeater in a side channel for each such net (28 on T20).
+* The top's final and swap stages read setup at SS 47 to 52 ps short on the paths from ``scan_in[3]`` and
+  ``scan_in[4]`` into partition 0, which the flow mode times at the functional period, while its route and ECO
+  stages read +7.8 ps on the same wires. Sign-off times those paths only in the shift mode and passes them. Why the
+  stages differ was not traced.
 
 Release 1.1
 -----------

@@ -815,6 +815,83 @@ on the flow's own extraction (the report of the stage), before sign-off.
      - 0
      - not read
      - `Release 1.2 ECO <release-1.2-eco.rst>`_
+   * - P18
+     - fc_partition
+     - global route (release 1.2 build)
+     - 46,437
+     - -48.4
+     - -1,914
+     - +24.7 (FF +4.2)
+     - 0
+     - not routed
+     - 6,769
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - P18
+     - fc_partition
+     - route (release 1.2 build)
+     - 46,437
+     - -36.0
+     - -1,044
+     - +23.5 (FF +2.1)
+     - 0
+     - 0
+     - 6,769
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - P18
+     - fc_partition
+     - swap from eco (release 1.2 build, signed)
+     - 46,437
+     - +7.5
+     - 0
+     - +20.6 (FF +2.1)
+     - 0
+     - 0 (wires of the route)
+     - 6,769
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - T20
+     - tomah_fc
+     - global route (release 1.2 build)
+     - 21,226
+     - +31.2
+     - 0
+     - +37.1 (FF +13.7)
+     - 0
+     - not routed
+     - 3,412
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - T20
+     - tomah_fc
+     - route (release 1.2 build)
+     - 21,226
+     - +7.8
+     - 0
+     - +28.4 (FF -8.6)
+     - 0
+     - 0
+     - 3,412
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - T20
+     - tomah_fc
+     - eco with hold buffers at 47 endpoints, 83 nets routed again (release 1.2 build)
+     - 88,578 with fill
+     - +7.5
+     - 0
+     - +32.7 (FF +2.9)
+     - 0
+     - 0
+     - 3,415 before fill
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
+   * - T20
+     - tomah_fc
+     - swap from eco (release 1.2 build, signed)
+     - 88,578 with fill
+     - -46.7 (flow-only scan input paths; sign-off +16.7)
+     - -109
+     - +32.7 (FF +3.0)
+     - 0
+     - 0 (wires of the ECO layout)
+     - 3,415 before fill
+     - `Release 1.2: both levels implemented anew <release-1.2.rst>`_
 
 P5 and T3 are at commit 3cc0c49, with 8 threads. P7 to P10 ran with 8 threads and T5 to T7 with 6, at commit f115a4f
 and later; T4 ran with 4 threads. P11 and T8 to T10 are at commit 59fd8f6 and later, with 8 threads for the
@@ -837,4 +914,8 @@ from commit 03dd2b6, and the ECO's synthesis ran at commit a8159ca and its funct
 commit 79d6c9a, with 8 threads. The trials of the top's ECO (T18) were stopped by the machine's memory or a crash
 and are not rows. T19 is the top's ECO in the release build folder on T17 with P17's views, its synthesis and
 function stage at commit 79d6c9a and its swap stage at commit 0ccf783, with 8 threads; its patch took three nets
-on random evidence alone and failed equivalence (runs/release-1.2-eco.rst).
+on random evidence alone and failed equivalence (runs/release-1.2-eco.rst). P18 and T20 are release 1.2's build,
+implemented anew from synthesis in an empty build folder with 12 threads: the partition's stages to detailed routing
+at commit 0c3de2c and its later stages and the top's at commit 60fabd5, which differ only in the bench, documents
+and records; the top's ECO, swap and GDS stages ran again at commit b68c9fb, which adds the hold buffers. Each
+level's ``stages.txt`` gives every stage's commit, times and threads.

@@ -6,56 +6,66 @@ register port and the memory BIST controller. Each partition scans its frontier 
 edge-processing tile and applies the tile's updates (unsigned min or add) to eight property banks. The design has
 44 register-file macros, full scan and memory BIST.
 
-![The routed tomah_fc of release 1.1 (run T17), drawn from its merged GDS](runs/tomah_fc-t17-die.png)
+![The routed tomah_fc of release 1.2 (run T20), drawn from its merged GDS](runs/tomah_fc-t20-die.png)
 
-Release 1.1 is signed off at both levels. The main branch carries release 1.2, which corrects the BIST march so
-that a write-mask bit stuck at 1 in the upper half is detected, and sizes the queue link's credits to their loop so
-that each link carries one word a cycle. Both change the RTL of both levels, so release 1.2 is implemented anew from
-synthesis. Release 1.2 is not signed off yet.
+Release 1.2 corrects the BIST march so that a write-mask bit stuck at 1 in the upper half is detected, and sizes
+the queue link's credits to their loop so that each link carries one word a cycle. Both change the RTL of both
+levels, so release 1.2 is implemented anew from synthesis, with release 1.1's floorplans, constraints and limits.
 
 ## Targets and results
 
-The figures are release 1.1's, from runs P15 (partition) and T17 (top) at their swap stages and from the own checks
-of the same build. Release 1.2's figures will replace them. Every timing figure rests on the register files'
-typical-only views, derated by 10%, and is an estimate.
+The figures are release 1.2's, from runs P18 (partition) and T20 (top) at their swap stages, from their sign-off
+runs and from the own checks of the same build, in the `make signoff` call at commit 57ac11b (record Release 1.2:
+both levels implemented anew). Every timing, power and drop figure rests on the register files' typical-only views,
+derated by 10%, and is an estimate.
 
-| target | limit | release 1.1 | from |
+| target | limit | release 1.2 | from |
 |---|---|---|---|
 | update rate, collision-free traffic | 8.0 a cycle | 8.00 | bench `+test=workload` |
-| complete BIST run | under 20,000 cycles | 3,113 | bench `+test=mbist` |
+| queue link rate, full frontier | one word a cycle | 512 words in 512 cycles on each link | bench `queue_rate` |
+| complete BIST run | under 20,000 cycles | 3,509 | bench `+test=mbist` |
 | north edge to property write | at most 10 cycles | 8 | `make check-latency` |
-| setup at SS | 0 ps | +7.3 ps partition, +5.8 ps top | sign-off |
-| hold, every corner | 0 ps | +3.6 ps partition, +3.1 ps top | sign-off |
-| flat timing, every mode at SS and FF | 0 ps | setup +7 ps, hold +4 ps | `make check-flat-timing` |
-| port-register skew at SS | 45.45 ps | 32.8 ps partition, 45.33 ps top | sign-off |
+| setup at SS | 0 ps | +7.5 ps partition, +16.7 ps top | sign-off |
+| hold, every corner | 0 ps | +4.9 ps partition, +6.6 ps top | sign-off |
+| flat timing, every mode at SS and FF | 0 ps | setup +8 ps, hold +5 ps | `make check-flat-timing` |
+| port-register skew at SS | 45.45 ps | 34.1 ps partition, 36.2 ps top | sign-off |
 | data-pin slew | 320 ps | none over | sign-off |
-| clock-pin slew at TT | 60 ps | 32.9 ps partition, 33.7 ps top | sign-off |
-| static IR drop | 1% partition, 2% top | 0.299%, 1.527% | sign-off |
+| clock-pin slew at TT | 60 ps | 34.4 ps partition, 22.8 ps top | sign-off |
+| static IR drop | 1% partition, 2% top | 0.299%, 1.531% | sign-off |
 | DRC, LVS, equivalence, gate simulation | clean | pass (DRC on a sample of windows) | sign-off |
 | router markers | none | 0 at both levels | route and ECO stages |
 | die area | 19,000 and 96,600 um2 | 18,888.4 and 96,250.8 um2 | sign-off |
-| partition utilization | 54% | 53.3% routed | `make check-floorplan` |
+| partition utilization | 54% | 53.6% routed | `make check-floorplan` |
 | channels between partitions | at most 12 um | 10.248 um | `make check-floorplan` |
-| SLVT share | at most 28% | 8.9% partition, 5.2% top | `scripts/check_vt_share.py` |
-| scan chain length | at most 700 flops | 626 | `make check-floorplan` |
+| SLVT share | at most 28% | 9.3% partition, 4.3% top | `scripts/check_vt_share.py` |
+| scan chain length | at most 700 flops | 630 | `make check-floorplan` |
 | scan shift | every chain | 61 of 61 | `make check-scan-shift` |
-| line and branch coverage | 90% | 99.23% and 99.51% top, 100% partition | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 and 19 top, 29 and 20 partition | sign-off |
-| placed cells, cluster | about 125,000 | 205,263 | stage reports |
+| line and branch coverage | 90% | 99.24% and 99.52% top, 100% partition | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 and 18 top, 29 and 20 partition | sign-off |
+| placed cells, cluster | about 125,000 | 207,021 | stage reports |
 
 ## Status
 
 Closed:
 - Release 1.1, built from an empty folder, with SIGNOFF PASS at both levels, every own check passed, the release
   runs passed and the hand-off written.
-- Release 1.2's RTL, specification and bench: the BIST march (record Release 1.2 bench) and the queue credits
-  (`QUEUE_BUFFER_DEPTH` 9, specification section Pins and mirroring).
+- Release 1.2's RTL, specification and bench: the BIST march (record Release 1.2 bench), the queue credits
+  (`QUEUE_BUFFER_DEPTH` 9, specification section Pins and mirroring) and the bench's reset flop model (record
+  Release 1.2 bench: queue link rate and reset release).
+- Release 1.2's layouts: `make signoff THREADS=12 SIGNOFF_ARGS=--record` at commit 57ac11b gave SIGNOFF PASS for
+  `fc_partition` (28 checks) and `tomah_fc` (29 checks), and every own check passed. The flow stages ran from an
+  empty build folder and were reused by that call by the content of their inputs (record Release 1.2: both levels
+  implemented anew).
 
 Open:
-- Release 1.2's layouts of both levels, their sign-off, the own checks, the release runs and the hand-off.
+- `signoff run --release` at both levels, `make handoff`, and the hand-off's BIST and scan results on release
+  1.2's netlists have not run. Release 1.2 therefore has no release commit yet.
+- Flat timing and scan shift ran on copies of the sign-off outputs of the call at commit b68c9fb, which equal those
+  of the call at 57ac11b but for the extraction's date line.
 - Two drawn mutants in the engine's write-data logic survive at the top (#5 and #107): one changes only the half
   that a write's mask excludes before the second write rewrites it, the other only data in a cycle when no macro
-  writes.
+  writes. Two more survive outside the release's changes (`done_expected` in the sequencer, `data_valid` in a
+  bank), and one in the partition (a read clock gate's scan enable).
 - Release 1.1's known limitations stand, but for the write-mask bit and the queue link's rate (release notes).
 
 The functional ECO that was to carry release 1.2's BIST change into release 1.1's layouts (`flow/start.mk`,
@@ -68,7 +78,7 @@ its record is Release 1.2 ECO in `runs/`.
 |---|---|---|---|
 | 1.0 | cdb387a | P13, T15 | signed off |
 | 1.1 | 03dd2b6 | P15, T17 | signed off |
-| 1.2 | not yet released | | under way |
+| 1.2 | not yet released (layouts signed at 57ac11b) | P18, T20 | signed off, release runs and hand-off open |
 
 To build release 1.0 or 1.1, check out its commit beside the project's locked limits (for example
 `git worktree add ../tomah-fc-1.1 03dd2b6`), link `build` to an empty folder with about 40 GB free and run
