@@ -192,10 +192,9 @@ Own checks of the same call::
     256 passed, 0 failed     (update latency, 8 cycles)
     bench: 3 passed, 0 failed  (full reset sweep)
 
-Flat timing and the scan shift ran on copies of the sign-off runs' netlists and extractions from the call at commit
-b68c9fb (``scripts/flat_timing.tcl`` with ``FLAT_TOP_RUN`` and ``FLAT_BLOCK_RUN`` set to the copies, and
-``scripts/scan_shift_check.py`` on the copied netlists). Those equal the call at 57ac11b's outputs but for the
-extraction's date line::
+The scan shift and flat timing on the sign-off runs' netlists and extractions came last in the same call, which
+ended with ``signoff: every step passed``. The same two checks had also run on copies of the call at b68c9fb's
+outputs, which equal these but for the extraction's date line, with the same figures::
 
     PASS func SS: setup WNS 0.008 TNS 0.000, hold WNS 0.021 TNS 0.000 (ns)
     PASS func FF: setup WNS 0.146 TNS 0.000, hold WNS 0.005 TNS 0.000 (ns)

@@ -60,8 +60,6 @@ Closed:
 Open:
 - `signoff run --release` at both levels, `make handoff`, and the hand-off's BIST and scan results on release
   1.2's netlists have not run. Release 1.2 therefore has no release commit yet.
-- Flat timing and scan shift ran on copies of the sign-off outputs of the call at commit b68c9fb, which equal those
-  of the call at 57ac11b but for the extraction's date line.
 - Two drawn mutants in the engine's write-data logic survive at the top (#5 and #107): one changes only the half
   that a write's mask excludes before the second write rewrites it, the other only data in a cycle when no macro
   writes. Two more survive outside the release's changes (`done_expected` in the sequencer, `data_valid` in a
